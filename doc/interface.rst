@@ -1,0 +1,410 @@
+Angrboda-DTE interface
+======================
+
+The DTE sees write descriptors on eight observation ports, marks one bit of a dirty bitmap for each,
+and answers each descriptor with a 16-bit acknowledge. Dirty bitmaps leave on the log port as 128-bit
+records, and notifications for the hypervisor leave on the event port. Everything in this document is
+seen at the block's pins, and it is complete enough to build a reference model from.
+
+Clock and reset
+---------------
+
+``core_clk`` is the only clock (1.1 GHz, 909 ps). ``core_rst_n`` is synchronous and active low. Every
+input is sampled on the rising edge of ``core_clk`` and every output changes only after that edge.
+
+Ports
+-----
+
+Every channel is valid/ready. A transfer takes place at a rising edge where valid and ready are both
+high. The block's outputs keep valid high and their data stable until the transfer. The block places no
+such rule on its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 64
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 64
+     - north
+     - scan chain outputs (0 in the RTL, connected when the chains are stitched)
+   * - ``dmaN_req_valid``, ``meshN_req_valid``
+     - in
+     - 1
+     - west, east
+     - descriptor valid (N = 0 to 3)
+   * - ``dmaN_req_ready``, ``meshN_req_ready``
+     - out
+     - 1
+     - west, east
+     - descriptor accepted when high
+   * - ``dmaN_req_desc``, ``meshN_req_desc``
+     - in
+     - 64
+     - west, east
+     - write descriptor
+   * - ``dmaN_ack_valid``, ``meshN_ack_valid``
+     - out
+     - 1
+     - west, east
+     - acknowledge valid
+   * - ``dmaN_ack_ready``, ``meshN_ack_ready``
+     - in
+     - 1
+     - west, east
+     - acknowledge taken when high
+   * - ``dmaN_ack_data``, ``meshN_ack_data``
+     - out
+     - 16
+     - west, east
+     - acknowledge
+   * - ``log_valid``, ``log_ready``, ``log_record``
+     - out, in, out
+     - 1, 1, 128
+     - south
+     - log record channel
+   * - ``evt_valid``, ``evt_ready``, ``evt_record``
+     - out, in, out
+     - 1, 1, 46
+     - south
+     - event channel
+
+The DMA ports face the root complex and the mesh ports face the coherent-mesh write snoop. They behave
+alike, except that only ``mesh0`` takes configuration packets. In the text below port numbers 0 to 3
+are ``dma0`` to ``dma3`` and 4 to 7 are ``mesh0`` to ``mesh3``.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [45:0]
+     - line address, in 64-byte lines (52-bit physical address space)
+   * - [57:46]
+     - source tag, returned in the acknowledge
+   * - [59:58]
+     - type: 0 write, 1 configuration write, 2 configuration read, 3 reserved
+   * - [63:60]
+     - must be zero
+
+A configuration packet (type 1 or 2) carries the register number in [7:0] and the write data in
+[39:8]. Bits [45:40] of a configuration packet are ignored.
+
+Acknowledge
+-----------
+
+Each accepted descriptor gets exactly one acknowledge on its own port. ``ack_data[15:4]`` is the source
+tag and ``ack_data[3:0]`` the status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Status
+     - Set when
+   * - 0
+     - newly dirty
+     - the write changed its bitmap bit from 0 to 1
+   * - 1
+     - protected
+     - the write's 4 KB page lies in an enabled protected window
+   * - 2
+     - error
+     - the descriptor was refused (see below); nothing else was done
+   * - 3
+     - reserved
+     - always 0
+
+A descriptor is refused with the error bit when its type is 3, when bits [63:60] are not zero, when it
+is a configuration packet on any port but ``mesh0``, when it addresses a register that does not exist,
+and in the configuration cases listed under Registers. A write while tracking is disarmed is
+acknowledged with status 0 and changes nothing. A configuration write or read that is carried out is
+acknowledged with status 0.
+
+Acknowledges of one port may return in any order. Each port keeps 16 acknowledge entries, and a
+descriptor is accepted only while one of them is free, so a slow acknowledge consumer stalls only its own
+port. Uncontended, the acknowledge of a write is sampled by the consumer at most 9 cycles after the
+acceptance edge, from every port to every bank, also while a harvest sweep runs. The design gives 8.
+
+Address mapping
+---------------
+
+The granularity code G (0 to 4) selects a granule of 256 B, 512 B, 1 KB, 2 KB or 4 KB. For a line
+address L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - granule number
+     - L >> (2 + G)
+   * - bit in the bitmap line
+     - granule[5:0]
+   * - region number (38 bits)
+     - granule >> 6
+   * - 4 KB page number (40 bits)
+     - L >> 6
+   * - bank
+     - region mod NUM_BANKS
+   * - set
+     - region[S+7:S], where 2^S is the largest power of two that divides NUM_BANKS (S = 4 at 16 banks, 2 at 12)
+   * - tag
+     - region >> (S + 8)
+
+A bitmap line covers 64 granules, so it always holds whole 4 KB pages (16 of them at 256 B, 1 at 4 KB).
+
+Tracking
+--------
+
+While tracking is armed, a write tests and sets its granule's bit. The bit is newly dirty when it was 0.
+Each bank is a direct-mapped cache of bitmap lines. A write whose line is not in its bank installs the
+line with only its own bit set, which is always newly dirty. When that displaces a valid line of the
+current epoch, the displaced line leaves as an eviction record. An eviction returns its granules to
+clean, so a granule written again after its line was evicted is newly dirty again, and counts again.
+
+A newly-dirty write in an enabled protected window whose 4 KB page had no dirty bit in the line before
+the write also emits one downgrade event with the page number. After an eviction the page is clean
+again, so it can be downgraded again in the same epoch.
+
+Two writes to one granule accepted in the same cycle, on two ports, give exactly one newly-dirty
+acknowledge. Which of the two gets it is free. A write always sees every write to the same line
+accepted in an earlier cycle.
+
+Epochs
+------
+
+The epoch number (12 bits, 0 after reset, wrapping) counts epoch closes. Every line belongs to the epoch
+in which it was installed. A configuration write to ``EPOCH_CLOSE`` closes the current epoch:
+
+1. Every ``req_ready`` goes low until every write accepted before the close has its acknowledge in its
+   port's acknowledge buffer (about ten cycles). Writes accepted before the close belong to the old
+   epoch, and every later write to the new one.
+2. The epoch number increments, the newly-dirty count of the old epoch is kept for its event and the
+   count restarts at 0, and acceptance resumes.
+3. Every bank sweeps its lines. A line of the old epoch leaves as a harvest record and is cleared. A write
+   that finds a line of the old epoch before the sweep does sends that line as a harvest record first
+   (copy on touch), and then sets its bit in a fresh line.
+4. Once every bank has finished its sweep and every record of the old epoch has left the log port, the
+   epoch-close event (old epoch and its final count) enters the event queue.
+
+A close is refused with the error bit while a sweep runs, while the previous close event has not yet
+entered the event queue, and before initialization has finished. The newly-dirty count of an epoch equals
+the number of set bits over all log records of that epoch.
+
+Registers
+---------
+
+Registers are 32 bits wide and are reached by configuration packets on ``mesh0``. A read returns its
+value in a register-read event, and its acknowledge is sent once that event is in the event queue.
+Configuration packets are carried out one at a time, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - read, write
+     - 0
+     - [0] armed
+   * - 0x01
+     - ``GRANULARITY``
+     - read, write
+     - 0
+     - [2:0] granularity code, 0 to 4
+   * - 0x02
+     - ``EPOCH_CLOSE``
+     - write
+     - 0
+     - any write closes the epoch; reads as 0
+   * - 0x03
+     - ``EPOCH``
+     - read
+     - 0
+     - [11:0] current epoch
+   * - 0x04
+     - ``THRESHOLD``
+     - read, write
+     - 0
+     - [31:0] newly-dirty threshold, 0 turns the threshold event off
+   * - 0x05
+     - ``COUNT``
+     - read
+     - 0
+     - [31:0] newly-dirty count of the current epoch
+   * - 0x06
+     - ``STATUS``
+     - read
+     - 0
+     - [0] initialization done, [1] sweep running, [2] close event pending, [3] armed
+   * - 0x07
+     - ``WINDOW_ENABLE``
+     - read, write
+     - 0
+     - [3:0] one enable for each protected window
+   * - 0x08 + 4n
+     - ``WINDOWn_BASE_LO``
+     - read, write
+     - 0
+     - [31:0] first 4 KB page of window n, bits [31:0]
+   * - 0x09 + 4n
+     - ``WINDOWn_BASE_HI``
+     - read, write
+     - 0
+     - [7:0] first page, bits [39:32]
+   * - 0x0A + 4n
+     - ``WINDOWn_LIMIT_LO``
+     - read, write
+     - 0
+     - [31:0] last 4 KB page of window n (inclusive), bits [31:0]
+   * - 0x0B + 4n
+     - ``WINDOWn_LIMIT_HI``
+     - read, write
+     - 0
+     - [7:0] last page, bits [39:32]
+
+Unused bits read as 0 and are ignored on writes. A write to ``GRANULARITY`` while armed, or with a code
+above 4, is refused with the error bit. A write to a read-only register is refused with the error bit.
+A page is in window n when the window is enabled and base <= page <= limit.
+
+The newly-dirty count saturates at 0xFFFFFFFF. The threshold event fires once in an epoch, at the first
+cycle in which ``THRESHOLD`` is not 0 and the count is at or above it, and carries the count of that
+cycle.
+
+Log record
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:0]
+     - bitmap, bit i for granule (region << 6) + i
+   * - [101:64]
+     - region number
+   * - [104:102]
+     - granularity code of the line
+   * - [116:105]
+     - epoch of the line
+   * - [117]
+     - kind: 0 eviction, 1 harvest
+   * - [127:118]
+     - zero
+
+The byte address of bit i is ((region << 6) + i) << (8 + G). A record takes its granularity from its
+line, not from the current setting. Records wait in a 64-entry log queue. When the queue and the banks'
+record buffers are full, a bank that could make a record stops issuing lookups, and the ports stop
+accepting once the crossbar is full, since no record may be lost.
+
+Event record
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind [45:44]
+     - Event
+     - Payload [43:0]
+   * - 0
+     - downgrade
+     - [39:0] 4 KB page number
+   * - 1
+     - register read
+     - [43:32] source tag, [31:0] data
+   * - 2
+     - threshold
+     - [43:32] epoch, [31:0] count
+   * - 3
+     - epoch close
+     - [43:32] epoch, [31:0] final count
+
+Events wait in a 32-entry event queue. Events of one kind keep their order, and the order between kinds
+is free, except that an epoch's close event follows its threshold event. A stalled event port stops the
+banks that have a downgrade to send and, in turn, every request port.
+
+Reset and initialization
+------------------------
+
+Reset returns every register to its reset value, disarms tracking, sets the epoch to 0, and discards
+everything in flight: accepted descriptors without an acknowledge, acknowledges not yet taken, records
+and events not yet sent. The log and event queues are emptied. ``req_ready``, ``ack_valid``,
+``log_valid`` and ``evt_valid`` are low from the first cycle of reset.
+
+After reset every bank clears its 256 lines, one per cycle, and every ``req_ready`` stays low until all
+banks are done (about 260 cycles). A descriptor held valid from the first cycle after reset is accepted
+once initialization ends, and acknowledged within the same 9 cycles as any other.
+
+A descriptor whose transfer completes on the first reset edge (``req_ready`` was still high in that
+cycle) is lost and never acknowledged. An acknowledge, log record or event whose transfer completes on
+the first reset edge counts as delivered.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - same granule from two ports in one cycle
+     - exactly one newly dirty; which one is free
+   * - same set back to back
+     - the second sees the first's bit
+   * - write against the harvest of its line
+     - the line's old bits leave in a harvest record of the old epoch, the write lands in the new epoch,
+       no bit is lost
+   * - write on the same line as an earlier write of the same port
+     - seen in order
+   * - configuration write against writes on other ports
+     - a write accepted after the configuration write's acknowledge was taken sees the new value; for
+       writes accepted before that the order is free
+   * - granularity change
+     - only while disarmed; lines of the old code are evicted by the first write of the new code that maps
+       to their set, with their own code
+   * - epoch close against writes
+     - writes accepted before the close fall in the old epoch, later ones in the new
+   * - two writes of one cycle around a close
+     - both fall in the same epoch, since acceptance stops for the close
+   * - second close while the first is still being harvested or its event is pending
+     - refused with the error bit
+   * - reset in mid-traffic
+     - all in flight is lost, see Reset
+   * - transfer on the first reset edge
+     - a descriptor is lost, an output counts as delivered
+   * - first access after reset
+     - held off until initialization ends, then acknowledged within 9 cycles
+   * - first access after initialization
+     - finds every line invalid and is newly dirty (when armed)

@@ -1,0 +1,287 @@
+Angrboda-DTE design plan
+========================
+
+The DTE (dirty-tracking engine) tells the hypervisor which memory a guest has written during live
+migration. Eight observation ports see write descriptors, four from the root-complex DMA path and four
+from the coherent-mesh write snoop. Each descriptor's line address is mapped to one bit of a dirty
+bitmap, and that bit is tested and set in one of sixteen bitmap banks. A 0-to-1 change is newly dirty:
+it is written back, counted for the epoch, and may raise a permission-downgrade event. Bitmap lines leave
+the block as 128-bit log records when they are evicted or when the epoch harvest copies and clears them.
+The block is laid out flat on ASAP7 at 1.1 GHz, and the I/O die carries four of them, one for each
+root-complex quadrant.
+
+This document is the specification of the design's structure. What the block does at its pins is in
+the interface specification (Angrboda-DTE interface), and the units have documents of their own.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Job
+   * - ``dte_ingress``
+     - 8
+     - 2-entry input FIFO, decode, granularity map, four-window check, 2-entry send buffer, credits for
+       its 16 crossbar slots, 16-entry acknowledge buffer, local acknowledges (errors, disarmed)
+   * - ``dte_req_xbar``
+     - 1
+     - one request slot for each port and bank (128 at 16 banks), a round-robin arbiter for each bank,
+       credits for each bank's input FIFO
+   * - ``dte_bank``
+     - NUM_BANKS
+     - 3-entry input FIFO, SRAM issue, read and test, bypass, write-back, record and downgrade buffers,
+       initialization and harvest sweeps
+   * - ``dte_ack_xbar``
+     - 1
+     - a 6-entry landing FIFO for each bank, a round-robin arbiter for each port
+   * - ``dte_flush``
+     - 1
+     - collects eviction and harvest records, 64-entry log queue in two 64x64 SRAMs, log port
+   * - ``dte_events``
+     - 1
+     - collects downgrade, register-read, threshold and epoch-close events, 32-entry event queue in the
+       32x46 SRAM, event port
+   * - ``dte_config``
+     - 1
+     - registers, arm, granularity and window state, epoch close sequence
+   * - ``dte_counter``
+     - 1
+     - newly-dirty count of the epoch, threshold event
+   * - ``dte_bank_sram``, ``dte_logq_sram``, ``dte_evtq_sram``, ``dte_clock_gate``
+     -
+     - wrappers around the SRAM macros and the ASAP7 integrated clock gate
+
+Request pipeline
+----------------
+
+Every long link is register to register and flow-controlled by credits, so no combinational path crosses
+the die. A bank issues an SRAM read only when its acknowledge and any record or event it may make are
+sure of a place, so nothing stalls after the read. The path, counted in edges from the acceptance edge A0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+     - Where
+   * - A0
+     - input FIFO entry
+     - at the port's pins
+   * - A1
+     - decoded request in the send buffer
+     - ingress
+   * - A2
+     - crossbar slot (port, bank)
+     - centre
+   * - A3
+     - bank input FIFO, chosen by the bank's arbiter
+     - at the bank
+   * - A4
+     - SRAM latches the read address
+     - bank
+   * - A5
+     - result register and write-back register
+     - bank
+   * - A6
+     - landing FIFO of the bank
+     - centre
+   * - A7
+     - acknowledge buffer head, ``ack_valid`` rises
+     - at the port's pins
+
+The consumer samples the acknowledge at A8, so the uncontended latency is 8 cycles from every port to
+every bank, one under the limit of 9. The spare cycle covers a harvest step that is already in the bank's
+SRAM when a lookup arrives. The sweep's write-back then takes the edge A4 and the lookup reads at A5.
+
+Buffer depths follow their credit loops. A credit returns one register stage after the entry is freed,
+so the bank FIFO loop is 3 cycles (3 entries) and the landing FIFO loop is 5 cycles plus waiting at the
+port arbiter (6 entries). With 2-entry buffers the landing loop alone caps a bank at 0.4 lookups a cycle.
+The cycle model (see Angrboda-DTE performance) holds every hop and gives the throughput at each bank count.
+
+Bank pipeline
+-------------
+
+The bank's SRAM has one port, and each edge it does one of: write-back of the previous lookup, an
+initialization write, a sweep read, or a lookup read. A write-back always wins. The read returns 218 ps
+after the edge (240 ps with the 10% derate on the typical-only view), and the tag compare, bit test,
+clean-page test and new line settle in that same cycle. The read latched one edge earlier has not yet
+written, so the write-back register bypasses the SRAM data when its set matches. This is the only bypass,
+because a read never shares an edge with a write. With 20% newly dirty a bank completes 1 / 1.2 = 0.83
+lookups a cycle, so 16 banks can carry 13 lookups a cycle and the ports (8 a cycle) set the limit.
+
+Newly-dirty count
+-----------------
+
+The counter counts on first set, as the tracing unit of "Enhancing State Retention with Energy-Efficient
+Memory Tracing in Intermittent Systems" (section IV.B) does: a lookup adds one only when its write changes
+a bit from 0 to 1. Up to NUM_BANKS lookups can be newly dirty in one cycle, so the count is a pipelined
+sum that saturates, and the threshold event fires once an epoch, when the count first reaches the
+threshold, even where one step jumps past it.
+
+Epoch close
+-----------
+
+A close drains every accepted lookup before the epoch number changes, so two writes accepted in one
+cycle always fall in one epoch. Each line carries the parity of its epoch. Lines of the old epoch leave
+either by copy on touch (a lookup finds one) or by the sweep, which reads every set of every bank when no
+lookup for that bank waits, or after lookups have held it off for four slots. The sweep has a record
+register of its own and never takes the entry that lookups reserve. The close event waits until the
+sweep has finished in every bank and the old epoch's last record has left the log port. A second close is
+refused until that event is in the event queue, so at most one old epoch exists at a time and one parity
+bit is enough.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - bitmap bank
+     - ``fakeram_256x128``
+     - NUM_BANKS
+     - 16.72 x 84.0
+     - 1404.5 each, 22,472 at 16 banks
+   * - log queue
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 234.1 each
+   * - event queue
+     - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - 102.1
+
+The macros total 23,042 um2 at 16 banks. The bank SRAM is single-port without a write mask, so a line is
+always written whole. The regfiles are two-port. Their views are typical only, so their timing is derated
+by 10% and every figure that rests on them is an estimate. The kit's simulation models of these macros
+are wrong (writes are OR-ed, ports differ), so the project keeps its own in ``macros/``.
+
+Clocks and reset
+----------------
+
+``core_clk`` is the only clock: 909 ps in the ``func`` mode and 10 ns in the ``shift`` mode, where
+``scan_en`` is 1. The uncertainty is 30 ps for setup and 8 ps for hold, and every cell and net is derated
+by 5% early and late. The reset is synchronous and timed like any other input.
+
+Clock gating has two levels. A coarse gate for each bank (its registers and its SRAM clock), each
+ingress, each crossbar slice and the flush and event units opens one cycle before work arrives and stays
+open while a credit that the unit lent is outstanding. Port input registers, ready registers and credit
+counters are never behind a coarse gate, because their work can arrive without warning. Synthesis infers
+fine gates below the coarse ones. The coarse gates are placed at the branch points of the tree near their
+loads, and ``scan_en`` drives every gate's test enable.
+
+The clock root is at the centre of the die. The SRAM clock pins are planned to lead their bank's
+registers slightly, which helps both the read-and-test path and the 50 ps hold at the SRAM inputs.
+
+Scan
+----
+
+All flops are replaced by scan flops after the floorplan and stitched by location after the first
+global placement into 64 chains of at most 400 flops. The chain count comes from the trial synthesis's
+flop count with 10% spare (``runs/``). The scan ports stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect 1.0 to 1.25 whose area is (standard-cell area + macro area) / 0.52. At
+the first estimate of 9,000 um2 of cells that is about 61,600 um2, near 250 x 250 um; the trial synthesis
+sets the figure (``runs/``), and the outline is fixed at RTL freeze.
+
+- The banks stand in four groups of four, one in each corner, flush with the north or south core edge.
+  Each group holds two mirrored pairs. In a pair the left bank is placed MY and the right one R0, so that
+  both pin edges (M4, on the macro's long left edge) face a channel of about 20 um that holds both banks'
+  logic and room for hold buffers. Banks are never rotated, since their pins are on M4. A group is then
+  about 107 um wide and 84 um tall.
+- A horizontal band between the north and south bank rows, about 80 um tall, holds the DMA ingress at its
+  west end, the mesh ingress at its east end, and the crossbars, counter, configuration and flush arbiter
+  at the centre.
+- A south spine between the two south groups holds the log and event queues and their output registers,
+  with the log and event pins on the south edge in front of them.
+- A north spine between the two north groups takes the clock, reset and scan ports.
+- Soft blockages keep the placer out of the mouths of the bank channels beyond what the bank logic needs.
+
+The corner bank lies about 170 um from the centre. A link of that length, buffered on M4 and M5, fits in
+one cycle, so the far and the near banks share one latency and no wire stage is needed.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Delay outside (ps)
+     - Left in the block (ps)
+   * - DMA ports 0 to 3
+     - west
+     - 4 x 98
+     - 450
+     - 429
+   * - mesh ports 0 to 3
+     - east
+     - 4 x 98
+     - 320
+     - 559
+   * - log records
+     - south
+     - 130
+     - 500
+     - 379
+   * - events
+     - south
+     - 48
+     - 400
+     - 479
+   * - clock, reset, scan
+     - north
+     - 131
+     - 
+     - 
+
+The budget left in the block is 909 ps less the outside delay and the 30 ps setup uncertainty. Inputs go
+straight into a register and outputs come straight from one, so each port path is one wire and one
+flop. The west and east edges hold 392 pins each on about 250 um, which fits at the M4 and M5 pitches.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps with a macro grid on M5 over the banks' M4 rails, and an
+M8 and M9 mesh that is the block's supply. Signals use M1 to M7 only. Static IR drop is judged with the
+banks at 1.8 mW and the queue SRAMs at 0.6 mW each, fed from points on the M9 mesh at the die's bump
+pitch, and is limited to 3% on each rail.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - standard cells
+     - about 50,000 at 16 banks, counted at trial synthesis, NUM_BANKS then set nearest
+   * - SLVT share
+     - at most 35% of cells; RVT flops and clock tree, LVT and SLVT only where slack needs them
+   * - idle standard-cell power
+     - at most 15% of full load; idle is 10,000 quiet cycles with tracking armed
+   * - newly-dirty count
+     - saturates at 0xFFFFFFFF; the threshold event fires once an epoch
+   * - static IR drop
+     - at most 3% on each rail at full load
+   * - read-and-test path
+     - 909 ps less the 240 ps read, 30 ps uncertainty, 5% derate and setup, about 560 ps of logic
+   * - SRAM input hold
+     - 50 ps at every corner, derated
+   * - acknowledge latency
+     - 8 cycles uncontended, limit 9

@@ -1,0 +1,92 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any design work, by readers who
+worked concrete cases through it. A second reading of the plan added cases R2-1 and R2-2. Each row gives
+the failing case, its severity, the fix taken and the test or run that covers it. Test names are runs of
+the top-level testbench (Angrboda-DTE verification) or models (Angrboda-DTE models, Angrboda-DTE
+performance).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR1
+     - Credit loops were shallower than their round trips. A 2-entry landing FIFO with a 5-cycle loop
+       lets a bank finish 0.4 lookups a cycle, so 16 banks could not reach 6.0 lookups a cycle.
+     - serious
+     - Bank FIFO of 3 entries and landing FIFO of 6. A cycle model holds every credit hop.
+     - cycle model; bench run ``workload`` (figure ``lookups_per_cycle``)
+   * - DR2
+     - An access accepted in the first cycle after reset waited for the 256-line initialization.
+     - serious
+     - Every ``req_ready`` stays low until all banks have finished initialization.
+     - bench run ``reset``
+   * - DR3
+     - A DMA write and a mesh write to one granule, accepted in one cycle, could fall on both sides of a
+       harvest step and both be newly dirty.
+     - serious
+     - The epoch close drains accepted lookups first. Lines carry their epoch parity, copy on touch and
+       the sweep clear old lines through the same pipeline and bypass.
+     - bank model; bench run ``collide``
+   * - DR4
+     - A granularity change with valid lines mapped new writes onto old lines.
+     - serious
+     - Granularity is written only while disarmed. Requests and lines carry their code, a mismatch
+       evicts, and a record takes the line's code.
+     - bench run ``granularity``
+   * - DR5
+     - Coarse clock gates lost work that arrived without warning, and a credit returned to a gated bank
+       was missed.
+     - serious
+     - Port input registers, ready registers and credit counters are never gated. A gate stays open
+       while a credit it lent is outstanding.
+     - bench run ``idle`` on the RTL and the netlists
+   * - DR6
+     - During a harvest an idle block could hold a lookup for up to 16 cycles.
+     - serious
+     - The sweep has its own record register and reads only when no lookup for the bank waits.
+     - bench run ``latency`` with a sweep running
+   * - DR7
+     - A transfer on the first reset edge is lost.
+     - minor
+     - The interface specification lists it among what reset loses.
+     - bench run ``reset``
+   * - DR8
+     - At 12 banks, set bits [7:0] used only a quarter of the sets.
+     - minor
+     - The set comes from the region bits above the power-of-two factor of NUM_BANKS.
+     - address-map model check
+   * - DR9
+     - A stalled log or event port stops every request port once the buffers fill.
+     - minor
+     - The claim of independent ports is limited to acknowledge consumers.
+     - bench run ``backpressure``
+   * - DR10
+     - With up to 16 increments a cycle, an equality test steps past the threshold.
+     - minor
+     - The count saturates and the event fires when the count first reaches the threshold.
+     - bench run ``counter``
+   * - DR11
+     - The close event could be read before the epoch's last records left the log port.
+     - minor
+     - The event is queued only after the last record of the epoch has left.
+     - bench run ``harvest``
+   * - R2-1
+     - With the log port stalled, a second close was accepted once the sweep ended, although the first
+       close event still waited, and its epoch and count had no storage.
+     - serious
+     - A close is refused until the previous close event is in the event queue.
+     - bench run ``close_stall``
+   * - R2-2
+     - After an eviction the same granule counted again and its page was downgraded again, while a model
+       of the dirty set expected one.
+     - minor
+     - The count and the downgrade are defined per residency: an eviction returns its granules to clean,
+       and the count of an epoch equals the set bits of its records.
+     - bench run ``evict_recount``

@@ -1,0 +1,211 @@
+Angrboda-DTE performance
+========================
+
+The block must sustain 6.0 lookups a cycle at 16 banks, with every port saturated, uniform addresses
+that hit and 20% of lookups newly dirty, and it must acknowledge a lookup within 9 cycles of its
+acceptance. Every hop of the request path is credited, so the depth of each credited buffer against the
+length of its credit loop decides how much a bank can complete. We size those buffers with a cycle
+model of the request path (``model/cycle_model.py``) and check the address map with
+``model/address_map.py``. Both are plain Python, seeded, and finish in about ten seconds, so a run
+repeats exactly. ``make model-cycle`` and ``make model-address-map`` run them, and each target also runs
+a bad case from ``tests/cases`` that must fail.
+
+Cycle model
+-----------
+
+The model moves every request through the edges A0 to A8 of the request pipeline (Angrboda-DTE design
+plan, Request pipeline) and keeps every credit counter. A port accepts into its 2-entry input FIFO,
+decodes into its 2-entry send buffer, and sends either of the two oldest requests to its crossbar slot
+for the bank, never passing an older request to the same bank. Each bank's round-robin arbiter moves one
+slot a cycle into the bank input FIFO. The bank latches a lookup read only when no write-back holds its
+SRAM port and a landing credit is free. A newly-dirty lookup loads the write-back register one edge
+after its read and writes at the next edge, so it costs the bank one slot, and a bank completes
+1 / 1.2 = 0.83 lookups a cycle. Each port's round-robin arbiter takes one landing FIFO head a cycle into
+the port's acknowledge buffer, and the consumer takes it at the next edge.
+
+The credited hops and their loops, counted from the edge at which a credit is spent to the first edge at
+which it can be spent again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Credits
+     - Loop
+   * - send buffer to crossbar slot (port, bank)
+     - 1
+     - 3 cycles (sent at A2, taken at A3, free to send at A5)
+   * - crossbar slot to bank input FIFO
+     - 3
+     - 3 cycles (written at A3, popped at A4, free at A6)
+   * - SRAM read to landing FIFO
+     - 6
+     - 5 cycles and the wait at the port arbiter (read at A4, landed at A6, taken at A7, free at A9)
+   * - acceptance to acknowledge taken
+     - 16
+     - 10 cycles (reserved at A0, taken at A8, free to accept at A10)
+
+The model rests on these assumptions, which the RTL must keep or the figures below must be run again:
+
+* Every decision at an edge uses the values that the registers held before that edge.
+* A credit freed at edge E passes through one return register, reaches the sender's counter at E+1 and
+  can be spent at E+2. This holds for the crossbar slots, the bank FIFO, the landing FIFO and the
+  acknowledge buffer entries.
+* ``req_ready`` is a register. It is low after an edge that leaves the input FIFO full or all 16
+  acknowledge entries reserved.
+* Decode may refill a send buffer entry that a send empties at the same edge, since both are in the
+  ingress.
+* The lookup record entry and the downgrade buffer are always free, because every lookup hits and no
+  protected window is set. The flush unit takes a sweep record one edge after it is made.
+* Acknowledge consumers are always ready.
+
+The workload keeps ``req_valid`` high on all 8 ports. Each descriptor carries a random 46-bit line
+address, mapped to its bank at 256 B granularity, and is newly dirty with probability 0.2. Every row is
+20,000 cycles after 500 cycles of warm-up, with seed 1.
+
+Throughput
+----------
+
+Lookups a cycle with one arbiter for each port, as the plan has it, for each bank count and each pair of
+bank FIFO and landing FIFO depths (``make model-cycle``, which runs ``python3 model/cycle_model.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BANKS
+     - 2 / 2
+     - 3 / 2
+     - 2 / 6
+     - 3 / 6
+   * - 12
+     - 3.83
+     - 3.86
+     - 5.74
+     - 5.90
+   * - 13
+     - 4.05
+     - 4.09
+     - 5.98
+     - 6.08
+   * - 14
+     - 4.29
+     - 4.27
+     - 6.15
+     - 6.26
+   * - 15
+     - 4.51
+     - 4.54
+     - 6.34
+     - 6.39
+   * - 16
+     - 4.72
+     - 4.74
+     - 6.51
+     - 6.56
+
+With the old 2-entry buffers 16 banks reach only 4.72, short of the required 6.0, as the design review
+found (DR1). The landing FIFO loop is the one that binds: a third bank FIFO entry alone adds almost
+nothing, while 6 landing entries lift the figure by 1.8. The check asks for 6.6 at 16 banks, 10% over
+the requirement, scaled with the bank count below 16. With 3 and 6 entries the model gives 6.56, which
+meets the requirement but not that margin, and seeds 1 to 5 give 6.55 to 6.57
+(``python3 model/cycle_model.py --banks 16 --compare none --seed N``). So ``make model-cycle`` fails
+on the plan's buffers until the port side changes.
+
+The shortfall is not in the credit loops but in head-of-line blocking at the landing FIFOs. A landing
+FIFO head waits while its port's arbiter serves another bank, and every acknowledge behind it waits too,
+holding the bank's landing credits. Deeper landing FIFOs level off near 6.7, where 8 entries give
+6.62, 10 give 6.65 and 12 give 6.67 at 16 banks
+(``python3 model/cycle_model.py --banks 16 --landing-fifo 8 --compare 3/6,3/10,3/12``). Two arbiters for each port, one over the even banks and one over the odd banks, each
+writing the acknowledge buffer through its own write port, remove most of the blocking
+(``python3 model/cycle_model.py --port-arbiters 2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BANKS
+     - 2 / 2
+     - 3 / 2
+     - 2 / 6
+     - 3 / 6
+   * - 12
+     - 4.06
+     - 4.11
+     - 6.03
+     - 7.02
+   * - 13
+     - 4.32
+     - 4.42
+     - 6.36
+     - 7.23
+   * - 14
+     - 4.64
+     - 4.67
+     - 6.63
+     - 7.39
+   * - 15
+     - 4.90
+     - 4.95
+     - 6.89
+     - 7.51
+   * - 16
+     - 5.15
+     - 5.24
+     - 7.08
+     - 7.59
+
+The bad case ``tests/cases/cycle_model_old_buffers.args`` (2 and 2 entries at 16 banks) gives 4.72
+against the target of 6.60, and the model exits with ``cycle model: FAIL``.
+
+Latency
+-------
+
+The model sends one lookup at a time from every port to every bank, four times over with varying gaps,
+and counts from the acceptance edge A0 to the edge at which the consumer samples ``ack_valid``. With
+the block otherwise idle the latency is exactly 8 cycles for every port and bank at every bank count
+from 12 to 16. With a sweep running in every bank, and every swept line of the old epoch so that each
+sweep read is followed by a write-back, the worst case is 9 cycles (``make model-cycle``). It happens
+when the sweep reads at the edge at which the lookup enters its crossbar slot, because the sweep cannot
+see the lookup yet. The sweep's write-back then takes the edge A4, and the lookup reads one edge late.
+
+Address map
+-----------
+
+The address map check (``make model-address-map``, which runs ``python3 model/address_map.py``) maps
+line addresses through the address mapping of the interface specification (Angrboda-DTE interface,
+Address mapping) at every bank count from 12 to 16 and every granularity from 256 B to 4 KB. Bank and set
+repeat after NUM_BANKS x 256 regions, so for each case it walks two such periods from region 0, from a
+random region and from the top of the region space, and requires every bank to reach all 256 sets
+equally often. It then rebuilds the region from bank, set and tag for 20,000 random line addresses and
+requires an exact match and a tag that fits its field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BANKS
+     - Set bits of the region
+     - Tag bits (256 B to 4 KB)
+     - Result at all 5 granularities
+   * - 12
+     - [9:2]
+     - 28 to 24
+     - pass
+   * - 13
+     - [7:0]
+     - 30 to 26
+     - pass
+   * - 14
+     - [8:1]
+     - 29 to 25
+     - pass
+   * - 15
+     - [7:0]
+     - 30 to 26
+     - pass
+   * - 16
+     - [11:4]
+     - 26 to 22
+     - pass
+
+With the set taken from region bits [7:0] at 12 banks (``tests/cases/address_map_old_sets.args``), the
+check fails at every granularity with ``bank 0 reaches 64 of 256 sets``, and the region no longer
+rebuilds from bank, set and tag. This is the case of the design review's finding DR8.

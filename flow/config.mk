@@ -1,0 +1,42 @@
+# Layout settings for dte on ASAP7, by stage of the flow
+# DTE_ROOT (the project's root) and DTE_NETLIST (the synthesized netlist) come from flow/flow.mk.
+
+export DESIGN_NAME = dte
+export DESIGN_NICKNAME = dte
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(DTE_NETLIST)
+export SDC_FILE = $(DTE_ROOT)/constraints/dte_func.sdc
+
+# Libraries: slow corner for setup, fast for hold, macros' typical views in both
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+DTE_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(DTE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DTE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The core holds the cells and macros at 52%, square; scan flops are swapped in after it.
+export CORE_UTILIZATION ?= 52
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(DTE_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(DTE_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DTE_ROOT)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(DTE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(DTE_ROOT)/flow/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DTE_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# Routing layers: signals on M2 to M7, M8 and M9 for the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,86 @@
+# Macro placement: bank groups in the corners, queue SRAMs in the south spine
+
+source [file join [file dirname [info script]] plan.tcl]
+
+lassign [::plan::core] core_lx core_ly core_ux core_uy
+lassign [::plan::master_size $::plan::bank_master] bank_width bank_height
+set group_width [::plan::group_width]
+set channel $::plan::bank_channel
+
+set banks [::plan::instances_of $::plan::bank_master]
+set bank_count [llength $banks]
+if {$bank_count % 4 != 0 || ($bank_count / 4) % 2 != 0} {
+  utl::error FLW 901 "expected banks in four groups of pairs, found $bank_count $::plan::bank_master"
+}
+set ::plan::banks_per_group [expr {$bank_count / 4}]
+set group_width [::plan::group_width]
+if {2 * $group_width + 20.0 > $core_ux - $core_lx} {
+  utl::error FLW 902 "core width [expr {$core_ux - $core_lx}] um leaves no spine between two bank groups of $group_width um"
+}
+
+# Bank groups
+# Groups are north-west, north-east, south-west, south-east, flush with the north or south core edge.
+# In each pair the left bank is mirrored so that both pin edges face the pair's channel.
+set group_origins [list \
+  [list $core_lx [expr {$core_uy - $bank_height}]] \
+  [list [expr {$core_ux - $group_width}] [expr {$core_uy - $bank_height}]] \
+  [list $core_lx $core_ly] \
+  [list [expr {$core_ux - $group_width}] $core_ly]]
+
+set index 0
+foreach bank $banks {
+  set group [expr {$index / $::plan::banks_per_group}]
+  set slot [expr {$index % $::plan::banks_per_group}]
+  lassign [lindex $group_origins $group] group_x group_y
+  set pair [expr {$slot / 2}]
+  set x [expr {$group_x + $pair * (2 * $bank_width + $channel)}]
+  if {$slot % 2 == 0} {
+    set orientation MY
+  } else {
+    set orientation R0
+    set x [expr {$x + $bank_width + $channel}]
+  }
+  place_macro -macro_name [$bank getName] -location [list $x $group_y] -orientation $orientation
+  incr index
+}
+
+# Queue SRAMs
+# The two log-queue halves stand as a mirrored pair around a narrow channel at the middle of the
+# south spine, and the event queue stands above the right half with its pins on the same channel.
+lassign [::plan::spine] spine_lx spine_ux
+lassign [::plan::master_size $::plan::logq_master] logq_width logq_height
+set log_queues [::plan::instances_of $::plan::logq_master]
+set event_queues [::plan::instances_of $::plan::evtq_master]
+if {[llength $log_queues] != 2 || [llength $event_queues] != 1} {
+  utl::error FLW 903 "expected two $::plan::logq_master and one $::plan::evtq_master"
+}
+set middle [expr {($spine_lx + $spine_ux) / 2}]
+set queue_y [expr {$core_ly + $::plan::spine_front}]
+set left_x [expr {$middle - $::plan::queue_channel / 2 - $logq_width}]
+set right_x [expr {$middle + $::plan::queue_channel / 2}]
+place_macro -macro_name [[lindex $log_queues 0] getName] -location [list $left_x $queue_y] -orientation MY
+place_macro -macro_name [[lindex $log_queues 1] getName] -location [list $right_x $queue_y] -orientation R0
+place_macro -macro_name [[lindex $event_queues 0] getName] \
+  -location [list $right_x [expr {$queue_y + $logq_height + 2 * $::plan::macro_halo}]] -orientation R0
+
+foreach inst [concat $banks $log_queues $event_queues] {
+  $inst setPlacementStatus FIRM
+}
+
+# Soft blockages at the bank channel mouths
+# They keep band logic out of the strip where each channel's wires leave for the centre; buffers may
+# still be legalized there.
+lassign [::plan::band] band_ly band_uy
+foreach group_origin $group_origins {
+  lassign $group_origin group_x group_y
+  for {set pair 0} {$pair < $::plan::banks_per_group / 2} {incr pair} {
+    set channel_lx [expr {$group_x + $pair * (2 * $bank_width + $channel) + $bank_width}]
+    set channel_ux [expr {$channel_lx + $channel}]
+    if {$group_y > $core_ly} {
+      set mouth [list $channel_lx [expr {$band_uy - $::plan::mouth_depth}] $channel_ux $band_uy]
+    } else {
+      set mouth [list $channel_lx $band_ly $channel_ux [expr {$band_ly + $::plan::mouth_depth}]]
+    }
+    create_blockage -region $mouth -soft
+  }
+}

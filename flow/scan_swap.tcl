@@ -1,0 +1,46 @@
+# Scan flops: each DFFHQN becomes the SDFH of its size and threshold
+# SDFH stores what DFFHQN stores while SE is low (QN is the inverse of D), so D, CLK and QN keep
+# their nets. SE goes to scan_en, and SI holds the flop's own QN until the chains are stitched
+# after the first global placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_en [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> size vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL" || $scan_master eq ""} {
+    utl::error FLW 910 "no scan flop for $master_name"
+  }
+  set name [$inst getName]
+  foreach pin {D CLK QN} {
+    set net($pin) [[$inst findITerm $pin] getNet]
+  }
+  if {$net(QN) eq "NULL" || $net(QN) eq ""} {
+    set net(QN) [odb::dbNet_create $block ${name}_qn]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  foreach pin {D CLK QN} {
+    [$scan_flop findITerm $pin] connect $net($pin)
+  }
+  [$scan_flop findITerm SE] connect $scan_en
+  [$scan_flop findITerm SI] connect $net(QN)
+  incr swapped
+}
+
+set left 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr left
+  }
+}
+if {$left > 0} {
+  utl::error FLW 911 "$left flops have no scan twin"
+}
+utl::info FLW 912 "$swapped flops swapped to scan flops"

@@ -1,6 +1,7 @@
-// Acknowledge crossbar: a 6-entry landing FIFO for each bank and a round-robin arbiter for each port.
-// A bank writes its landing FIFO only while it holds a credit. Each cycle every port's arbiter takes one
-// landing FIFO head addressed to it into that port's acknowledge buffer, and the FIFO's credit goes back.
+// Acknowledge crossbar: a 6-entry landing FIFO for each bank and two round-robin arbiters for each port.
+// A bank writes its landing FIFO only while it holds a credit. Each cycle a port's two arbiters take one landing
+// FIFO head addressed to it from an even bank and one from an odd bank into that port's acknowledge buffer, and
+// each FIFO that was popped gets its credit back.
 module dte_ack_xbar #(
   parameter int NUM_BANKS = 16
 ) (
@@ -13,9 +14,9 @@ module dte_ack_xbar #(
   input  dte_pkg::bank_ack_t [NUM_BANKS-1:0] bank_ack,
   output logic [NUM_BANKS-1:0] bank_credit,
 
-  // ingress acknowledge buffers, source tag and status [2:0]
-  output logic [7:0] landed_valid,
-  output logic [7:0][14:0] landed_data
+  // ingress acknowledge buffers, from even and odd banks, source tag and status [2:0]
+  output logic [7:0][1:0] landed_valid,
+  output logic [7:0][1:0][14:0] landed_data
 );
 
   import dte_pkg::*;
@@ -37,7 +38,7 @@ module dte_ack_xbar #(
     logic [NUM_BANKS-1:0] choice;
     masked = request & ~((NUM_BANKS'(1) << pointer) - NUM_BANKS'(1));
     choice = masked != '0 ? masked : request;
-    for (int index = NUM_BANKS - 1; index >= 0; index--) begin
+    for (int index = 0; index < NUM_BANKS; index++) begin
       if (choice[index]) begin
         return 4'(index);
       end
@@ -52,8 +53,8 @@ module dte_ack_xbar #(
   logic [NUM_BANKS-1:0] head_valid;
   logic [NUM_BANKS-1:0][PORT_W-1:0] head_port;
   logic [NUM_BANKS-1:0][14:0] head_data;
-  logic [7:0][NUM_BANKS-1:0] request;
-  logic [7:0][3:0] chosen;
+  logic [7:0][1:0][NUM_BANKS-1:0] request;
+  logic [7:0][1:0][3:0] chosen;
   logic [NUM_BANKS-1:0] pop;
 
   // landing FIFOs
@@ -104,34 +105,38 @@ module dte_ack_xbar #(
     end
   end
 
-  // port arbiters
+  // port arbiters, one over the even banks and one over the odd banks
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        request[port][bank] = head_valid[bank] && head_port[bank] == PORT_W'(port);
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          request[port][half][bank] = bank % 2 == half && head_valid[bank] && head_port[bank] == PORT_W'(port);
+        end
       end
     end
   end
 
   for (genvar port = 0; port < 8; port++) begin : arbiter
-    logic [3:0] pointer;
+    for (genvar half = 0; half < 2; half++) begin : side
+      logic [3:0] pointer;
 
-    assign chosen[port] = round_robin(request[port], pointer);
-    assign landed_valid[port] = |request[port];
-    assign landed_data[port] = head_data[chosen[port]];
+      assign chosen[port][half] = round_robin(request[port][half], pointer);
+      assign landed_valid[port][half] = |request[port][half];
+      assign landed_data[port][half] = head_data[chosen[port][half]];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pointer <= '0;
-      end else if (landed_valid[port]) begin
-        pointer <= chosen[port] == 4'(NUM_BANKS - 1) ? 4'd0 : chosen[port] + 4'd1;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pointer <= '0;
+        end else if (landed_valid[port][half]) begin
+          pointer <= chosen[port][half] == 4'(NUM_BANKS - 1) ? 4'd0 : chosen[port][half] + 4'd1;
+        end
       end
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      pop[bank] = head_valid[bank] && chosen[head_port[bank]] == 4'(bank);
+      pop[bank] = head_valid[bank] && chosen[head_port[bank]][bank % 2] == 4'(bank);
     end
   end
 

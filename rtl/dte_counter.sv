@@ -11,10 +11,10 @@ module dte_counter #(
   input  logic [NUM_BANKS-1:0] newly_dirty,
   input  logic sweep_start,
   input  logic [11:0] epoch,
-  input  logic [31:0] threshold,
+  input  logic [dte_pkg::COUNT_W-1:0] threshold,
 
-  output logic [31:0] count,
-  output logic [31:0] final_count,
+  output logic [dte_pkg::COUNT_W-1:0] count,
+  output logic [dte_pkg::COUNT_W-1:0] final_count,
 
   // threshold event
   output logic threshold_valid,

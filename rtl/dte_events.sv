@@ -29,7 +29,7 @@ module dte_events #(
   // event port
   output logic evt_valid,
   input  logic evt_ready,
-  output logic [45:0] evt_record
+  output logic [dte_pkg::EVT_W-1:0] evt_record
 );
 
   import dte_pkg::*;
@@ -43,7 +43,7 @@ module dte_events #(
     logic [SOURCES-1:0] choice;
     masked = request & ~((SOURCES'(1) << pointer) - SOURCES'(1));
     choice = masked != '0 ? masked : request;
-    for (int index = SOURCES - 1; index >= 0; index--) begin
+    for (int index = 0; index < SOURCES; index++) begin
       if (choice[index]) begin
         return 5'(index);
       end

@@ -36,7 +36,7 @@ module dte_flush #(
     logic [NUM_BANKS-1:0] choice;
     masked = request & ~((NUM_BANKS'(1) << pointer) - NUM_BANKS'(1));
     choice = masked != '0 ? masked : request;
-    for (int index = NUM_BANKS - 1; index >= 0; index--) begin
+    for (int index = 0; index < NUM_BANKS; index++) begin
       if (choice[index]) begin
         return 4'(index);
       end

@@ -34,9 +34,9 @@ module dte_ingress #(
   output dte_pkg::lookup_t send_lookup,
   input  logic [NUM_BANKS-1:0] slot_credit,
 
-  // acknowledge crossbar
-  input  logic landed_valid,
-  input  logic [14:0] landed_data,
+  // acknowledge crossbar, from even and odd banks
+  input  logic [1:0] landed_valid,
+  input  logic [1:0][14:0] landed_data,
 
   // configuration unit, used on mesh port 0 only
   output logic cfg_valid,
@@ -147,6 +147,7 @@ module dte_ingress #(
   logic head_config;
   logic head_lookup;
   logic [LINE_ADDR_W-1:0] line;
+  logic [LINE_ADDR_W-3:0] granule;
   logic [REGION_W-1:0] region;
   logic [PAGE_W-1:0] page;
   logic [3:0] in_window;
@@ -161,7 +162,8 @@ module dte_ingress #(
   assign head_lookup = !head_error && head_type == DESC_WRITE && armed;
 
   assign line = head[LINE_ADDR_W-1:0];
-  assign region = region_of_line(line, granularity);
+  assign granule = (LINE_ADDR_W-2)'(line >> (3'd2 + granularity));
+  assign region = granule[BIT_W +: REGION_W];
   assign page = line[LINE_ADDR_W-1:6];
 
   always_comb begin
@@ -177,7 +179,7 @@ module dte_ingress #(
     decoded.protected_window = |in_window;
     decoded.tag = LINE_TAG_W'(region >> (SET_SHIFT + SET_W));
     decoded.set = region[SET_SHIFT +: SET_W];
-    decoded.bit_index = bit_of_line(line, granularity);
+    decoded.bit_index = granule[BIT_W-1:0];
   end
 
   assign decoded_bank = bank_of_region(region);
@@ -252,7 +254,7 @@ module dte_ingress #(
     if (!rst_n) begin
       lookup_count <= '0;
     end else begin
-      lookup_count <= lookup_count + 5'(load_lookup) - 5'(landed_valid);
+      lookup_count <= lookup_count + 5'(load_lookup) - 5'(landed_valid[0]) - 5'(landed_valid[1]);
     end
   end
 
@@ -327,18 +329,18 @@ module dte_ingress #(
     end
   end
 
-  // acknowledge arrivals: landed, local, configuration
-  logic [2:0] arrive_valid;
-  logic [2:0][14:0] arrive_data;
+  // acknowledge arrivals: two landed, local, configuration
+  logic [3:0] arrive_valid;
+  logic [3:0][14:0] arrive_data;
   logic [2:0] local_status;
 
   assign local_status = head_error ? 3'(1 << ST_ERROR) : 3'b000;
-  assign arrive_valid[0] = landed_valid;
-  assign arrive_data[0] = landed_data;
-  assign arrive_valid[1] = pop && !head_lookup && !head_config;
-  assign arrive_data[1] = {head[57:46], local_status};
-  assign arrive_valid[2] = CONFIG_PORT && cfg_ack_valid;
-  assign arrive_data[2] = cfg_ack_data;
+  assign arrive_valid[1:0] = landed_valid;
+  assign arrive_data[1:0] = landed_data;
+  assign arrive_valid[2] = pop && !head_lookup && !head_config;
+  assign arrive_data[2] = {head[57:46], local_status};
+  assign arrive_valid[3] = CONFIG_PORT && cfg_ack_valid;
+  assign arrive_data[3] = cfg_ack_data;
 
   // acknowledge store, a FIFO behind the output pair
   logic [14:0] store [STORE_DEPTH];
@@ -350,28 +352,28 @@ module dte_ingress #(
   logic [14:0] head_ack;
   logic direct;
   logic [1:0] first_arrival;
-  logic [2:0] to_store;
-  logic [2:0][3:0] store_slot;
-  logic [1:0] store_added;
+  logic [3:0] to_store;
+  logic [3:0][3:0] store_slot;
+  logic [2:0] store_added;
   logic store_pop;
   logic in_valid;
   logic [14:0] in_data;
 
-  function automatic logic [3:0] store_step(input logic [3:0] position, input logic [1:0] amount);
+  function automatic logic [3:0] store_step(input logic [3:0] position, input logic [2:0] amount);
     logic [4:0] sum;
     sum = 5'(position) + 5'(amount);
     return sum >= 5'(STORE_DEPTH) ? 4'(sum - 5'(STORE_DEPTH)) : sum[3:0];
   endfunction
 
   assign direct = !skid_valid && store_count == 4'd0;
-  assign first_arrival = arrive_valid[0] ? 2'd0 : arrive_valid[1] ? 2'd1 : 2'd2;
+  assign first_arrival = arrive_valid[0] ? 2'd0 : arrive_valid[1] ? 2'd1 : arrive_valid[2] ? 2'd2 : 2'd3;
 
   always_comb begin
     store_added = '0;
-    for (int source = 0; source < 3; source++) begin
+    for (int source = 0; source < 4; source++) begin
       to_store[source] = arrive_valid[source] && !(direct && first_arrival == 2'(source));
       store_slot[source] = store_step(store_write, store_added);
-      store_added = store_added + 2'(to_store[source]);
+      store_added = store_added + 3'(to_store[source]);
     end
   end
 
@@ -380,7 +382,7 @@ module dte_ingress #(
   assign in_data = store_count != 4'd0 ? store[store_read] : arrive_data[first_arrival];
 
   always_ff @(posedge work_clk) begin
-    for (int source = 0; source < 3; source++) begin
+    for (int source = 0; source < 4; source++) begin
       if (to_store[source]) begin
         store[store_slot[source]] <= arrive_data[source];
       end
@@ -394,7 +396,7 @@ module dte_ingress #(
       store_count <= '0;
     end else begin
       store_write <= store_step(store_write, store_added);
-      store_read <= store_step(store_read, 2'(store_pop));
+      store_read <= store_step(store_read, 3'(store_pop));
       store_count <= store_count + 4'(store_added) - 4'(store_pop);
     end
   end

@@ -40,7 +40,7 @@ module dte_req_xbar #(
     logic [7:0] choice;
     masked = request & ~((8'd1 << pointer) - 8'd1);
     choice = masked != 8'd0 ? masked : request;
-    for (int index = 7; index >= 0; index--) begin
+    for (int index = 0; index < 8; index++) begin
       if (choice[index]) begin
         return 3'(index);
       end

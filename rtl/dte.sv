@@ -1,0 +1,589 @@
+// Top of the dirty-tracking engine: eight observation ports, the request crossbar, the bitmap banks, the
+// acknowledge crossbar, and the configuration, counter, flush and event units around them.
+module dte #(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+  input  logic [dte_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [dte_pkg::SCAN_CHAINS-1:0] scan_out,
+
+  input  logic dma0_req_valid,
+  output logic dma0_req_ready,
+  input  logic [63:0] dma0_req_desc,
+  output logic dma0_ack_valid,
+  input  logic dma0_ack_ready,
+  output logic [15:0] dma0_ack_data,
+
+  input  logic dma1_req_valid,
+  output logic dma1_req_ready,
+  input  logic [63:0] dma1_req_desc,
+  output logic dma1_ack_valid,
+  input  logic dma1_ack_ready,
+  output logic [15:0] dma1_ack_data,
+
+  input  logic dma2_req_valid,
+  output logic dma2_req_ready,
+  input  logic [63:0] dma2_req_desc,
+  output logic dma2_ack_valid,
+  input  logic dma2_ack_ready,
+  output logic [15:0] dma2_ack_data,
+
+  input  logic dma3_req_valid,
+  output logic dma3_req_ready,
+  input  logic [63:0] dma3_req_desc,
+  output logic dma3_ack_valid,
+  input  logic dma3_ack_ready,
+  output logic [15:0] dma3_ack_data,
+
+  input  logic mesh0_req_valid,
+  output logic mesh0_req_ready,
+  input  logic [63:0] mesh0_req_desc,
+  output logic mesh0_ack_valid,
+  input  logic mesh0_ack_ready,
+  output logic [15:0] mesh0_ack_data,
+
+  input  logic mesh1_req_valid,
+  output logic mesh1_req_ready,
+  input  logic [63:0] mesh1_req_desc,
+  output logic mesh1_ack_valid,
+  input  logic mesh1_ack_ready,
+  output logic [15:0] mesh1_ack_data,
+
+  input  logic mesh2_req_valid,
+  output logic mesh2_req_ready,
+  input  logic [63:0] mesh2_req_desc,
+  output logic mesh2_ack_valid,
+  input  logic mesh2_ack_ready,
+  output logic [15:0] mesh2_ack_data,
+
+  input  logic mesh3_req_valid,
+  output logic mesh3_req_ready,
+  input  logic [63:0] mesh3_req_desc,
+  output logic mesh3_ack_valid,
+  input  logic mesh3_ack_ready,
+  output logic [15:0] mesh3_ack_data,
+
+  output logic log_valid,
+  input  logic log_ready,
+  output logic [127:0] log_record,
+
+  output logic evt_valid,
+  input  logic evt_ready,
+  output logic [45:0] evt_record
+);
+
+  import dte_pkg::*;
+
+  // The chains are stitched after placement, which connects scan_in and scan_out.
+  logic [SCAN_CHAINS-1:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
+  assign scan_out = '0;
+
+  // configuration state
+  logic accept_enable;
+  logic armed;
+  logic [2:0] granularity;
+  logic [3:0] window_enable;
+  logic [3:0][39:0] window_base;
+  logic [3:0][39:0] window_limit;
+  logic [NUM_PORTS-1:0] port_quiet;
+  logic [11:0] epoch;
+  logic sweep_start;
+  logic [31:0] threshold;
+
+  // configuration packets, mesh port 0 only
+  logic cfg_valid;
+  logic cfg_write;
+  logic [7:0] cfg_register;
+  logic [31:0] cfg_data;
+  logic [11:0] cfg_source_tag;
+  logic cfg_ack_valid;
+  logic [14:0] cfg_ack_data;
+  logic [7:0] unused_cfg_valid;
+  logic [7:0] unused_cfg_write;
+  logic [7:0][7:0] unused_cfg_register;
+  logic [7:0][31:0] unused_cfg_data;
+  logic [7:0][11:0] unused_cfg_source_tag;
+
+  // ingress to the request crossbar
+  logic [7:0] send_valid;
+  logic [7:0][3:0] send_bank;
+  lookup_t [7:0] send_lookup;
+  logic [7:0][NUM_BANKS-1:0] slot_credit;
+
+  // acknowledge crossbar to the ingress
+  logic [7:0][1:0] landed_valid;
+  logic [7:0][1:0][14:0] landed_data;
+
+  // banks
+  logic [NUM_BANKS-1:0] bank_req_valid;
+  lookup_t [NUM_BANKS-1:0] bank_req_lookup;
+  logic [NUM_BANKS-1:0] bank_req_credit;
+  logic [NUM_BANKS-1:0] bank_req_pending;
+  logic [NUM_BANKS-1:0] bank_ack_valid;
+  bank_ack_t [NUM_BANKS-1:0] bank_ack;
+  logic [NUM_BANKS-1:0] bank_ack_credit;
+  logic [NUM_BANKS-1:0] newly_dirty;
+  logic [NUM_BANKS-1:0] rec_valid;
+  log_record_t [NUM_BANKS-1:0] rec;
+  logic [NUM_BANKS-1:0] rec_ready;
+  logic [NUM_BANKS-1:0] dg_valid;
+  logic [NUM_BANKS-1:0][39:0] dg_page;
+  logic [NUM_BANKS-1:0] dg_ready;
+  logic [NUM_BANKS-1:0] init_done;
+  logic [NUM_BANKS-1:0] sweep_busy;
+  logic [NUM_BANKS-1:0] unused_bank_idle;
+
+  // counter, flush and events
+  logic [31:0] count;
+  logic [31:0] final_count;
+  logic threshold_valid;
+  logic [43:0] threshold_event;
+  logic threshold_ready;
+  logic old_records_sent;
+  logic read_event_valid;
+  logic [43:0] read_event;
+  logic read_event_ready;
+  logic close_event_valid;
+  logic [43:0] close_event;
+  logic close_event_ready;
+
+  // observation ports, DMA on the west edge and mesh on the east edge
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (0)
+  ) u_ingress_dma0 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (dma0_req_valid),
+    .req_ready      (dma0_req_ready),
+    .req_desc       (dma0_req_desc),
+    .ack_valid      (dma0_ack_valid),
+    .ack_ready      (dma0_ack_ready),
+    .ack_data       (dma0_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[0]),
+    .send_valid     (send_valid[0]),
+    .send_bank      (send_bank[0]),
+    .send_lookup    (send_lookup[0]),
+    .slot_credit    (slot_credit[0]),
+    .landed_valid   (landed_valid[0]),
+    .landed_data    (landed_data[0]),
+    .cfg_valid      (unused_cfg_valid[0]),
+    .cfg_write      (unused_cfg_write[0]),
+    .cfg_register   (unused_cfg_register[0]),
+    .cfg_data       (unused_cfg_data[0]),
+    .cfg_source_tag (unused_cfg_source_tag[0]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (1)
+  ) u_ingress_dma1 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (dma1_req_valid),
+    .req_ready      (dma1_req_ready),
+    .req_desc       (dma1_req_desc),
+    .ack_valid      (dma1_ack_valid),
+    .ack_ready      (dma1_ack_ready),
+    .ack_data       (dma1_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[1]),
+    .send_valid     (send_valid[1]),
+    .send_bank      (send_bank[1]),
+    .send_lookup    (send_lookup[1]),
+    .slot_credit    (slot_credit[1]),
+    .landed_valid   (landed_valid[1]),
+    .landed_data    (landed_data[1]),
+    .cfg_valid      (unused_cfg_valid[1]),
+    .cfg_write      (unused_cfg_write[1]),
+    .cfg_register   (unused_cfg_register[1]),
+    .cfg_data       (unused_cfg_data[1]),
+    .cfg_source_tag (unused_cfg_source_tag[1]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (2)
+  ) u_ingress_dma2 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (dma2_req_valid),
+    .req_ready      (dma2_req_ready),
+    .req_desc       (dma2_req_desc),
+    .ack_valid      (dma2_ack_valid),
+    .ack_ready      (dma2_ack_ready),
+    .ack_data       (dma2_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[2]),
+    .send_valid     (send_valid[2]),
+    .send_bank      (send_bank[2]),
+    .send_lookup    (send_lookup[2]),
+    .slot_credit    (slot_credit[2]),
+    .landed_valid   (landed_valid[2]),
+    .landed_data    (landed_data[2]),
+    .cfg_valid      (unused_cfg_valid[2]),
+    .cfg_write      (unused_cfg_write[2]),
+    .cfg_register   (unused_cfg_register[2]),
+    .cfg_data       (unused_cfg_data[2]),
+    .cfg_source_tag (unused_cfg_source_tag[2]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (3)
+  ) u_ingress_dma3 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (dma3_req_valid),
+    .req_ready      (dma3_req_ready),
+    .req_desc       (dma3_req_desc),
+    .ack_valid      (dma3_ack_valid),
+    .ack_ready      (dma3_ack_ready),
+    .ack_data       (dma3_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[3]),
+    .send_valid     (send_valid[3]),
+    .send_bank      (send_bank[3]),
+    .send_lookup    (send_lookup[3]),
+    .slot_credit    (slot_credit[3]),
+    .landed_valid   (landed_valid[3]),
+    .landed_data    (landed_data[3]),
+    .cfg_valid      (unused_cfg_valid[3]),
+    .cfg_write      (unused_cfg_write[3]),
+    .cfg_register   (unused_cfg_register[3]),
+    .cfg_data       (unused_cfg_data[3]),
+    .cfg_source_tag (unused_cfg_source_tag[3]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (4)
+  ) u_ingress_mesh0 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (mesh0_req_valid),
+    .req_ready      (mesh0_req_ready),
+    .req_desc       (mesh0_req_desc),
+    .ack_valid      (mesh0_ack_valid),
+    .ack_ready      (mesh0_ack_ready),
+    .ack_data       (mesh0_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[4]),
+    .send_valid     (send_valid[4]),
+    .send_bank      (send_bank[4]),
+    .send_lookup    (send_lookup[4]),
+    .slot_credit    (slot_credit[4]),
+    .landed_valid   (landed_valid[4]),
+    .landed_data    (landed_data[4]),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_register   (cfg_register),
+    .cfg_data       (cfg_data),
+    .cfg_source_tag (cfg_source_tag),
+    .cfg_ack_valid  (cfg_ack_valid),
+    .cfg_ack_data   (cfg_ack_data)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (5)
+  ) u_ingress_mesh1 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (mesh1_req_valid),
+    .req_ready      (mesh1_req_ready),
+    .req_desc       (mesh1_req_desc),
+    .ack_valid      (mesh1_ack_valid),
+    .ack_ready      (mesh1_ack_ready),
+    .ack_data       (mesh1_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[5]),
+    .send_valid     (send_valid[5]),
+    .send_bank      (send_bank[5]),
+    .send_lookup    (send_lookup[5]),
+    .slot_credit    (slot_credit[5]),
+    .landed_valid   (landed_valid[5]),
+    .landed_data    (landed_data[5]),
+    .cfg_valid      (unused_cfg_valid[5]),
+    .cfg_write      (unused_cfg_write[5]),
+    .cfg_register   (unused_cfg_register[5]),
+    .cfg_data       (unused_cfg_data[5]),
+    .cfg_source_tag (unused_cfg_source_tag[5]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (6)
+  ) u_ingress_mesh2 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (mesh2_req_valid),
+    .req_ready      (mesh2_req_ready),
+    .req_desc       (mesh2_req_desc),
+    .ack_valid      (mesh2_ack_valid),
+    .ack_ready      (mesh2_ack_ready),
+    .ack_data       (mesh2_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[6]),
+    .send_valid     (send_valid[6]),
+    .send_bank      (send_bank[6]),
+    .send_lookup    (send_lookup[6]),
+    .slot_credit    (slot_credit[6]),
+    .landed_valid   (landed_valid[6]),
+    .landed_data    (landed_data[6]),
+    .cfg_valid      (unused_cfg_valid[6]),
+    .cfg_write      (unused_cfg_write[6]),
+    .cfg_register   (unused_cfg_register[6]),
+    .cfg_data       (unused_cfg_data[6]),
+    .cfg_source_tag (unused_cfg_source_tag[6]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  dte_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .PORT_INDEX (7)
+  ) u_ingress_mesh3 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (mesh3_req_valid),
+    .req_ready      (mesh3_req_ready),
+    .req_desc       (mesh3_req_desc),
+    .ack_valid      (mesh3_ack_valid),
+    .ack_ready      (mesh3_ack_ready),
+    .ack_data       (mesh3_ack_data),
+    .accept_enable  (accept_enable),
+    .armed          (armed),
+    .granularity    (granularity),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_limit   (window_limit),
+    .quiet          (port_quiet[7]),
+    .send_valid     (send_valid[7]),
+    .send_bank      (send_bank[7]),
+    .send_lookup    (send_lookup[7]),
+    .slot_credit    (slot_credit[7]),
+    .landed_valid   (landed_valid[7]),
+    .landed_data    (landed_data[7]),
+    .cfg_valid      (unused_cfg_valid[7]),
+    .cfg_write      (unused_cfg_write[7]),
+    .cfg_register   (unused_cfg_register[7]),
+    .cfg_data       (unused_cfg_data[7]),
+    .cfg_source_tag (unused_cfg_source_tag[7]),
+    .cfg_ack_valid  (1'b0),
+    .cfg_ack_data   (15'd0)
+  );
+
+  // centre
+  dte_req_xbar #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_req_xbar (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .send_valid   (send_valid),
+    .send_bank    (send_bank),
+    .send_lookup  (send_lookup),
+    .slot_credit  (slot_credit),
+    .bank_valid   (bank_req_valid),
+    .bank_lookup  (bank_req_lookup),
+    .bank_credit  (bank_req_credit),
+    .bank_pending (bank_req_pending)
+  );
+
+  dte_ack_xbar #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_ack_xbar (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .bank_valid   (bank_ack_valid),
+    .bank_ack     (bank_ack),
+    .bank_credit  (bank_ack_credit),
+    .landed_valid (landed_valid),
+    .landed_data  (landed_data)
+  );
+
+  dte_config #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_config (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .cfg_valid         (cfg_valid),
+    .cfg_write         (cfg_write),
+    .cfg_register      (cfg_register),
+    .cfg_data          (cfg_data),
+    .cfg_source_tag    (cfg_source_tag),
+    .cfg_ack_valid     (cfg_ack_valid),
+    .cfg_ack_data      (cfg_ack_data),
+    .accept_enable     (accept_enable),
+    .armed             (armed),
+    .granularity       (granularity),
+    .window_enable     (window_enable),
+    .window_base       (window_base),
+    .window_limit      (window_limit),
+    .port_quiet        (port_quiet),
+    .epoch             (epoch),
+    .sweep_start       (sweep_start),
+    .init_done         (init_done),
+    .sweep_busy        (sweep_busy),
+    .threshold         (threshold),
+    .count             (count),
+    .final_count       (final_count),
+    .threshold_waiting (threshold_valid),
+    .old_records_sent  (old_records_sent),
+    .read_event_valid  (read_event_valid),
+    .read_event        (read_event),
+    .read_event_ready  (read_event_ready),
+    .close_event_valid (close_event_valid),
+    .close_event       (close_event),
+    .close_event_ready (close_event_ready)
+  );
+
+  dte_counter #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_counter (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .newly_dirty     (newly_dirty),
+    .sweep_start     (sweep_start),
+    .epoch           (epoch),
+    .threshold       (threshold),
+    .count           (count),
+    .final_count     (final_count),
+    .threshold_valid (threshold_valid),
+    .threshold_event (threshold_event),
+    .threshold_ready (threshold_ready)
+  );
+
+  // bitmap banks, four groups of four in the corners
+  for (genvar index = 0; index < NUM_BANKS; index++) begin : u_bank
+    dte_bank #(
+      .NUM_BANKS  (NUM_BANKS),
+      .BANK_INDEX (index)
+    ) bank (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .req_valid   (bank_req_valid[index]),
+      .req_lookup  (bank_req_lookup[index]),
+      .req_credit  (bank_req_credit[index]),
+      .req_pending (bank_req_pending[index]),
+      .ack_valid   (bank_ack_valid[index]),
+      .ack         (bank_ack[index]),
+      .ack_credit  (bank_ack_credit[index]),
+      .newly_dirty (newly_dirty[index]),
+      .rec_valid   (rec_valid[index]),
+      .rec         (rec[index]),
+      .rec_ready   (rec_ready[index]),
+      .dg_valid    (dg_valid[index]),
+      .dg_page     (dg_page[index]),
+      .dg_ready    (dg_ready[index]),
+      .epoch       (epoch),
+      .sweep_start (sweep_start),
+      .init_done   (init_done[index]),
+      .sweep_busy  (sweep_busy[index]),
+      .idle        (unused_bank_idle[index])
+    );
+  end
+
+  // south spine
+  dte_flush #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_flush (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .rec_valid        (rec_valid),
+    .rec              (rec),
+    .rec_ready        (rec_ready),
+    .sweep_start      (sweep_start),
+    .sweep_busy       (sweep_busy),
+    .old_records_sent (old_records_sent),
+    .log_valid        (log_valid),
+    .log_ready        (log_ready),
+    .log_record       (log_record)
+  );
+
+  dte_events #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_events (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .dg_valid          (dg_valid),
+    .dg_page           (dg_page),
+    .dg_ready          (dg_ready),
+    .read_event_valid  (read_event_valid),
+    .read_event        (read_event),
+    .read_event_ready  (read_event_ready),
+    .threshold_valid   (threshold_valid),
+    .threshold_event   (threshold_event),
+    .threshold_ready   (threshold_ready),
+    .close_event_valid (close_event_valid),
+    .close_event       (close_event),
+    .close_event_ready (close_event_ready),
+    .evt_valid         (evt_valid),
+    .evt_ready         (evt_ready),
+    .evt_record        (evt_record)
+  );
+
+endmodule

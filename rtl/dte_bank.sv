@@ -114,6 +114,7 @@ module dte_bank #(
   logic stage_lookup;
   logic stage_sweep;
   lookup_t stage_request;
+  logic stage_same_set;
 
   logic bypass;
   line_fields_t old_line;
@@ -131,13 +132,19 @@ module dte_bank #(
   logic lookup_record;
   logic sweep_record;
   logic downgrade;
-  line_fields_t new_line;
   record_fields_t old_record;
   logic [REGION_W+BIT_W-1:0] request_granule;
   logic [PAGE_W-1:0] request_page;
 
   logic wb_valid;
   logic [SET_W-1:0] wb_set;
+  logic wb_lookup;
+  logic wb_hit;
+  logic wb_parity;
+  logic [GRAN_W-1:0] wb_gran;
+  logic [LINE_TAG_W-1:0] wb_tag;
+  logic [BIT_W-1:0] wb_bit_index;
+  logic [63:0] wb_old_bitmap;
   line_fields_t wb_line;
 
   logic [PORT_W-1:0] ack_port;
@@ -263,17 +270,15 @@ module dte_bank #(
     end
   end
 
+  // The bypass select is compared here, one cycle early, so that it is settled before the SRAM data.
   always_ff @(posedge bank_clk) begin
-    if (issue_lookup) begin
-      stage_request <= fifo_head;
-    end
-    if (issue_sweep) begin
-      stage_request.set <= sweep_set;
-    end
+    stage_request <= fifo_head;
+    stage_request.set <= read_set;
+    stage_same_set <= (read_set == stage_request.set);
   end
 
   // masks of the request
-  assign bit_mask = 64'(stage_lookup) << stage_request.bit_index;
+  assign bit_mask = 64'd1 << stage_request.bit_index;
   assign page_ignore = BIT_W'(4'hF >> stage_request.gran);
 
   always_comb begin
@@ -285,7 +290,7 @@ module dte_bank #(
   // read and test
   // Everything below settles in the cycle in which the read returns, so the request's masks and page
   // number are built from the read stage in parallel with the SRAM access.
-  assign bypass = wb_valid && (wb_set == stage_request.set);
+  assign bypass = wb_valid && stage_same_set;
   assign old_line = bypass ? wb_line : line_fields_t'(sram_read_line[FIELDS_W-1:0]);
 
   assign tag_match = (old_line.tag == stage_request.tag);
@@ -300,13 +305,6 @@ module dte_bank #(
   assign lookup_record = stage_lookup && old_line.valid && !line_match;
   assign sweep_record = stage_sweep && old_line.valid && !epoch_match;
   assign downgrade = stage_lookup && stage_request.protected_window && !(line_hit && !page_was_clean);
-
-  // new line
-  assign new_line.valid = stage_lookup;
-  assign new_line.parity = epoch_local[0];
-  assign new_line.gran = stage_request.gran;
-  assign new_line.tag = stage_request.tag;
-  assign new_line.bitmap = ({64{line_hit}} & old_line.bitmap) | bit_mask;
 
   // displaced line as a record
   assign old_record.kind = epoch_match ? LOG_EVICTION : LOG_HARVEST;
@@ -330,12 +328,24 @@ module dte_bank #(
     end
   end
 
+  // The new bitmap is merged one cycle late, from the old bitmap and the hit, to keep the 64-bit fanout
+  // of the hit off the read path. Sweep and initialization leave an invalid, empty line.
   always_ff @(posedge bank_clk) begin
-    if (init_active || stage_lookup || stage_sweep) begin
-      wb_set <= init_active ? init_set : stage_request.set;
-      wb_line <= new_line;
-    end
+    wb_set <= init_active ? init_set : stage_request.set;
+    wb_lookup <= stage_lookup;
+    wb_hit <= line_hit;
+    wb_parity <= epoch_local[0];
+    wb_gran <= stage_request.gran;
+    wb_tag <= stage_request.tag;
+    wb_bit_index <= stage_request.bit_index;
+    wb_old_bitmap <= old_line.bitmap;
   end
+
+  assign wb_line.valid = wb_lookup;
+  assign wb_line.parity = wb_parity;
+  assign wb_line.gran = wb_gran;
+  assign wb_line.tag = wb_tag;
+  assign wb_line.bitmap = ({64{wb_hit}} & wb_old_bitmap) | (64'(wb_lookup) << wb_bit_index);
 
   // acknowledge and count
   always_ff @(posedge bank_clk) begin
@@ -350,11 +360,9 @@ module dte_bank #(
   end
 
   always_ff @(posedge bank_clk) begin
-    if (stage_lookup) begin
-      ack_port <= stage_request.port;
-      ack_source_tag <= stage_request.source_tag;
-      ack_protected <= stage_request.protected_window;
-    end
+    ack_port <= stage_request.port;
+    ack_source_tag <= stage_request.source_tag;
+    ack_protected <= stage_request.protected_window;
   end
 
   assign ack.port = ack_port;

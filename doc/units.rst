@@ -62,8 +62,9 @@ bank pops its FIFO. Moving a slot returns that slot's credit to its port as a re
 Acknowledge crossbar (``dte_ack_xbar``)
 ---------------------------------------
 
-Each bank has a 6-entry landing FIFO here (A6), and the bank starts with 6 landing credits. Each port has two
-round-robin arbiters, one over the even banks and one over the odd banks, and each takes one landing FIFO
+Each bank has a 6-entry landing FIFO here (A6), and the bank starts with 6 landing credits. The FIFO's head
+is a register of its own that holds the port already decoded, so the arbiters start from flops and the
+five entries behind it refill it. Each port has two round-robin arbiters, one over the even banks and one over the odd banks, and each takes one landing FIFO
 head addressed to that port per cycle (A7). A popped FIFO returns one credit to its bank. With one arbiter
 for each port, landing FIFO heads for a busy port block the acknowledges behind them, and the RTL gave 6.5
 lookups a cycle with saturated ports and all hits; with two arbiters it gives 7.6, as the cycle model does.

@@ -32,43 +32,46 @@ module dte_ack_xbar #(
     end
   end
 
-  // first requesting bank at or after the pointer
-  function automatic logic [3:0] round_robin(input logic [NUM_BANKS-1:0] request, input logic [3:0] pointer);
-    logic [NUM_BANKS-1:0] masked;
-    logic [NUM_BANKS-1:0] choice;
-    masked = request & ~((NUM_BANKS'(1) << pointer) - NUM_BANKS'(1));
-    choice = masked != '0 ? masked : request;
-    for (int index = 0; index < NUM_BANKS; index++) begin
-      if (choice[index]) begin
-        return 4'(index);
-      end
-    end
-    return 4'd0;
+  // lowest set bit
+  function automatic logic [NUM_BANKS-1:0] lowest(input logic [NUM_BANKS-1:0] vector);
+    return vector & (~vector + NUM_BANKS'(1));
   endfunction
 
-  function automatic logic [2:0] fifo_step(input logic [2:0] position);
-    return position == 3'(DEPTH - 1) ? 3'd0 : position + 3'd1;
+  function automatic logic [2:0] body_step(input logic [2:0] position);
+    return position == 3'(DEPTH - 2) ? 3'd0 : position + 3'd1;
   endfunction
 
   logic [NUM_BANKS-1:0] head_valid;
-  logic [NUM_BANKS-1:0][PORT_W-1:0] head_port;
+  logic [NUM_BANKS-1:0][7:0] head_port;
   logic [NUM_BANKS-1:0][14:0] head_data;
   logic [7:0][1:0][NUM_BANKS-1:0] request;
-  logic [7:0][1:0][3:0] chosen;
+  logic [7:0][1:0][NUM_BANKS-1:0] grant;
   logic [NUM_BANKS-1:0] pop;
 
-  // landing FIFOs
+  // Landing FIFOs. The head entry is a register of its own with the port decoded, so that the port arbiters
+  // start from flops; the other five entries sit behind it.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : slice
     logic slice_clk;
     logic slice_enable;
-    logic [PORT_W-1:0] entry_port [DEPTH];
-    logic [14:0] entry_data [DEPTH];
+    logic [PORT_W-1:0] body_port [DEPTH - 1];
+    logic [14:0] body_data [DEPTH - 1];
     logic [2:0] write_index;
     logic [2:0] read_index;
-    logic [2:0] count;
+    logic [2:0] body_count;
+    logic [14:0] arriving;
+    logic head_free;
+    logic to_head;
+    logic refill;
+    logic entry_valid;
+    logic [7:0] entry_port;
+    logic [14:0] entry_data;
+
+    assign head_valid[bank] = entry_valid;
+    assign head_port[bank] = entry_port;
+    assign head_data[bank] = entry_data;
 
     // The slice clock runs for an arriving acknowledge and while one waits. Reset opens it too.
-    assign slice_enable = !rst_n || bank_valid[bank] || count != 3'd0;
+    assign slice_enable = !rst_n || bank_valid[bank] || entry_valid;
 
     dte_clock_gate u_gate (
       .clk         (clk),
@@ -77,30 +80,40 @@ module dte_ack_xbar #(
       .gated_clk   (slice_clk)
     );
 
-    assign head_valid[bank] = count != 3'd0;
-    assign head_port[bank] = entry_port[read_index];
-    assign head_data[bank] = entry_data[read_index];
+    assign arriving = {bank_ack[bank].data[15:4], bank_ack[bank].data[2:0]};
+    assign head_free = !entry_valid || pop[bank];
+    assign refill = head_free && body_count != 3'd0;
+    assign to_head = head_free && body_count == 3'd0 && bank_valid[bank];
 
     always_ff @(posedge slice_clk) begin
-      if (bank_valid[bank]) begin
-        entry_port[write_index] <= bank_ack[bank].port;
-        entry_data[write_index] <= {bank_ack[bank].data[15:4], bank_ack[bank].data[2:0]};
+      if (refill) begin
+        entry_port <= 8'd1 << body_port[read_index];
+        entry_data <= body_data[read_index];
+      end else if (to_head) begin
+        entry_port <= 8'd1 << bank_ack[bank].port;
+        entry_data <= arriving;
+      end
+      if (bank_valid[bank] && !to_head) begin
+        body_port[write_index] <= bank_ack[bank].port;
+        body_data[write_index] <= arriving;
       end
     end
 
     always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
+        entry_valid <= 1'b0;
         write_index <= '0;
         read_index <= '0;
-        count <= '0;
+        body_count <= '0;
       end else begin
-        if (bank_valid[bank]) begin
-          write_index <= fifo_step(write_index);
+        entry_valid <= !head_free || refill || to_head;
+        if (bank_valid[bank] && !to_head) begin
+          write_index <= body_step(write_index);
         end
-        if (pop[bank]) begin
-          read_index <= fifo_step(read_index);
+        if (refill) begin
+          read_index <= body_step(read_index);
         end
-        count <= count + 3'(bank_valid[bank]) - 3'(pop[bank]);
+        body_count <= body_count + 3'(bank_valid[bank] && !to_head) - 3'(refill);
       end
     end
   end
@@ -110,7 +123,7 @@ module dte_ack_xbar #(
     for (int port = 0; port < 8; port++) begin
       for (int half = 0; half < 2; half++) begin
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          request[port][half][bank] = bank % 2 == half && head_valid[bank] && head_port[bank] == PORT_W'(port);
+          request[port][half][bank] = bank % 2 == half && head_valid[bank] && head_port[bank][port];
         end
       end
     end
@@ -118,25 +131,35 @@ module dte_ack_xbar #(
 
   for (genvar port = 0; port < 8; port++) begin : arbiter
     for (genvar half = 0; half < 2; half++) begin : side
-      logic [3:0] pointer;
+      logic [NUM_BANKS-1:0] above;
+      logic [NUM_BANKS-1:0] masked;
 
-      assign chosen[port][half] = round_robin(request[port][half], pointer);
+      // banks above the last grant go first
+      assign masked = request[port][half] & above;
+      assign grant[port][half] = masked != '0 ? lowest(masked) : lowest(request[port][half]);
       assign landed_valid[port][half] = |request[port][half];
-      assign landed_data[port][half] = head_data[chosen[port][half]];
+
+      always_comb begin
+        landed_data[port][half] = '0;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          landed_data[port][half] = landed_data[port][half] | ({15{grant[port][half][bank]}} & head_data[bank]);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          pointer <= '0;
+          above <= '0;
         end else if (landed_valid[port][half]) begin
-          pointer <= chosen[port][half] == 4'(NUM_BANKS - 1) ? 4'd0 : chosen[port][half] + 4'd1;
+          above <= ~(grant[port][half] | (grant[port][half] - NUM_BANKS'(1)));
         end
       end
     end
   end
 
   always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      pop[bank] = head_valid[bank] && chosen[head_port[bank]][bank % 2] == 4'(bank);
+    pop = '0;
+    for (int port = 0; port < 8; port++) begin
+      pop = pop | grant[port][0] | grant[port][1];
     end
   end
 

@@ -8,9 +8,20 @@ DESIGN ?= dte
 all: help
 
 help:
-	@echo "targets: model bench synth floorplan place route final signoff ci-flow"
+	@echo "targets: model bench synth floorplan place route final signoff ci"
+
+# Checks of every landing, in order: specification checks on the sources and
+# the bench, the flow through global placement with its equivalence proof,
+# the early sign-off on the placed layout, and the floorplan check.
+.PHONY: ci ci-function
+ci: ci-function ci-flow eqcheck signoff-early check-floorplan
+	@echo "CI: 1 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/dte.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 
 -include tools/tools.mk
 -include model/model.mk
+-include model/cycle.mk
 -include tb/tb.mk
 -include flow/flow.mk

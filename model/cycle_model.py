@@ -290,7 +290,7 @@ def main():
     parser.add_argument("--banks", type=int, nargs="+", default=list(range(12, 17)))
     parser.add_argument("--bank-fifo", type=int, default=3)
     parser.add_argument("--landing-fifo", type=int, default=6)
-    parser.add_argument("--port-arbiters", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--port-arbiters", type=int, choices=(1, 2), default=2)
     parser.add_argument("--compare", default="2/2,3/2,2/6",
                         help="other bank FIFO/landing FIFO depths to print, or none")
     parser.add_argument("--newly-dirty", type=float, default=0.2)

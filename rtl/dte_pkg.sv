@@ -95,18 +95,4 @@ package dte_pkg;
     return shift;
   endfunction
 
-  function automatic logic [REGION_W-1:0] region_of_line(input logic [LINE_ADDR_W-1:0] line_addr,
-                                                         input logic [GRAN_W-1:0] gran);
-    logic [LINE_ADDR_W-1:0] granule;
-    granule = line_addr >> (2 + gran);
-    return granule[BIT_W +: REGION_W];
-  endfunction
-
-  function automatic logic [BIT_W-1:0] bit_of_line(input logic [LINE_ADDR_W-1:0] line_addr,
-                                                   input logic [GRAN_W-1:0] gran);
-    logic [LINE_ADDR_W-1:0] granule;
-    granule = line_addr >> (2 + gran);
-    return granule[BIT_W-1:0];
-  endfunction
-
 endpackage

@@ -66,8 +66,8 @@ address, mapped to its bank at 256 B granularity, and is newly dirty with probab
 Throughput
 ----------
 
-Lookups a cycle with one arbiter for each port, as the plan has it, for each bank count and each pair of
-bank FIFO and landing FIFO depths (``make model-cycle``, which runs ``python3 model/cycle_model.py``):
+Lookups a cycle with one arbiter for each port, as the plan first had it, for each bank count and each
+pair of bank FIFO and landing FIFO depths (``python3 model/cycle_model.py --port-arbiters 1``):
 
 .. list-table::
    :header-rows: 1
@@ -106,18 +106,17 @@ bank FIFO and landing FIFO depths (``make model-cycle``, which runs ``python3 mo
 With the old 2-entry buffers 16 banks reach only 4.72, short of the required 6.0, as the design review
 found (DR1). The landing FIFO loop is the one that binds: a third bank FIFO entry alone adds almost
 nothing, while 6 landing entries lift the figure by 1.8. The check asks for 6.6 at 16 banks, 10% over
-the requirement, scaled with the bank count below 16. With 3 and 6 entries the model gives 6.56, which
-meets the requirement but not that margin, and seeds 1 to 5 give 6.55 to 6.57
-(``python3 model/cycle_model.py --banks 16 --compare none --seed N``). So ``make model-cycle`` fails
-on the plan's buffers until the port side changes.
+the requirement, scaled with the bank count below 16. With one arbiter for each port, 3 and 6 entries
+give 6.56, which meets the requirement but not that margin (seeds 1 to 5 give 6.55 to 6.57,
+``python3 model/cycle_model.py --banks 16 --port-arbiters 1 --compare none --seed N``).
 
 The shortfall is not in the credit loops but in head-of-line blocking at the landing FIFOs. A landing
 FIFO head waits while its port's arbiter serves another bank, and every acknowledge behind it waits too,
-holding the bank's landing credits. Deeper landing FIFOs level off near 6.7, where 8 entries give
-6.62, 10 give 6.65 and 12 give 6.67 at 16 banks
-(``python3 model/cycle_model.py --banks 16 --landing-fifo 8 --compare 3/6,3/10,3/12``). Two arbiters for each port, one over the even banks and one over the odd banks, each
-writing the acknowledge buffer through its own write port, remove most of the blocking
-(``python3 model/cycle_model.py --port-arbiters 2``):
+holding the bank's landing credits. Deeper landing FIFOs level off near 6.7 (8 entries give 6.62, 10
+give 6.65 and 12 give 6.67 at 16 banks). So the design has two arbiters for each port, one over the even
+banks and one over the odd banks, each writing the acknowledge buffer through its own write port. This
+is the model's default and the RTL's structure, and it removes most of the blocking
+(``make model-cycle``, which runs ``python3 model/cycle_model.py``):
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ Units
        initialization and harvest sweeps
    * - ``dte_ack_xbar``
      - 1
-     - a 6-entry landing FIFO for each bank, a round-robin arbiter for each port
+     - a 6-entry landing FIFO for each bank, two round-robin arbiters for each port (even and odd banks)
    * - ``dte_flush``
      - 1
      - collects eviction and harvest records, 64-entry log queue in two 64x64 SRAMs, log port

@@ -100,6 +100,9 @@ Buffer depths follow their credit loops. A credit returns one register stage aft
 so the bank FIFO loop is 3 cycles (3 entries) and the landing FIFO loop is 5 cycles plus waiting at the
 port arbiter (6 entries). With 2-entry buffers the landing loop alone caps a bank at 0.4 lookups a cycle.
 The cycle model (see Angrboda-DTE performance) holds every hop and gives the throughput at each bank count.
+With one acknowledge arbiter for each port it gave 6.56 lookups a cycle at 16 banks, short of the 6.6 that
+the buffers are sized for, because a landing FIFO head waits while its port serves another bank. Each port
+therefore has two arbiters, one over the even banks and one over the odd banks, and the model gives 7.59.
 
 Bank pipeline
 -------------

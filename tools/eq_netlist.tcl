@@ -1,0 +1,16 @@
+# Netlist of a layout stage for the equivalence check
+# The scan outputs and the well taps are taken off a scratch copy: the RTL ties scan_out low, and
+# taps have no function.
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $::env(EQ_NETLIST)

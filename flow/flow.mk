@@ -17,7 +17,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 
-.PHONY: floorplan place layout-picture
+.PHONY: floorplan place layout-picture ci-flow check-floorplan check-floorplan-case signoff-early
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc constraints/dte_environment.sdc
 	mkdir -p $(LAYOUT_RESULTS)
@@ -38,3 +38,32 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl
 	$(LAYOUT_MAKE) clean_place
 	$(LAYOUT_MAKE) place
 	LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Picture of the placed design, without the supply grid
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $@) openroad -exit flow/picture.tcl
+
+# CI: synthesis, floorplan and global placement, then constraints, macros and supplies in both modes
+ci-flow: $(LAYOUT_DIR)/placed.def
+	for sdc in constraints/dte_func.sdc constraints/dte_shift.sdc; do \
+	  LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_SDC=$$sdc $(PNR_EXE) -exit flow/ci_checks.tcl \
+	    > $(LAYOUT_DIR)/ci_checks_$$(basename $$sdc .sdc).log 2>&1 || exit_status=1; \
+	  grep -E "^(FAIL|ci_checks)" $(LAYOUT_DIR)/ci_checks_$$(basename $$sdc .sdc).log; \
+	done; exit $${exit_status:-0}
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/placed.def
+	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a floorplan with a rotated bank.
+check-floorplan-case:
+	mkdir -p $(LAYOUT_DIR)
+	! CHECK_DEF=tests/cases/rotated_bank.def openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_case.log 2>&1
+	grep "FAIL macros: .* is placed R90" $(LAYOUT_DIR)/check_case.log
+
+# Constraints and taps of the placed design, by the sign-off command
+signoff-early: $(LAYOUT_DIR)/placed.def
+	signoff run signoff/dte.toml --early $<

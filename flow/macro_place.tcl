@@ -41,6 +41,14 @@ foreach bank $banks {
     set x [expr {$x + $bank_width + $channel}]
   }
   place_macro -macro_name [$bank getName] -location [list $x $group_y] -orientation $orientation
+
+  # place_macro puts the pins on tracks, which can lift a north bank past the core edge.
+  set top [::plan::um [[$bank getBBox] yMax]]
+  if {$top > $core_uy} {
+    $bank setPlacementStatus PLACED
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$group_y - ($top - $core_uy) - 0.048}]] \
+      -orientation $orientation
+  }
   incr index
 }
 

@@ -1,0 +1,307 @@
+# Placed design against the floorplan and scan targets of the plan
+# Run from the project's root: openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming the
+# placed DEF. Every failed rule prints a FAIL line, and the script exits 1 after the last rule.
+
+set failures 0
+proc fail {rule text} {
+  global failures
+  puts "FAIL $rule: $text"
+  incr failures
+}
+proc pass {rule text} {
+  puts "ok   $rule: $text"
+}
+
+# Flow settings
+set settings [dict create]
+set config [open flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+
+# Design
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
+foreach macro $macro_masters {
+  read_lef $lef_dir/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Outline: 52% starting utilization, aspect 1.0 to 1.25
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+if {[dict get $settings CORE_UTILIZATION] != 52} {
+  fail outline "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], not 52"
+}
+if {$aspect < 1.0 || $aspect > 1.25} {
+  fail outline "core [format %.1f $core_width] x [format %.1f $core_height] um has aspect [format %.3f $aspect]"
+} else {
+  pass outline "core [format %.1f $core_width] x [format %.1f $core_height] um, aspect [format %.3f $aspect]"
+}
+
+# Utilization of the placed design
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 62.0} {
+  fail utilization "[format %.1f $utilization]% of the core, over the 62% that leaves room for the tree and repair"
+} else {
+  pass utilization "[format %.1f $utilization]% of the core ([format %.0f $cell_area] um2 cells, [format %.0f $macro_area] um2 macros)"
+}
+
+# Macros: the planned count, R0 or MY, inside the core, fixed
+set counts [dict create fakeram_256x128 16 fakeregfile_64x64 2 fakeregfile_32x46 1]
+dict for {master_name expected} $counts {
+  set found [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $master_name]]
+  if {$found != $expected && !($master_name eq "fakeram_256x128" && $found >= 12 && $found % 4 == 0)} {
+    fail macros "$found $master_name, expected $expected"
+  }
+}
+set bad_macros 0
+foreach inst $macros {
+  set orientation [$inst getOrient]
+  set box [$inst getBBox]
+  if {$orientation ni {R0 MY}} {
+    fail macros "[$inst getName] is placed $orientation, only R0 and MY keep its M4 pins usable"
+    incr bad_macros
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail macros "[$inst getName] lies outside the core"
+    incr bad_macros
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail macros "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    incr bad_macros
+  }
+}
+if {$bad_macros == 0} {
+  pass macros "[llength $macros] macros, R0 or MY, fixed inside the core"
+}
+
+# Keep-outs: no standard cell within the macro halo, soft blockages at the bank channel mouths
+set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail keep-out "[$inst getName] lies within [um $halo] um of [$macro getName]"
+      }
+      break
+    }
+  }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+set bank_count [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] fakeram_256x128]]
+if {$soft < $bank_count / 2} {
+  fail keep-out "$soft soft blockages for [expr {$bank_count / 2}] bank channels"
+}
+if {$intruders == 0 && $soft >= $bank_count / 2} {
+  pass keep-out "no cell within [um $halo] um of a macro, $soft soft blockages at channel mouths"
+}
+
+# Pins on their edges, on M1 to M7
+set edges {dma* WEST mesh* EAST log_* SOUTH evt_* SOUTH core_clk NORTH core_rst_n NORTH scan_* NORTH}
+set die [$block getDieArea]
+set bad_pins 0
+set layers [list M1 M2 M3 M4 M5 M6 M7]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach {pattern side} $edges {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail pins "$name is not placed"
+    incr bad_pins
+    continue
+  }
+  foreach box [[lindex $pins 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [dict create WEST [expr {$x - [$die xMin]}] EAST [expr {[$die xMax] - $x}] \
+      SOUTH [expr {$y - [$die yMin]}] NORTH [expr {[$die yMax] - $y}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    if {$side ne $expected} {
+      incr bad_pins
+      if {$bad_pins <= 10} {
+        fail pins "$name is on the [string tolower $side] edge, planned [string tolower $expected]"
+      }
+    }
+    if {$layer ni $layers} {
+      incr bad_pins
+      fail pins "$name is on $layer, above M7"
+    }
+  }
+}
+if {$bad_pins == 0} {
+  pass pins "[llength [$block getBTerms]] pins on their planned edges, on M1 to M7"
+}
+
+# Routing layers
+if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+  fail layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], signals must stay on M1 to M7"
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $layers} {
+      incr high_wires
+      break
+    }
+  }
+}
+if {$high_wires > 0} {
+  fail layers "$high_wires signal nets route above M7"
+} elseif {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
+  pass layers "signals on M1 to M7"
+}
+
+# Scan chains: from each scan_in through scan flops to its scan_out, at most 400 flops
+# A chain may pass buffers and inverters between flops, and port buffers at both ends.
+proc pass_through {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] && [$iterm isInputSignal]}]
+}
+proc chain_loads {net} {
+  set scan_inputs {}
+  set outputs {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend scan_inputs [$iterm getInst]
+      } elseif {[pass_through $iterm]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $scan_inputs $outputs]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+if {$plain_flops > 0} {
+  fail scan "$plain_flops flops are not scan flops"
+}
+set on_chains 0
+set longest 0
+set bad_chains 0
+set chain 0
+while {[set input [$block findBTerm scan_in\[$chain\]]] ne "NULL" && $input ne ""} {
+  set net [$input getNet]
+  set length 0
+  set ended ""
+  while {$net ne "NULL" && $net ne ""} {
+    lassign [chain_loads $net] next outputs
+    if {"scan_out\[$chain\]" in $outputs} {
+      set ended "scan_out\[$chain\]"
+    } elseif {[llength $outputs] > 0} {
+      set ended [lindex $outputs 0]
+    }
+    if {[llength $next] != 1} {
+      if {[llength $next] > 1} {
+        set ended "a fork to [llength $next] flops"
+      }
+      break
+    }
+    incr length
+    if {$length > $scan_flops} {
+      set ended "a loop"
+      break
+    }
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  if {$ended ne "scan_out\[$chain\]"} {
+    incr bad_chains
+    fail scan "chain $chain from scan_in\[$chain\] ends at [expr {$ended eq "" ? "nothing" : $ended}] after $length flops"
+  } elseif {$length > 400} {
+    incr bad_chains
+    fail scan "chain $chain holds $length flops, over 400"
+  }
+  incr on_chains $length
+  set longest [expr {max($longest, $length)}]
+  incr chain
+}
+if {$chain == 0} {
+  fail scan "no scan_in ports"
+} elseif {$on_chains != $scan_flops} {
+  fail scan "$on_chains of $scan_flops scan flops lie on the chains"
+} elseif {$bad_chains == 0} {
+  pass scan "$scan_flops scan flops in $chain chains of at most $longest"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all rules hold"

@@ -54,6 +54,10 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff constraints/dte_func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the tree's latency must not
+# count against port paths. A latency of 1 ps stops the estimate of the tree outside clock gates.
+set_clock_latency 1 [get_clocks core_clk]
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/dte.v

@@ -17,7 +17,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 
-.PHONY: floorplan place layout-picture ci-flow check-floorplan check-floorplan-case signoff-early
+.PHONY: floorplan place layout-picture ci-flow ci-checks-case check-floorplan check-floorplan-case signoff-early
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc constraints/dte_environment.sdc
 	mkdir -p $(LAYOUT_RESULTS)
@@ -67,3 +67,9 @@ check-floorplan-case:
 # Constraints and taps of the placed design, by the sign-off command
 signoff-early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/dte.toml --early $<
+
+# The constraint checks must fail on a query that matches nothing.
+ci-checks-case: $(LAYOUT_DIR)/placed.def
+	! LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb CHECK_SDC=tests/cases/unmatched_port.sdc $(PNR_EXE) -exit flow/ci_checks.tcl \
+	  > $(LAYOUT_DIR)/ci_checks_case.log 2>&1
+	grep "FAIL constraints: 'get_ports {dma4_ack_data\[\*\]}' matches nothing" $(LAYOUT_DIR)/ci_checks_case.log

@@ -8,10 +8,18 @@ foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
   read_lef $platform/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)
-set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
-if {[info exists ::env(PICTURE_LAYERS)]} {
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible [expr {$layer in $::env(PICTURE_LAYERS)}]
+
+# The supply grid would hide the cells, so the picture leaves it out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
   }
 }
-save_image -resolution $resolution $::env(LAYOUT_PICTURE)
+save_image -resolution 0.25 $::env(LAYOUT_PICTURE)

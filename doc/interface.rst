@@ -44,12 +44,12 @@ such rule on its inputs.
      - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 64
+     - 72
      - north
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 64
+     - 72
      - north
      - scan chain outputs (0 in the RTL, connected when the chains are stitched)
    * - ``dmaN_req_valid``, ``meshN_req_valid``
@@ -358,18 +358,22 @@ banks that have a downgrade to send and, in turn, every request port.
 Reset and initialization
 ------------------------
 
-Reset returns every register to its reset value, disarms tracking, sets the epoch to 0, and discards
-everything in flight: accepted descriptors without an acknowledge, acknowledges not yet taken, records
-and events not yet sent. The log and event queues are emptied. ``req_ready``, ``ack_valid``,
-``log_valid`` and ``evt_valid`` are low from the first cycle of reset.
+``core_rst_n`` passes through two register stages, one at the north edge and one next to each unit, so
+the logic enters and leaves reset two edges after the pin. Reset must be held low for at least four
+cycles. Reset returns every register to its reset value, disarms tracking, sets the epoch to 0, and
+discards everything in flight: accepted descriptors without an acknowledge, acknowledges not yet taken,
+records and events not yet sent. The log and event queues are emptied.
+
+Counting the edges at which ``core_rst_n`` is sampled low as R1, R2 and so on, ``req_ready``,
+``ack_valid``, ``log_valid`` and ``evt_valid`` are low after R3 and stay low while reset lasts. A
+descriptor whose transfer completes at R1, R2 or R3 (``req_ready`` was still high) is lost and never
+acknowledged. An acknowledge, log record or event whose transfer completes at R1, R2 or R3 counts as
+delivered, and the consumer may see the same output still valid up to R3.
 
 After reset every bank clears its 256 lines, one per cycle, and every ``req_ready`` stays low until all
-banks are done (about 260 cycles). A descriptor held valid from the first cycle after reset is accepted
-once initialization ends, and acknowledged within the same 9 cycles as any other.
-
-A descriptor whose transfer completes on the first reset edge (``req_ready`` was still high in that
-cycle) is lost and never acknowledged. An acknowledge, log record or event whose transfer completes on
-the first reset edge counts as delivered.
+banks are done (about 260 cycles after ``core_rst_n`` rises). A descriptor held valid from the first
+cycle after reset is accepted once initialization ends, and acknowledged within the same 9 cycles as any
+other.
 
 Where requests meet
 -------------------
@@ -402,7 +406,7 @@ Where requests meet
      - refused with the error bit
    * - reset in mid-traffic
      - all in flight is lost, see Reset
-   * - transfer on the first reset edge
+   * - transfer on the first three reset edges
      - a descriptor is lost, an output counts as delivered
    * - first access after reset
      - held off until initialization ends, then acknowledged within 9 cycles

@@ -4,7 +4,8 @@ Angrboda-DTE design plan
 The DTE (dirty-tracking engine) tells the hypervisor which memory a guest has written during live
 migration. Eight observation ports see write descriptors, four from the root-complex DMA path and four
 from the coherent-mesh write snoop. Each descriptor's line address is mapped to one bit of a dirty
-bitmap, and that bit is tested and set in one of sixteen bitmap banks. A 0-to-1 change is newly dirty:
+bitmap, and that bit is tested and set in one of NUM_BANKS bitmap banks (12 in this implementation, see
+Bank count). A 0-to-1 change is newly dirty:
 it is written back, counted for the epoch, and may raise a permission-downgrade event. Bitmap lines leave
 the block as 128-bit log records when they are evicted or when the epoch harvest copies and clears them.
 The block is laid out flat on ASAP7 at 1.1 GHz, and the I/O die carries four of them, one for each
@@ -25,10 +26,10 @@ Units
    * - ``dte_ingress``
      - 8
      - 2-entry input FIFO, decode, granularity map, four-window check, 2-entry send buffer, credits for
-       its 16 crossbar slots, 16-entry acknowledge buffer, local acknowledges (errors, disarmed)
+       its NUM_BANKS crossbar slots, 16-entry acknowledge buffer, local acknowledges (errors, disarmed)
    * - ``dte_req_xbar``
      - 1
-     - one request slot for each port and bank (128 at 16 banks), a round-robin arbiter for each bank,
+     - one request slot for each port and bank (96 at 12 banks), a round-robin arbiter for each bank,
        credits for each bank's input FIFO
    * - ``dte_bank``
      - NUM_BANKS
@@ -53,6 +54,17 @@ Units
    * - ``dte_bank_sram``, ``dte_logq_sram``, ``dte_evtq_sram``, ``dte_clock_gate``
      -
      - wrappers around the SRAM macros and the ASAP7 integrated clock gate
+
+Bank count
+----------
+
+The trial synthesis at 909 ps counted 81,658 cells (29,301 registers) at 16 banks and 66,992 cells
+(23,461 registers) at 12, so NUM_BANKS is 12, the count nearest the planned 50,000 cells. The design is
+still about 40% over that figure. Most of it is storage that the plan sets: at 12 banks the 96 crossbar
+slots hold about 6,000 flops, the eight 16-entry acknowledge buffers 2,000, and each bank about 840
+(FIFO, write-back, result, record and downgrade buffers), so the register count alone is near half the
+planned cells. Throughput scales with the bank count, and the cycle model gives 7.0 lookups a cycle at
+12 banks, above the required 6.0 (see Angrboda-DTE performance).
 
 Request pipeline
 ----------------
@@ -113,7 +125,7 @@ after the edge (240 ps with the 10% derate on the typical-only view), and the ta
 clean-page test and new line settle in that same cycle. The read latched one edge earlier has not yet
 written, so the write-back register bypasses the SRAM data when its set matches. This is the only bypass,
 because a read never shares an edge with a write. With 20% newly dirty a bank completes 1 / 1.2 = 0.83
-lookups a cycle, so 16 banks can carry 13 lookups a cycle and the ports (8 a cycle) set the limit.
+lookups a cycle, so 12 banks can carry 10 lookups a cycle, more than the 8 that the ports can offer.
 
 Newly-dirty count
 -----------------
@@ -151,7 +163,7 @@ Memories
      - ``fakeram_256x128``
      - NUM_BANKS
      - 16.72 x 84.0
-     - 1404.5 each, 22,472 at 16 banks
+     - 1404.5 each, 16,854 at 12 banks
    * - log queue
      - ``fakeregfile_64x64``
      - 2
@@ -163,7 +175,7 @@ Memories
      - 6.08 x 16.8
      - 102.1
 
-The macros total 23,042 um2 at 16 banks. The bank SRAM is single-port without a write mask, so a line is
+The macros total 17,424 um2 at 12 banks (23,042 at 16). The bank SRAM is single-port without a write mask, so a line is
 always written whole. The regfiles are two-port. Their views are typical only, so their timing is derated
 by 10% and every figure that rests on them is an estimate. The kit's simulation models of these macros
 are wrong (writes are OR-ed, ports differ), so the project keeps its own in ``macros/``.
@@ -173,7 +185,8 @@ Clocks and reset
 
 ``core_clk`` is the only clock: 909 ps in the ``func`` mode and 10 ns in the ``shift`` mode, where
 ``scan_en`` is 1. The uncertainty is 30 ps for setup and 8 ps for hold, and every cell and net is derated
-by 5% early and late. The reset is synchronous and timed like any other input.
+by 5% early and late. The reset is synchronous and timed like any other input. It is registered at the north edge and
+again next to each unit, so that no path runs from the pin to every register in one cycle.
 
 Clock gating has two levels. A coarse gate for each bank (its registers and its SRAM clock), each
 ingress, each crossbar slice and the flush and event units opens one cycle before work arrives and stays
@@ -189,8 +202,8 @@ Scan
 ----
 
 All flops are replaced by scan flops after the floorplan and stitched by location after the first
-global placement into 64 chains of at most 400 flops. The chain count comes from the trial synthesis's
-flop count with 10% spare (``runs/``). The scan ports stand in the RTL with ``scan_out`` tied low.
+global placement into 72 chains of at most 400 flops. The trial synthesis at 12 banks gave 24,146 flops, which needs
+61 chains and 67 with 10% spare, and 72 keeps chains near 335 flops (see the run records). The scan ports stand in the RTL with ``scan_out`` tied low.
 
 Floorplan
 ---------
@@ -199,11 +212,12 @@ The core is a rectangle of aspect 1.0 to 1.25 whose area is (standard-cell area 
 the first estimate of 9,000 um2 of cells that is about 61,600 um2, near 250 x 250 um; the trial synthesis
 sets the figure (``runs/``), and the outline is fixed at RTL freeze.
 
-- The banks stand in four groups of four, one in each corner, flush with the north or south core edge.
-  Each group holds two mirrored pairs. In a pair the left bank is placed MY and the right one R0, so that
-  both pin edges (M4, on the macro's long left edge) face a channel of about 20 um that holds both banks'
-  logic and room for hold buffers. Banks are never rotated, since their pins are on M4. A group is then
-  about 107 um wide and 84 um tall.
+- The banks stand in four groups of three, one in each corner, flush with the north or south core edge.
+  Each group holds a mirrored pair, the outer bank placed MY and the inner one R0 on the west side, so
+  that both pin edges (M4, on the macro's long left edge in R0) face a channel of about 20 um that holds
+  both banks' logic and room for hold buffers. The third bank stands nearer the centre with its pin edge
+  towards the north or south spine across a channel of its own. The east groups are the mirror image.
+  Banks are never rotated, since their pins are on M4. A group is about 80 um wide and 84 um tall.
 - A horizontal band between the north and south bank rows, about 80 um tall, holds the DMA ingress at its
   west end, the mesh ingress at its east end, and the crossbars, counter, configuration and flush arbiter
   at the centre.
@@ -273,7 +287,7 @@ Budgets
    * - Item
      - Budget
    * - standard cells
-     - about 50,000 at 16 banks, counted at trial synthesis, NUM_BANKS then set nearest
+     - about 50,000 at 16 banks, counted at trial synthesis, NUM_BANKS then set nearest (12, see Bank count)
    * - SLVT share
      - at most 35% of cells; RVT flops and clock tree, LVT and SLVT only where slack needs them
    * - idle standard-cell power

@@ -1,7 +1,7 @@
 // Top of the dirty-tracking engine: eight observation ports, the request crossbar, the bitmap banks, the
 // acknowledge crossbar, and the configuration, counter, flush and event units around them.
 module dte #(
-  parameter int NUM_BANKS = 16
+  parameter int NUM_BANKS = 12
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -82,6 +82,41 @@ module dte #(
   assign unused_scan_in = scan_in;
   assign scan_out = '0;
 
+  // Reset distribution
+  // The reset pin is registered at the north edge and again next to each unit, so that no path runs from
+  // the pin to the 24,000 registers in one cycle. Reset therefore acts two edges after the pin.
+  typedef struct packed {
+    logic ingress_dma0;
+    logic ingress_dma1;
+    logic ingress_dma2;
+    logic ingress_dma3;
+    logic ingress_mesh0;
+    logic ingress_mesh1;
+    logic ingress_mesh2;
+    logic ingress_mesh3;
+    logic req_xbar;
+    logic ack_xbar;
+    logic configuration;
+    logic counter;
+    logic flush;
+    logic events;
+  } unit_reset_t;
+
+  logic reset_pin_n;
+  unit_reset_t unit_rst_n;
+  logic [NUM_BANKS-1:0] bank_rst_n;
+  logic settings_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_pin_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    unit_rst_n <= {$bits(unit_reset_t){reset_pin_n}};
+    bank_rst_n <= {NUM_BANKS{reset_pin_n}};
+    settings_rst_n <= reset_pin_n;
+  end
+
   // configuration state
   logic accept_enable;
   logic armed;
@@ -89,10 +124,38 @@ module dte #(
   logic [3:0] window_enable;
   logic [3:0][39:0] window_base;
   logic [3:0][39:0] window_limit;
+  logic settings_write;
   logic [NUM_PORTS-1:0] port_quiet;
   logic [11:0] epoch;
   logic sweep_start;
   logic [31:0] threshold;
+
+  // Settings copied next to each edge's ports. The window bounds fan out to four comparators in every
+  // port, and from the centre that wire alone took a fifth of the cycle. The copies load one cycle after a
+  // configuration write, before its acknowledge can reach the consumer.
+  typedef struct packed {
+    logic armed;
+    logic [2:0] granularity;
+    logic [3:0] window_enable;
+    logic [3:0][39:0] window_base;
+    logic [3:0][39:0] window_limit;
+  } settings_t;
+
+  settings_t settings_centre;
+  settings_t settings_west;
+  settings_t settings_east;
+
+  assign settings_centre = {armed, granularity, window_enable, window_base, window_limit};
+
+  always_ff @(posedge core_clk) begin
+    if (!settings_rst_n) begin
+      settings_west <= '0;
+      settings_east <= '0;
+    end else if (settings_write) begin
+      settings_west <= settings_centre;
+      settings_east <= settings_centre;
+    end
+  end
 
   // configuration packets, mesh port 0 only
   logic cfg_valid;
@@ -157,7 +220,7 @@ module dte #(
     .PORT_INDEX (0)
   ) u_ingress_dma0 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_dma0),
     .scan_en        (scan_en),
     .req_valid      (dma0_req_valid),
     .req_ready      (dma0_req_ready),
@@ -166,11 +229,11 @@ module dte #(
     .ack_ready      (dma0_ack_ready),
     .ack_data       (dma0_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_west.armed),
+    .granularity    (settings_west.granularity),
+    .window_enable  (settings_west.window_enable),
+    .window_base    (settings_west.window_base),
+    .window_limit   (settings_west.window_limit),
     .quiet          (port_quiet[0]),
     .send_valid     (send_valid[0]),
     .send_bank      (send_bank[0]),
@@ -192,7 +255,7 @@ module dte #(
     .PORT_INDEX (1)
   ) u_ingress_dma1 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_dma1),
     .scan_en        (scan_en),
     .req_valid      (dma1_req_valid),
     .req_ready      (dma1_req_ready),
@@ -201,11 +264,11 @@ module dte #(
     .ack_ready      (dma1_ack_ready),
     .ack_data       (dma1_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_west.armed),
+    .granularity    (settings_west.granularity),
+    .window_enable  (settings_west.window_enable),
+    .window_base    (settings_west.window_base),
+    .window_limit   (settings_west.window_limit),
     .quiet          (port_quiet[1]),
     .send_valid     (send_valid[1]),
     .send_bank      (send_bank[1]),
@@ -227,7 +290,7 @@ module dte #(
     .PORT_INDEX (2)
   ) u_ingress_dma2 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_dma2),
     .scan_en        (scan_en),
     .req_valid      (dma2_req_valid),
     .req_ready      (dma2_req_ready),
@@ -236,11 +299,11 @@ module dte #(
     .ack_ready      (dma2_ack_ready),
     .ack_data       (dma2_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_west.armed),
+    .granularity    (settings_west.granularity),
+    .window_enable  (settings_west.window_enable),
+    .window_base    (settings_west.window_base),
+    .window_limit   (settings_west.window_limit),
     .quiet          (port_quiet[2]),
     .send_valid     (send_valid[2]),
     .send_bank      (send_bank[2]),
@@ -262,7 +325,7 @@ module dte #(
     .PORT_INDEX (3)
   ) u_ingress_dma3 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_dma3),
     .scan_en        (scan_en),
     .req_valid      (dma3_req_valid),
     .req_ready      (dma3_req_ready),
@@ -271,11 +334,11 @@ module dte #(
     .ack_ready      (dma3_ack_ready),
     .ack_data       (dma3_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_west.armed),
+    .granularity    (settings_west.granularity),
+    .window_enable  (settings_west.window_enable),
+    .window_base    (settings_west.window_base),
+    .window_limit   (settings_west.window_limit),
     .quiet          (port_quiet[3]),
     .send_valid     (send_valid[3]),
     .send_bank      (send_bank[3]),
@@ -297,7 +360,7 @@ module dte #(
     .PORT_INDEX (4)
   ) u_ingress_mesh0 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_mesh0),
     .scan_en        (scan_en),
     .req_valid      (mesh0_req_valid),
     .req_ready      (mesh0_req_ready),
@@ -306,11 +369,11 @@ module dte #(
     .ack_ready      (mesh0_ack_ready),
     .ack_data       (mesh0_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_east.armed),
+    .granularity    (settings_east.granularity),
+    .window_enable  (settings_east.window_enable),
+    .window_base    (settings_east.window_base),
+    .window_limit   (settings_east.window_limit),
     .quiet          (port_quiet[4]),
     .send_valid     (send_valid[4]),
     .send_bank      (send_bank[4]),
@@ -332,7 +395,7 @@ module dte #(
     .PORT_INDEX (5)
   ) u_ingress_mesh1 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_mesh1),
     .scan_en        (scan_en),
     .req_valid      (mesh1_req_valid),
     .req_ready      (mesh1_req_ready),
@@ -341,11 +404,11 @@ module dte #(
     .ack_ready      (mesh1_ack_ready),
     .ack_data       (mesh1_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_east.armed),
+    .granularity    (settings_east.granularity),
+    .window_enable  (settings_east.window_enable),
+    .window_base    (settings_east.window_base),
+    .window_limit   (settings_east.window_limit),
     .quiet          (port_quiet[5]),
     .send_valid     (send_valid[5]),
     .send_bank      (send_bank[5]),
@@ -367,7 +430,7 @@ module dte #(
     .PORT_INDEX (6)
   ) u_ingress_mesh2 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_mesh2),
     .scan_en        (scan_en),
     .req_valid      (mesh2_req_valid),
     .req_ready      (mesh2_req_ready),
@@ -376,11 +439,11 @@ module dte #(
     .ack_ready      (mesh2_ack_ready),
     .ack_data       (mesh2_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_east.armed),
+    .granularity    (settings_east.granularity),
+    .window_enable  (settings_east.window_enable),
+    .window_base    (settings_east.window_base),
+    .window_limit   (settings_east.window_limit),
     .quiet          (port_quiet[6]),
     .send_valid     (send_valid[6]),
     .send_bank      (send_bank[6]),
@@ -402,7 +465,7 @@ module dte #(
     .PORT_INDEX (7)
   ) u_ingress_mesh3 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n.ingress_mesh3),
     .scan_en        (scan_en),
     .req_valid      (mesh3_req_valid),
     .req_ready      (mesh3_req_ready),
@@ -411,11 +474,11 @@ module dte #(
     .ack_ready      (mesh3_ack_ready),
     .ack_data       (mesh3_ack_data),
     .accept_enable  (accept_enable),
-    .armed          (armed),
-    .granularity    (granularity),
-    .window_enable  (window_enable),
-    .window_base    (window_base),
-    .window_limit   (window_limit),
+    .armed          (settings_east.armed),
+    .granularity    (settings_east.granularity),
+    .window_enable  (settings_east.window_enable),
+    .window_base    (settings_east.window_base),
+    .window_limit   (settings_east.window_limit),
     .quiet          (port_quiet[7]),
     .send_valid     (send_valid[7]),
     .send_bank      (send_bank[7]),
@@ -437,7 +500,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_req_xbar (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n.req_xbar),
     .scan_en      (scan_en),
     .send_valid   (send_valid),
     .send_bank    (send_bank),
@@ -453,7 +516,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_ack_xbar (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n.ack_xbar),
     .scan_en      (scan_en),
     .bank_valid   (bank_ack_valid),
     .bank_ack     (bank_ack),
@@ -466,7 +529,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_config (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n.configuration),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
     .cfg_register      (cfg_register),
@@ -475,6 +538,7 @@ module dte #(
     .cfg_ack_valid     (cfg_ack_valid),
     .cfg_ack_data      (cfg_ack_data),
     .accept_enable     (accept_enable),
+    .settings_write    (settings_write),
     .armed             (armed),
     .granularity       (granularity),
     .window_enable     (window_enable),
@@ -502,7 +566,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_counter (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n.counter),
     .newly_dirty     (newly_dirty),
     .sweep_start     (sweep_start),
     .epoch           (epoch),
@@ -521,7 +585,7 @@ module dte #(
       .BANK_INDEX (index)
     ) bank (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (bank_rst_n[index]),
       .scan_en     (scan_en),
       .req_valid   (bank_req_valid[index]),
       .req_lookup  (bank_req_lookup[index]),
@@ -550,7 +614,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_flush (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n.flush),
     .scan_en          (scan_en),
     .rec_valid        (rec_valid),
     .rec              (rec),
@@ -567,7 +631,7 @@ module dte #(
     .NUM_BANKS (NUM_BANKS)
   ) u_events (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n.events),
     .scan_en           (scan_en),
     .dg_valid          (dg_valid),
     .dg_page           (dg_page),

@@ -21,6 +21,7 @@ module dte_config #(
 
   // ingress ports
   output logic accept_enable,
+  output logic settings_write,
   output logic armed,
   output logic [2:0] granularity,
   output logic [3:0] window_enable,
@@ -214,6 +215,15 @@ module dte_config #(
           end
         end
       endcase
+    end
+  end
+
+  // settings copies at the edges load one cycle after a write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_write <= 1'b0;
+    end else begin
+      settings_write <= accept_write;
     end
   end
 

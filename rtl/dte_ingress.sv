@@ -54,28 +54,56 @@ module dte_ingress #(
   localparam int SET_SHIFT = bank_shift(NUM_BANKS);
   localparam int STORE_DEPTH = 14;
 
-  // Region number modulo NUM_BANKS. Each 4-bit digit is weighted by 16^i mod NUM_BANKS, and the weighted sum
-  // (at most 2250) is reduced by conditional subtraction.
-  function automatic logic [3:0] bank_of_region(input logic [REGION_W-1:0] region);
-    logic [11:0] sum;
-    logic [3:0] digit;
-    int weight;
-    if ((NUM_BANKS & (NUM_BANKS - 1)) == 0) begin
-      return region[3:0] & 4'(NUM_BANKS - 1);
-    end
-    sum = '0;
-    weight = 1;
-    for (int index = 0; index < (REGION_W + 3) / 4; index++) begin
-      digit = 4'(region >> (4 * index));
-      sum = sum + 12'(int'(digit) * weight);
-      weight = (weight * 16) % NUM_BANKS;
-    end
-    for (int step = 7; step >= 0; step--) begin
-      if (sum >= 12'(NUM_BANKS << step)) begin
-        sum = sum - 12'(NUM_BANKS << step);
-      end
+  // Region number modulo NUM_BANKS. The odd factor of the bank count is taken by a tree of residue adders
+  // over the region's digits, so that the depth grows with the log of the width, and the power-of-two factor
+  // is the region's low bits. The two residues then give the bank.
+  localparam int ODD_FACTOR = NUM_BANKS >> SET_SHIFT;
+  localparam int DIGIT_W = (ODD_FACTOR == 3) ? 2 : 4;
+  localparam int DIGITS = (REGION_W + DIGIT_W - 1) / DIGIT_W;
+
+  function automatic logic [3:0] residue_add(input logic [3:0] first, input logic [3:0] second);
+    logic [4:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    if (sum >= 5'(ODD_FACTOR)) begin
+      sum = sum - 5'(ODD_FACTOR);
     end
     return sum[3:0];
+  endfunction
+
+  function automatic logic [3:0] bank_of_region(input logic [REGION_W-1:0] region);
+    logic [3:0] node [DIGITS];
+    logic [DIGITS*DIGIT_W-1:0] padded;
+    logic [3:0] odd_residue;
+    logic [3:0] bank;
+    int weight;
+    int count;
+    if (ODD_FACTOR == 1) begin
+      return region[3:0] & 4'(NUM_BANKS - 1);
+    end
+    padded = (DIGITS*DIGIT_W)'(region);
+    weight = 1;
+    for (int index = 0; index < DIGITS; index++) begin
+      node[index] = 4'((int'(padded[index*DIGIT_W +: DIGIT_W]) * weight) % ODD_FACTOR);
+      weight = (weight << DIGIT_W) % ODD_FACTOR;
+    end
+    count = DIGITS;
+    while (count > 1) begin
+      for (int index = 0; index < count / 2; index++) begin
+        node[index] = residue_add(node[2*index], node[2*index+1]);
+      end
+      if (count % 2 == 1) begin
+        node[count/2] = node[count-1];
+      end
+      count = (count + 1) / 2;
+    end
+    odd_residue = node[0];
+    bank = '0;
+    for (int multiple = 0; multiple < (1 << SET_SHIFT); multiple++) begin
+      if (4'((int'(odd_residue) + ODD_FACTOR * multiple) % (1 << SET_SHIFT)) == 4'(region & REGION_W'((1 << SET_SHIFT) - 1))) begin
+        bank = 4'(int'(odd_residue) + ODD_FACTOR * multiple);
+      end
+    end
+    return bank;
   endfunction
 
   // gated clock of the decode, send and acknowledge store

@@ -17,7 +17,7 @@ package dte_pkg;
   localparam int ACK_W = 16;
   localparam int LOG_W = 128;
   localparam int EVT_W = 46;
-  localparam int SCAN_CHAINS = 64;
+  localparam int SCAN_CHAINS = 72;
 
   // descriptor types
   localparam logic [1:0] DESC_WRITE = 2'd0;

@@ -1,7 +1,7 @@
 // Top of the dirty-tracking engine: eight observation ports, the request crossbar, the bitmap banks, the
 // acknowledge crossbar, and the configuration, counter, flush and event units around them.
 module dte #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = dte_pkg::DEFAULT_NUM_BANKS
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -18,6 +18,7 @@ package dte_pkg;
   localparam int LOG_W = 128;
   localparam int EVT_W = 46;
   localparam int SCAN_CHAINS = 72;
+  localparam int DEFAULT_NUM_BANKS = 12;
 
   // descriptor types
   localparam logic [1:0] DESC_WRITE = 2'd0;

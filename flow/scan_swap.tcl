@@ -1,4 +1,4 @@
-# Scan flops: each DFFHQN becomes the SDFH of its size and threshold
+# Scan flops: each DFFHQN becomes the SDFH of its size and threshold, and clock gates open in shift
 # SDFH stores what DFFHQN stores while SE is low (QN is the inverse of D), so D, CLK and QN keep
 # their nets. SE goes to scan_en, and SI holds the flop's own QN until the chains are stitched
 # after the first global placement.
@@ -33,6 +33,39 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect $net(QN)
   incr swapped
 }
+
+# Clock gates: synthesis ties the test enable of the gates that it infers low, which would stop the
+# shift clock of their registers. Every gate's SE goes to scan_en, and tie cells left without a load
+# are removed.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq $scan_en} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr gates
+  if {$tie_net ne "NULL" && $tie_net ne ""} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+utl::info FLW 913 "$gates clock gates take their test enable from scan_en"
 
 set left 0
 foreach inst [$block getInsts] {

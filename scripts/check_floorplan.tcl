@@ -300,6 +300,68 @@ if {$chain == 0} {
   pass scan "$scan_flops scan flops in $chain chains of at most $longest"
 }
 
+# Every scan flop's SE and every clock gate's SE come from scan_en, through buffers or an even
+# number of inverters.
+proc from_scan_en {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName] name]} {
+      return 0
+    }
+    if {[string match *INV* $name]} {
+      incr inversions
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+set enables 0
+set bad_enables 0
+set known [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  incr enables
+  if {$net eq "NULL" || $net eq ""} {
+    set good 0
+  } elseif {[dict exists $known [$net getName]]} {
+    set good [dict get $known [$net getName]]
+  } else {
+    set good [from_scan_en $net]
+    dict set known [$net getName] $good
+  }
+  if {!$good} {
+    incr bad_enables
+    if {$bad_enables <= 5} {
+      fail scan "SE of [$inst getName] does not come from scan_en"
+    }
+  }
+}
+if {$bad_enables == 0} {
+  pass scan "SE of $enables scan flops and clock gates comes from scan_en"
+} elseif {$bad_enables > 5} {
+  fail scan "$bad_enables scan flops and clock gates in all have SE off scan_en"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -26,8 +26,10 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap
 EQ_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 EQ_SCAN_OUTPUTS = --remove-port scan_out
 
+# The layout's folder is set in flow/flow.mk, which is read after this file.
 .PHONY: eqcheck
-eqcheck: $(LAYOUT_DIR)/placed.def
+.SECONDEXPANSION:
+eqcheck: $$(LAYOUT_DIR)/placed.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_EXE) ref --top dte $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) $(EQ_SCAN_OUTPUTS) \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }

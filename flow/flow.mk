@@ -23,6 +23,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc const
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_DIR)/dte.v $@
 	cp constraints/dte_func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 

@@ -4,42 +4,34 @@ source [file join [file dirname [info script]] plan.tcl]
 
 lassign [::plan::core] core_lx core_ly core_ux core_uy
 lassign [::plan::master_size $::plan::bank_master] bank_width bank_height
-set group_width [::plan::group_width]
 set channel $::plan::bank_channel
 
 set banks [::plan::instances_of $::plan::bank_master]
-set bank_count [llength $banks]
-if {$bank_count % 4 != 0 || ($bank_count / 4) % 2 != 0} {
-  utl::error FLW 901 "expected banks in four groups of pairs, found $bank_count $::plan::bank_master"
-}
-set ::plan::banks_per_group [expr {$bank_count / 4}]
+set per_group [::plan::banks_per_group]
 set group_width [::plan::group_width]
-if {2 * $group_width + 20.0 > $core_ux - $core_lx} {
-  utl::error FLW 902 "core width [expr {$core_ux - $core_lx}] um leaves no spine between two bank groups of $group_width um"
+lassign [::plan::master_size $::plan::logq_master] logq_width logq_height
+set spine_needed [expr {2 * $logq_width + $::plan::queue_channel + 2 * $::plan::macro_halo}]
+if {$per_group % 2 == 1} {
+  set spine_needed [expr {$spine_needed + 2 * $channel}]
+}
+if {2 * $group_width + $spine_needed > $core_ux - $core_lx} {
+  utl::error FLW 902 "core width [expr {$core_ux - $core_lx}] um leaves no spine of $spine_needed um between two bank groups of $group_width um"
 }
 
 # Bank groups
-# Groups are north-west, north-east, south-west, south-east, flush with the north or south core edge.
-# In each pair the left bank is mirrored so that both pin edges face the pair's channel.
+# Groups are north-west, north-east, south-west, south-east, flush with the north or south core edge
+# and with the west or east one.
 set group_origins [list \
-  [list $core_lx [expr {$core_uy - $bank_height}]] \
-  [list [expr {$core_ux - $group_width}] [expr {$core_uy - $bank_height}]] \
-  [list $core_lx $core_ly] \
-  [list [expr {$core_ux - $group_width}] $core_ly]]
+  [list $core_lx [expr {$core_uy - $bank_height}] west] \
+  [list [expr {$core_ux - $group_width}] [expr {$core_uy - $bank_height}] east] \
+  [list $core_lx $core_ly west] \
+  [list [expr {$core_ux - $group_width}] $core_ly east]]
 
 set index 0
 foreach bank $banks {
-  set group [expr {$index / $::plan::banks_per_group}]
-  set slot [expr {$index % $::plan::banks_per_group}]
-  lassign [lindex $group_origins $group] group_x group_y
-  set pair [expr {$slot / 2}]
-  set x [expr {$group_x + $pair * (2 * $bank_width + $channel)}]
-  if {$slot % 2 == 0} {
-    set orientation MY
-  } else {
-    set orientation R0
-    set x [expr {$x + $bank_width + $channel}]
-  }
+  lassign [lindex $group_origins [expr {$index / $per_group}]] group_x group_y side
+  lassign [lindex [::plan::${side}_slots] [expr {$index % $per_group}]] offset orientation
+  set x [expr {$group_x + $offset}]
   place_macro -macro_name [$bank getName] -location [list $x $group_y] -orientation $orientation
 
   # place_macro puts the pins on tracks, which can lift a north bank past the core edge.
@@ -56,7 +48,6 @@ foreach bank $banks {
 # The two log-queue halves stand as a mirrored pair around a narrow channel at the middle of the
 # south spine, and the event queue stands above the right half with its pins on the same channel.
 lassign [::plan::spine] spine_lx spine_ux
-lassign [::plan::master_size $::plan::logq_master] logq_width logq_height
 set log_queues [::plan::instances_of $::plan::logq_master]
 set event_queues [::plan::instances_of $::plan::evtq_master]
 if {[llength $log_queues] != 2 || [llength $event_queues] != 1} {
@@ -80,10 +71,14 @@ foreach inst [concat $banks $log_queues $event_queues] {
 # still be legalized there.
 lassign [::plan::band] band_ly band_uy
 foreach group_origin $group_origins {
-  lassign $group_origin group_x group_y
-  for {set pair 0} {$pair < $::plan::banks_per_group / 2} {incr pair} {
-    set channel_lx [expr {$group_x + $pair * (2 * $bank_width + $channel) + $bank_width}]
-    set channel_ux [expr {$channel_lx + $channel}]
+  lassign $group_origin group_x group_y side
+  foreach channel [::plan::west_channels] {
+    lassign $channel low high
+    if {$side eq "east"} {
+      lassign [list [expr {$group_width - $high}] [expr {$group_width - $low}]] low high
+    }
+    set channel_lx [expr {$group_x + $low}]
+    set channel_ux [expr {$group_x + $high}]
     if {$group_y > $core_ly} {
       set mouth [list $channel_lx [expr {$band_uy - $::plan::mouth_depth}] $channel_ux $band_uy]
     } else {

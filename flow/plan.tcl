@@ -10,7 +10,6 @@ namespace eval ::plan {
   # Each pair of banks faces its pin edges into one channel. The 20 um hold both banks' logic
   # (about 270 pins each) and about five hold buffers on each SRAM input.
   variable bank_channel 20.0
-  variable banks_per_group 4
 
   # Queue SRAMs in the south spine
   # Room in front of the queues for the log and event output registers and their port buffers. The
@@ -54,12 +53,66 @@ proc ::plan::master_size {master_name} {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# Width of one bank group: pairs of banks, one channel in each pair
-proc ::plan::group_width {} {
+# Banks in each of the four groups: 3 at 12 banks, 4 at 16
+proc ::plan::banks_per_group {} {
+  set count [llength [instances_of $::plan::bank_master]]
+  if {$count % 4 != 0 || $count < 12} {
+    utl::error FLW 901 "expected 12 or more banks in four equal groups, found $count $::plan::bank_master"
+  }
+  return [expr {$count / 4}]
+}
+
+# Bank slots of a west group as {x orientation}, from the group's west edge
+# Banks alternate MY and R0, so each MY bank and the R0 bank after it face one channel. A last
+# MY bank without a partner faces east, towards the spine, across a channel of its own outside
+# the group.
+proc ::plan::west_slots {} {
   variable bank_channel
-  variable banks_per_group
   lassign [master_size $::plan::bank_master] width height
-  return [expr {$banks_per_group * $width + ($banks_per_group / 2) * $bank_channel}]
+  set slots {}
+  set x 0.0
+  for {set index 0} {$index < [banks_per_group]} {incr index} {
+    if {$index % 2 == 0} {
+      lappend slots [list $x MY]
+      set x [expr {$x + $width + $bank_channel}]
+    } else {
+      lappend slots [list $x R0]
+      set x [expr {$x + $width}]
+    }
+  }
+  return $slots
+}
+
+# The east groups are the mirror image of the west ones.
+proc ::plan::east_slots {} {
+  lassign [master_size $::plan::bank_master] width height
+  set group [group_width]
+  set slots {}
+  foreach slot [west_slots] {
+    lassign $slot x orientation
+    lappend slots [list [expr {$group - $x - $width}] [expr {$orientation eq "MY" ? "R0" : "MY"}]]
+  }
+  return $slots
+}
+
+proc ::plan::group_width {} {
+  lassign [master_size $::plan::bank_master] width height
+  lassign [lindex [west_slots] end] x orientation
+  return [expr {$x + $width}]
+}
+
+# Channels of a west group as {low high} from the group's west edge, the outer one included
+proc ::plan::west_channels {} {
+  variable bank_channel
+  lassign [master_size $::plan::bank_master] width height
+  set channels {}
+  foreach slot [west_slots] {
+    lassign $slot x orientation
+    if {$orientation eq "MY"} {
+      lappend channels [list [expr {$x + $width}] [expr {$x + $width + $bank_channel}]]
+    }
+  }
+  return $channels
 }
 
 # x range of the north and south spines, between the bank groups

@@ -59,9 +59,23 @@ The window check compares 46-bit bounds in a chain of OA332 cells after a long w
 synthesis estimate put the worst path on the log port output (u_flush.log_valid), which only
 counts there because the estimate adds the clock tree's latency to port paths.
 
+Equivalence
+-----------
+
+The first job ended without an answer (exit 2, registers without partner). It lacked the key
+``clock_gates: as_enables`` that the synthesis hints ask for, and compared register by register
+while the reference holds x where the RTL reads past the end of its 3-, 5- and 14-entry arrays.
+With the key, mode ``replace`` and ``golden_x: dont_care`` the same placed netlist was proved
+equal to the RTL (exit 0).
+
+Clock gates
+-----------
+
+Synthesis ties the test enable of the 4,307 gates that it infers low. In shift mode those gates
+would stay shut for idle registers and break the chains. The scan step now puts every gate's SE
+on ``scan_en``, and the floorplan check, run again on this placement, fails on all 4,307 gates.
+
 What was not run
 ----------------
 
-Clock tree, routing, hold, DRC and sign-off. The equivalence check of this netlist ended without
-an answer (exit 2) because its job lacked the clock-gate key that the synthesis hints ask for; the
-job now has it.
+Clock tree, routing, hold, DRC and the sign-off timing checks.

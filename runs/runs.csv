@@ -1,2 +1,3 @@
-run,rtl_commit,stage,cells,flops,cell_area_um2,core_um,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,record
-r01,a69472a,global placement,100661,29301,18226,269.0 x 268.9,-184.3,-615.5,,0.099,,5.7,r01_first_placement.rst
+run,rtl_commit,flow_commit,stage,cells,flops,cell_area_um2,core_um,worst_setup_slack_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,record
+r01,a69472a,5bb496c,global placement,100661,29301,18226,269.0 x 268.9,-184.3,-615.5,,0.099,,5.7,r01_first_placement.rst
+r02,bdf9ec9,9075392,global placement,79998,24146,15213,239.8 x 239.5,8.0,0,,0.100,,8.6,r02_twelve_banks.rst

@@ -1,5 +1,9 @@
 # Layout through global placement, with OpenROAD-flow-scripts and the tool of tools/tools.mk
 
+# OpenROAD-flow-scripts as installed; the flow's scripts and ours read the platform from it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 LAYOUT_DIR ?= $(BUILD)/$(DESIGN)/layout
 LAYOUT_WORK = $(abspath $(LAYOUT_DIR))/work
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/dte/base

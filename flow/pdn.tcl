@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# The M8 and M9 mesh is the block's supply, with its pins on M9. Vias from M6 to M8 pass M7, whose
-# 32 nm cuts need a pitch of 78 nm to keep the 45 nm spacing, and M8 to M9 cuts get 114 nm.
+# The M8 and M9 mesh is the block's supply, with its pins on M9. M6 and M8 both run horizontally,
+# so M6 joins the mesh through via stacks where M9 crosses it. Those cuts, and the M8 to M9 ones,
+# stand 114 nm apart, which keeps the spacing of V6 and V7 (45 nm) and of V8 on the deck.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +20,7 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid

@@ -11,7 +11,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: synth
 synth: $(SYNTH_DIR)/dte.v
 
-$(SYNTH_DIR)/dte.v: $(RTL_FILES) constraints/dte_func.sdc constraints/dte_environment.sdc tools/synth.tcl
+$(SYNTH_DIR)/dte.v: design.json $(RTL_FILES) constraints/dte_func.sdc constraints/dte_environment.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(ASAP7_DIR) $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

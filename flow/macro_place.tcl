@@ -45,7 +45,7 @@ foreach bank $banks {
 }
 
 # Queue SRAMs
-# The two log-queue halves stand as a mirrored pair around a narrow channel at the middle of the
+# The two log-queue halves stand as a mirrored pair around a channel at the middle of the
 # south spine, and the event queue stands above the right half with its pins on the same channel.
 lassign [::plan::spine] spine_lx spine_ux
 set log_queues [::plan::instances_of $::plan::logq_master]
@@ -72,8 +72,8 @@ foreach inst [concat $banks $log_queues $event_queues] {
 lassign [::plan::band] band_ly band_uy
 foreach group_origin $group_origins {
   lassign $group_origin group_x group_y side
-  foreach channel [::plan::west_channels] {
-    lassign $channel low high
+  foreach span [::plan::west_channels] {
+    lassign $span low high
     if {$side eq "east"} {
       lassign [list [expr {$group_width - $high}] [expr {$group_width - $low}]] low high
     }

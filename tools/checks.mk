@@ -1,0 +1,221 @@
+# Project checks beyond the sign-off command: X after reset, SLVT share, acknowledge latency, idle
+# power, scan shift and clock tree. Each prints a last line CHECK <name> PASS or CHECK <name> FAIL <figure>.
+# Poppy simulates in four states, Verilator runs the bench as sign-off does, openroad reads layouts.
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_THREADS = 4
+CHECK_KIT = $(FLOW_HOME)/platforms/asap7
+CHECK_PACKAGE = rtl/dte_pkg.sv
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_MACROS = $(wildcard macros/*.sv)
+CHECK_SDC = constraints/dte_func.sdc
+
+# Final layout when it exists, else the placed one
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/dte/final/dte.def $(BUILD)/dte/layout/placed.def))
+
+# A layout given as DEF is simulated through a netlist written from it.
+check_netlist = $(if $(filter %.def,$(1)),$(CHECKS_DIR)/netlists/$(notdir $(basename $(1))).v,$(1))
+
+define to_netlist
+	case "$(1)" in *.def) \
+	  mkdir -p $(CHECKS_DIR)/netlists; \
+	  CHECK_DEF=$(1) CHECK_NETLIST=$(call check_netlist,$(1)) openroad -no_init -threads $(CHECK_THREADS) \
+	    -exit scripts/def_netlist.tcl > $(call check_netlist,$(1)).log 2>&1 \
+	    || { tail -5 $(call check_netlist,$(1)).log; exit 1; } ;; \
+	esac
+endef
+
+# Kit cell models for Poppy, renamed for the L and SL flavours, in the build folder
+$(CHECKS_DIR)/cells/kit.f:
+	mkdir -p $(@D)
+	rm -f $@.part
+	for vt in R L SL; do \
+	  for group in AO INVBUF OA SIMPLE SEQ; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v \
+	      > $(@D)/kit_$${group}_$$vt.v; \
+	    echo "-v $(abspath $(@D))/kit_$${group}_$$vt.v" >> $@.part; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECK_KIT)/verilog/stdcell/empty.v > $(@D)/physical_$$vt.v; \
+	  echo "-v $(abspath $(@D))/physical_$$vt.v" >> $@.part; \
+	done
+	mv $@.part $@
+
+# The judgement of a run: its log's last CHECK line, or a failure when there is none
+define check_verdict
+	@line=$$(grep '^CHECK $(1) ' $(2) | tail -1); \
+	  if [ -z "$$line" ]; then echo "CHECK $(1) FAIL no_result"; exit 1; fi; \
+	  echo "$$line"; case "$$line" in *" PASS"*) ;; *) exit 1 ;; esac
+endef
+
+.PHONY: checks check-cases check-xprop check-xprop-case check-slvt check-slvt-case check-latency \
+  check-latency-case check-idle-power check-idle-power-case check-scan check-scan-case check-clock-tree check-clock-tree-case
+
+checks: check-xprop check-slvt check-latency check-idle-power check-scan
+
+check-cases: check-xprop-case check-slvt-case check-latency-case check-idle-power-case check-scan-case \
+  check-clock-tree-case
+
+# X after reset, on the RTL and, with XPROP_NETLIST, on a netlist
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_NETLIST ?=
+XPROP_SIM = poppy sim --top xcheck_tb --seed 1 --threads $(CHECK_THREADS)
+
+check-xprop: $(if $(XPROP_NETLIST),$(CHECKS_DIR)/cells/kit.f)
+	mkdir -p $(XPROP_DIR)
+	echo tests/icg_model.sv $(CHECK_MACROS) $(CHECK_RTL) tests/xcheck_tb.sv | tr ' ' '\n' > $(XPROP_DIR)/rtl.f
+	$(XPROP_SIM) -f $(XPROP_DIR)/rtl.f > $(XPROP_DIR)/rtl.log 2>&1; echo $$? > $(XPROP_DIR)/rtl.status
+	echo "$(XPROP_DIR)/rtl.log $$(cat $(XPROP_DIR)/rtl.status)" > $(XPROP_DIR)/runs
+ifneq ($(XPROP_NETLIST),)
+	$(call to_netlist,$(XPROP_NETLIST))
+	echo $(CHECK_MACROS) $(call check_netlist,$(XPROP_NETLIST)) tests/xcheck_tb.sv | tr ' ' '\n' > $(XPROP_DIR)/netlist.f
+	cat $(CHECKS_DIR)/cells/kit.f >> $(XPROP_DIR)/netlist.f
+	$(XPROP_SIM) -nospecify -f $(XPROP_DIR)/netlist.f > $(XPROP_DIR)/netlist.log 2>&1; echo $$? > $(XPROP_DIR)/netlist.status
+	echo "$(XPROP_DIR)/netlist.log $$(cat $(XPROP_DIR)/netlist.status)" >> $(XPROP_DIR)/runs
+endif
+	tclsh scripts/check_xprop.tcl $(XPROP_DIR)/xprop.rpt $$(cat $(XPROP_DIR)/runs)
+
+# The check must fail when reset is released before the first clock edge.
+check-xprop-case:
+	mkdir -p $(XPROP_DIR)
+	echo tests/icg_model.sv $(CHECK_MACROS) $(CHECK_RTL) tests/xcheck_tb.sv | tr ' ' '\n' > $(XPROP_DIR)/case.f
+	$(XPROP_SIM) +define+XCHECK_EARLY_RELEASE -f $(XPROP_DIR)/case.f > $(XPROP_DIR)/case.log 2>&1; \
+	  ! tclsh scripts/check_xprop.tcl $(XPROP_DIR)/case.rpt $(XPROP_DIR)/case.log $$?
+	grep -q "unknown [1-9]" $(XPROP_DIR)/case.rpt
+
+# SLVT share of a netlist or DEF
+SLVT_DIR = $(CHECKS_DIR)/slvt
+NETLIST ?= $(CHECK_LAYOUT)
+
+check-slvt:
+	mkdir -p $(SLVT_DIR)
+	test -n "$(NETLIST)" || { echo "CHECK slvt FAIL no_netlist"; exit 1; }
+	CHECK_NETLIST=$(NETLIST) CHECK_REPORT=$(SLVT_DIR)/slvt.rpt openroad -no_init -threads $(CHECK_THREADS) \
+	  -exit scripts/check_slvt.tcl > $(SLVT_DIR)/slvt.log 2>&1 || true
+	$(call check_verdict,slvt,$(SLVT_DIR)/slvt.log)
+
+# The check must fail on a netlist with 40% SLVT cells.
+check-slvt-case:
+	mkdir -p $(SLVT_DIR)
+	CHECK_NETLIST=tests/cases/slvt_over.v CHECK_REPORT=$(SLVT_DIR)/case.rpt openroad -no_init -exit scripts/check_slvt.tcl \
+	  > $(SLVT_DIR)/case.log 2>&1 || true
+	grep -q '^CHECK slvt FAIL 40.00%' $(SLVT_DIR)/case.log
+
+# Acknowledge latency from the bench's latency run, built as sign-off builds the bench, or from LATENCY_LOG
+# The generated code is split and lightly optimized: one file of the whole design took the compiler
+# over half an hour.
+LATENCY_DIR = $(CHECKS_DIR)/latency
+LATENCY_LOG ?=
+LATENCY_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(LATENCY_DIR)/obj/dte_tb: $(CHECK_RTL) $(CHECK_BENCH) $(CHECK_MACROS) tests/icg_model.sv
+	mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	  --output-split 5000 --output-split-cfuncs 500 -CFLAGS -O1 --top-module dte_tb -Mdir $(LATENCY_DIR)/obj -o dte_tb tests/icg_model.sv $(CHECK_MACROS) $(CHECK_RTL) $(CHECK_BENCH) \
+	  > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; echo "CHECK latency FAIL build"; exit 1; }
+
+check-latency: $(if $(LATENCY_LOG),,$(LATENCY_DIR)/obj/dte_tb)
+	mkdir -p $(LATENCY_DIR)
+ifeq ($(LATENCY_LOG),)
+	timeout 600 $(LATENCY_DIR)/obj/dte_tb +test=latency +period_ns=$(LATENCY_PERIOD_NS) > $(LATENCY_DIR)/latency.log 2>&1; \
+	  echo "exit $$?" >> $(LATENCY_DIR)/latency.log
+	tclsh scripts/check_latency.tcl $(LATENCY_DIR)/latency.log $(LATENCY_DIR)/latency.rpt
+else
+	tclsh scripts/check_latency.tcl $(LATENCY_LOG) $(LATENCY_DIR)/latency.rpt
+endif
+
+# The check must fail on a log without the figure and on one with 10 cycles.
+check-latency-case:
+	mkdir -p $(LATENCY_DIR)
+	! tclsh scripts/check_latency.tcl tests/cases/latency_missing.log $(LATENCY_DIR)/case_missing.rpt
+	! tclsh scripts/check_latency.tcl tests/cases/latency_ten.log $(LATENCY_DIR)/case_ten.rpt
+	grep -q "^CHECK latency FAIL 10" $(LATENCY_DIR)/case_ten.rpt
+
+# Idle standard-cell power against full load: the bench's idle and workload runs on the layout's
+# netlist in the simulator, activity dumped over each run's window, power at the typical corner.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_NETLIST ?= $(CHECK_LAYOUT)
+POWER_SPEF ?=
+POWER_SCOPE = activity_top/bench/dut
+POWER_SIM = poppy sim --top activity_top --seed 1 --threads $(CHECK_THREADS) +period_ns=$(LATENCY_PERIOD_NS)
+
+check-idle-power: $(CHECKS_DIR)/cells/kit.f
+	test -n "$(POWER_NETLIST)" || { echo "CHECK idle_power FAIL no_netlist"; exit 1; }
+	$(call to_netlist,$(POWER_NETLIST))
+	mkdir -p $(POWER_DIR)
+	echo tests/icg_model.sv $(CHECK_MACROS) $(CHECK_RTL) $(CHECK_BENCH) tests/activity_top.sv | tr ' ' '\n' > $(POWER_DIR)/rtl.f
+	echo $(CHECK_PACKAGE) $(CHECK_MACROS) $(call check_netlist,$(POWER_NETLIST)) $(CHECK_BENCH) tests/activity_top.sv \
+	  | tr ' ' '\n' > $(POWER_DIR)/netlist.f
+	cat $(CHECKS_DIR)/cells/kit.f >> $(POWER_DIR)/netlist.f
+	for run in idle workload; do \
+	  $(POWER_SIM) -f $(POWER_DIR)/rtl.f +test=$$run > $(POWER_DIR)/$${run}_window.log 2>&1; \
+	  from=$$(awk "/^FIGURE $${run}_from_ns /{print \$$3}" $(POWER_DIR)/$${run}_window.log); \
+	  to=$$(awk "/^FIGURE $${run}_to_ns /{print \$$3}" $(POWER_DIR)/$${run}_window.log); \
+	  test -n "$$from" -a -n "$$to" || { echo "CHECK idle_power FAIL no_window_$$run"; exit 1; }; \
+	  $(POWER_SIM) -nospecify -f $(POWER_DIR)/netlist.f +test=$$run +dump_from_ns=$$from +dump_to_ns=$$to \
+	    +dump_file=$(POWER_DIR)/$$run.vcd > $(POWER_DIR)/$${run}_netlist.log 2>&1; \
+	  grep -q "^ACTIVITY dumped" $(POWER_DIR)/$${run}_netlist.log \
+	    || { tail -5 $(POWER_DIR)/$${run}_netlist.log; echo "CHECK idle_power FAIL no_activity_$$run"; exit 1; }; \
+	  CHECK_NETLIST=$(call check_netlist,$(POWER_NETLIST)) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(POWER_SPEF) \
+	    CHECK_SCOPE=$(POWER_SCOPE) CHECK_VCD=$(POWER_DIR)/$$run.vcd CHECK_REPORT=$(POWER_DIR)/$$run.power \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/power_figure.tcl > $(POWER_DIR)/$${run}_power.log 2>&1; \
+	done
+	tclsh scripts/check_idle_power.tcl $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER_DIR)/idle_power.rpt
+
+# The check must fail on a pair of power reports whose idle power is 20% of full load.
+check-idle-power-case:
+	mkdir -p $(POWER_DIR)
+	! tclsh scripts/check_idle_power.tcl tests/cases/power_idle_high.rpt tests/cases/power_workload.rpt \
+	  $(POWER_DIR)/case.rpt
+	grep -q "^CHECK idle_power FAIL 20.0" $(POWER_DIR)/case.rpt
+
+# Scan shift through every chain of a stitched netlist or DEF
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_SIM = poppy sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) -nospecify
+
+define scan_run
+mkdir -p $(2) && \
+	  { CHECK_NETLIST=$(1) CHECK_CHAINS_SVH=$(2)/scan_chains.svh CHECK_CHAINS_TABLE=$(2)/chains.txt \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/scan_chains.tcl > $(2)/chains.log 2>&1 \
+	    || { tail -5 $(2)/chains.log; echo "CHECK scan FAIL no_chains"; false; }; } && \
+	  echo tests/scan_shift_tb.sv +incdir+$(2) $(CHECK_MACROS) $(call check_netlist,$(1)) | tr ' ' '\n' > $(2)/sim.f && \
+	  cat $(CHECKS_DIR)/cells/kit.f >> $(2)/sim.f && \
+	  { $(SCAN_SIM) -f $(2)/sim.f > $(2)/sim.log 2>&1; \
+	    tclsh scripts/check_scan.tcl $(2)/chains.txt $(2)/sim.log $$? $(2)/scan.rpt; }
+endef
+
+check-scan: $(CHECKS_DIR)/cells/kit.f
+	test -n "$(NETLIST)" || { echo "CHECK scan FAIL no_netlist"; exit 1; }
+	$(call to_netlist,$(NETLIST))
+	$(call scan_run,$(NETLIST),$(SCAN_DIR))
+
+# The check must pass two small chains and fail them with a cut chain or a gate whose test enable is low.
+check-scan-case: $(CHECKS_DIR)/cells/kit.f
+	$(call scan_run,tests/cases/scan_two_chains.v,$(SCAN_DIR)/case_good)
+	! { $(call scan_run,tests/cases/scan_broken_chain.v,$(SCAN_DIR)/case_broken); }
+	! { $(call scan_run,tests/cases/scan_gated_clock.v,$(SCAN_DIR)/case_gated); }
+	grep -q "ends at nothing after 1 flops" $(SCAN_DIR)/case_broken/scan.rpt
+	grep -q "shifted bits differ" $(SCAN_DIR)/case_gated/scan.rpt
+
+# Clock insertion delay and skew by sink kind on a layout after the clock tree, at the slow corner
+CLOCK_DIR = $(CHECKS_DIR)/clock_tree
+DEF ?= $(CHECK_LAYOUT)
+CLOCK_SPEF ?=
+CLOCK_SDC ?= $(CHECK_SDC)
+
+define clock_run
+mkdir -p $(3) && \
+	  { CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(CLOCK_SPEF) CHECK_REPORT=$(3)/clock_tree.rpt \
+	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_clock_tree.tcl > $(3)/clock_tree.log 2>&1; \
+	    line=$$(grep '^CHECK clock_tree ' $(3)/clock_tree.log | tail -1); \
+	    echo "$${line:-CHECK clock_tree FAIL no_result}"; case "$$line" in *" PASS"*) ;; *) false ;; esac; }
+endef
+
+check-clock-tree:
+	test -n "$(DEF)" || { echo "CHECK clock_tree FAIL no_layout"; exit 1; }
+	$(call clock_run,$(DEF),$(CLOCK_SDC),$(CLOCK_DIR))
+
+# The check must fail on a layout whose clock net reaches its sinks without a tree.
+check-clock-tree-case:
+	! { $(call clock_run,tests/cases/clock_no_tree.def,tests/cases/clock_no_tree.sdc,$(CLOCK_DIR)/case); }
+	grep -q "^CHECK clock_tree FAIL no_tree" $(CLOCK_DIR)/case/clock_tree.log

@@ -1,0 +1,126 @@
+Project checks
+==============
+
+The sign-off command does not measure everything that the specification asks for. Six short checks
+cover the rest. Each writes its report under ``build/checks/`` and ends with a line
+``CHECK <name> PASS`` or ``CHECK <name> FAIL <figure>``. A check that cannot run fails: a missing file,
+a simulator error, a run that stops early or a report line that cannot be read never passes. Every
+check has a make target that runs it on a bad input from ``tests/cases/`` and requires the failure
+(``make check-cases`` runs them all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Limit
+   * - ``check-xprop``
+     - RTL, and the netlist or DEF in ``XPROP_NETLIST``
+     - no unknown control output after reset
+   * - ``check-slvt``
+     - netlist or DEF in ``NETLIST``
+     - SLVT at most 35% of cells
+   * - ``check-latency``
+     - the testbench's latency run, or ``LATENCY_LOG``
+     - ``ack_latency_cycles`` at most 9
+   * - ``check-idle-power``
+     - layout netlist in ``POWER_NETLIST``, optional ``POWER_SPEF``
+     - idle power at most 15% of full load
+   * - ``check-scan``
+     - stitched netlist or DEF in ``NETLIST``
+     - every chain shifts, at most 400 flops
+   * - ``check-clock-tree``
+     - layout after the clock tree in ``DEF``, optional ``CLOCK_SPEF``
+     - reports only
+
+Without a netlist argument the checks take the final DEF when it exists and the placed DEF otherwise.
+
+Unknown outputs after reset
+---------------------------
+
+``tests/xcheck_tb.sv`` runs the block in the four-state simulator. Reset is held for eight cycles. It
+then arms tracking with a ``CTRL`` write on ``mesh0``, sends three writes from every port, reads
+``STATUS`` and closes the epoch, so that acknowledges, log records and events all appear. From the
+fourth cycle of reset on, every ``req_ready``, ``ack_valid``, ``log_valid`` and ``evt_valid`` is
+sampled at each falling edge, where it holds the value that the next rising edge takes. The check fails
+on any X or Z, on a simulator error, on missing acknowledges or log records, and when the run does not
+print its last line. Data outputs are not checked. A netlist starts from X with the kit's cell models.
+
+The bad case defines ``XCHECK_EARLY_RELEASE``, which releases reset before the first edge. Every control
+output then stays unknown and the check fails.
+
+SLVT share
+----------
+
+Every instance of a kit cell with logic counts, by its flavour suffix (R, L or SL). Macros are left out,
+and so are taps, fillers and decaps, which would only dilute the share. An instance of any other cell
+fails the check. The bad case ``tests/cases/slvt_over.v`` holds five logic cells, two of them SLVT, and a
+tap. It gives 40% and fails.
+
+Acknowledge latency
+-------------------
+
+The testbench is built with Verilator as the sign-off command builds it and run with ``+test=latency``
+at the clock period of the design description. The check reads ``FIGURE ack_latency_cycles`` and also
+requires the run to end with ``BENCH PASS``. The figure is the worst over all ports and banks, quiet and
+during a harvest sweep. The bad cases are a log without the figure and one with 10 cycles.
+
+Idle power
+----------
+
+The testbench's ``idle`` and ``workload`` runs are simulated on the layout's netlist with
+``tests/activity_top.sv`` on top, which dumps the activity of ``dut`` between two times and then ends
+the run. The times are the ``idle_from_ns``/``idle_to_ns`` and ``workload_from_ns``/``workload_to_ns``
+figures that the same run prints on the RTL, found in a first, short RTL run. OpenROAD then reports power
+at the typical corner with the functional constraints and, when given, extracted parasitics. Standard
+cells are the Sequential, Combinational and Clock groups of the report; the Macro group is left out.
+The check divides idle by full load. The bad case is a pair of power reports in ``tests/cases/`` whose
+idle power is 20% of full load.
+
+Scan shift
+----------
+
+``scripts/scan_chains.tcl`` follows each ``scan_in[i]`` through buffers, inverters and the ``SI`` pins
+of SDFH flops to ``scan_out[i]``. The scan flop has only ``QN``, so each flop inverts the bit, as does
+each inverter on the way. The chain lengths and polarities go into ``tests/scan_shift_tb.sv``, which
+holds ``scan_en`` high, shifts a pseudo-random pattern into all chains at once for the longest chain
+plus 100 cycles, and compares every bit at ``scan_out``. X counts as a mismatch. The check fails on a
+chain that does not reach its own ``scan_out``, on a chain of more than 400 flops, and on any mismatch.
+Functional inputs are left unconnected, so the shift must not depend on them.
+
+``tests/cases/scan_two_chains.v`` must pass. ``scan_broken_chain.v`` cuts the second chain after its
+first flop, and ``scan_gated_clock.v`` ties the test enable of a clock gate low, which stops the shift
+clock behind it. Both must fail.
+
+Clock tree
+----------
+
+OpenROAD's latency report counts register clock pins only. This check walks ``core_clk`` from its port
+through buffers, inverters and clock gates and sorts the sinks into flop clock pins, SRAM clock pins and
+clock-gate inputs. For each kind it reports the number of sinks and the minimum, maximum and mean
+insertion delay of the rising edge at the slow corner, and their spread as skew. It fails when a sink
+has no arrival or when the clock reaches its sinks without a tree. The bad case
+``tests/cases/clock_no_tree.def`` is such a layout.
+
+Results
+-------
+
+On the placed layout of the 12-bank design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-xprop``
+     - pass on the RTL and the placed netlist, 733 samples each, no unknown output
+   * - ``check-slvt``
+     - pass, 6,855 SLVT of 79,998 cells (8.57%)
+   * - ``check-scan``
+     - pass, 72 chains, longest 336 flops, 7,318 bits compared
+   * - ``check-latency``
+     - pass, 9 cycles, on the RTL
+   * - ``check-idle-power``
+     - fails with no activity, since the netlist runs end without dumping their window
+   * - ``check-clock-tree``
+     - not run on the design, since no layout has a clock tree yet

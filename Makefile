@@ -23,5 +23,6 @@ ci-function:
 -include tools/tools.mk
 -include model/model.mk
 -include model/cycle.mk
+-include tools/checks.mk
 -include tb/tb.mk
 -include flow/flow.mk

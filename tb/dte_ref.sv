@@ -1,0 +1,764 @@
+// Reference model of the DTE as seen at its pins
+package dte_ref;
+
+  import dte_pkg::*;
+
+  localparam int SETS = 256;
+  localparam int ACK_ENTRIES = 16;
+  localparam int CONFIG_PORT = 4;
+  localparam int LAST_REGISTER = 8'h17;
+
+  // A close accepted this soon after the previous one still finds its sweep running, since a sweep
+  // needs at least one SRAM cycle for each of the 256 sets.
+  localparam int SWEEP_FLOOR_CYCLES = 200;
+
+  // How the drivers must treat a descriptor
+  typedef enum int {
+    DESC_COUNTED,
+    DESC_IDLE_WRITE,
+    DESC_REFUSED,
+    DESC_CONFIG,
+    DESC_QUIET,
+    DESC_CLOSE
+  } desc_class_e;
+
+  typedef struct {
+    bit valid;
+    bit [2:0] gran;
+    bit [37:0] region;
+    bit [63:0] bitmap;
+  } ref_line_t;
+
+  typedef struct {
+    bit [3:0] status;
+    int group;
+    longint accepted;
+    bit write;
+    bit counted;
+    bit quiet;
+    int set_key;
+    bit [11:0] epoch;
+    int bank;
+    bit [63:0] desc;
+  } pending_t;
+
+  typedef struct {
+    bit [11:0] epoch;
+    bit [31:0] count;
+    bit [31:0] threshold;
+    bit must_fire;
+    longint accepted;
+  } close_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit [31:0] mask;
+  } read_t;
+
+  // what the testbench learns from one acknowledge
+  typedef struct {
+    bit matched;
+    bit write;
+    longint accepted;
+    int bank;
+  } ack_info_t;
+
+  class dte_model;
+
+    int num_banks;
+    int set_shift;
+
+    // registers
+    bit armed;
+    bit [2:0] gran;
+    bit [11:0] epoch;
+    bit [31:0] threshold;
+    bit [31:0] count;
+    bit must_fire;
+    bit [3:0] window_enable;
+    bit [39:0] window_base [4];
+    bit [39:0] window_limit [4];
+
+    // bitmap cache, one line per bank and set
+    ref_line_t lines [int];
+
+    // acknowledges owed, by port and source tag
+    pending_t pending [int];
+    int port_load [NUM_PORTS];
+    int writes_in_flight;
+    int quiet_in_flight;
+
+    // line held by writes in flight on each bank set
+    int set_busy [int];
+    bit [40:0] set_owner [int];
+
+    // same-cycle writes to one granule
+    longint group_cycle;
+    int first_setter [longint];
+    int group_size [int];
+    int group_left [int];
+    int group_dirty [int];
+    int next_group;
+
+    // records, events and reads owed
+    int expected_records [string];
+    int records_left [int];
+    int records_total;
+    int expected_downgrades [longint];
+    int downgrades_total;
+    read_t expected_reads [int];
+    close_t closes [$];
+
+    // per-epoch invariants
+    bit written [string];
+    bit logged [string];
+    int logged_bits [int];
+    int acks_left [int];
+    int acked_dirty [int];
+    int closed_count [int];
+    bit threshold_seen [int];
+
+    // statistics
+    int errors;
+    longint now;
+    longint stat_writes;
+    longint stat_dirty;
+    longint stat_records;
+    longint stat_downgrades;
+    longint stat_reads;
+    longint stat_closes;
+    longint stat_refused;
+
+    function new(int banks);
+      num_banks = banks;
+      set_shift = bank_shift(banks);
+      errors = 0;
+      reset_state();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 30) $display("ERROR cycle %0d: %s", now, message);
+    endfunction
+
+    // everything that reset clears
+    function void reset_state();
+      armed = 0;
+      gran = 0;
+      epoch = 0;
+      threshold = 0;
+      count = 0;
+      must_fire = 0;
+      window_enable = 0;
+      for (int n = 0; n < 4; n++) begin
+        window_base[n] = 0;
+        window_limit[n] = 0;
+      end
+      lines.delete();
+      pending.delete();
+      for (int port = 0; port < NUM_PORTS; port++) port_load[port] = 0;
+      writes_in_flight = 0;
+      quiet_in_flight = 0;
+      set_busy.delete();
+      set_owner.delete();
+      group_cycle = -1;
+      first_setter.delete();
+      group_size.delete();
+      group_left.delete();
+      group_dirty.delete();
+      next_group = 0;
+      expected_records.delete();
+      records_left.delete();
+      records_total = 0;
+      expected_downgrades.delete();
+      downgrades_total = 0;
+      expected_reads.delete();
+      closes.delete();
+      written.delete();
+      logged.delete();
+      logged_bits.delete();
+      acks_left.delete();
+      acked_dirty.delete();
+      closed_count.delete();
+      threshold_seen.delete();
+    endfunction
+
+    // address mapping
+
+    function bit [37:0] region_of(bit [45:0] line_address, bit [2:0] code);
+      bit [45:0] granule;
+      granule = line_address >> (2 + code);
+      return granule[43:6];
+    endfunction
+
+    function int bit_of(bit [45:0] line_address, bit [2:0] code);
+      bit [45:0] granule;
+      granule = line_address >> (2 + code);
+      return int'(granule[5:0]);
+    endfunction
+
+    function int bank_of(bit [37:0] region);
+      return int'(region % num_banks);
+    endfunction
+
+    function int set_of(bit [37:0] region);
+      return int'((region >> set_shift) & 38'hff);
+    endfunction
+
+    function int set_key_of(bit [37:0] region);
+      return bank_of(region) * SETS + set_of(region);
+    endfunction
+
+    function bit in_window(bit [39:0] page);
+      for (int n = 0; n < 4; n++)
+        if (window_enable[n] && page >= window_base[n] && page <= window_limit[n]) return 1;
+      return 0;
+    endfunction
+
+    // bits of the line that share the 4 KB page of bit b
+    function bit [63:0] page_mask(int b, bit [2:0] code);
+      int per_page;
+      bit [63:0] ones;
+      per_page = 1 << (4 - code);
+      ones = (per_page == 64) ? '1 : ((64'd1 << per_page) - 1);
+      return ones << (b - (b % per_page));
+    endfunction
+
+    function string record_key(bit [127:0] record);
+      return $sformatf("%032h", record);
+    endfunction
+
+    function string granule_key(bit [11:0] e, bit [2:0] code, bit [37:0] region, int b);
+      return $sformatf("%03h %0d %010h %0d", e, code, region, b);
+    endfunction
+
+    function bit [127:0] make_record(bit kind, bit [11:0] e, ref_line_t line);
+      bit [127:0] record;
+      record = '0;
+      record[63:0] = line.bitmap;
+      record[101:64] = line.region;
+      record[104:102] = line.gran;
+      record[116:105] = e;
+      record[117] = kind;
+      return record;
+    endfunction
+
+    function void expect_record(bit kind, ref_line_t line);
+      string key;
+      key = record_key(make_record(kind, epoch, line));
+      if (expected_records.exists(key)) expected_records[key]++;
+      else expected_records[key] = 1;
+      records_total++;
+      if (records_left.exists(int'(epoch))) records_left[int'(epoch)]++;
+      else records_left[int'(epoch)] = 1;
+    endfunction
+
+    // driver queries
+
+    function desc_class_e classify(int port, bit [63:0] desc);
+      bit [1:0] kind;
+      bit [7:0] number;
+      kind = desc[59:58];
+      number = desc[7:0];
+      if (desc[63:60] != 0 || kind == 2'd3) return DESC_REFUSED;
+      if (kind == DESC_WRITE) return armed ? DESC_COUNTED : DESC_IDLE_WRITE;
+      if (port != CONFIG_PORT) return DESC_REFUSED;
+      if (number > LAST_REGISTER) return DESC_REFUSED;
+      if (kind == DESC_CFG_WRITE) begin
+        if (number == REG_EPOCH_CLOSE) return DESC_CLOSE;
+        if (number == REG_EPOCH || number == REG_COUNT || number == REG_STATUS) return DESC_REFUSED;
+        return DESC_QUIET;
+      end
+      if (number == REG_COUNT || number == REG_STATUS) return DESC_QUIET;
+      return DESC_CONFIG;
+    endfunction
+
+    // A write may not join a bank set that writes of another line hold, since the order of the two
+    // in the bank is left open and the eviction would be unknown.
+    function bit write_allowed(bit [63:0] desc);
+      bit [37:0] region;
+      int key;
+      region = region_of(desc[45:0], gran);
+      key = set_key_of(region);
+      if (!set_busy.exists(key) || set_busy[key] == 0) return 1;
+      return set_owner[key] == {gran, region};
+    endfunction
+
+    function bit tag_busy(int port, bit [11:0] tag);
+      if (pending.exists(port * 4096 + int'(tag))) return 1;
+      if (port == CONFIG_PORT && expected_reads.exists(int'(tag))) return 1;
+      return 0;
+    endfunction
+
+    // 0 accepted, 1 refused, -1 not decided by what the pins have shown
+    function int close_outcome(longint cycle);
+      if (closes.size() == 0) return 0;
+      if (records_left.exists(int'(closes[0].epoch)) && records_left[int'(closes[0].epoch)] > 0)
+        return 1;
+      if (cycle - closes[0].accepted < SWEEP_FLOOR_CYCLES) return 1;
+      return -1;
+    endfunction
+
+    function bit close_pending();
+      return closes.size() != 0;
+    endfunction
+
+    function int records_owed();
+      return records_total;
+    endfunction
+
+    function int downgrades_owed();
+      return downgrades_total;
+    endfunction
+
+    function bit settled();
+      return pending.num() == 0 && records_owed() == 0 && downgrades_owed() == 0
+        && expected_reads.num() == 0 && closes.size() == 0;
+    endfunction
+
+    // accepted descriptor
+
+    function void accept(int port, bit [63:0] desc, longint cycle);
+      pending_t entry;
+      int key;
+      now = cycle;
+      key = port * 4096 + int'(desc[57:46]);
+      if (pending.exists(key)) begin
+        fail($sformatf("port %0d: source tag %03h reused while in flight", port, desc[57:46]));
+        return;
+      end
+      if (cycle != group_cycle) begin
+        first_setter.delete();
+        group_cycle = cycle;
+      end
+
+      entry.status = 0;
+      entry.group = -1;
+      entry.accepted = cycle;
+      entry.write = 0;
+      entry.counted = 0;
+      entry.quiet = 0;
+      entry.set_key = -1;
+      entry.epoch = epoch;
+      entry.bank = -1;
+      entry.desc = desc;
+
+      case (classify(port, desc))
+        DESC_REFUSED: begin
+          entry.status = 4'b0100;
+          stat_refused++;
+        end
+        DESC_IDLE_WRITE: begin
+          entry.write = 1;
+          writes_in_flight++;
+        end
+        DESC_COUNTED: begin
+          entry.write = 1;
+          entry.counted = 1;
+          writes_in_flight++;
+          track_write(desc[45:0], key, entry);
+        end
+        DESC_CLOSE: begin
+          entry.status = close(cycle) ? 4'b0000 : 4'b0100;
+        end
+        default: begin
+          entry.quiet = classify(port, desc) == DESC_QUIET;
+          if (entry.quiet) quiet_in_flight++;
+          entry.status = configure(desc, cycle);
+        end
+      endcase
+
+      pending[key] = entry;
+      port_load[port]++;
+      if (port_load[port] > ACK_ENTRIES)
+        fail($sformatf("port %0d accepted a descriptor with %0d acknowledges owed", port,
+                       port_load[port] - 1));
+    endfunction
+
+    // test and set of one granule
+    function void track_write(bit [45:0] line_address, int key, ref pending_t entry);
+      bit [37:0] region;
+      bit [39:0] page;
+      int b;
+      int set_key;
+      bit protect;
+      bit newly;
+      bit clean_page;
+      ref_line_t line;
+      longint granule_id;
+
+      region = region_of(line_address, gran);
+      b = bit_of(line_address, gran);
+      page = line_address[45:6];
+      set_key = set_key_of(region);
+      protect = in_window(page);
+      stat_writes++;
+
+      if (set_busy.exists(set_key) && set_busy[set_key] > 0 && set_owner[set_key] != {gran, region})
+        fail($sformatf("testbench let two lines share set %0d in flight", set_key));
+      if (set_busy.exists(set_key)) set_busy[set_key]++;
+      else set_busy[set_key] = 1;
+      set_owner[set_key] = {gran, region};
+
+      if (lines.exists(set_key)) line = lines[set_key];
+      else line.valid = 0;
+
+      // miss: evict a valid line, install this one
+      if (!line.valid || line.region != region || line.gran != gran) begin
+        if (line.valid) expect_record(LOG_EVICTION, line);
+        line.valid = 1;
+        line.region = region;
+        line.gran = gran;
+        line.bitmap = '0;
+      end
+
+      newly = !line.bitmap[b];
+      clean_page = (line.bitmap & page_mask(b, gran)) == 0;
+      if (newly) begin
+        line.bitmap[b] = 1;
+        stat_dirty++;
+        if (count != 32'hffff_ffff) count++;
+        if (threshold != 0 && count >= threshold) must_fire = 1;
+        if (protect && clean_page) begin
+          if (expected_downgrades.exists(longint'(page))) expected_downgrades[longint'(page)]++;
+          else expected_downgrades[longint'(page)] = 1;
+          downgrades_total++;
+        end
+      end
+      lines[set_key] = line;
+
+      entry.status = {2'b00, protect, newly};
+      entry.set_key = set_key;
+      entry.bank = bank_of(region);
+      written[granule_key(epoch, gran, region, b)] = 1;
+      if (acks_left.exists(int'(epoch))) acks_left[int'(epoch)]++;
+      else acks_left[int'(epoch)] = 1;
+
+      // Two writes of one cycle to one granule: either may be the newly dirty one.
+      granule_id = longint'(set_key) * 64 + b;
+      if (newly) begin
+        first_setter[granule_id] = key;
+      end else if (first_setter.exists(granule_id)) begin
+        int first;
+        int group;
+        first = first_setter[granule_id];
+        if (pending[first].group < 0) begin
+          group = next_group++;
+          pending[first].group = group;
+          group_size[group] = 1;
+          group_left[group] = 1;
+          group_dirty[group] = 0;
+        end
+        group = pending[first].group;
+        entry.group = group;
+        group_size[group]++;
+        group_left[group]++;
+      end
+    endfunction
+
+    // configuration packet other than a close; returns the status
+    function bit [3:0] configure(bit [63:0] desc, longint cycle);
+      bit [7:0] number;
+      bit [31:0] data;
+      int n;
+      number = desc[7:0];
+      data = desc[39:8];
+      n = (int'(number) - 8) / 4;
+
+      if (desc[59:58] == DESC_CFG_WRITE) begin
+        case (number)
+          REG_CTRL: armed = data[0];
+          REG_GRANULARITY: begin
+            if (armed || data[2:0] > 3'd4) begin
+              stat_refused++;
+              return 4'b0100;
+            end
+            gran = data[2:0];
+          end
+          REG_THRESHOLD: begin
+            threshold = data;
+            if (threshold != 0 && count >= threshold) must_fire = 1;
+          end
+          REG_WINDOW_ENABLE: window_enable = data[3:0];
+          default: begin
+            case ((int'(number) - 8) % 4)
+              0: window_base[n][31:0] = data;
+              1: window_base[n][39:32] = data[7:0];
+              2: window_limit[n][31:0] = data;
+              default: window_limit[n][39:32] = data[7:0];
+            endcase
+          end
+        endcase
+        return 4'b0000;
+      end
+
+      begin
+        read_t value;
+        value.mask = '1;
+        case (number)
+          REG_CTRL: value.data = {31'd0, armed};
+          REG_GRANULARITY: value.data = {29'd0, gran};
+          REG_EPOCH_CLOSE: value.data = 0;
+          REG_EPOCH: value.data = {20'd0, epoch};
+          REG_THRESHOLD: value.data = threshold;
+          REG_COUNT: value.data = count;
+          REG_STATUS: begin
+            value.data = {28'd0, armed, 2'b00, 1'b1};
+            if (closes.size() != 0) begin
+              if (cycle - closes[0].accepted < SWEEP_FLOOR_CYCLES) begin
+                value.data[2:1] = 2'b11;
+              end else if (records_left.exists(int'(closes[0].epoch))
+                           && records_left[int'(closes[0].epoch)] > 0) begin
+                value.data[2] = 1;
+                value.mask[1] = 0;
+              end else begin
+                value.mask[2:1] = 2'b00;
+              end
+            end
+          end
+          REG_WINDOW_ENABLE: value.data = {28'd0, window_enable};
+          default: begin
+            case ((int'(number) - 8) % 4)
+              0: value.data = window_base[n][31:0];
+              1: value.data = {24'd0, window_base[n][39:32]};
+              2: value.data = window_limit[n][31:0];
+              default: value.data = {24'd0, window_limit[n][39:32]};
+            endcase
+          end
+        endcase
+        expected_reads[int'(desc[57:46])] = value;
+        stat_reads++;
+      end
+      return 4'b0000;
+    endfunction
+
+    // epoch close; returns 1 when carried out
+    function bit close(longint cycle);
+      close_t entry;
+      int outcome;
+      outcome = close_outcome(cycle);
+      if (outcome < 0) fail("testbench sent a close whose outcome the pins cannot tell");
+      if (outcome != 0) begin
+        stat_refused++;
+        return 0;
+      end
+
+      // every line of the closing epoch leaves as a harvest record
+      foreach (lines[key]) begin
+        if (lines[key].valid) begin
+          expect_record(LOG_HARVEST, lines[key]);
+          lines[key].valid = 0;
+        end
+      end
+
+      entry.epoch = epoch;
+      entry.count = count;
+      entry.threshold = threshold;
+      entry.must_fire = must_fire;
+      entry.accepted = cycle;
+      closes.push_back(entry);
+      if (!records_left.exists(int'(epoch))) records_left[int'(epoch)] = 0;
+      epoch++;
+      count = 0;
+      must_fire = 0;
+      stat_closes++;
+      return 1;
+    endfunction
+
+    // acknowledge taken by the consumer
+    function ack_info_t take_ack(int port, bit [15:0] data, longint cycle);
+      ack_info_t info;
+      pending_t entry;
+      int key;
+      bit [3:0] status;
+      now = cycle;
+      info.matched = 0;
+      info.write = 0;
+      info.accepted = 0;
+      info.bank = -1;
+      key = port * 4096 + int'(data[15:4]);
+      status = data[3:0];
+      if (!pending.exists(key)) begin
+        fail($sformatf("port %0d: acknowledge %04h has no descriptor in flight", port, data));
+        return info;
+      end
+      entry = pending[key];
+      pending.delete(key);
+      port_load[port]--;
+      info.matched = 1;
+      info.write = entry.write;
+      info.accepted = entry.accepted;
+      info.bank = entry.bank;
+
+      if (entry.group >= 0) begin
+        if ((status & 4'b1110) != (entry.status & 4'b1110))
+          fail($sformatf("port %0d tag %03h: status %04b, expected %03b_ with its same-cycle pair",
+                         port, data[15:4], status, entry.status[3:1]));
+        group_dirty[entry.group] += status[0];
+        group_left[entry.group]--;
+        if (group_left[entry.group] == 0 && group_dirty[entry.group] != 1)
+          fail($sformatf("port %0d tag %03h: %0d of %0d same-cycle writes to one granule newly dirty",
+                         port, data[15:4], group_dirty[entry.group], group_size[entry.group]));
+      end else if (status != entry.status) begin
+        fail($sformatf("port %0d tag %03h: status %04b, expected %04b (line %012h, accepted cycle %0d)",
+                       port, data[15:4], status, entry.status, entry.desc[45:0], entry.accepted));
+      end
+
+      if (entry.write) writes_in_flight--;
+      if (entry.quiet) quiet_in_flight--;
+      if (entry.counted) begin
+        set_busy[entry.set_key]--;
+        if (acked_dirty.exists(int'(entry.epoch))) acked_dirty[int'(entry.epoch)] += status[0];
+        else acked_dirty[int'(entry.epoch)] = status[0];
+        acks_left[int'(entry.epoch)]--;
+        if (acks_left[int'(entry.epoch)] == 0 && closed_count.exists(int'(entry.epoch)))
+          check_acked_count(entry.epoch);
+      end
+      return info;
+    endfunction
+
+    function void check_acked_count(bit [11:0] e);
+      int acked;
+      acked = acked_dirty.exists(int'(e)) ? acked_dirty[int'(e)] : 0;
+      if (acked != closed_count[int'(e)])
+        fail($sformatf("epoch %0d: %0d newly-dirty acknowledges, close event counts %0d", e, acked,
+                       closed_count[int'(e)]));
+    endfunction
+
+    // log record taken by the consumer
+    function void take_record(bit [127:0] record, longint cycle);
+      string key;
+      bit [11:0] e;
+      now = cycle;
+      key = record_key(record);
+      e = record[116:105];
+      stat_records++;
+      if (expected_records.exists(key) && expected_records[key] > 0) begin
+        expected_records[key]--;
+        if (expected_records[key] == 0) expected_records.delete(key);
+        records_left[int'(e)]--;
+        records_total--;
+      end else begin
+        fail($sformatf("unexpected log record %032h (%s epoch %0d gran %0d region %010h)", record,
+                       record[117] ? "harvest" : "eviction", e, record[104:102], record[101:64]));
+      end
+      for (int b = 0; b < 64; b++) begin
+        if (record[b]) begin
+          logged[granule_key(e, record[104:102], record[101:64], b)] = 1;
+          if (logged_bits.exists(int'(e))) logged_bits[int'(e)]++;
+          else logged_bits[int'(e)] = 1;
+        end
+      end
+    endfunction
+
+    // event taken by the consumer
+    function void take_event(bit [45:0] record, longint cycle);
+      now = cycle;
+      case (record[45:44])
+        EVT_DOWNGRADE: begin
+          longint page;
+          page = longint'(record[39:0]);
+          stat_downgrades++;
+          if (expected_downgrades.exists(page) && expected_downgrades[page] > 0) begin
+            expected_downgrades[page]--;
+            if (expected_downgrades[page] == 0) expected_downgrades.delete(page);
+            downgrades_total--;
+          end else begin
+            fail($sformatf("unexpected downgrade of page %010h", record[39:0]));
+          end
+        end
+        EVT_REG_READ: begin
+          int tag;
+          tag = int'(record[43:32]);
+          if (!expected_reads.exists(tag)) begin
+            fail($sformatf("register-read event for tag %03h that read nothing", tag));
+          end else begin
+            if ((record[31:0] & expected_reads[tag].mask)
+                != (expected_reads[tag].data & expected_reads[tag].mask))
+              fail($sformatf("register read tag %03h: %08h, expected %08h (mask %08h)", tag,
+                             record[31:0], expected_reads[tag].data, expected_reads[tag].mask));
+            expected_reads.delete(tag);
+          end
+        end
+        EVT_THRESHOLD: take_threshold(record[43:32], record[31:0]);
+        default: take_close(record[43:32], record[31:0]);
+      endcase
+    endfunction
+
+    function void take_threshold(bit [11:0] e, bit [31:0] value);
+      bit [31:0] limit;
+      bit [31:0] reached;
+      bit fire;
+      if (threshold_seen.exists(int'(e))) begin
+        fail($sformatf("second threshold event in epoch %0d", e));
+        return;
+      end
+      threshold_seen[int'(e)] = 1;
+      if (e == epoch) begin
+        limit = threshold;
+        reached = count;
+        fire = must_fire;
+      end else if (closes.size() != 0 && closes[0].epoch == e) begin
+        limit = closes[0].threshold;
+        reached = closes[0].count;
+        fire = closes[0].must_fire;
+      end else begin
+        fail($sformatf("threshold event of epoch %0d, which is neither open nor closing", e));
+        return;
+      end
+      if (!fire) fail($sformatf("threshold event at count %0d before the count reached %0d", value,
+                                limit));
+      else if (value < limit || value > reached)
+        fail($sformatf("threshold event count %0d outside %0d to %0d", value, limit, reached));
+    endfunction
+
+    function void take_close(bit [11:0] e, bit [31:0] value);
+      close_t entry;
+      int missing;
+      int extra;
+      if (closes.size() == 0 || closes[0].epoch != e) begin
+        fail($sformatf("epoch-close event of epoch %0d, which was not closing", e));
+        return;
+      end
+      entry = closes.pop_front();
+      if (value != entry.count)
+        fail($sformatf("epoch %0d closed with count %0d, expected %0d", e, value, entry.count));
+      if (records_left[int'(e)] != 0)
+        fail($sformatf("epoch %0d close event ahead of %0d of its records", e, records_left[int'(e)]));
+      if (entry.must_fire != threshold_seen.exists(int'(e)))
+        fail($sformatf("epoch %0d: threshold event %s", e,
+                       entry.must_fire ? "missing before the close event" : "not expected"));
+
+      // union of the epoch's bitmaps against the granules written
+      missing = 0;
+      extra = 0;
+      foreach (written[key]) if (key.substr(0, 2) == $sformatf("%03h", e) && !logged.exists(key))
+        missing++;
+      foreach (logged[key]) if (key.substr(0, 2) == $sformatf("%03h", e) && !written.exists(key))
+        extra++;
+      if (missing != 0 || extra != 0)
+        fail($sformatf("epoch %0d: %0d written granules missing from the log, %0d logged unwritten",
+                       e, missing, extra));
+      if ((logged_bits.exists(int'(e)) ? logged_bits[int'(e)] : 0) != int'(value))
+        fail($sformatf("epoch %0d: %0d set bits over its records, count %0d", e,
+                       logged_bits.exists(int'(e)) ? logged_bits[int'(e)] : 0, value));
+
+      closed_count[int'(e)] = int'(value);
+      if (!acks_left.exists(int'(e)) || acks_left[int'(e)] == 0) check_acked_count(e);
+    endfunction
+
+    // owed at the end of a run
+    function void final_check();
+      if (pending.num() != 0) fail($sformatf("%0d acknowledges never came", pending.num()));
+      if (records_owed() != 0) fail($sformatf("%0d log records never came", records_owed()));
+      if (downgrades_owed() != 0) fail($sformatf("%0d downgrades never came", downgrades_owed()));
+      if (expected_reads.num() != 0)
+        fail($sformatf("%0d register-read events never came", expected_reads.num()));
+      if (closes.size() != 0) fail($sformatf("%0d epoch-close events never came", closes.size()));
+      if (must_fire && !threshold_seen.exists(int'(epoch)))
+        fail($sformatf("epoch %0d reached its threshold without an event", epoch));
+    endfunction
+
+  endclass
+
+endpackage

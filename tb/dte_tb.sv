@@ -1,0 +1,1182 @@
+// Self-checking top-level testbench of the DTE
+module dte_tb;
+
+  import dte_pkg::*;
+  import dte_ref::*;
+
+  localparam int BANKS = DEFAULT_NUM_BANKS;
+  localparam int PORTS = NUM_PORTS;
+  localparam int MESH0 = 4;
+  localparam int LATENCY_LIMIT = 9;
+  localparam int INIT_FLOOR = 250;
+  localparam int INIT_CEILING = 400;
+  localparam longint RUN_CEILING = 200000;
+
+  // clock and reset
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  // ports, dma0 to dma3 then mesh0 to mesh3
+  logic [PORTS-1:0] req_valid = '0;
+  wire [PORTS-1:0] req_ready;
+  logic [63:0] req_desc [PORTS];
+  wire [PORTS-1:0] ack_valid;
+  logic [PORTS-1:0] ack_ready = '0;
+  wire [15:0] ack_data [PORTS];
+  wire log_valid;
+  logic log_ready = 1'b0;
+  wire [127:0] log_record;
+  wire evt_valid;
+  logic evt_ready = 1'b0;
+  wire [45:0] evt_record;
+
+  dte dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dma0_req_valid(req_valid[0]),
+    .dma0_req_ready(req_ready[0]),
+    .dma0_req_desc(req_desc[0]),
+    .dma0_ack_valid(ack_valid[0]),
+    .dma0_ack_ready(ack_ready[0]),
+    .dma0_ack_data(ack_data[0]),
+    .dma1_req_valid(req_valid[1]),
+    .dma1_req_ready(req_ready[1]),
+    .dma1_req_desc(req_desc[1]),
+    .dma1_ack_valid(ack_valid[1]),
+    .dma1_ack_ready(ack_ready[1]),
+    .dma1_ack_data(ack_data[1]),
+    .dma2_req_valid(req_valid[2]),
+    .dma2_req_ready(req_ready[2]),
+    .dma2_req_desc(req_desc[2]),
+    .dma2_ack_valid(ack_valid[2]),
+    .dma2_ack_ready(ack_ready[2]),
+    .dma2_ack_data(ack_data[2]),
+    .dma3_req_valid(req_valid[3]),
+    .dma3_req_ready(req_ready[3]),
+    .dma3_req_desc(req_desc[3]),
+    .dma3_ack_valid(ack_valid[3]),
+    .dma3_ack_ready(ack_ready[3]),
+    .dma3_ack_data(ack_data[3]),
+    .mesh0_req_valid(req_valid[4]),
+    .mesh0_req_ready(req_ready[4]),
+    .mesh0_req_desc(req_desc[4]),
+    .mesh0_ack_valid(ack_valid[4]),
+    .mesh0_ack_ready(ack_ready[4]),
+    .mesh0_ack_data(ack_data[4]),
+    .mesh1_req_valid(req_valid[5]),
+    .mesh1_req_ready(req_ready[5]),
+    .mesh1_req_desc(req_desc[5]),
+    .mesh1_ack_valid(ack_valid[5]),
+    .mesh1_ack_ready(ack_ready[5]),
+    .mesh1_ack_data(ack_data[5]),
+    .mesh2_req_valid(req_valid[6]),
+    .mesh2_req_ready(req_ready[6]),
+    .mesh2_req_desc(req_desc[6]),
+    .mesh2_ack_valid(ack_valid[6]),
+    .mesh2_ack_ready(ack_ready[6]),
+    .mesh2_ack_data(ack_data[6]),
+    .mesh3_req_valid(req_valid[7]),
+    .mesh3_req_ready(req_ready[7]),
+    .mesh3_req_desc(req_desc[7]),
+    .mesh3_ack_valid(ack_valid[7]),
+    .mesh3_ack_ready(ack_ready[7]),
+    .mesh3_ack_data(ack_data[7]),
+    .log_valid(log_valid),
+    .log_ready(log_ready),
+    .log_record(log_record),
+    .evt_valid(evt_valid),
+    .evt_ready(evt_ready),
+    .evt_record(evt_record)
+  );
+
+  // clock from +period_ns
+  real period_ns = 0.909;
+  longint period_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    forever begin
+      #(real'(period_ps / 2) * 1ps) core_clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) * 1ps) core_clk = 1'b0;
+    end
+  end
+
+  // Pseudo-random numbers of our own, so that a run repeats from its seed alone
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return (limit == 0) ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  dte_model model;
+
+  // stimulus and consumer settings
+  bit [63:0] send_queue [PORTS][$];
+  int ack_stall [PORTS];
+  int log_stall = 0;
+  int evt_stall = 0;
+  int gap [PORTS];
+  bit [11:0] next_tag [PORTS];
+
+  // generators that refill empty send queues
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_LIST} generator_e;
+  generator_e generator = GEN_NONE;
+  bit [45:0] fill_list [$];
+
+  // random traffic shape
+  int random_sets = 16;
+  int random_tags = 2;
+  int random_bits = 64;
+  int random_banks = BANKS;
+  int random_errors = 0;
+  int random_reads = 0;
+
+  // workload lines: bit 0 of each was set while warming, further bits are taken in order
+  int workload_lines = 512;
+  int workload_next_bit [int];
+  int workload_dirty_pct = 20;
+
+  // engine state
+  longint cycle = 0;
+  bit reset_request = 1'b1;
+  bit reset_driven = 1'b1;
+  int reset_edges = 0;
+  longint release_cycle = -1;
+  longint ready_cycle = -1;
+  int lost_transfers = 0;
+  bit reset_at_transfer = 0;
+
+  // outputs held for their consumer
+  bit [PORTS-1:0] ack_held = '0;
+  bit [15:0] ack_last [PORTS];
+  bit log_held = 0;
+  bit [127:0] log_last;
+  bit evt_held = 0;
+  bit [45:0] evt_last;
+
+  // measurements
+  bit measure_latency = 0;
+  int latency_worst = 0;
+  int latency_samples = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_writes = 0;
+  longint accepted_writes = 0;
+  longint accepted_total [PORTS];
+  int errors = 0;
+  bit trace = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // descriptors
+
+  function automatic bit [11:0] take_tag(int port);
+    bit [11:0] tag;
+    tag = next_tag[port];
+    while (model.tag_busy(port, tag)) tag++;
+    next_tag[port] = tag + 1;
+    return tag;
+  endfunction
+
+  function automatic bit [63:0] write_desc(int port, bit [45:0] line_address);
+    return {4'd0, DESC_WRITE, take_tag(port), line_address};
+  endfunction
+
+  function automatic bit [63:0] config_desc(int port, bit [1:0] kind, bit [7:0] number,
+                                            bit [31:0] data);
+    return {4'd0, kind, take_tag(port), 6'(random_below(64)), data, number};
+  endfunction
+
+  // The k-th region, in tag order, that falls on a bank and set. Where the bank count is not a power
+  // of two only every few tags reach a given bank and set.
+  function automatic longint unsigned region_at(int bank, int set, int k);
+    int shift;
+    int found;
+    longint unsigned region;
+    shift = bank_shift(BANKS);
+    found = 0;
+    for (longint unsigned tag = 0; tag < 64 * longint'(k + 1); tag++) begin
+      region = (tag << (shift + 8)) | (longint'(set) << shift) | longint'(bank % (1 << shift));
+      if (region % BANKS == longint'(bank)) begin
+        if (found == k) return region;
+        found++;
+      end
+    end
+    fail($sformatf("no region %0d at bank %0d set %0d", k, bank, set));
+    return 0;
+  endfunction
+
+  // line address of bit b in the k-th line of a bank and set, with random low bits
+  function automatic bit [45:0] line_at(int bank, int set, int k, int b, int code);
+    longint unsigned address;
+    address = ((region_at(bank % BANKS, set, k) << 6) | longint'(b)) << (2 + code);
+    address |= longint'(random_below(1 << (2 + code)));
+    return address[45:0];
+  endfunction
+
+  function automatic bit [63:0] next_workload(int port);
+    int line;
+    int b;
+    line = random_below(workload_lines);
+    b = 0;
+    if (chance(workload_dirty_pct) && workload_next_bit[line] < 64) begin
+      b = workload_next_bit[line];
+      workload_next_bit[line]++;
+    end
+    return write_desc(port, line_at(line % BANKS, line / BANKS, 0, b, 0));
+  endfunction
+
+  function automatic bit [63:0] next_random(int port);
+    int pick;
+    bit [45:0] address;
+    pick = random_below(100);
+    if (pick < random_errors) begin
+      case (random_below(4))
+        0: return {4'd0, 2'd3, take_tag(port), 46'(random_below(1 << 20))};
+        1: return {4'd1 << random_below(4), DESC_WRITE, take_tag(port), 46'(random_below(1 << 20))};
+        2: return config_desc(port, port == MESH0 ? DESC_CFG_WRITE : DESC_CFG_READ,
+                              port == MESH0 ? 8'(8'h18 + random_below(8'he8)) : 8'(random_below(24)),
+                              random_below(32'hffff));
+        default: return config_desc(port, DESC_CFG_WRITE, port == MESH0 ? 8'h05 : 8'h00, 0);
+      endcase
+    end
+    if (port == MESH0 && pick < random_errors + random_reads) begin
+      bit [7:0] number;
+      number = 8'(random_below(24));
+      if (number == REG_COUNT || number == REG_STATUS) number = REG_EPOCH;
+      return config_desc(port, DESC_CFG_READ, number, 0);
+    end
+    address = line_at(random_below(random_banks), random_below(random_sets),
+                      random_below(random_tags), random_below(random_bits), model.gran);
+    return write_desc(port, address);
+  endfunction
+
+  function automatic void refill(int port);
+    if (send_queue[port].size() != 0) return;
+    case (generator)
+      GEN_WORKLOAD: send_queue[port].push_back(next_workload(port));
+      GEN_RANDOM: send_queue[port].push_back(next_random(port));
+      GEN_LIST: if (fill_list.size() != 0)
+        send_queue[port].push_back(write_desc(port, fill_list.pop_front()));
+      default: ;
+    endcase
+  endfunction
+
+  // one clock cycle, decided at the falling edge for the rising edge that follows
+
+  function automatic void step();
+    bit first_reset_edge;
+    bit hold_writes;
+    bit close_now;
+    int order [PORTS];
+
+    cycle++;
+    model.now = cycle;
+    if (reset_driven) reset_edges++;
+    else reset_edges = 0;
+    first_reset_edge = reset_request && reset_edges == 0;
+
+    // Reset reaches the logic at the third reset edge. Outputs are judged low from then on, and
+    // until then they may still show what the consumers already took.
+    if (reset_edges >= 3 && (req_ready != 0 || ack_valid != 0 || log_valid || evt_valid))
+      fail($sformatf("outputs after the third reset edge: ready %b ack %b log %b event %b",
+                     req_ready, ack_valid, log_valid, evt_valid));
+    if (reset_edges > 0) begin
+      ack_held = '0;
+      log_held = 0;
+      evt_held = 0;
+      release_cycle = -1;
+      ready_cycle = -1;
+      drive_during_reset();
+      reset_driven = reset_request;
+      core_rst_n = !reset_request;
+      return;
+    end
+
+    if (release_cycle < 0) release_cycle = cycle;
+    if (req_ready != 0 && ready_cycle < 0) ready_cycle = cycle;
+    if (req_ready != 0 && cycle - release_cycle < INIT_FLOOR)
+      fail($sformatf("req_ready %b only %0d cycles after reset", req_ready, cycle - release_cycle));
+    if (ready_cycle < 0 && cycle - release_cycle == INIT_CEILING)
+      fail("no port ready 400 cycles after reset");
+
+    // acknowledges
+    for (int port = 0; port < PORTS; port++) begin
+      if (ack_held[port] && !(ack_valid[port] && ack_data[port] == ack_last[port]))
+        fail($sformatf("port %0d dropped or changed acknowledge %04h before it was taken", port,
+                       ack_last[port]));
+      ack_ready[port] = ack_stall[port] == 0 ? 1'b1 : !chance(ack_stall[port]);
+      if (ack_valid[port] && ack_ready[port]) begin
+        ack_info_t info;
+        if (trace) $display("%0d ack port %0d %04h", cycle, port, ack_data[port]);
+        info = model.take_ack(port, ack_data[port], cycle);
+        if (info.matched && info.write && measure_latency) begin
+          int latency;
+          latency = int'(cycle - info.accepted);
+          latency_samples++;
+          if (latency > latency_worst) latency_worst = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("port %0d bank %0d acknowledged %0d cycles after acceptance", port,
+                           info.bank, latency));
+        end
+      end
+      ack_held[port] = ack_valid[port] && !ack_ready[port];
+      ack_last[port] = ack_data[port];
+    end
+
+    // log records
+    if (log_held && !(log_valid && log_record == log_last))
+      fail("log record dropped or changed before it was taken");
+    log_ready = log_stall == 0 ? 1'b1 : !chance(log_stall);
+    if (log_valid && log_ready) begin
+      if (trace) $display("%0d record %032h", cycle, log_record);
+      model.take_record(log_record, cycle);
+    end
+    log_held = log_valid && !log_ready;
+    log_last = log_record;
+
+    // events
+    if (evt_held && !(evt_valid && evt_record == evt_last))
+      fail("event dropped or changed before it was taken");
+    evt_ready = evt_stall == 0 ? 1'b1 : !chance(evt_stall);
+    if (evt_valid && evt_ready) begin
+      if (trace) $display("%0d event %012h", cycle, evt_record);
+      model.take_event(evt_record, cycle);
+    end
+    evt_held = evt_valid && !evt_ready;
+    evt_last = evt_record;
+
+    // Requests. mesh0 goes first because its configuration packets decide what the others may send.
+    hold_writes = model.quiet_in_flight != 0;
+    close_now = 0;
+    order[0] = MESH0;
+    for (int n = 1; n < PORTS; n++) order[n] = n <= MESH0 ? n - 1 : n;
+    for (int n = 0; n < PORTS; n++) begin
+      int port;
+      bit present;
+      bit [63:0] desc;
+      port = order[n];
+      refill(port);
+      present = 0;
+      desc = '0;
+      if (send_queue[port].size() != 0) begin
+        desc = send_queue[port][0];
+        present = 1;
+        case (model.classify(port, desc))
+          DESC_COUNTED: present = !hold_writes && !close_now && model.write_allowed(desc);
+          DESC_IDLE_WRITE: present = !hold_writes && !close_now;
+          DESC_QUIET: begin
+            present = model.writes_in_flight == 0;
+            hold_writes = 1;
+          end
+          DESC_CLOSE: begin
+            present = model.close_outcome(cycle) >= 0;
+            if (present && req_ready[port]) close_now = 1;
+          end
+          default: ;
+        endcase
+        if (present && gap[port] != 0 && chance(gap[port])) present = 0;
+      end
+      req_valid[port] = present;
+      req_desc[port] = present ? desc : {random_state[63:0]};
+      if (present && req_ready[port]) begin
+        if (reset_at_transfer && !first_reset_edge) begin
+          reset_at_transfer = 0;
+          reset_request = 1;
+          first_reset_edge = 1;
+        end
+        void'(send_queue[port].pop_front());
+        if (first_reset_edge) lost_transfers++;
+        else accept(port, desc);
+      end
+    end
+
+    reset_driven = reset_request;
+    core_rst_n = !reset_request;
+    if (first_reset_edge) reset_bench();
+  endfunction
+
+  function automatic void accept(int port, bit [63:0] desc);
+    desc_class_e kind;
+    kind = model.classify(port, desc);
+    if (trace) $display("%0d accept port %0d %016h epoch %0d", cycle, port, desc, model.epoch);
+    model.accept(port, desc, cycle);
+    accepted_total[port]++;
+    if (kind == DESC_COUNTED || kind == DESC_IDLE_WRITE) begin
+      accepted_writes++;
+      if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end))
+        window_writes++;
+    end
+  endfunction
+
+  // During reset the drivers keep presenting and the consumers stay ready. A descriptor taken at
+  // one of the first three reset edges is lost.
+  function automatic void drive_during_reset();
+    for (int port = 0; port < PORTS; port++) begin
+      refill(port);
+      req_valid[port] = send_queue[port].size() != 0;
+      req_desc[port] = send_queue[port].size() != 0 ? send_queue[port][0] : '0;
+      if (req_valid[port] && req_ready[port]) begin
+        void'(send_queue[port].pop_front());
+        lost_transfers++;
+      end
+      ack_ready[port] = 1;
+    end
+    log_ready = 1;
+    evt_ready = 1;
+  endfunction
+
+  // everything in flight is lost at the first reset edge
+  function automatic void reset_bench();
+    model.reset_state();
+    ack_held = '0;
+    log_held = 0;
+    evt_held = 0;
+  endfunction
+
+  // waiting
+
+  // The engine runs once per cycle in its own process, and the run's sequence waits for it.
+  event stepped;
+
+  // set by the run's sequence to end the run at the next cycle
+  bit end_request = 0;
+  string end_reason = "";
+
+  always @(negedge core_clk) begin
+    step();
+    if (cycle > RUN_CEILING) end_run("watchdog: run too long");
+    else if (errors + model.errors > 30) end_run("too many errors");
+    else if (end_request) end_run(end_reason);
+    -> stepped;
+  end
+
+  task automatic tick();
+    @(stepped);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!queues_empty()) begin
+      tick();
+      if (++waited > limit) finish("watchdog: descriptors not accepted");
+    end
+  endtask
+
+  task automatic wait_acks(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!queues_empty() || model.pending.num() != 0) begin
+      tick();
+      if (++waited > limit) finish("watchdog: acknowledges missing");
+    end
+  endtask
+
+  task automatic wait_settled(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!queues_empty() || !model.settled()) begin
+      tick();
+      if (++waited > limit) begin
+        $display("owed: %0d acknowledges, %0d records, %0d downgrades, %0d reads, %0d closes",
+                 model.pending.num(), model.records_owed(), model.downgrades_owed(),
+                 model.expected_reads.num(), model.closes.size());
+        finish("watchdog: outputs missing");
+      end
+    end
+  endtask
+
+  task automatic wait_closed(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (model.close_pending()) begin
+      tick();
+      if (++waited > limit) finish("watchdog: epoch-close event missing");
+    end
+  endtask
+
+  function automatic bit queues_empty();
+    for (int port = 0; port < PORTS; port++) if (send_queue[port].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  // sequences
+
+  task automatic start();
+    reset_request = 1;
+    cycles(6);
+    reset_request = 0;
+    while (ready_cycle < 0) tick();
+  endtask
+
+  task automatic send(int port, bit [63:0] desc);
+    send_queue[port].push_back(desc);
+  endtask
+
+  task automatic write_register(bit [7:0] number, bit [31:0] data);
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, number, data));
+    wait_acks();
+  endtask
+
+  task automatic read_register(bit [7:0] number);
+    send(MESH0, config_desc(MESH0, DESC_CFG_READ, number, 0));
+    wait_acks();
+  endtask
+
+  task automatic set_window(int n, bit [39:0] first, bit [39:0] last);
+    write_register(8'(REG_WINDOW_BASE + 4 * n), first[31:0]);
+    write_register(8'(REG_WINDOW_BASE + 4 * n + 1), {24'd0, first[39:32]});
+    write_register(8'(REG_WINDOW_BASE + 4 * n + 2), last[31:0]);
+    write_register(8'(REG_WINDOW_BASE + 4 * n + 3), {24'd0, last[39:32]});
+  endtask
+
+  task automatic close_epoch();
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+    wait_acks();
+  endtask
+
+  task automatic run_generator(generator_e kind, int count);
+    generator = kind;
+    cycles(count);
+    generator = GEN_NONE;
+  endtask
+
+  task automatic single_write(int port, bit [45:0] address);
+    send(port, write_desc(port, address));
+    wait_acks();
+  endtask
+
+  // lines of every bank at sets [first, first + count), tag 0, one bit each
+  task automatic fill_lines(int first, int count, int code = 0);
+    for (int set = first; set < first + count; set++)
+      for (int bank = 0; bank < BANKS; bank++)
+        fill_list.push_back(line_at(bank, set, 0, random_below(64), code));
+    generator = GEN_LIST;
+    while (fill_list.size() != 0) tick();
+    generator = GEN_NONE;
+    wait_acks();
+  endtask
+
+  task automatic finish(string reason = "");
+    end_reason = reason;
+    end_request = 1;
+    forever @(stepped);
+  endtask
+
+  function automatic void end_run(string reason);
+    if (reason != "") fail(reason);
+    else model.final_check();
+    $display("writes %0d, newly dirty %0d, records %0d, downgrades %0d, reads %0d, closes %0d, refused %0d, cycles %0d",
+             model.stat_writes, model.stat_dirty, model.stat_records, model.stat_downgrades,
+             model.stat_reads, model.stat_closes, model.stat_refused, cycle);
+    if (errors + model.errors != 0) $display("BENCH FAIL (%0d errors)", errors + model.errors);
+    else $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // end of a run: close the epoch and see every output owed
+  task automatic wrap_up();
+    generator = GEN_NONE;
+    for (int port = 0; port < PORTS; port++) ack_stall[port] = 0;
+    log_stall = 0;
+    evt_stall = 0;
+    wait_settled();
+    close_epoch();
+    wait_settled();
+    finish();
+  endtask
+
+  // runs
+
+  // all eight ports saturated with hits, 20% newly dirty
+  task automatic run_workload();
+    int warm;
+    int measured;
+    real rate;
+    start();
+    write_register(REG_CTRL, 1);
+    for (int line = 0; line < workload_lines; line++) begin
+      fill_list.push_back(line_at(line % BANKS, line / BANKS, 0, 0, 0));
+      workload_next_bit[line] = 1;
+    end
+    generator = GEN_LIST;
+    while (fill_list.size() != 0) tick();
+    generator = GEN_NONE;
+    wait_acks();
+
+    warm = 500;
+    measured = 4000;
+    generator = GEN_WORKLOAD;
+    cycles(warm);
+    window_start = cycle;
+    window_end = cycle + measured;
+    $display("FIGURE workload_from_ns %0.1f", $realtime / 1ns);
+    cycles(measured);
+    $display("FIGURE workload_to_ns %0.1f", $realtime / 1ns);
+    generator = GEN_NONE;
+    rate = real'(window_writes) / real'(measured);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    if (rate < 6.0) fail($sformatf("%0.3f lookups a cycle, below 6.0", rate));
+    wrap_up();
+  endtask
+
+  // every port to every bank, alone and then during a harvest
+  task automatic run_latency();
+    start();
+    write_register(REG_CTRL, 1);
+    measure_latency = 1;
+    for (int port = 0; port < PORTS; port++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        single_write(port, line_at(bank, 128 + port, 0, random_below(64), 0));
+        cycles(2);
+      end
+    $display("FIGURE ack_latency_quiet_cycles %0d", latency_worst);
+    measure_latency = 0;
+
+    // the sweep reads and writes every bank while single writes go in
+    fill_lines(0, 128);
+    close_epoch();
+    measure_latency = 1;
+    for (int round = 0; round < BANKS; round++) begin
+      for (int port = 0; port < PORTS; port++)
+        send(port, write_desc(port, line_at((port + round) % BANKS, 200 + round, 0,
+                                            random_below(64), 0)));
+      wait_acks();
+      cycles(1);
+    end
+    measure_latency = 0;
+    if (!model.close_pending()) fail("the sweep ended before the writes that were to meet it");
+    if (latency_samples != 2 * PORTS * BANKS)
+      fail($sformatf("%0d latency samples", latency_samples));
+    $display("FIGURE ack_latency_cycles %0d", latency_worst);
+    wrap_up();
+  endtask
+
+  // 10,000 quiet cycles armed, then single writes after long gaps
+  task automatic run_idle();
+    start();
+    write_register(REG_CTRL, 1);
+    set_window(0, 0, 40'h3ff);
+    write_register(REG_WINDOW_ENABLE, 1);
+    fill_lines(0, 2);
+    cycles(20);
+    $display("FIGURE idle_from_ns %0.1f", $realtime / 1ns);
+    cycles(10000);
+    $display("FIGURE idle_to_ns %0.1f", $realtime / 1ns);
+    measure_latency = 1;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int port = 0; port < PORTS; port++) begin
+        single_write(port, line_at(bank, 4 + port, 0, random_below(64), 0));
+        cycles(bank == 0 ? 200 : 12);
+      end
+    measure_latency = 0;
+    $display("FIGURE ack_latency_after_idle_cycles %0d", latency_worst);
+    wrap_up();
+  endtask
+
+  // reset at power-up, in mid-traffic, and the first access after each
+  task automatic run_reset();
+    longint lost_before;
+
+    // held from the first cycle after reset, acknowledged within the bound
+    reset_request = 1;
+    cycles(6);
+    for (int port = 0; port < PORTS; port++) send(port, write_desc(port, line_at(port, 0, 0, 1, 0)));
+    measure_latency = 1;
+    reset_request = 0;
+    wait_acks();
+    measure_latency = 0;
+    if (latency_samples != PORTS) fail("held writes not measured");
+
+    // first write after initialization, armed, is newly dirty
+    write_register(REG_CTRL, 1);
+    set_window(1, 0, 40'hffff);
+    write_register(REG_WINDOW_ENABLE, 4'b0010);
+    single_write(0, line_at(3, 9, 0, 5, 0));
+
+    // reset with every port pushing, acknowledges stalled, records and events under way
+    random_sets = 8;
+    random_tags = 4;
+    for (int port = 0; port < PORTS; port++) ack_stall[port] = 50;
+    log_stall = 70;
+    evt_stall = 70;
+    generator = GEN_RANDOM;
+    cycles(300);
+    lost_before = lost_transfers;
+    reset_at_transfer = 1;
+    while (!reset_driven) tick();
+    generator = GEN_NONE;
+    cycles(5);
+    if (lost_transfers == lost_before)
+      fail("no descriptor was on its way at the first reset edge");
+    for (int port = 0; port < PORTS; port++) begin
+      send_queue[port].delete();
+      ack_stall[port] = 0;
+    end
+    log_stall = 0;
+    evt_stall = 0;
+    for (int port = 0; port < PORTS; port++)
+      send(port, write_desc(port, line_at(8 + port, 3, 1, 2, 0)));
+    measure_latency = 1;
+    latency_samples = 0;
+    reset_request = 0;
+    wait_acks();
+    measure_latency = 0;
+    if (latency_samples != PORTS) fail("held writes after the second reset not measured");
+    cycles(50);
+
+    // tracking after the second reset, with a close
+    write_register(REG_CTRL, 1);
+    single_write(5, line_at(3, 9, 0, 5, 0));
+    generator = GEN_RANDOM;
+    cycles(300);
+    generator = GEN_NONE;
+    wait_settled();
+    close_epoch();
+    read_register(REG_EPOCH);
+
+    // reset while the sweep runs
+    fill_lines(0, 16);
+    close_epoch();
+    cycles(30);
+    reset_request = 1;
+    cycles(5);
+    reset_request = 0;
+    while (ready_cycle < 0) tick();
+    read_register(REG_EPOCH);
+    read_register(REG_STATUS);
+    write_register(REG_CTRL, 1);
+    single_write(2, line_at(4, 0, 0, 0, 0));
+    wrap_up();
+  endtask
+
+  // writes that meet on one granule, one line, and one harvest
+  task automatic run_collide();
+    bit [45:0] address;
+    start();
+    write_register(REG_CTRL, 1);
+    set_window(0, 0, 40'h1fff);
+    write_register(REG_WINDOW_ENABLE, 1);
+
+    // same granule from two ports in one cycle, every pair of a DMA and a mesh port
+    for (int dma = 0; dma < 4; dma++)
+      for (int mesh = 4; mesh < 8; mesh++) begin
+        address = line_at(random_below(BANKS), random_below(64), 0, random_below(64), 0);
+        send(dma, write_desc(dma, address));
+        send(mesh, write_desc(mesh, address));
+        wait_acks();
+      end
+
+    // all eight on one granule, then on eight granules of one line and one page
+    for (int round = 0; round < 8; round++) begin
+      address = line_at(round, 70, 0, random_below(64), 0);
+      for (int port = 0; port < PORTS; port++) send(port, write_desc(port, address));
+      wait_acks();
+      for (int port = 0; port < PORTS; port++)
+        send(port, write_desc(port, line_at(round, 71, 0, 16 + port, 0)));
+      wait_acks();
+    end
+
+    // same line back to back from one port, then from ports in turn
+    for (int n = 0; n < 12; n++) send(1, write_desc(1, line_at(5, 80, 0, n % 5, 0)));
+    wait_acks();
+    for (int n = 0; n < PORTS; n++) begin
+      send(n, write_desc(n, line_at(6, 81, 0, 7, 0)));
+      tick();
+    end
+    wait_acks();
+
+    // one bank contended by every port on one line, so that writes queue at its arbiter
+    for (int n = 0; n < 6; n++)
+      for (int port = 0; port < PORTS; port++)
+        send(port, write_desc(port, line_at(9, 82, 0, random_below(12), 0)));
+    wait_acks();
+
+    // A write held in its port behind writes to a busy bank, and a later write of another port to
+    // the same granule. The later one must see the earlier.
+    for (int port = 0; port < PORTS; port++)
+      if (port != 3)
+        for (int n = 0; n < 5; n++) send(port, write_desc(port, line_at(5, 83, 0, n, 0)));
+    address = line_at(6, 84, 0, 9, 0);
+    send(0, write_desc(0, address));
+    while (send_queue[0].size() != 0) tick();
+    cycles(2);
+    send(3, write_desc(3, address));
+    wait_acks();
+
+    // pairs just before and just after a close of a full cache, and through its sweep
+    fill_lines(0, 48);
+    address = line_at(2, 10, 0, 33, 0);
+    send(1, write_desc(1, address));
+    send(6, write_desc(6, address));
+    tick();
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+    send(3, write_desc(3, line_at(4, 11, 0, 50, 0)));
+    tick();
+    send(2, write_desc(2, address));
+    send(7, write_desc(7, address));
+    send(0, write_desc(0, line_at(14, 47, 0, 40, 0)));
+    send(5, write_desc(5, line_at(14, 47, 0, 40, 0)));
+    wait_acks();
+    random_sets = 48;
+    random_tags = 1;
+    for (int round = 0; round < 60; round++) begin
+      address = line_at(random_below(BANKS), random_below(48), 0, random_below(64), 0);
+      for (int port = 0; port < PORTS; port++)
+        if (chance(40)) send(port, write_desc(port, address));
+      tick();
+    end
+    wait_acks();
+    if (!model.close_pending()) fail("the sweep ended before the collisions that were to meet it");
+    wait_settled();
+    wrap_up();
+  endtask
+
+  // granularity changes with valid lines present
+  task automatic run_granularity();
+    start();
+    write_register(REG_CTRL, 1);
+    set_window(2, 0, 40'hfffff);
+    write_register(REG_WINDOW_ENABLE, 4'b0100);
+    random_sets = 32;
+    random_tags = 3;
+    for (int code = 0; code < 5; code++) begin
+      // refused while armed, and above 4
+      write_register(REG_GRANULARITY, (code + 1) % 5);
+      write_register(REG_CTRL, 0);
+      write_register(REG_GRANULARITY, 5 + code % 3);
+      read_register(REG_GRANULARITY);
+      single_write(3, line_at(1, 1, 0, 1, 0));
+      write_register(REG_GRANULARITY, code);
+      read_register(REG_GRANULARITY);
+      write_register(REG_CTRL, 1);
+      // new code onto the sets and region numbers of the old lines
+      generator = GEN_RANDOM;
+      cycles(250);
+      generator = GEN_NONE;
+      wait_acks();
+      if (code == 2) begin
+        close_epoch();
+        wait_closed();
+      end
+    end
+    wrap_up();
+  endtask
+
+  // stalled log, event and acknowledge consumers
+  task automatic run_backpressure();
+    longint accepted_before;
+    longint others;
+    start();
+    write_register(REG_CTRL, 1);
+    set_window(0, 0, 40'hfffff);
+    write_register(REG_WINDOW_ENABLE, 1);
+
+    // log port stalled under evictions: every port must stop, and nothing may be lost
+    random_sets = 4;
+    random_tags = 16;
+    log_stall = 100;
+    generator = GEN_RANDOM;
+    cycles(1500);
+    accepted_before = accepted_writes;
+    cycles(200);
+    if (accepted_writes != accepted_before) fail("ports still accept with the log port stalled");
+    log_stall = 0;
+    cycles(600);
+    generator = GEN_NONE;
+    wait_settled();
+
+    // event port stalled under downgrades
+    random_sets = 64;
+    random_tags = 64;
+    evt_stall = 100;
+    generator = GEN_RANDOM;
+    cycles(1500);
+    accepted_before = accepted_writes;
+    cycles(200);
+    if (accepted_writes != accepted_before) fail("ports still accept with the event port stalled");
+    evt_stall = 0;
+    cycles(600);
+    generator = GEN_NONE;
+    wait_settled();
+
+    // Two acknowledge consumers stalled, the others flowing. One tag per set keeps the stalled
+    // ports' writes from holding a set against another line, and with the windows off the event
+    // port does not set the pace.
+    write_register(REG_WINDOW_ENABLE, 0);
+    random_sets = 32;
+    random_tags = 1;
+    ack_stall[0] = 100;
+    ack_stall[5] = 100;
+    generator = GEN_RANDOM;
+    cycles(200);
+    accepted_before = accepted_total[0] + accepted_total[5];
+    others = accepted_writes - accepted_before;
+    cycles(800);
+    if (accepted_total[0] + accepted_total[5] != accepted_before)
+      fail("stalled acknowledge consumers still accepting");
+    if (accepted_writes - accepted_total[0] - accepted_total[5] - others < 2000)
+      fail($sformatf("other ports accepted only %0d writes while two were stalled",
+                     accepted_writes - accepted_total[0] - accepted_total[5] - others));
+    ack_stall[0] = 0;
+    ack_stall[5] = 0;
+
+    // everything stalling at random
+    for (int port = 0; port < PORTS; port++) ack_stall[port] = 20 + 10 * port;
+    log_stall = 60;
+    evt_stall = 60;
+    random_sets = 16;
+    random_tags = 4;
+    cycles(1500);
+    generator = GEN_NONE;
+    wrap_up();
+  endtask
+
+  // threshold events
+  task automatic run_counter();
+    start();
+    write_register(REG_CTRL, 1);
+
+    // no threshold, no event
+    fill_lines(0, 4);
+    read_register(REG_COUNT);
+    close_epoch();
+    wait_closed();
+
+    // threshold met inside a step of eight increments, and only once
+    write_register(REG_THRESHOLD, 43);
+    read_register(REG_THRESHOLD);
+    for (int round = 0; round < 20; round++) begin
+      for (int port = 0; port < PORTS; port++)
+        send(port, write_desc(port, line_at(port + 8 * (round % 2), round, 0, port, 0)));
+      wait_acks();
+    end
+    read_register(REG_COUNT);
+    write_register(REG_THRESHOLD, 30);
+    fill_lines(20, 4);
+    read_register(REG_COUNT);
+    close_epoch();
+    wait_closed();
+
+    // a threshold written at or below the count fires at once, with that count
+    fill_lines(30, 2);
+    read_register(REG_COUNT);
+    write_register(REG_THRESHOLD, 33);
+    write_register(REG_THRESHOLD, 32);
+    cycles(20);
+    write_register(REG_THRESHOLD, 0);
+    fill_lines(40, 4);
+    close_epoch();
+    wait_closed();
+
+    // threshold never met
+    write_register(REG_THRESHOLD, 32'hffff_ffff);
+    fill_lines(50, 8);
+    read_register(REG_COUNT);
+    read_register(REG_STATUS);
+    close_epoch();
+    read_register(REG_STATUS);
+    read_register(REG_EPOCH);
+    wait_closed();
+    write_register(REG_THRESHOLD, 5);
+    wrap_up();
+  endtask
+
+  // harvest records accepted_before the close event, with writes during the sweep
+  task automatic run_harvest();
+    start();
+    write_register(REG_CTRL, 1);
+    set_window(3, 0, 40'h7ffff);
+    write_register(REG_WINDOW_ENABLE, 4'b1000);
+    fill_lines(0, 64);
+    log_stall = 60;
+    close_epoch();
+    read_register(REG_STATUS);
+    read_register(REG_EPOCH);
+    random_sets = 96;
+    random_tags = 2;
+    generator = GEN_RANDOM;
+    cycles(400);
+    generator = GEN_NONE;
+    wait_closed();
+    read_register(REG_STATUS);
+    evt_stall = 80;
+    close_epoch();
+    generator = GEN_RANDOM;
+    cycles(300);
+    generator = GEN_NONE;
+    wait_closed();
+    wrap_up();
+  endtask
+
+  // a close waits for the previous close event
+  task automatic run_close_stall();
+    start();
+    write_register(REG_CTRL, 1);
+    fill_lines(0, 12);
+    log_stall = 100;
+    close_epoch();
+    for (int n = 0; n < 8; n++) begin
+      cycles(40 * n);
+      close_epoch();
+      read_register(REG_STATUS);
+    end
+    log_stall = 0;
+    wait_closed();
+    close_epoch();
+    wait_closed();
+
+    // an empty epoch, then a close refused for its sweep alone
+    close_epoch();
+    cycles(100);
+    close_epoch();
+    wait_closed();
+    fill_lines(100, 4);
+    log_stall = 100;
+    close_epoch();
+    cycles(300);
+    close_epoch();
+    log_stall = 0;
+    wait_closed();
+    wrap_up();
+  endtask
+
+  // count and downgrade per residency, across an eviction
+  task automatic run_evict_recount();
+    bit [45:0] granule;
+    bit [45:0] other;
+    start();
+    write_register(REG_CTRL, 1);
+    granule = line_at(3, 17, 0, 21, 0);
+    other = line_at(3, 17, 1, 4, 0);
+    set_window(0, 40'(granule >> 6), 40'(granule >> 6));
+    write_register(REG_WINDOW_ENABLE, 1);
+    single_write(0, granule);
+    single_write(5, other);
+    single_write(2, granule);
+    single_write(6, granule);
+    read_register(REG_COUNT);
+    close_epoch();
+    wait_closed();
+
+    // the same at 4 KB, where each granule is a page
+    write_register(REG_CTRL, 0);
+    write_register(REG_GRANULARITY, 4);
+    write_register(REG_CTRL, 1);
+    granule = line_at(7, 200, 5, 9, 4);
+    other = line_at(7, 200, 6, 9, 4);
+    set_window(0, 0, 40'hff_ffff_ffff);
+    for (int n = 0; n < 3; n++) begin
+      single_write(n, granule);
+      single_write(7 - n, other);
+    end
+    read_register(REG_COUNT);
+    wrap_up();
+  endtask
+
+  // seeded mix of everything
+  task automatic run_random();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h2545_f491_4f6c_dd1d ^ longint'(seed) * 64'h9e37_79b9;
+    void'(random_below(2));
+    start();
+    write_register(REG_CTRL, 1);
+    for (int phase = 0; phase < 16; phase++) begin
+      int action;
+      action = random_below(8);
+      case (action)
+        0: begin
+          write_register(REG_CTRL, 0);
+          write_register(REG_GRANULARITY, random_below(6));
+          write_register(REG_CTRL, 1);
+        end
+        1: begin
+          set_window(random_below(4), random_below(4096), 4096 + random_below(1 << 14));
+          write_register(REG_WINDOW_ENABLE, random_below(16));
+        end
+        2: write_register(REG_THRESHOLD, random_below(400));
+        3: if (model.close_outcome(cycle) >= 0) close_epoch();
+        4: write_register(REG_CTRL, random_below(4) != 0);
+        default: ;
+      endcase
+      read_register(8'(random_below(24)));
+      random_sets = 1 + random_below(64);
+      random_tags = 1 + random_below(4);
+      random_bits = 1 + random_below(64);
+      random_banks = 1 + random_below(BANKS);
+      random_errors = random_below(6);
+      random_reads = random_below(6);
+      for (int port = 0; port < PORTS; port++) begin
+        ack_stall[port] = chance(30) ? random_below(90) : 0;
+        gap[port] = chance(30) ? random_below(60) : 0;
+      end
+      log_stall = chance(40) ? random_below(90) : 0;
+      evt_stall = chance(40) ? random_below(90) : 0;
+      generator = GEN_RANDOM;
+      cycles(200 + random_below(400));
+      generator = GEN_NONE;
+      if (chance(30)) wait_settled();
+    end
+    for (int port = 0; port < PORTS; port++) gap[port] = 0;
+    random_errors = 0;
+    random_reads = 0;
+    wrap_up();
+  endtask
+
+  initial begin
+    string test;
+    for (int port = 0; port < PORTS; port++) begin
+      req_desc[port] = '0;
+      ack_stall[port] = 0;
+      gap[port] = 0;
+      next_tag[port] = 0;
+      ack_last[port] = '0;
+      accepted_total[port] = 0;
+    end
+    log_last = '0;
+    evt_last = '0;
+    model = new(BANKS);
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("run %s", test);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "idle": run_idle();
+      "reset": run_reset();
+      "collide": run_collide();
+      "granularity": run_granularity();
+      "backpressure": run_backpressure();
+      "counter": run_counter();
+      "harvest": run_harvest();
+      "close_stall": run_close_stall();
+      "evict_recount": run_evict_recount();
+      "random": run_random();
+      default: finish($sformatf("unknown test %s", test));
+    endcase
+  end
+
+endmodule

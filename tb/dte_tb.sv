@@ -403,7 +403,7 @@ module dte_tb;
           first_reset_edge = 1;
         end
         void'(send_queue[port].pop_front());
-        if (first_reset_edge) lost_transfers++;
+        if (first_reset_edge) lose(port, desc);
         else accept(port, desc);
       end
     end
@@ -411,6 +411,11 @@ module dte_tb;
     reset_driven = reset_request;
     core_rst_n = !reset_request;
     if (first_reset_edge) reset_bench();
+  endfunction
+
+  function automatic void lose(int port, bit [63:0] desc);
+    if (trace) $display("%0d lost port %0d %016h", cycle, port, desc);
+    lost_transfers++;
   endfunction
 
   function automatic void accept(int port, bit [63:0] desc);
@@ -433,10 +438,7 @@ module dte_tb;
       refill(port);
       req_valid[port] = send_queue[port].size() != 0;
       req_desc[port] = send_queue[port].size() != 0 ? send_queue[port][0] : '0;
-      if (req_valid[port] && req_ready[port]) begin
-        void'(send_queue[port].pop_front());
-        lost_transfers++;
-      end
+      if (req_valid[port] && req_ready[port]) lose(port, send_queue[port].pop_front());
       ack_ready[port] = 1;
     end
     log_ready = 1;

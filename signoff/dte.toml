@@ -31,3 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+# clock, reset and scan ports on the north edge, and the drive and load of every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -14,8 +14,8 @@ help:
 # the bench, the flow through global placement with its equivalence proof,
 # the early sign-off on the placed layout, and the floorplan check.
 .PHONY: ci ci-function
-ci: ci-function ci-flow eqcheck signoff-early check-floorplan
-	@echo "CI: 1 passed, 0 failed"
+ci:
+	scripts/ci.sh
 
 ci-function:
 	signoff run signoff/dte.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function

@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# Checks of every landing; each step is a make target, and any failure fails the run.
+set -u
+cd "$(dirname "$0")/.."
+
+steps=(ci-function ci-flow eqcheck signoff-early check-floorplan check-floorplan-case ci-checks-case check-cases model-cycle model-address-map)
+passed=0
+failed=0
+mkdir -p build/ci
+for step in "${steps[@]}"; do
+  echo "=== $step"
+  if make "$step" > "build/ci/$step.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -3 "build/ci/$step.log"
+  else
+    failed=$((failed + 1))
+    tail -40 "build/ci/$step.log"
+    echo "FAILED: $step"
+  fi
+done
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0

@@ -194,9 +194,11 @@ A newly-dirty write in an enabled protected window whose 4 KB page had no dirty 
 the write also emits one downgrade event with the page number. After an eviction the page is clean
 again, so it can be downgraded again in the same epoch.
 
-Two writes to one granule accepted in the same cycle, on two ports, give exactly one newly-dirty
-acknowledge. Which of the two gets it is free. A write always sees every write to the same line
-accepted in an earlier cycle.
+Writes to one granule from several ports give exactly one newly-dirty acknowledge while the granule's
+line stays in its bank. Which of them gets it is free, whatever their acceptance cycles, because each
+port queues its writes on its own and a write held behind a busy bank can reach its bank after a later
+write of another port. Writes of one port to one line reach the bank in acceptance order, so the first
+of them is the newly-dirty one.
 
 Epochs
 ------
@@ -204,9 +206,11 @@ Epochs
 The epoch number (12 bits, 0 after reset, wrapping) counts epoch closes. Every line belongs to the epoch
 in which it was installed. A configuration write to ``EPOCH_CLOSE`` closes the current epoch:
 
-1. Every ``req_ready`` goes low until every write accepted before the close has its acknowledge in its
-   port's acknowledge buffer (about ten cycles). Writes accepted before the close belong to the old
-   epoch, and every later write to the new one.
+1. A few cycles after the close packet is accepted on ``mesh0``, every ``req_ready`` goes low at the same
+   edge, and stays low until every write accepted before that edge has its acknowledge in its port's
+   acknowledge buffer (about ten cycles). Every write accepted before that edge belongs to the old epoch,
+   also one accepted after the close packet, and every write accepted after acceptance resumes belongs to
+   the new one.
 2. The epoch number increments, the newly-dirty count of the old epoch is kept for its event and the
    count restarts at 0, and acceptance resumes.
 3. Every bank sweeps its lines. A line of the old epoch leaves as a harvest record and is cleared. A write
@@ -385,6 +389,8 @@ Where requests meet
      - Outcome
    * - same granule from two ports in one cycle
      - exactly one newly dirty; which one is free
+   * - same granule from two ports in different cycles
+     - exactly one newly dirty; which one is free, since the ports queue on their own
    * - same set back to back
      - the second sees the first's bit
    * - write against the harvest of its line
@@ -399,7 +405,8 @@ Where requests meet
      - only while disarmed; lines of the old code are evicted by the first write of the new code that maps
        to their set, with their own code
    * - epoch close against writes
-     - writes accepted before the close fall in the old epoch, later ones in the new
+     - writes accepted before every ``req_ready`` falls for the close, also after the close packet, fall in
+       the old epoch, later ones in the new
    * - two writes of one cycle around a close
      - both fall in the same epoch, since acceptance stops for the close
    * - second close while the first is still being harvested or its event is pending

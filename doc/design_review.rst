@@ -2,7 +2,8 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before any design work, by readers who
-worked concrete cases through it. A second reading of the plan added cases R2-1 and R2-2. Each row gives
+worked concrete cases through it. A second reading of the plan added cases R2-1 and R2-2, and the model checks (Angrboda-DTE models) added
+M1 to M4. Each row gives
 the failing case, its severity, the fix taken and the test or run that covers it. Test names are runs of
 the top-level testbench (Angrboda-DTE verification) or models (Angrboda-DTE models, Angrboda-DTE
 performance).
@@ -90,3 +91,30 @@ performance).
      - The count and the downgrade are defined per residency: an eviction returns its granules to clean,
        and the count of an epoch equals the set bits of its records.
      - bench run ``evict_recount``
+   * - M1
+     - With one lookup record entry, either the entry overflows (the read in flight is not counted) or a
+       bank can never read on two edges in a row and completes 0.5 lookups a cycle.
+     - serious
+     - Two record entries and two downgrade entries, with the read in flight counted against them.
+     - bank model; bench run ``workload``
+   * - M2
+     - A close, then a second close or a register read, then a write on ``mesh0``: the configuration unit
+       held the port while the close drained, and the drain waited for the write behind it.
+     - serious
+     - ``mesh0`` accepts nothing while a configuration packet is in the port or being carried out, and
+       the drain counts lookups only.
+     - credit model; bench run ``close_stall``
+   * - M3
+     - A bank reported its sweep done while a copy-on-touch record of the old epoch still sat in its
+       lookup record entries, so the close event could leave early with a short count.
+     - serious
+     - A bank's sweep ends only when no record of the old epoch is left anywhere in it.
+     - bank model; bench run ``harvest``
+   * - M4
+     - Two writes to one granule accepted in one cycle are both newly dirty when a write of another line
+       to the same set reaches the bank between them and evicts the line.
+     - minor
+     - None in the design. Count and downgrade are per residency, so both results are recorded and
+       counted and the epoch's count still equals its records. This departs from the requirement's
+       literal "exactly one" for a same-cycle pair, and is listed as open.
+     - bank model (counterexample kept as a directed case in Angrboda-DTE models)

@@ -198,7 +198,9 @@ Writes to one granule from several ports give exactly one newly-dirty acknowledg
 line stays in its bank. Which of them gets it is free, whatever their acceptance cycles, because each
 port queues its writes on its own and a write held behind a busy bank can reach its bank after a later
 write of another port. Writes of one port to one line reach the bank in acceptance order, so the first
-of them is the newly-dirty one.
+of them is the newly-dirty one. Where a write of another line to the same set reaches the bank between two such writes and evicts
+the line, the second write starts a new residency and is newly dirty too, so the pair then gives two
+newly-dirty results, each recorded and counted.
 
 Epochs
 ------
@@ -388,7 +390,8 @@ Where requests meet
    * - Case
      - Outcome
    * - same granule from two ports in one cycle
-     - exactly one newly dirty; which one is free
+     - exactly one newly dirty, which one is free; both when a write of another line to the same set
+       evicts the line between them (one result for each residency, see Tracking)
    * - same granule from two ports in different cycles
      - exactly one newly dirty; which one is free, since the ports queue on their own
    * - same set back to back

@@ -145,6 +145,10 @@ module dte_tb;
   int random_errors = 0;
   int random_reads = 0;
 
+  // Lines start at a high tag, so that addresses, pages and window bounds use their upper bits. The
+  // origin leaves room for 4 KB granules at 16 banks within the 46-bit line address.
+  longint unsigned tag_origin = 64'h3e_f7db;
+
   // workload lines: bit 0 of each was set while warming, further bits are taken in order
   int workload_lines = 512;
   int workload_next_bit [int];
@@ -204,15 +208,15 @@ module dte_tb;
     return {4'd0, kind, take_tag(port), 6'(random_below(64)), data, number};
   endfunction
 
-  // The k-th region, in tag order, that falls on a bank and set. Where the bank count is not a power
-  // of two only every few tags reach a given bank and set.
+  // The k-th region, in tag order from tag_origin, that falls on a bank and set. Where the bank count
+  // is not a power of two only every few tags reach a given bank and set.
   function automatic longint unsigned region_at(int bank, int set, int k);
     int shift;
     int found;
     longint unsigned region;
     shift = bank_shift(BANKS);
     found = 0;
-    for (longint unsigned tag = 0; tag < 64 * longint'(k + 1); tag++) begin
+    for (longint unsigned tag = tag_origin; tag < tag_origin + 64 * longint'(k + 1); tag++) begin
       region = (tag << (shift + 8)) | (longint'(set) << shift) | longint'(bank % (1 << shift));
       if (region % BANKS == longint'(bank)) begin
         if (found == k) return region;
@@ -221,6 +225,16 @@ module dte_tb;
     end
     fail($sformatf("no region %0d at bank %0d set %0d", k, bank, set));
     return 0;
+  endfunction
+
+  // 4 KB page of the first granule of a region
+  function automatic bit [39:0] page_of_region(longint unsigned region, int code);
+    return 40'(region << (2 + code));
+  endfunction
+
+  // page at an offset from the first line that the runs use, at 256 B granules
+  function automatic bit [39:0] near_page(longint offset);
+    return page_of_region(region_at(0, 0, 0), 0) + 40'(offset);
   endfunction
 
   // line address of bit b in the k-th line of a bank and set, with random low bits
@@ -651,9 +665,11 @@ module dte_tb;
     measure_latency = 1;
     for (int port = 0; port < PORTS; port++)
       for (int bank = 0; bank < BANKS; bank++) begin
+        tag_origin = random_below(1 << 22);
         single_write(port, line_at(bank, 128 + port, 0, random_below(64), 0));
         cycles(2);
       end
+    tag_origin = 64'h3e_f7db;
     $display("FIGURE ack_latency_quiet_cycles %0d", latency_worst);
     measure_latency = 0;
 
@@ -680,7 +696,7 @@ module dte_tb;
   task automatic run_idle();
     start();
     write_register(REG_CTRL, 1);
-    set_window(0, 0, 40'h3ff);
+    set_window(0, near_page(0), near_page(40'h3ff));
     write_register(REG_WINDOW_ENABLE, 1);
     fill_lines(0, 2);
     cycles(20);
@@ -714,7 +730,7 @@ module dte_tb;
 
     // first write after initialization, armed, is newly dirty
     write_register(REG_CTRL, 1);
-    set_window(1, 0, 40'hffff);
+    set_window(1, near_page(0), near_page(40'hffff));
     write_register(REG_WINDOW_ENABLE, 4'b0010);
     single_write(0, line_at(3, 9, 0, 5, 0));
 
@@ -779,7 +795,7 @@ module dte_tb;
     bit [45:0] address;
     start();
     write_register(REG_CTRL, 1);
-    set_window(0, 0, 40'h1fff);
+    set_window(0, near_page(0), near_page(40'h1fff));
     write_register(REG_WINDOW_ENABLE, 1);
 
     // same granule from two ports in one cycle, every pair of a DMA and a mesh port
@@ -856,11 +872,27 @@ module dte_tb;
     wrap_up();
   endtask
 
+  // In each bank, a granule x and then one granule in each page whose number differs from x's page
+  // in one bit, each the first dirty bit of its page, and last a neighbour of x in its own page.
+  task automatic page_test(int code);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int x;
+      int port;
+      x = random_below(64);
+      port = bank % PORTS;
+      send(port, write_desc(port, line_at(bank, 250, code, x, code)));
+      for (int j = 4 - code; j < 6; j++)
+        send(port, write_desc(port, line_at(bank, 250, code, x ^ (1 << j), code)));
+      if (code < 4) send(port, write_desc(port, line_at(bank, 250, code, x ^ 1, code)));
+    end
+    wait_acks();
+  endtask
+
   // granularity changes with valid lines present
   task automatic run_granularity();
     start();
     write_register(REG_CTRL, 1);
-    set_window(2, 0, 40'hfffff);
+    set_window(2, near_page(0), page_of_region(region_at(0, 0, 0) + (1 << 20), 4));
     write_register(REG_WINDOW_ENABLE, 4'b0100);
     random_sets = 32;
     random_tags = 3;
@@ -893,7 +925,7 @@ module dte_tb;
     longint others;
     start();
     write_register(REG_CTRL, 1);
-    set_window(0, 0, 40'hfffff);
+    set_window(0, near_page(0), near_page(40'hfffff));
     write_register(REG_WINDOW_ENABLE, 1);
 
     // log port stalled under evictions: every port must stop, and nothing may be lost
@@ -945,8 +977,11 @@ module dte_tb;
     ack_stall[0] = 0;
     ack_stall[5] = 0;
 
-    // everything stalling at random
-    for (int port = 0; port < PORTS; port++) ack_stall[port] = 20 + 10 * port;
+    // everything stalling at random, with gaps on the ports
+    for (int port = 0; port < PORTS; port++) begin
+      ack_stall[port] = 20 + 10 * port;
+      gap[port] = 5 * port;
+    end
     log_stall = 60;
     evt_stall = 60;
     random_sets = 16;
@@ -1010,7 +1045,7 @@ module dte_tb;
   task automatic run_harvest();
     start();
     write_register(REG_CTRL, 1);
-    set_window(3, 0, 40'h7ffff);
+    set_window(3, near_page(0), near_page(40'h7ffff));
     write_register(REG_WINDOW_ENABLE, 4'b1000);
     fill_lines(0, 64);
     log_stall = 60;
@@ -1095,6 +1130,14 @@ module dte_tb;
       single_write(7 - n, other);
     end
     read_register(REG_COUNT);
+
+    // the clean-page test at every granularity in every bank
+    for (int code = 0; code < 5; code++) begin
+      write_register(REG_CTRL, 0);
+      write_register(REG_GRANULARITY, code);
+      write_register(REG_CTRL, 1);
+      page_test(code);
+    end
     wrap_up();
   endtask
 
@@ -1116,7 +1159,8 @@ module dte_tb;
           write_register(REG_CTRL, 1);
         end
         1: begin
-          set_window(random_below(4), random_below(4096), 4096 + random_below(1 << 14));
+          set_window(random_below(4), near_page(random_below(4096)),
+                     near_page(4096 + random_below(1 << 20)));
           write_register(REG_WINDOW_ENABLE, random_below(16));
         end
         2: write_register(REG_THRESHOLD, random_below(400));
@@ -1125,6 +1169,7 @@ module dte_tb;
         default: ;
       endcase
       read_register(8'(random_below(24)));
+      if (chance(50)) tag_origin = random_below(1 << 22);
       random_sets = 1 + random_below(64);
       random_tags = 1 + random_below(4);
       random_bits = 1 + random_below(64);

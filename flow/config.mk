@@ -40,3 +40,6 @@ export PLACE_DENSITY = 0.60
 # Routing layers: signals on M2 to M7, M8 and M9 for the supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and the final layout
+include $(DTE_ROOT)/flow/closing.mk

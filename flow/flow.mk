@@ -21,7 +21,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 
-.PHONY: floorplan place layout-picture ci-flow ci-checks-case check-floorplan check-floorplan-case signoff-early
+.PHONY: floorplan place cts grt route eco final layout-picture routed-picture power-sources ci-flow ci-checks-case \
+  check-floorplan check-floorplan-case signoff-early signoff-layout
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc constraints/dte_environment.sdc
 	mkdir -p $(LAYOUT_RESULTS)
@@ -43,6 +44,70 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl
 	$(LAYOUT_MAKE) clean_place
 	$(LAYOUT_MAKE) place
 	LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Clock tree, with its repair against the built tree
+cts: $(LAYOUT_DIR)/cts.def
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/placed.def flow/closing.mk flow/clock_tree.tcl flow/clock_repair.tcl \
+    constraints/dte_func.sdc constraints/dte_environment.sdc
+	$(LAYOUT_MAKE) clean_cts clean_route clean_finish
+	$(LAYOUT_MAKE) cts
+	LAYOUT_DB=$(LAYOUT_RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Global route, with the flow's repair on its wires
+grt: $(LAYOUT_DIR)/grt.def
+
+$(LAYOUT_DIR)/grt.def: $(LAYOUT_DIR)/cts.def flow/global_route.tcl
+	$(LAYOUT_MAKE) clean_route clean_finish
+	$(LAYOUT_MAKE) grt
+	LAYOUT_DB=$(LAYOUT_RESULTS)/5_1_grt.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Detailed route and filler cells
+route: $(LAYOUT_DIR)/routed.def
+
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/grt.def
+	$(LAYOUT_MAKE) route
+	LAYOUT_DB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# ECO round on the routed database; it reads the route stage's result and writes 5_route.odb
+eco: $(LAYOUT_DIR)/eco.def
+
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/routed.def flow/extract.tcl flow/eco.tcl
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SPEF=5_4_eco.spef
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	LAYOUT_DB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Final layout: extraction and reports at both corners, GDS, DEF and netlist
+FINAL_DIR = $(BUILD)/$(DESIGN)/final
+
+final: $(FINAL_DIR)/dte.def
+
+$(FINAL_DIR)/dte.def: $(LAYOUT_DIR)/eco.def flow/final_rc.tcl flow/final_corners.tcl
+	$(LAYOUT_MAKE) clean_finish
+	$(LAYOUT_MAKE) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/dte.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/dte.v
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+# Timing, limits and clocks of the final layout by the sign-off command, into SIGNOFF_OUT
+SIGNOFF_OUT ?= $(BUILD)/signoff/layout
+
+signoff-layout: $(FINAL_DIR)/dte.def
+	signoff run signoff/dte.toml --only slack,electrical,clocks --out $(SIGNOFF_OUT)
+
+# Supply feed points on the M9 straps under the bumps, for the sign-off configuration's [power] table
+power-sources: $(FINAL_DIR)/power_sources.toml
+
+$(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/dte.def flow/power_sources.py
+	python3 flow/power_sources.py $< > $@
+
+# Picture of the routed design for the run records, made from the final DEF
+routed-picture: runs/dte_routed.png
+
+runs/dte_routed.png: $(FINAL_DIR)/dte.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $@) LAYOUT_RESOLUTION=0.6 openroad -exit flow/picture.tcl
 
 # Picture of the placed design, without the supply grid
 layout-picture: $(LAYOUT_DIR)/placed.png

@@ -22,4 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
+# Microns per pixel; the run records take a coarser picture.
+set resolution 0.25
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_PICTURE)

@@ -1,0 +1,20 @@
+# Layout settings from the clock tree to the final layout, by stage of the flow
+
+# Clock tree
+# RVT BUFx12 throughout, within 60 ps of slew at the slow corner and 30 ps of skew, since the
+# port registers must stay within 30 ps of the mean arrival. Our own rule goes on the trunks
+# after repair, so the builder applies none.
+export PRE_CTS_TCL = $(DTE_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(DTE_ROOT)/flow/clock_repair.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R \
+  -max_slew 60 -max_skew 30 -apply_ndr none
+# The flow drops SDC_FILE before this stage; the repair after the tree reads the SDC again.
+export DTE_SDC = $(DTE_ROOT)/constraints/dte_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(DTE_ROOT)/flow/global_route.tcl
+
+# Final layout
+export PRE_FINAL_REPORT_TCL = $(DTE_ROOT)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(DTE_ROOT)/flow/final_corners.tcl

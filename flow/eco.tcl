@@ -1,0 +1,77 @@
+# ECO round on the routed layout: repair on extracted parasitics at both corners, route the changes
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics of each corner, extracted in a session of their own, since extraction drops the
+# router's patches from the database that is written here
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+foreach corner {slow fast} {
+  utl::info FLW 940 [format "before the ECO, %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+# The round runs only where setup or hold fails at either corner.
+set failing 0
+foreach corner {slow fast} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+    set failing 1
+  }
+}
+if {!$failing} {
+  utl::info FLW 941 "no violations, the routed layout stays as it is"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Cells as they stand, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 2 -verbose
+repair_timing -hold -hold_margin 2 -verbose
+detailed_placement
+
+# Nets whose pins were added, resized or moved lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 942 "[dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Fillers and supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,7 @@
+# Parasitics of a routed stage, for the ECO round
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EXTRACT_ODB) 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(EXTRACT_SPEF)

@@ -1,0 +1,6 @@
+# Layer values missing from the platform
+
+# The platform gives M8 and M9 no resistance, which stops the supply analysis of the final
+# report. These are the extraction rules' values, in ohm per square.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

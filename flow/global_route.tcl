@@ -1,0 +1,12 @@
+# Global route settings
+
+# Routing layers
+# Signals stay on M2 to M7, as M8 and M9 carry the supply. Clock trunks go on M5 and M6, where
+# the clock tree's estimate put them, and the leaf nets take the signal layers.
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Repair margins of this stage
+# Setup keeps 5 ps for detailed routing and hold 5 ps for the extracted wires.
+set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 5

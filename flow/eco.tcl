@@ -41,9 +41,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+# Only the ends that fail get cells: the rest of the routed layout stays as it is.
 repair_timing -setup -setup_margin 2 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin 2 -hold_missed_only -verbose
 detailed_placement
+foreach corner {slow fast} {
+  utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
 set touched [dict create]

@@ -17,21 +17,64 @@
     "rtl/dte.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dte_tb",
-    "files": ["tb/dte_ref.sv", "tb/dte_tb.sv"],
+    "files": [
+      "tb/dte_ref.sv",
+      "tb/dte_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=reset",
+      "+test=collide",
+      "+test=granularity",
+      "+test=backpressure",
+      "+test=counter",
+      "+test=harvest",
+      "+test=close_stall",
+      "+test=evict_recount",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dte_ref.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dte_func.sdc"]},
-  "goal": {"figure": "lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Enhancing State Retention with Energy-Efficient Memory Tracing in Intermittent Systems"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dte_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Enhancing State Retention with Energy-Efficient Memory Tracing in Intermittent Systems"
+    ]
+  }
 }

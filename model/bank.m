@@ -97,7 +97,7 @@ var
   pair_broken: boolean;
 
 
--- helpers
+-- procedures
 
 function newest(s: set_t): line_t;
 begin

@@ -100,7 +100,7 @@ var
   stopped: boolean;
 
 
--- queue helpers
+-- queue procedures
 
 procedure push_input(var q: input_fifo_t; r: request_t);
 begin

@@ -262,11 +262,14 @@ Pins
      - 479
    * - clock, reset, scan
      - north
-     - 131
-     - 
-     - 
+     - 147
+     - 400
+     - 479
 
-The budget left in the block is 909 ps less the outside delay and the 30 ps setup uncertainty. Inputs go
+The budget left in the block is 909 ps less the outside delay and the 30 ps setup uncertainty. The reset
+comes from the die's reset register of the quadrant, and the reset and scan ports are given 400 ps
+outside, as the event port. Every port is driven as from a BUFx4 and loaded with 4 fF (the neighbour's
+BUFx4 input behind about 18 um of M4). Inputs go
 straight into a register and outputs come straight from one, so each port path is one wire and one
 flop. The west and east edges hold 392 pins each on about 250 um, which fits at the M4 and M5 pitches.
 

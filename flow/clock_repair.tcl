@@ -72,8 +72,8 @@ proc ::rise_arrival {pin} {
 # Each SRAM gets a clock buffer of its own beside its pins, since a pin loads like 50 register
 # clock pins. The buffer takes its clock from the net of the bank's gated tree at which the SRAM
 # is clocked about 25 ps before the mean of the bank's registers: that gives the read data time,
-# and the SRAM inputs the hold margin that the macro asks for. Taps are ranked by their arrival
-# with 40 ps for the buffer and 0.2 ps/um for the wire to it, and the best few are timed.
+# and the SRAM inputs the hold margin that the macro asks for. Each net of the gated tree is
+# tried as the tap and timed.
 set sram_lead 25.0
 set dbu [$block getDbUnitsPerMicron]
 
@@ -82,25 +82,39 @@ proc ::mean_register_arrival {gate} {
   return [expr {[tcl::mathop::+ {*}[lmap register $registers {::rise_arrival $register}]] / [llength $registers]}]
 }
 
-# Nets of the subtree, nearest first by the arrival that they foretell at the SRAM
-proc ::tap_nets {gate_net x y aim} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set ranked {}
+# Nets of a gated tree that can feed an SRAM's clock buffer
+proc ::tap_nets {gate_net} {
+  set nets {}
   foreach entry [::clock_subtree $gate_net] {
     set net [lindex $entry 0]
-    set driver [$net getFirstOutput]
-    if {[string match sram_clock* [[$driver getInst] getName]]} {
-      continue
+    if {![string match sram_clock* [[[$net getFirstOutput] getInst] getName]]} {
+      lappend nets $net
     }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
-    set arrival [::rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    lappend ranked [list [expr {abs($arrival + 40.0 + 0.2 * $distance - $aim)}] $net]
   }
-  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+  return $nets
+}
+
+# Every tap is timed, and the nearest to the aim is kept.
+proc ::choose_tap {buffer pin taps aim} {
+  set input [$buffer findITerm A]
+  set best ""
+  foreach tap $taps {
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    set error [expr {abs([::rise_arrival $pin] - $aim)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $tap
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
 }
 
 estimate_parasitics -placement
+set sram_buffers [dict create]
 set srams [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name gate
@@ -122,7 +136,7 @@ dict for {inst_name pins} $srams {
   }
 
   set aim [expr {[::mean_register_arrival $gate] - $sram_lead}]
-  set taps [::tap_nets [[$gate findITerm GCLK] getNet] $x $y $aim]
+  set taps [::tap_nets [[$gate findITerm GCLK] getNet]]
   set load_pins {}
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect [lindex $taps 0]
@@ -131,24 +145,22 @@ dict for {inst_name pins} $srams {
   set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $load_pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_clock -net_name sram_clock]
 
-  # The four best foretold taps are timed, and the nearest to the aim is kept.
-  set input [$buffer findITerm A]
-  set best ""
-  foreach tap [lrange $taps 0 3] {
-    $input disconnect
-    $input connect $tap
-    estimate_parasitics -placement
-    set error [expr {abs([::rise_arrival "$inst_name/[lindex $pins 0 0]"] - $aim)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  $input disconnect
-  $input connect $best
+  ::choose_tap $buffer "$inst_name/[lindex $pins 0 0]" $taps $aim
+  dict set sram_buffers $inst_name $buffer
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Legalizing moves the buffers a little: those that ended over 15 ps off the aim choose again.
+dict for {inst_name pins} $srams {
+  set gate [lindex $pins 0 1]
+  set aim [expr {[::mean_register_arrival $gate] - $sram_lead}]
+  set pin "$inst_name/[lindex $pins 0 0]"
+  if {abs([::rise_arrival $pin] - $aim) > 15.0} {
+    set buffer [dict get $sram_buffers $inst_name]
+    ::choose_tap $buffer $pin [::tap_nets [[$gate findITerm GCLK] getNet]] $aim
+  }
+}
 
 dict for {inst_name pins} $srams {
   set gate [lindex $pins 0 1]

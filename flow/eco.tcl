@@ -18,10 +18,13 @@ foreach corner {slow fast} {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 
-# The round runs only where setup or hold fails at either corner.
+# The round runs where setup fails or hold comes within its margin at either corner. Sign-off
+# read fast-corner hold up to 5 ps worse than this extraction, so hold keeps 6 ps in hand.
+set setup_margin 2
+set hold_margin 6
 set failing 0
 foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
     set failing 1
   }
 }
@@ -42,8 +45,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 # Only the ends that fail get cells: the rest of the routed layout stays as it is.
-repair_timing -setup -setup_margin 2 -verbose
-repair_timing -hold -hold_margin 2 -hold_missed_only -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 detailed_placement
 foreach corner {slow fast} {
   utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \

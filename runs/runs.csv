@@ -2,3 +2,5 @@ run,rtl_commit,flow_commit,stage,cells,flops,cell_area_um2,core_um,worst_setup_s
 r01,a69472a,5bb496c,global placement,100661,29301,18226,269.0 x 268.9,-184.3,-615.5,,0.099,,5.7,r01_first_placement.rst
 r02,bdf9ec9,9075392,global placement,79998,24146,15213,239.8 x 239.5,8.0,0,,0.0995,,8.6,r02_twelve_banks.rst
 r03,bdf9ec9,40e23ae,global placement,79998,24146,15213,239.8 x 239.5,6.3,0,,0.0995,,8.6,as r02 with the M6 to M9 via stacks
+r04,bdf9ec9,90fb405,final (GDS),93044,24146,16605,239.8 x 239.5,21.4,0,3.9,0,0,4.0,r04_routed.rst
+r05,bdf9ec9,3ad88de,final (GDS),91936,24146,16502,239.8 x 239.5,23.5,0,6.6,0,0,6.5,r04_routed.rst

@@ -118,6 +118,8 @@ libraries read first and one report after ``read_spef`` gave the extracted figur
 Sign-off's electrical and slack checks pass on r04 (13 and 36 items). The clocks check of r04 was
 stopped after 19 minutes in its audit step, to make room for the run on r05.
 
+The picture ``runs/dte_routed.png`` is made from the final DEF of r05 by ``make routed-picture``.
+
 What was not run
 ----------------
 

@@ -233,3 +233,8 @@ sources.VSS = [
   ["M9", 196.052, 200.000],
   ["M9", 196.052, 206.400],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["*_ack_data[3]"]
+reason = "bit 3 of the acknowledge status is reserved and always 0, as the interface specification defines it"

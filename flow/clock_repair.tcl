@@ -1,6 +1,7 @@
-# After the tree: SRAM clocks, constraints against the built tree, timing repair, clock wire rule
+# After the tree: scan order, SRAM clocks, constraints against the built tree, timing repair, clock wire rule
 
 set block [ord::get_db_block]
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
 
 # Clock nets below a net, through the tree's buffers and inverters, with their depth
 proc ::clock_subtree {net} {

@@ -22,7 +22,10 @@ def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S).group(1)
+    section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
+    if section is None:
+        sys.exit(f"power_sources: {path} has no supply wiring")
+    section = section.group(1)
     straps = {rail: [] for rail in RAILS}
     for net in re.split(r"\n\s*- ", section)[1:]:
         name = net.split()[0]

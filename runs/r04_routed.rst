@@ -103,7 +103,7 @@ Of the 10,983 hold buffers, 4,314 drive a scan input directly and most of the re
 chains before them. The chains were stitched by location before the tree existed, so
 neighbouring flops often hang on different gates, up to about 100 ps apart by the timer with
 derates, and every such hop needs padding. Ordering each chain by clock leaf after the tree is
-the fix we expect to remove most of them. It is not made yet.
+the fix we expect to remove most of them, and r06 makes it.
 
 Checks
 ------

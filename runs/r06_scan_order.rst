@@ -1,0 +1,77 @@
+r06: scan chains in clock order
+===============================
+
+The flow of commit a6c4a87 took the placed database of r05 (RTL of commit bdf9ec9) to the final
+layout again, with one change after the clock tree: the scan chains are walked again by clock
+leaf before the SRAM clocks are hung and timing is repaired.
+
+Cause
+-----
+
+In r05, 4,314 of the 10,983 hold buffers drove a scan input directly, and most of the rest stood
+in the chains before them. Every one of those padded shift paths ran between flops on different
+leaf nets of the tree. The chains were stitched by place after the first global placement, when
+no tree existed, so a chain's neighbours often hang on different gates, up to about 100 ps apart
+by the timer with derates. A shift path is one wire from QN to SI, and the scan input's hold
+time is under 1 ps, so two flops on one leaf need no padding.
+
+Fix
+---
+
+``flow/scan_order.tcl`` traces each chain from its scan input through the buffers and inverter
+pairs that repair put in. It keeps the chain's flops and its first and last flop, and walks the
+inner flops again, leaf net by leaf net, nearest leaf first and nearest flop first within it.
+Flops behind the fine gates of one leaf count as that leaf's. Every shift path is then a plain
+wire from QN, and the 158 buffers and inverters that fed only scan inputs are removed::
+
+   [INFO FLW-0933] 72 chains in clock order: shift paths between leaf nets 9533 before, 2233 after; 158 idle buffers removed
+
+Grouping by the flop's own clock net alone left 5,265 such paths and 5,399 hold buffers at the
+tree stage. Counting the fine gates with their leaf took that to 2,233 and 4,678.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05
+     - r06
+   * - hold buffers after the tree, after global routing
+     - 8,589, 10,986
+     - 4,678, 6,714
+   * - hold buffers that drive a scan input
+     - 4,314
+     - 1,226
+   * - cells (without fill, taps and macros)
+     - 91,936
+     - 87,345
+   * - standard-cell area (um2)
+     - 16,502
+     - 16,136
+   * - utilization
+     - 59%
+     - 59%
+   * - setup WNS at SS, flow (ps)
+     - +23.5
+     - +16.3
+   * - hold WNS at SS, flow (ps)
+     - +19.2
+     - +21.5
+   * - hold WNS at FF, flow (ps)
+     - +6.6 (after one ECO buffer)
+     - +9.5 (no ECO change)
+   * - router violations, overflow
+     - 0, 0
+     - 0, 0
+   * - SLVT share
+     - 6.5%
+     - 6.0%
+
+The worst setup path at SS is inside mesh ingress 1, from the input FIFO to the send buffer
+(16.3 ps early). The ECO round found no end under its margins and left the routed layout as it
+was.
+
+Checks
+------
+
+``make check-scan NETLIST=build/dte/final/dte.v`` passes on the routed netlist: 72 chains, the
+longest 336, 7,318 shifted bits compared with no mismatch. ``make check-slvt`` passes at 6.03%.

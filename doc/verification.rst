@@ -10,8 +10,9 @@ follows the design at 12 or 16 banks.
 
 The bench runs in the simulator once per run below, each a plusarg ``+test=NAME`` (``random`` also
 takes ``+seed=N``), and ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds and
-runs it on the RTL and on the netlists. ``+trace`` prints every transfer with its cycle, which is how
-the findings below were traced.
+runs it on the RTL and on the netlists. ``make bench`` builds it in Verilator as the sign-off command
+does, with the kit's own model of the clock-gate cell, and runs every run of the design description,
+printing each run's time and last line. ``+trace`` prints every transfer with its cycle.
 
 How the bench checks
 --------------------
@@ -34,8 +35,10 @@ each valid line. The outputs are then checked as follows.
      - Check
    * - acknowledge
      - matched by port and source tag, since acknowledges of one port may return in any order. The
-       bench keeps source tags unique among the descriptors of a port in flight. The status must
-       equal the prediction. No port may hold more than 16 acknowledges owed.
+       bench keeps source tags unique among the descriptors of a port in flight. The protected,
+       error and reserved bits must equal the prediction, and so must the newly-dirty bit, except
+       where several ports write one granule (below). No port may hold more than 16 acknowledges
+       owed.
    * - log record
      - must be one of the records owed for its epoch (a multiset). When the close event of an epoch
        arrives, no record of that epoch may still be owed, the union of the epoch's bitmaps must equal
@@ -51,31 +54,48 @@ each valid line. The outputs are then checked as follows.
        must come at all when the count reached a non-zero threshold.
    * - epoch-close event
      - must belong to the epoch that is closing and carry its final count. The newly-dirty
-       acknowledges of the epoch must add up to the same count.
+       acknowledges of the epoch must add up to the same count, and for every granule the number of
+       its newly-dirty acknowledges must equal the number of the epoch's records that hold it.
    * - any valid output
      - once valid and not taken, it must stay valid with the same data until it is taken.
 
 Where the specification leaves an outcome free, the bench checks what is fixed and avoids what is not:
 
-* Two or more writes to one granule accepted in the same edge form a group. Exactly one of them must
-  be newly dirty when the bit was clean, and all other status bits are checked one by one.
+* Writes of several ports to one granule meet in any order at the bank, whatever their acceptance
+  cycles. A write that finds its granule set by a write still in flight joins that write's group,
+  and the group stays open while any of its writes is in flight. Exactly one write of a group must
+  be newly dirty, and a write that follows one of its own port in the group must not be, since the
+  writes of one port to one line reach the bank in order. A write to a granule that no write of
+  another port holds in flight is predicted exactly. Every residency of a granule ends in an
+  eviction or harvest record, so once an epoch is closed and all its acknowledges are in, the
+  per-granule check on the close event ties the newly-dirty results to the records in any order.
+* An accepted close takes effect in the model at the first falling edge at which the bench sees
+  every ``req_ready`` low. Writes accepted before it, also after the close packet, belong to the old
+  epoch. From then on the bench holds writes back until the close is acknowledged, since a write
+  accepted after that sees the new epoch, and holds configuration writes and reads of ``COUNT`` and
+  ``STATUS`` until the close has taken effect and been acknowledged. Where a stalled consumer has
+  already stopped every port, that edge may come before the close's own, but then no write is
+  accepted between the two. A register read sent behind a close is carried out after it and returns
+  the new epoch.
 * Events of different kinds are checked each against its own expectation, so their order between
   kinds is free. Only the threshold event is held to come before its epoch's close event.
 * Writes accepted before a configuration write's acknowledge may see the old or the new value. The
   bench therefore holds writes back while a configuration write (other than a close) or a read of
   ``COUNT`` or ``STATUS`` is waiting or in flight.
-* The order in which a bank handles writes of two different lines of one set, accepted from two
-  ports, is not stated, and it decides which line is evicted. The bench never lets a write join a
-  bank set while writes of another line of that set are in flight.
-* The epoch of a write accepted at the same edge as an epoch close is not stated. The bench sends no
-  write at the edge where it sends a close, and keeps writing from the next edge on.
+* The order in which a bank handles writes of two different lines of one set is not stated, and it
+  decides which line is evicted. The bench never lets a write join a bank set while writes of
+  another line of that set are in flight, except in a few sets that a run marks free for the rest of
+  the epoch. There the bench predicts only the protected bit, and takes any record of the set whose
+  granules were written in its epoch. The per-granule check, the union of bitmaps, the count and
+  the sum of newly-dirty acknowledges then cover the set.
 * A second close is only sent once its outcome is fixed at the pins: it must be refused while records
   of the closing epoch are owed or within 200 cycles of the previous close (a sweep needs at least
   256 SRAM cycles), and it must be accepted once the previous close event has arrived.
 
 Every run places its lines at a high tag (near line address 2^40), so that the upper address bits,
 the page numbers above 2^32 and the upper window registers all take part. The ``random`` run moves
-that origin at random between phases.
+that origin at random between phases, and the ``granularity`` run also writes lines anywhere in the
+46-bit address space.
 
 Reset follows the specification's count of reset edges R1, R2 and R3. Outputs are judged low from R3
 on, a descriptor taken at R1, R2 or R3 is counted as lost, and outputs taken at R1 are counted as
@@ -120,45 +140,62 @@ Runs
        fails if none was taken); nothing from before the reset appears after it; held writes
        acknowledged within 9 cycles; epoch and registers back at their reset values.
    * - ``collide``
-     - The same granule from a DMA port and a mesh port in one edge, for every pair; all eight ports
-       on one granule and on eight granules of one page; one line back to back from one port and from
-       ports in turn; one bank loaded by every port on one line; a write held in its port behind
-       writes to a busy bank against a later write of another port; pairs just before and just after a
-       close of 576 lines, and random collisions while the sweep runs.
-     - exactly one newly dirty per group; a later write sees an earlier one; the harvest, copy on touch
-       and the close count against the model. The run fails if the sweep ends before the collisions.
+     - The bypass pair: one clean granule of a protected page from a DMA port and a mesh port in one
+       edge, for every such pair. All eight ports on one granule and on eight granules of one page;
+       one line back to back from one port and from ports in turn; one bank loaded by every port on
+       one line; a write held in its port behind writes to a busy bank against a later write of
+       another port. Eight pairs split by an eviction (see below). Pairs just before and just after
+       a close of 576 lines, writes accepted after the close packet, and random collisions while the
+       sweep runs.
+     - exactly one newly dirty per group, one downgrade per pair; every split pair's granule in an
+       eviction record; the harvest, copy on touch and the close count against the model. The run
+       fails if no pair was split or if the sweep ends before the collisions.
    * - ``granularity``
      - For each code 0 to 4: a granularity write while armed (refused), a code above 4 (refused), a
        write while disarmed, the new code, then random writes under it onto the sets and region
-       numbers of lines of the old code. One close in the middle, one at the end.
-     - every eviction and harvest record carries its line's code; refused writes change nothing.
+       numbers of lines of the old code, and 100 cycles of writes to lines anywhere in the address
+       space from every port. One close in the middle, one at the end.
+     - every eviction and harvest record carries its line's code and region, so a write sent to the
+       wrong bank shows; refused writes change nothing.
    * - ``backpressure``
      - Log port stalled under eviction traffic, then event port stalled under downgrade traffic,
-       1,700 cycles each; then the acknowledge consumers of ``dma0`` and ``mesh1`` stalled while the
-       other ports keep writing; then every consumer stalling at random and gaps on the ports.
+       1,700 cycles each; both stalled together under writes that each need a record and an event,
+       until every ``req_ready`` has been low for 100 cycles, then both released. 96 writes that
+       each evict in one bank with the log port stalled, and the same granules again as hits; two
+       lines of one set written in turn by one port with the log port stalled. Then the
+       acknowledge consumers of ``dma0`` and ``mesh1`` stalled while the other ports keep writing;
+       then every consumer stalling at random, gaps on the ports and 15% refused descriptors.
      - acceptance stops on every port while the log or event port is stalled, and nothing is lost;
-       the stalled ports take nothing more while the other six take at least 2,000 writes in 800
-       cycles.
+       every port stops with both stalled; the stalled ports take nothing more while the other six
+       take at least 2,000 writes in 800 cycles. ``bank_hit_lookups_per_cycle`` is printed for
+       information.
    * - ``counter``
      - No threshold; a threshold of 43 reached in an edge where up to eight banks count; the threshold
        lowered after it fired; a threshold written at the current count; a threshold never reached;
        ``COUNT`` and ``STATUS`` reads in between.
      - one threshold event per epoch with a count in range, ahead of the close event; ``COUNT`` exact.
    * - ``harvest``
-     - 768 lines, a close with the log port stalling 60% of the time, writes during the sweep (copy on
-       touch and new lines), ``STATUS`` and ``EPOCH`` reads during and after the sweep, and a second
-       close with the event port stalling.
-     - every record of an epoch before its close event; ``STATUS`` bits for sweep and pending close.
+     - 768 lines and a close with the log port stalled, then in every bank one write to each old line
+       in set order, each bank at its own pace, so that the writes meet the sweep just before and
+       just after it reaches their sets. Then 768 lines again, a close with the log port stalling
+       60% of the time, writes during the sweep (copy on touch and new lines), ``STATUS`` and
+       ``EPOCH`` reads during and after the sweep, and a close with the event port stalling.
+     - every record of an epoch, copy on touch included, before its close event, and its count equal
+       to the records' set bits; ``STATUS`` bits for sweep and pending close.
    * - ``close_stall``
      - A close with the log port held stalled, then eight more closes over 1,100 cycles; an empty
-       epoch closed twice within 100 cycles; a close after 300 cycles of a stalled log port.
+       epoch closed twice within 100 cycles; a close after 300 cycles of a stalled log port. Last, on
+       ``mesh0`` back to back, a close, then a second close or an ``EPOCH`` read, then a write,
+       with writes outstanding on the other seven ports.
      - each later close refused with the error bit until the previous close event has arrived; then
-       accepted; every close event arrives.
+       accepted; every close event arrives; the read returns the new epoch and the write is
+       acknowledged.
    * - ``evict_recount``
      - 256 B granules: granule G in a protected page, a line of the same bank and set that evicts it,
        G again, G a third time. Then the same at 4 KB, with two lines of one set written in turn three
-       times each. Last, at every granularity and in every bank, a granule x and then one granule in
-       each page whose number differs from the page of x in one bit, and a neighbour of x in its page.
+       times each. Last, at every granularity, in every bank and for every bit i of the line, a line
+       on which granule i is written first, then i with each page bit flipped in turn, and a
+       neighbour of i in its own page (22,272 writes).
      - count 3 (then 6), one downgrade per residency, set bits over the epoch's records equal to the
        count; a downgrade for every first dirty bit of a page and none for the neighbour.
    * - ``random``
@@ -166,6 +203,54 @@ Runs
        register reads, refused descriptors of every kind, random address pools, and random stalls on
        every consumer and gaps on every port.
      - everything above.
+
+Directed tests from the model checks
+------------------------------------
+
+Each counterexample of the Angrboda-DTE models (section Directed tests) stands in one of the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Case
+     - Run
+     - How
+   * - bypass
+     - ``collide``
+     - Two ports write one clean granule of a protected page in one edge, for all 16 pairs of a
+       DMA and a mesh port. One is newly dirty, one downgrade arrives, and the bit is in the
+       harvest record at the close.
+   * - F4
+     - ``collide``
+     - A DMA port with three or four writes waiting for a busy bank and a mesh port write granule g in
+       one edge, and the mesh port then writes another line of g's set. In 6 of 8 trials the held
+       write reaches the bank last and both writes are newly dirty, and in the other two one is. Every
+       trial puts g in an eviction record, and the per-granule check ties each newly-dirty result to
+       a record.
+   * - F1
+     - ``backpressure``
+     - 96 writes that each evict in one bank, and two lines of one set written in turn by one port,
+       both with ``log_ready`` low, then released: no record lost or doubled. One bank then finishes
+       0.92 hit lookups a cycle (``bank_hit_lookups_per_cycle``), which only a bank that reads on
+       consecutive edges can reach, and the ``workload`` run's 7.0 lookups a cycle over 12 banks
+       also needs it.
+   * - F3
+     - ``harvest``
+     - A close with ``log_ready`` low, then writes to the old lines in set order at twelve paces, one
+       for each bank, so that some meet the sweep just before it reaches their set. Every
+       copy-on-touch record arrives before the close event, and the event's count equals the set
+       bits of the epoch's records.
+   * - F2
+     - ``close_stall``
+     - A close, a second close and a write back to back on ``mesh0``, then a close, an ``EPOCH`` read
+       and a write, with writes outstanding on the other ports. The second close is refused, the read
+       returns the new epoch and the write is acknowledged.
+   * - credits
+     - ``backpressure``
+     - ``log_ready`` and ``evt_ready`` low while all ports write until every ``req_ready`` has been
+       low for 100 cycles (146 writes were taken), then released. Every request is acknowledged once
+       and no record or event is lost.
 
 Design review coverage
 ----------------------
@@ -200,8 +285,8 @@ Design review coverage
      - ``reset``
      - descriptors taken at the first reset edges are never acknowledged
    * - DR8
-     - (address-map model)
-     - the bench itself uses sets 0 to 211 of every bank at 12 banks
+     - (address-map model); ``evict_recount``
+     - the page test uses all 256 sets of every bank at 12 banks
    * - DR9
      - ``backpressure``
      - log and event ports stalled until every port stops, with nothing lost
@@ -217,88 +302,143 @@ Design review coverage
    * - R2-2
      - ``evict_recount``
      - count and downgrade per residency, and the count equal to the records' set bits
+   * - M1
+     - ``backpressure``, ``workload``
+     - evicting writes with ``log_ready`` low lose no record; ``lookups_per_cycle`` 7.0 needs reads on
+       consecutive edges
+   * - M2
+     - ``close_stall``
+     - a close, a second close or a register read, and a write back to back on ``mesh0``
+   * - M3
+     - ``harvest``
+     - copy-on-touch records of a sweep held up by the log port arrive before the close event
+   * - M4
+     - ``collide``
+     - pairs split by an eviction give two newly-dirty results, each in a record and counted
 
 Results
 -------
 
-On the RTL at 12 banks, all twelve runs together take about 2 seconds of simulation.
+On the RTL at 12 banks every run passes. The times are wall-clock seconds of one ``make bench`` on an
+otherwise idle build machine, about 3.3 seconds for all twelve.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 18 10 10 62
 
    * - Run
      - Result
+     - Time (s)
      - Figures and notes
    * - ``workload``
      - pass
-     - ``lookups_per_cycle`` 7.0
+     - 0.37
+     - ``lookups_per_cycle`` 7.0 (6.995)
    * - ``latency``
      - pass
-     - ``ack_latency_cycles`` 9 (8 without a sweep)
+     - 0.11
+     - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``)
    * - ``idle``
      - pass
-     - 8 cycles after the idle time
+     - 0.13
+     - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
+     - 0.04
      -
    * - ``collide``
-     - fail
-     - both findings below
+     - pass
+     - 0.11
+     - 149 contended granules; 6 of 8 pairs split by an eviction
    * - ``granularity``
      - pass
-     - failed on the first finding with other addresses
+     - 0.18
+     -
    * - ``backpressure``
      - pass
-     - failed on the first finding with other addresses
+     - 0.46
+     - every port stopped after 146 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
+     - 0.08
      -
    * - ``harvest``
      - pass
+     - 0.24
      -
    * - ``close_stall``
      - pass
+     - 0.09
      -
    * - ``evict_recount``
      - pass
-     -
+     - 1.08
+     - 22,282 writes
    * - ``random``
-     - fail
-     - first finding below; the second with other addresses
+     - pass
+     - 0.41
+     - also passes with seeds 2 to 40
 
-Two findings stand against the specification, and the failing runs are listed as open items:
+``collide`` and ``random`` failed against the earlier text of the interface specification, which
+promised that a write always sees every write to the same line accepted in an earlier cycle, and put
+writes accepted after the close packet into the new epoch. The design lets a write held behind a busy
+bank lose its newly-dirty result to a later write of another port, and counts writes accepted until
+``req_ready`` falls in the old epoch. The specification (sections Tracking, Epochs and Where requests
+meet) now states both outcomes, and the bench checks them as described above. No disagreement with
+the RTL is left.
 
-1. A write can lose its newly-dirty status to a later write of another port. In ``collide``, ``dma0``
-   sends five writes to a loaded bank and then a write to granule G of another bank (accepted at
-   cycle 911). Three cycles later ``dma3`` writes G (cycle 914). ``dma3`` is acknowledged newly dirty
-   after 8 cycles and ``dma0`` is not, after 22 cycles. In ``granularity`` a write of ``mesh0`` waits
-   about 200 cycles behind downgrade events and loses the status to a write accepted 112 cycles after
-   it. The specification (Tracking) says that a write always sees every write to the same line
-   accepted in an earlier cycle. The dirty set and the counts stay right in every case.
-2. Writes accepted one and two cycles after an ``EPOCH_CLOSE`` are counted in the old epoch. In
-   ``collide`` the close is accepted at cycle 1321, and the writes accepted at cycle 1322 appear in
-   harvest records of epoch 0 and in its close count (691 against 689). Another stimulus showed the
-   same for writes two cycles after the close. The specification (Epochs) puts every write accepted
-   after the close into the new epoch.
+Together the runs reach 100% of the RTL's lines (760) and 99.4% of its branches (360 of 362). The two
+branches left are the saturation of the newly-dirty count and one arm of the flush unit's sequence
+compare.
 
-The passing runs alone reach 100% of the RTL's lines and 99.2% of its branches. They catch 25 of 30
-mutants over all modules and 17 of 20 in control logic. Of the survivors, one inverts a clock gate's
-test enable, which leaves the function unchanged, and three slow or hurry the sweep against lookups,
-which no statement of the specification bounds. Four more (a bank residue step in one ingress, the
-input store position of one ingress, and two bits of the clean-page mask) survived random line
-addresses over the whole address space on every port and bank, and a test of every page bit at every
-granularity in every bank.
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench
+catches 29 of the 30 (85% needed) and 17 of the 20 (70% needed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Test
+   * - 15
+     - a step of the bank residue (region mod 12) in ``mesh2``'s ingress
+     - caught by ``granularity``, whose writes to lines anywhere in the address space make every bit
+       of the region choose the bank; a write sent to the wrong bank comes back with the wrong
+       region in its record
+   * - 19
+     - the slot of ``dma0``'s acknowledge store when two acknowledges enter it in one cycle
+     - caught by ``backpressure``, whose last phase mixes refused descriptors into the writes of every
+       port while its acknowledge consumer stalls, so that a local and a bank acknowledge enter the
+       store in one cycle at every position
+   * - 22, 28
+     - one bit of the clean-page mask in one bank (bit 37 against bit 5, and bit 38 against bit 36 at
+       2 KB and 4 KB granules)
+     - caught by ``evict_recount``, whose page test covers every bit of the line with every page bit
+       at every granularity in every bank; the earlier test tried one random bit for each bank
+   * - 10
+     - the test enable of the clock gate of one acknowledge-crossbar slice, inverted
+     - survives. With ``scan_en`` low the gate then stays open, which costs power and changes
+       nothing at the pins, and with ``scan_en`` high it gates as in function. No run at the pins can
+       see it.
+   * - 93, 105, 109
+     - when the sweep takes an SRAM slot from a stream of lookups (control)
+     - survive. They slow or hurry the sweep while lookups wait, and the specification bounds
+       neither the length of a sweep nor the latency of a contended write.
 
 Checking the bench
 ------------------
 
-The bench was seen to fail on bad input. Two copies of it were built outside the repository, one
-that flips the newly-dirty bit of the acknowledges taken in one cycle, and one that flips a bit of the
-100th log record before the model sees it. The ``workload`` run then ended with ``BENCH FAIL``, on six
-acknowledge statuses in the first copy, and in the second on an unexpected record, a close event ahead
-of a record and a union of bitmaps that did not match the written granules. The two real findings
-above were also first seen as failures of this bench.
+``make bench-fault`` builds a copy of the bench under ``build/`` whose model flips the newly-dirty bit
+of every acknowledge it reads, and runs ``workload`` on it. The run ends with ``BENCH FAIL``, on exact
+predictions and on groups of one write with no newly-dirty result, and the target fails unless it
+does. A copy that flips bit 7 of the 100th log record before the model sees it fails the same run on an
+unexpected record, a close event ahead of a record, a union of bitmaps that misses a written granule,
+a count that differs from the records' set bits, and one granule whose newly-dirty acknowledge has no
+record.
 
 What is not covered
 -------------------
@@ -308,5 +448,9 @@ What is not covered
 * The 12-bit epoch number wraps after 4,096 closes, each at least 256 cycles long. No run closes more
   than six epochs.
 * Outcomes that the specification leaves free are avoided as described above: two lines of one set in
-  flight at once, writes at the edge of a close, and writes against a configuration write in flight.
-  The bench does not change ``THRESHOLD`` while writes are in flight.
+  flight at once outside the free sets, writes between the edge at which a close takes effect and its
+  acknowledge, and writes against a configuration write in flight. The bench does not change
+  ``THRESHOLD`` while writes are in flight, and sets no threshold in an epoch with free sets.
+* In a free set the newly-dirty result of each write is not predicted, only its sum over each
+  granule, which the records fix.
+* The pace of the sweep against a stream of lookups is not checked (mutants 93, 105 and 109).

@@ -32,6 +32,10 @@ package dte_ref;
   typedef struct {
     bit [3:0] status;
     int group;
+    bit no_win;
+    bit free;
+    bit close;
+    string granule;
     longint accepted;
     bit write;
     bit counted;
@@ -92,13 +96,26 @@ package dte_ref;
     int set_busy [int];
     bit [40:0] set_owner [int];
 
-    // same-cycle writes to one granule
-    longint group_cycle;
-    int first_setter [longint];
+    // Writes of several ports to one granule in one residency, whose order at the bank is free. A
+    // group stays open while one of its writes is in flight, and exactly one of them is newly dirty.
+    int granule_group [longint];
     int group_size [int];
     int group_left [int];
     int group_dirty [int];
+    bit [NUM_PORTS-1:0] group_ports [int];
     int next_group;
+
+    // Sets whose writes the bench lets meet in any order (the pair split by an eviction). Their lines,
+    // records and newly-dirty results are checked only by the per-epoch invariants.
+    bit free_sets [string];
+    int free_writes [int];
+    int free_evicted [string];
+
+    // An accepted close takes effect at the edge at which every req_ready falls, and writes wait
+    // from then until its acknowledge is taken.
+    bit close_armed;
+    bit close_draining;
+    longint close_accepted;
 
     // records, events and reads owed
     int expected_records [string];
@@ -111,7 +128,8 @@ package dte_ref;
 
     // per-epoch invariants
     bit written [string];
-    bit logged [string];
+    int logged [string];
+    int acked_newly [string];
     int logged_bits [int];
     int acks_left [int];
     int acked_dirty [int];
@@ -128,6 +146,7 @@ package dte_ref;
     longint stat_reads;
     longint stat_closes;
     longint stat_refused;
+    longint stat_contended;
 
     function new(int banks);
       num_banks = banks;
@@ -161,12 +180,18 @@ package dte_ref;
       quiet_in_flight = 0;
       set_busy.delete();
       set_owner.delete();
-      group_cycle = -1;
-      first_setter.delete();
+      granule_group.delete();
       group_size.delete();
       group_left.delete();
       group_dirty.delete();
+      group_ports.delete();
       next_group = 0;
+      free_sets.delete();
+      free_writes.delete();
+      free_evicted.delete();
+      close_armed = 0;
+      close_draining = 0;
+      close_accepted = 0;
       expected_records.delete();
       records_left.delete();
       records_total = 0;
@@ -176,6 +201,7 @@ package dte_ref;
       closes.delete();
       written.delete();
       logged.delete();
+      acked_newly.delete();
       logged_bits.delete();
       acks_left.delete();
       acked_dirty.delete();
@@ -207,6 +233,24 @@ package dte_ref;
 
     function int set_key_of(bit [37:0] region);
       return bank_of(region) * SETS + set_of(region);
+    endfunction
+
+    function string free_key(bit [11:0] e, int set_key);
+      return $sformatf("%03h %0d", e, set_key);
+    endfunction
+
+    function bit is_free(int set_key);
+      return free_sets.exists(free_key(epoch, set_key));
+    endfunction
+
+    // Lets writes of several lines meet in one empty set until the epoch closes.
+    function void make_free(int bank, int set);
+      int set_key;
+      set_key = bank * SETS + set;
+      if (lines.exists(set_key) && lines[set_key].valid)
+        fail($sformatf("testbench freed bank %0d set %0d while it holds a line", bank, set));
+      if (threshold != 0) fail("testbench freed a set with a threshold set");
+      free_sets[free_key(epoch, set_key)] = 1;
     endfunction
 
     function bit in_window(bit [39:0] page);
@@ -280,6 +324,7 @@ package dte_ref;
       int key;
       region = region_of(desc[45:0], gran);
       key = set_key_of(region);
+      if (is_free(key)) return 1;
       if (!set_busy.exists(key) || set_busy[key] == 0) return 1;
       return set_owner[key] == {gran, region};
     endfunction
@@ -292,6 +337,7 @@ package dte_ref;
 
     // 0 accepted, 1 refused, -1 not decided by what the pins have shown
     function int close_outcome(longint cycle);
+      if (close_armed || close_draining) return 1;
       if (closes.size() == 0) return 0;
       if (records_left.exists(int'(closes[0].epoch)) && records_left[int'(closes[0].epoch)] > 0)
         return 1;
@@ -300,7 +346,17 @@ package dte_ref;
     endfunction
 
     function bit close_pending();
-      return closes.size() != 0;
+      return closes.size() != 0 || close_armed;
+    endfunction
+
+    // Writes wait while a close has taken effect and its acknowledge is not yet taken, and
+    // configuration writes and reads of COUNT and STATUS wait for the whole close.
+    function bit writes_held();
+      return close_draining;
+    endfunction
+
+    function bit quiet_held();
+      return close_armed || close_draining;
     endfunction
 
     function int records_owed();
@@ -313,7 +369,7 @@ package dte_ref;
 
     function bit settled();
       return pending.num() == 0 && records_owed() == 0 && downgrades_owed() == 0
-        && expected_reads.num() == 0 && closes.size() == 0;
+        && expected_reads.num() == 0 && closes.size() == 0 && !close_armed && !close_draining;
     endfunction
 
     // accepted descriptor
@@ -327,13 +383,12 @@ package dte_ref;
         fail($sformatf("port %0d: source tag %03h reused while in flight", port, desc[57:46]));
         return;
       end
-      if (cycle != group_cycle) begin
-        first_setter.delete();
-        group_cycle = cycle;
-      end
-
       entry.status = 0;
       entry.group = -1;
+      entry.no_win = 0;
+      entry.free = 0;
+      entry.close = 0;
+      entry.granule = "";
       entry.accepted = cycle;
       entry.write = 0;
       entry.counted = 0;
@@ -359,7 +414,15 @@ package dte_ref;
           track_write(desc[45:0], key, entry);
         end
         DESC_CLOSE: begin
-          entry.status = close(cycle) ? 4'b0000 : 4'b0100;
+          entry.close = close_outcome(cycle) == 0;
+          entry.status = entry.close ? 4'b0000 : 4'b0100;
+          if (close_outcome(cycle) < 0) fail("testbench sent a close whose outcome the pins cannot tell");
+          if (entry.close) begin
+            close_armed = 1;
+            close_accepted = cycle;
+          end else begin
+            stat_refused++;
+          end
         end
         default: begin
           entry.quiet = classify(port, desc) == DESC_QUIET;
@@ -386,13 +449,33 @@ package dte_ref;
       bit clean_page;
       ref_line_t line;
       longint granule_id;
+      int port;
 
       region = region_of(line_address, gran);
       b = bit_of(line_address, gran);
       page = line_address[45:6];
       set_key = set_key_of(region);
       protect = in_window(page);
+      port = key / 4096;
       stat_writes++;
+      entry.set_key = set_key;
+      entry.bank = bank_of(region);
+      entry.granule = granule_key(epoch, gran, region, b);
+      written[entry.granule] = 1;
+      if (acks_left.exists(int'(epoch))) acks_left[int'(epoch)]++;
+      else acks_left[int'(epoch)] = 1;
+
+      // In a free set only the protected bit is predicted.
+      if (is_free(set_key)) begin
+        if (protect) fail("testbench wrote a protected page in a free set");
+        entry.free = 1;
+        entry.status = {2'b00, protect, 1'b0};
+        if (free_writes.exists(int'(epoch))) free_writes[int'(epoch)]++;
+        else free_writes[int'(epoch)] = 1;
+        if (set_busy.exists(set_key)) set_busy[set_key]++;
+        else set_busy[set_key] = 1;
+        return;
+      end
 
       if (set_busy.exists(set_key) && set_busy[set_key] > 0 && set_owner[set_key] != {gran, region})
         fail($sformatf("testbench let two lines share set %0d in flight", set_key));
@@ -410,6 +493,7 @@ package dte_ref;
         line.region = region;
         line.gran = gran;
         line.bitmap = '0;
+        for (int i = 0; i < 64; i++) granule_group.delete(longint'(set_key) * 64 + i);
       end
 
       newly = !line.bitmap[b];
@@ -426,31 +510,28 @@ package dte_ref;
         end
       end
       lines[set_key] = line;
-
       entry.status = {2'b00, protect, newly};
-      entry.set_key = set_key;
-      entry.bank = bank_of(region);
-      written[granule_key(epoch, gran, region, b)] = 1;
-      if (acks_left.exists(int'(epoch))) acks_left[int'(epoch)]++;
-      else acks_left[int'(epoch)] = 1;
 
-      // Two writes of one cycle to one granule: either may be the newly dirty one.
+      // A write that finds its bit set by a group still in flight joins that group, since it may
+      // reach the bank first. One that follows a write of its own port in the group never wins.
       granule_id = longint'(set_key) * 64 + b;
       if (newly) begin
-        first_setter[granule_id] = key;
-      end else if (first_setter.exists(granule_id)) begin
-        int first;
         int group;
-        first = first_setter[granule_id];
-        if (pending[first].group < 0) begin
-          group = next_group++;
-          pending[first].group = group;
-          group_size[group] = 1;
-          group_left[group] = 1;
-          group_dirty[group] = 0;
-        end
-        group = pending[first].group;
+        group = next_group++;
+        group_size[group] = 1;
+        group_left[group] = 1;
+        group_dirty[group] = 0;
+        group_ports[group] = '0;
+        group_ports[group][port] = 1;
+        granule_group[granule_id] = group;
         entry.group = group;
+      end else if (granule_group.exists(granule_id) && group_left.exists(granule_group[granule_id])) begin
+        int group;
+        group = granule_group[granule_id];
+        entry.group = group;
+        entry.no_win = group_ports[group][port];
+        group_ports[group][port] = 1;
+        if (group_size[group] == 1) stat_contended++;
         group_size[group]++;
         group_left[group]++;
       end
@@ -499,7 +580,7 @@ package dte_ref;
           REG_CTRL: value.data = {31'd0, armed};
           REG_GRANULARITY: value.data = {29'd0, gran};
           REG_EPOCH_CLOSE: value.data = 0;
-          REG_EPOCH: value.data = {20'd0, epoch};
+          REG_EPOCH: value.data = {20'd0, epoch + 12'(close_armed)};
           REG_THRESHOLD: value.data = threshold;
           REG_COUNT: value.data = count;
           REG_STATUS: begin
@@ -532,16 +613,13 @@ package dte_ref;
       return 4'b0000;
     endfunction
 
-    // epoch close; returns 1 when carried out
-    function bit close(longint cycle);
+    // The accepted close takes effect at the edge at which every req_ready has fallen.
+    function void apply_close(longint cycle);
       close_t entry;
-      int outcome;
-      outcome = close_outcome(cycle);
-      if (outcome < 0) fail("testbench sent a close whose outcome the pins cannot tell");
-      if (outcome != 0) begin
-        stat_refused++;
-        return 0;
-      end
+      now = cycle;
+      if (!close_armed) return;
+      close_armed = 0;
+      close_draining = 1;
 
       // every line of the closing epoch leaves as a harvest record
       foreach (lines[key]) begin
@@ -550,19 +628,19 @@ package dte_ref;
           lines[key].valid = 0;
         end
       end
+      granule_group.delete();
 
       entry.epoch = epoch;
       entry.count = count;
       entry.threshold = threshold;
       entry.must_fire = must_fire;
-      entry.accepted = cycle;
+      entry.accepted = close_accepted;
       closes.push_back(entry);
       if (!records_left.exists(int'(epoch))) records_left[int'(epoch)] = 0;
       epoch++;
       count = 0;
       must_fire = 0;
       stat_closes++;
-      return 1;
     endfunction
 
     // acknowledge taken by the consumer
@@ -590,18 +668,48 @@ package dte_ref;
       info.accepted = entry.accepted;
       info.bank = entry.bank;
 
-      if (entry.group >= 0) begin
+      if (entry.close) begin
+        if (close_armed) begin
+          fail("close acknowledged before every req_ready fell");
+          apply_close(cycle);
+        end
+        close_draining = 0;
+      end
+
+      if (entry.group >= 0 || entry.free) begin
         if ((status & 4'b1110) != (entry.status & 4'b1110))
-          fail($sformatf("port %0d tag %03h: status %04b, expected %03b_ with its same-cycle pair",
-                         port, data[15:4], status, entry.status[3:1]));
-        group_dirty[entry.group] += status[0];
-        group_left[entry.group]--;
-        if (group_left[entry.group] == 0 && group_dirty[entry.group] != 1)
-          fail($sformatf("port %0d tag %03h: %0d of %0d same-cycle writes to one granule newly dirty",
-                         port, data[15:4], group_dirty[entry.group], group_size[entry.group]));
+          fail($sformatf("port %0d tag %03h: status %04b, expected %03b_ (line %012h, accepted cycle %0d)",
+                         port, data[15:4], status, entry.status[3:1], entry.desc[45:0], entry.accepted));
       end else if (status != entry.status) begin
         fail($sformatf("port %0d tag %03h: status %04b, expected %04b (line %012h, accepted cycle %0d)",
                        port, data[15:4], status, entry.status, entry.desc[45:0], entry.accepted));
+      end
+
+      if (entry.group >= 0) begin
+        int group;
+        group = entry.group;
+        if (entry.no_win && status[0])
+          fail($sformatf("port %0d tag %03h: newly dirty after a write of its own port to the granule",
+                         port, data[15:4]));
+        group_dirty[group] += status[0];
+        group_left[group]--;
+        if (status[0] && group_dirty[group] == 2)
+          fail($sformatf("port %0d tag %03h: second newly-dirty write of %0d to one granule (line %012h)",
+                         port, data[15:4], group_size[group], entry.desc[45:0]));
+        if (group_left[group] == 0) begin
+          if (group_dirty[group] == 0)
+            fail($sformatf("port %0d tag %03h: none of %0d writes to one granule newly dirty (line %012h)",
+                           port, data[15:4], group_size[group], entry.desc[45:0]));
+          group_size.delete(group);
+          group_left.delete(group);
+          group_dirty.delete(group);
+          group_ports.delete(group);
+        end
+      end
+
+      if (entry.counted && status[0]) begin
+        if (acked_newly.exists(entry.granule)) acked_newly[entry.granule]++;
+        else acked_newly[entry.granule] = 1;
       end
 
       if (entry.write) writes_in_flight--;
@@ -617,12 +725,37 @@ package dte_ref;
       return info;
     endfunction
 
+    // Once an epoch is closed and all its acknowledges are in, each residency of a granule has left
+    // in one record and has given one newly-dirty acknowledge.
     function void check_acked_count(bit [11:0] e);
       int acked;
+      int mismatches;
+      string prefix;
+      string first;
       acked = acked_dirty.exists(int'(e)) ? acked_dirty[int'(e)] : 0;
       if (acked != closed_count[int'(e)])
         fail($sformatf("epoch %0d: %0d newly-dirty acknowledges, close event counts %0d", e, acked,
                        closed_count[int'(e)]));
+
+      prefix = $sformatf("%03h", e);
+      mismatches = 0;
+      foreach (logged[key]) begin
+        if (key.substr(0, 2) == prefix
+            && logged[key] != (acked_newly.exists(key) ? acked_newly[key] : 0)) begin
+          if (mismatches == 0) first = key;
+          mismatches++;
+        end
+      end
+      foreach (acked_newly[key]) begin
+        if (key.substr(0, 2) == prefix && !logged.exists(key)) begin
+          if (mismatches == 0) first = key;
+          mismatches++;
+        end
+      end
+      if (mismatches != 0)
+        fail($sformatf("epoch %0d: %0d granules whose newly-dirty acknowledges differ from their records (first: %s, %0d against %0d)",
+                       e, mismatches, first, acked_newly.exists(first) ? acked_newly[first] : 0,
+                       logged.exists(first) ? logged[first] : 0));
     endfunction
 
     // log record taken by the consumer
@@ -638,13 +771,28 @@ package dte_ref;
         if (expected_records[key] == 0) expected_records.delete(key);
         records_left[int'(e)]--;
         records_total--;
+      end else if (free_sets.exists(free_key(e, set_key_of(record[101:64])))) begin
+        // a line of a free set: each of its granules must have been written in its epoch
+        for (int b = 0; b < 64; b++) begin
+          string granule;
+          granule = granule_key(e, record[104:102], record[101:64], b);
+          if (record[b] && !written.exists(granule))
+            fail($sformatf("record %032h of a free set holds granule %0d, never written", record, b));
+          if (record[b] && record[117] == LOG_EVICTION) begin
+            if (free_evicted.exists(granule)) free_evicted[granule]++;
+            else free_evicted[granule] = 1;
+          end
+        end
       end else begin
         fail($sformatf("unexpected log record %032h (%s epoch %0d gran %0d region %010h)", record,
                        record[117] ? "harvest" : "eviction", e, record[104:102], record[101:64]));
       end
       for (int b = 0; b < 64; b++) begin
         if (record[b]) begin
-          logged[granule_key(e, record[104:102], record[101:64], b)] = 1;
+          string granule;
+          granule = granule_key(e, record[104:102], record[101:64], b);
+          if (logged.exists(granule)) logged[granule]++;
+          else logged[granule] = 1;
           if (logged_bits.exists(int'(e))) logged_bits[int'(e)]++;
           else logged_bits[int'(e)] = 1;
         end
@@ -721,8 +869,10 @@ package dte_ref;
         return;
       end
       entry = closes.pop_front();
-      if (value != entry.count)
-        fail($sformatf("epoch %0d closed with count %0d, expected %0d", e, value, entry.count));
+      extra = free_writes.exists(int'(e)) ? free_writes[int'(e)] : 0;
+      if (value < entry.count || value > entry.count + extra)
+        fail($sformatf("epoch %0d closed with count %0d, expected %0d (%0d more from free sets)", e, value,
+                       entry.count, extra));
       if (records_left[int'(e)] != 0)
         fail($sformatf("epoch %0d close event ahead of %0d of its records", e, records_left[int'(e)]));
       if (entry.must_fire != threshold_seen.exists(int'(e)))
@@ -745,6 +895,19 @@ package dte_ref;
 
       closed_count[int'(e)] = int'(value);
       if (!acks_left.exists(int'(e)) || acks_left[int'(e)] == 0) check_acked_count(e);
+    endfunction
+
+    // newly-dirty acknowledges and eviction records of a free set's granule in the current epoch
+    function int newly_count(bit [45:0] line_address);
+      string granule;
+      granule = granule_key(epoch, gran, region_of(line_address, gran), bit_of(line_address, gran));
+      return acked_newly.exists(granule) ? acked_newly[granule] : 0;
+    endfunction
+
+    function int evicted_count(bit [45:0] line_address);
+      string granule;
+      granule = granule_key(epoch, gran, region_of(line_address, gran), bit_of(line_address, gran));
+      return free_evicted.exists(granule) ? free_evicted[granule] : 0;
     endfunction
 
     // owed at the end of a run

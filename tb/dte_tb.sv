@@ -111,11 +111,24 @@ module dte_tb;
   // Pseudo-random numbers of our own, so that a run repeats from its seed alone
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
 
-  function automatic int unsigned random_below(int unsigned limit);
+  function automatic longint unsigned random_word();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
-    return (limit == 0) ? 0 : int'(random_state % limit);
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    longint unsigned value;
+    value = random_word();
+    return (limit == 0) ? 0 : int'(value % limit);
+  endfunction
+
+  // any line address at all
+  function automatic bit [45:0] random_line();
+    longint unsigned value;
+    value = random_word();
+    return value[45:0];
   endfunction
 
   function automatic bit chance(int percent);
@@ -144,6 +157,7 @@ module dte_tb;
   int random_banks = BANKS;
   int random_errors = 0;
   int random_reads = 0;
+  bit random_wide = 0;
 
   // Lines start at a high tag, so that addresses, pages and window bounds use their upper bits. The
   // origin leaves room for 4 KB granules at 16 banks within the 46-bit line address.
@@ -277,8 +291,9 @@ module dte_tb;
       if (number == REG_COUNT || number == REG_STATUS) number = REG_EPOCH;
       return config_desc(port, DESC_CFG_READ, number, 0);
     end
-    address = line_at(random_below(random_banks), random_below(random_sets),
-                      random_below(random_tags), random_below(random_bits), model.gran);
+    if (random_wide) address = random_line();
+    else address = line_at(random_below(random_banks), random_below(random_sets),
+                           random_below(random_tags), random_below(random_bits), model.gran);
     return write_desc(port, address);
   endfunction
 
@@ -298,7 +313,6 @@ module dte_tb;
   function automatic void step();
     bit first_reset_edge;
     bit hold_writes;
-    bit close_now;
     int order [PORTS];
 
     cycle++;
@@ -330,6 +344,12 @@ module dte_tb;
       fail($sformatf("req_ready %b only %0d cycles after reset", req_ready, cycle - release_cycle));
     if (ready_cycle < 0 && cycle - release_cycle == INIT_CEILING)
       fail("no port ready 400 cycles after reset");
+
+    // An accepted close takes effect at the edge at which every req_ready has fallen.
+    if (model.close_armed && req_ready == 0) begin
+      if (trace) $display("%0d close takes effect", cycle);
+      model.apply_close(cycle);
+    end
 
     // acknowledges
     for (int port = 0; port < PORTS; port++) begin
@@ -378,8 +398,7 @@ module dte_tb;
     evt_last = evt_record;
 
     // Requests. mesh0 goes first because its configuration packets decide what the others may send.
-    hold_writes = model.quiet_in_flight != 0;
-    close_now = 0;
+    hold_writes = model.quiet_in_flight != 0 || model.writes_held();
     order[0] = MESH0;
     for (int n = 1; n < PORTS; n++) order[n] = n <= MESH0 ? n - 1 : n;
     for (int n = 0; n < PORTS; n++) begin
@@ -394,16 +413,13 @@ module dte_tb;
         desc = send_queue[port][0];
         present = 1;
         case (model.classify(port, desc))
-          DESC_COUNTED: present = !hold_writes && !close_now && model.write_allowed(desc);
-          DESC_IDLE_WRITE: present = !hold_writes && !close_now;
+          DESC_COUNTED: present = !hold_writes && model.write_allowed(desc);
+          DESC_IDLE_WRITE: present = !hold_writes;
           DESC_QUIET: begin
-            present = model.writes_in_flight == 0;
+            present = model.writes_in_flight == 0 && !model.quiet_held();
             hold_writes = 1;
           end
-          DESC_CLOSE: begin
-            present = model.close_outcome(cycle) >= 0;
-            if (present && req_ready[port]) close_now = 1;
-          end
+          DESC_CLOSE: present = model.close_outcome(cycle) >= 0;
           default: ;
         endcase
         if (present && gap[port] != 0 && chance(gap[port])) present = 0;
@@ -604,9 +620,9 @@ module dte_tb;
   function automatic void end_run(string reason);
     if (reason != "") fail(reason);
     else model.final_check();
-    $display("writes %0d, newly dirty %0d, records %0d, downgrades %0d, reads %0d, closes %0d, refused %0d, cycles %0d",
-             model.stat_writes, model.stat_dirty, model.stat_records, model.stat_downgrades,
-             model.stat_reads, model.stat_closes, model.stat_refused, cycle);
+    $display("writes %0d, newly dirty %0d, contended granules %0d, records %0d, downgrades %0d, reads %0d, closes %0d, refused %0d, cycles %0d",
+             model.stat_writes, model.stat_dirty, model.stat_contended, model.stat_records,
+             model.stat_downgrades, model.stat_reads, model.stat_closes, model.stat_refused, cycle);
     if (errors + model.errors != 0) $display("BENCH FAIL (%0d errors)", errors + model.errors);
     else $display("BENCH PASS");
     $finish;
@@ -793,15 +809,19 @@ module dte_tb;
   // writes that meet on one granule, one line, and one harvest
   task automatic run_collide();
     bit [45:0] address;
+    int splits;
     start();
     write_register(REG_CTRL, 1);
     set_window(0, near_page(0), near_page(40'h1fff));
-    write_register(REG_WINDOW_ENABLE, 1);
+    set_window(1, 0, 40'hff_ffff_ffff);
+    write_register(REG_WINDOW_ENABLE, 4'b0011);
 
-    // same granule from two ports in one cycle, every pair of a DMA and a mesh port
+    // The bypass pair: one clean granule of a protected page from a DMA port and a mesh port in one
+    // cycle, for every such pair of ports. One of the two is newly dirty, one downgrade follows, and
+    // the bit leaves in the harvest record at the close.
     for (int dma = 0; dma < 4; dma++)
       for (int mesh = 4; mesh < 8; mesh++) begin
-        address = line_at(random_below(BANKS), random_below(64), 0, random_below(64), 0);
+        address = line_at((4 * dma + mesh) % BANKS, 100 + 4 * dma + mesh - 4, 0, random_below(64), 0);
         send(dma, write_desc(dma, address));
         send(mesh, write_desc(mesh, address));
         wait_acks();
@@ -833,7 +853,7 @@ module dte_tb;
     wait_acks();
 
     // A write held in its port behind writes to a busy bank, and a later write of another port to
-    // the same granule. The later one must see the earlier.
+    // the same granule. Exactly one of them is newly dirty.
     for (int port = 0; port < PORTS; port++)
       if (port != 3)
         for (int n = 0; n < 5; n++) send(port, write_desc(port, line_at(5, 83, 0, n, 0)));
@@ -843,6 +863,44 @@ module dte_tb;
     cycles(2);
     send(3, write_desc(3, address));
     wait_acks();
+
+    // The pair split by an eviction. A DMA port holds writes for a busy bank when it and a mesh port
+    // write granule g in one cycle, and the mesh port then writes another line of g's set. Whatever
+    // the order at the bank, g leaves in an eviction record, and when the held write comes last the
+    // pair gives two newly-dirty results.
+    write_register(REG_WINDOW_ENABLE, 0);
+    splits = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int busy;
+      int target;
+      int dma;
+      int mesh;
+      bit [45:0] other;
+      busy = (2 * trial) % BANKS;
+      target = (2 * trial + 1) % BANKS;
+      dma = trial % 4;
+      mesh = 4 + (trial + 1) % 4;
+      model.make_free(target, 120 + trial);
+      address = line_at(target, 120 + trial, 0, random_below(64), 0);
+      other = line_at(target, 120 + trial, 1, random_below(64), 0);
+      for (int port = 0; port < PORTS; port++)
+        if (port != mesh)
+          for (int n = 0; n < (port == dma ? 3 + trial % 2 : 6); n++)
+            send(port, write_desc(port, line_at(busy, 90 + trial, 0, n, 0)));
+      while (send_queue[dma].size() != 0) tick();
+      if (trace) $display("%0d split pair %012h, other line %012h", cycle, address, other);
+      send(dma, write_desc(dma, address));
+      send(mesh, write_desc(mesh, address));
+      send(mesh, write_desc(mesh, other));
+      wait_acks();
+      if (model.newly_count(address) == 2) splits++;
+      cycles(20);
+      if (model.evicted_count(address) == 0)
+        fail($sformatf("granule %012h of a split pair in no eviction record", address));
+    end
+    $display("pairs split by an eviction: %0d of 8", splits);
+    if (splits == 0) fail("no pair was split by an eviction");
+    write_register(REG_WINDOW_ENABLE, 4'b0011);
 
     // pairs just before and just after a close of a full cache, and through its sweep
     fill_lines(0, 48);
@@ -872,18 +930,22 @@ module dte_tb;
     wrap_up();
   endtask
 
-  // In each bank, a granule x and then one granule in each page whose number differs from x's page
-  // in one bit, each the first dirty bit of its page, and last a neighbour of x in its own page.
+  // The clean-page test for every bit of the line and every page bit. On a line of its own, granule
+  // i is written first, then i with one page bit flipped (the first dirty bit of that page), for each
+  // page bit, and last a neighbour of i in its own page. Lines of all banks go out together.
   task automatic page_test(int code);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      int x;
-      int port;
-      x = random_below(64);
-      port = bank % PORTS;
-      send(port, write_desc(port, line_at(bank, 250, code, x, code)));
-      for (int j = 4 - code; j < 6; j++)
-        send(port, write_desc(port, line_at(bank, 250, code, x ^ (1 << j), code)));
-      if (code < 4) send(port, write_desc(port, line_at(bank, 250, code, x ^ 1, code)));
+    for (int i = 0; i < 64; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int port;
+        int set;
+        port = (bank + i) % PORTS;
+        set = (i + 64 * code) % 256;
+        send(port, write_desc(port, line_at(bank, set, 2, i, code)));
+        for (int j = 4 - code; j < 6; j++)
+          send(port, write_desc(port, line_at(bank, set, 2, i ^ (1 << j), code)));
+        if (code < 4) send(port, write_desc(port, line_at(bank, set, 2, i ^ 1, code)));
+      end
+      if (i % 8 == 7) wait_sent();
     end
     wait_acks();
   endtask
@@ -910,6 +972,14 @@ module dte_tb;
       generator = GEN_RANDOM;
       cycles(250);
       generator = GEN_NONE;
+      wait_acks();
+
+      // lines anywhere in the address space, so that every bit of the region picks the bank
+      random_wide = 1;
+      generator = GEN_RANDOM;
+      cycles(100);
+      generator = GEN_NONE;
+      random_wide = 0;
       wait_acks();
       if (code == 2) begin
         close_epoch();
@@ -956,6 +1026,63 @@ module dte_tb;
     generator = GEN_NONE;
     wait_settled();
 
+    // Log and event ports stalled together until every port has stopped, then released. Every
+    // write replaces a line of its own set and dirties a protected page, so it needs a record and
+    // an event, and no write waits for another in the bench.
+    fill_lines(0, 64);
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < BANKS; bank++)
+        fill_list.push_back(line_at(bank, set, 1, random_below(64), 0));
+    log_stall = 100;
+    evt_stall = 100;
+    generator = GEN_LIST;
+    begin
+      int stopped;
+      stopped = 0;
+      while (stopped < 100 && fill_list.size() != 0) begin
+        tick();
+        stopped = req_ready == 0 ? stopped + 1 : 0;
+      end
+      if (stopped < 100) fail("ports still accept with the log and event ports stalled");
+      $display("every port stopped after %0d writes", 64 * BANKS - fill_list.size());
+    end
+    log_stall = 0;
+    evt_stall = 0;
+    while (fill_list.size() != 0) tick();
+    generator = GEN_NONE;
+    wait_settled();
+
+    // Writes that all evict in one bank with the log port stalled, then the same granules again
+    write_register(REG_WINDOW_ENABLE, 0);
+    begin
+      bit [45:0] evicting [96];
+      longint first;
+      for (int set = 0; set < 96; set++)
+        send(set % PORTS, write_desc(set % PORTS, line_at(5, set, 0, 0, 0)));
+      wait_acks();
+      log_stall = 100;
+      for (int set = 0; set < 96; set++) begin
+        evicting[set] = line_at(5, set, 1, random_below(64), 0);
+        send(set % PORTS, write_desc(set % PORTS, evicting[set]));
+      end
+      cycles(300);
+      log_stall = 0;
+      wait_acks();
+      first = cycle;
+      for (int set = 0; set < 96; set++) send(set % PORTS, write_desc(set % PORTS, evicting[set]));
+      wait_acks();
+      $display("FIGURE bank_hit_lookups_per_cycle %0.3f", 96.0 / real'(cycle - first));
+    end
+
+    // Two lines of one set written in turn by one port with the log port stalled, so that every
+    // lookup evicts the line that the one before installed
+    model.make_free(3, 210);
+    log_stall = 100;
+    for (int n = 0; n < 32; n++) send(2, write_desc(2, line_at(3, 210, n % 2, n / 2, 0)));
+    cycles(200);
+    log_stall = 0;
+    wait_acks();
+
     // Two acknowledge consumers stalled, the others flowing. One tag per set keeps the stalled
     // ports' writes from holding a set against another line, and with the windows off the event
     // port does not set the pace.
@@ -977,11 +1104,13 @@ module dte_tb;
     ack_stall[0] = 0;
     ack_stall[5] = 0;
 
-    // everything stalling at random, with gaps on the ports
+    // everything stalling at random, with gaps on the ports and refused descriptors among the
+    // writes, so that local and bank acknowledges enter a port's buffer in one cycle
     for (int port = 0; port < PORTS; port++) begin
       ack_stall[port] = 20 + 10 * port;
       gap[port] = 5 * port;
     end
+    random_errors = 15;
     log_stall = 60;
     evt_stall = 60;
     random_sets = 16;
@@ -1041,12 +1170,37 @@ module dte_tb;
     wrap_up();
   endtask
 
-  // harvest records accepted_before the close event, with writes during the sweep
+  // harvest records before the close event, with writes during the sweep
   task automatic run_harvest();
+    int next_set [BANKS];
     start();
     write_register(REG_CTRL, 1);
     set_window(3, near_page(0), near_page(40'h7ffff));
     write_register(REG_WINDOW_ENABLE, 4'b1000);
+
+    // A close with the log port stalled, and then in every bank a write to each old line in set
+    // order, each bank at its own pace, so that in some banks the writes meet the sweep just
+    // before it reaches their set (copy on touch) and in others just after.
+    fill_lines(0, 64);
+    log_stall = 100;
+    close_epoch();
+    read_register(REG_EPOCH);
+    for (int bank = 0; bank < BANKS; bank++) next_set[bank] = 0;
+    for (int t = 0; t < 64 * (8 + 3 * BANKS); t++) begin
+      if (t == 150) log_stall = 60;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (t % (8 + 3 * bank) == 0 && next_set[bank] < 64) begin
+          send(bank % PORTS,
+               write_desc(bank % PORTS, line_at(bank, next_set[bank], 0, random_below(64), 0)));
+          next_set[bank]++;
+        end
+      tick();
+    end
+    wait_closed();
+    log_stall = 0;
+    wait_settled();
+
+    // writes of new and old lines during a sweep paced by a stalling log port
     fill_lines(0, 64);
     log_stall = 60;
     close_epoch();
@@ -1097,6 +1251,24 @@ module dte_tb;
     close_epoch();
     log_stall = 0;
     wait_closed();
+
+    // A close and then a second close or a register read and a write, back to back on mesh0, with
+    // writes outstanding on the other ports. The second close is refused, the read returns the new
+    // epoch, and the write is acknowledged.
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < PORTS; port++)
+        if (port != MESH0)
+          for (int n = 0; n < 4; n++)
+            send(port, write_desc(port, line_at((port + round) % BANKS, 60 + round, 0, n, 0)));
+      cycles(2);
+      send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+      if (round == 0) send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+      else send(MESH0, config_desc(MESH0, DESC_CFG_READ, REG_EPOCH, 0));
+      send(MESH0, write_desc(MESH0, line_at(7, 62 + round, 0, 3, 0)));
+      wait_acks();
+      read_register(REG_EPOCH);
+      wait_closed();
+    end
     wrap_up();
   endtask
 

@@ -1,0 +1,65 @@
+# Top-level testbench in Verilator, built and run as the sign-off command does
+
+TB_DIR ?= $(BUILD)/tb2
+TB_THREADS ?= 8
+TB_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TB_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TB_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+TB_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TB_MACROS = $(wildcard macros/*.sv)
+
+# The generated code is split and built at -O1, since the whole design in one file builds for far too
+# long. Clock-gate cells come from the kit's own model, read as a library.
+TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DUNIT_DELAY= -j $(TB_THREADS) --output-split 5000 --output-split-cfuncs 500 -CFLAGS -O1 \
+  --top-module $(TB_TOP) -v $(TB_CELLS)
+
+# One run per plusargs entry of the design description, from the repository root. A run passes when its
+# last line is BENCH PASS.
+define tb_runs
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(1)/runs
+	@failed=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    start=$$(date +%s.%N); \
+	    timeout 60 $(1)/obj/$(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > "$(1)/$$name.log" 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' "$(1)/$$name.log" | tail -1); \
+	    printf '%-28s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  done < $(1)/runs; \
+	  echo "bench: $$failed failed"; \
+	  [ $$failed -eq 0 ]
+endef
+
+.PHONY: bench bench-build bench-fault
+
+bench-build: $(TB_DIR)/bench/obj/$(TB_TOP)
+
+$(TB_DIR)/bench/obj/$(TB_TOP): design.json $(TB_RTL) $(TB_BENCH) $(TB_MACROS)
+	mkdir -p $(TB_DIR)/bench
+	$(TB_VERILATOR) -Mdir $(TB_DIR)/bench/obj -o $(TB_TOP) $(TB_MACROS) $(TB_RTL) $(TB_BENCH) \
+	  > $(TB_DIR)/bench/build.log 2>&1 || { grep -A4 '%Error' $(TB_DIR)/bench/build.log | head -40; exit 1; }
+
+bench: $(TB_DIR)/bench/obj/$(TB_TOP)
+	$(call tb_runs,$(TB_DIR)/bench)
+
+# The bench must fail on a copy of its model that flips the newly-dirty bit of every acknowledge it
+# reads.
+TB_FAULT_DIR = $(TB_DIR)/fault
+
+bench-fault:
+	mkdir -p $(TB_FAULT_DIR)/src
+	for file in $(TB_BENCH); do cp $$file $(TB_FAULT_DIR)/src/; done
+	sed -i 's/status = data\[3:0\];/status = data[3:0] ^ 4'"'"'b0001;/' $(TB_FAULT_DIR)/src/dte_ref.sv
+	grep -q "status = data\[3:0\] ^ 4'b0001;" $(TB_FAULT_DIR)/src/dte_ref.sv
+	$(TB_VERILATOR) -Mdir $(TB_FAULT_DIR)/obj -o $(TB_TOP) $(TB_MACROS) $(TB_RTL) \
+	  $(addprefix $(TB_FAULT_DIR)/src/,$(notdir $(TB_BENCH))) \
+	  > $(TB_FAULT_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(TB_FAULT_DIR)/build.log | head -40; exit 1; }
+	timeout 60 $(TB_FAULT_DIR)/obj/$(TB_TOP) +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_FAULT_DIR)/workload.log 2>&1; \
+	  grep -m3 '^ERROR' $(TB_FAULT_DIR)/workload.log; \
+	  last=$$(grep -v '^- ' $(TB_FAULT_DIR)/workload.log | tail -1); \
+	  echo "broken copy: $$last"; \
+	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac

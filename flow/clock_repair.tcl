@@ -3,12 +3,12 @@
 set block [ord::get_db_block]
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
 
-# Clock nets below a net, through the tree's buffers and inverters, with their depth
+# Clock nets below a net, through the tree's buffers and inverters
 proc ::clock_subtree {net} {
-  set found [dict create [$net getName] [list $net 0]]
-  set queue [list [list $net 0]]
+  set found [dict create [$net getName] $net]
+  set queue [list $net]
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net depth
+    set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
@@ -17,8 +17,8 @@ proc ::clock_subtree {net} {
       foreach out [[$iterm getInst] getITerms] {
         set next [$out getNet]
         if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $found [$next getName]]} {
-          dict set found [$next getName] [list $next [expr {$depth + 1}]]
-          lappend queue [list $next [expr {$depth + 1}]]
+          dict set found [$next getName] $next
+          lappend queue $next
         }
       }
     }
@@ -86,8 +86,7 @@ proc ::mean_register_arrival {gate} {
 # Nets of a gated tree that can feed an SRAM's clock buffer
 proc ::tap_nets {gate_net} {
   set nets {}
-  foreach entry [::clock_subtree $gate_net] {
-    set net [lindex $entry 0]
+  foreach net [::clock_subtree $gate_net] {
     if {![string match sram_clock* [[[$net getFirstOutput] getInst] getName]]} {
       lappend nets $net
     }

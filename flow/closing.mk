@@ -1,9 +1,9 @@
 # Layout settings from the clock tree to the final layout, by stage of the flow
 
 # Clock tree
-# RVT BUFx12 throughout, within 60 ps of slew at the slow corner and 30 ps of skew, since the
-# port registers must stay within 30 ps of the mean arrival. Our own rule goes on the trunks
-# after repair, so the builder applies none.
+# RVT BUFx12 below the BUFx16f root that the clock tree script puts at the die centre, within
+# 60 ps of slew and 30 ps of skew, since the port registers must stay within 30 ps of the mean
+# arrival. Our own rule goes on the trunks after repair, so the builder applies none.
 export PRE_CTS_TCL = $(DTE_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(DTE_ROOT)/flow/clock_repair.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R \

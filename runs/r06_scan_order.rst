@@ -70,8 +70,15 @@ The worst setup path at SS is inside mesh ingress 1, from the input FIFO to the 
 (16.3 ps early). The ECO round found no end under its margins and left the routed layout as it
 was.
 
+Sign-off (``--only slack,electrical,clocks`` on the final DEF) passes its electrical items (13)
+and its slack items (36) in both modes: setup +24.4 ps at SS, hold +18.4 ps at SS, +11.1 ps at TT
+and +4.1 ps at FF, against the flow's +16.3, +21.5 and +9.5 ps.
+
 Checks
 ------
 
 ``make check-scan NETLIST=build/dte/final/dte.v`` passes on the routed netlist: 72 chains, the
 longest 336, 7,318 shifted bits compared with no mismatch. ``make check-slvt`` passes at 6.03%.
+The routed netlist (filler and tap cells taken off) was proved equal to the RTL by the equivalence
+job of ``make eqcheck`` run by hand on it, in 83 s; the 86,268 decap cells are dropped as having no
+function.

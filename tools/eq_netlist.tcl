@@ -1,6 +1,6 @@
 # Netlist of a layout stage for the equivalence check
-# The scan outputs and the well taps are taken off a scratch copy: the RTL ties scan_out low, and
-# taps have no function.
+# The scan outputs, the well taps and the filler cells are taken off a scratch copy: the RTL ties
+# scan_out low, and taps and fillers have no function.
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -9,7 +9,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }

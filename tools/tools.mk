@@ -25,6 +25,8 @@ EQ_DIR = $(realpath $(BUILD))/$(DESIGN)/eqcheck
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 EQ_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 EQ_SCAN_OUTPUTS = --remove-port scan_out
+# The placed database by default; EQ_LAYOUT_DB=$(LAYOUT_RESULTS)/6_final.odb proves the routed one.
+EQ_LAYOUT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
 
 # The layout's folder is set in flow/flow.mk, which is read after this file.
 .PHONY: eqcheck
@@ -33,7 +35,7 @@ eqcheck: $$(LAYOUT_DIR)/placed.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_EXE) ref --top dte $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) $(EQ_SCAN_OUTPUTS) \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR_EXE) -exit tools/eq_netlist.tcl \
+	LAYOUT_DB=$(EQ_LAYOUT_DB) EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR_EXE) -exit tools/eq_netlist.tcl \
 	  > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(realpath $(SYNTH_DIR))/hints $(EQ_DIR)/in/hints
 	libs=$$(printf "'%s', " $(EQ_LIBS) $(EQ_MACRO_LIBS)); sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml

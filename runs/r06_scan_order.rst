@@ -79,6 +79,6 @@ Checks
 
 ``make check-scan NETLIST=build/dte/final/dte.v`` passes on the routed netlist: 72 chains, the
 longest 336, 7,318 shifted bits compared with no mismatch. ``make check-slvt`` passes at 6.03%.
-The equivalence job of ``make eqcheck``, given the routed netlist in place of the placed one
-(filler and tap cells taken off), proves it equal to the RTL in 83 s. The 86,268 decap cells are
+``make eqcheck EQ_LAYOUT_DB=build/dte/layout/work/results/asap7/dte/base/6_final.odb`` proves the
+routed netlist (filler and tap cells taken off) equal to the RTL. The 86,268 decap cells are
 dropped there, since they have no function.

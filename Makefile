@@ -18,7 +18,7 @@ ci:
 	scripts/ci.sh
 
 ci-function:
-	signoff run signoff/dte.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run signoff/dte.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 -include tools/tools.mk
 -include model/model.mk

@@ -117,4 +117,5 @@ performance).
      - None in the design. Count and downgrade are per residency, so both results are recorded and
        counted and the epoch's count still equals its records. This departs from the requirement's
        literal "exactly one" for a same-cycle pair, and is listed as open.
-     - bank model (counterexample kept as a directed case in Angrboda-DTE models)
+     - bank model; bench run ``collide`` (pairs split by an eviction, with the count checked against the
+       records)

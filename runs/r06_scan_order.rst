@@ -74,6 +74,28 @@ Sign-off (``--only slack,electrical,clocks`` on the final DEF) passes its electr
 and its slack items (36) in both modes: setup +24.4 ps at SS, hold +18.4 ps at SS, +11.1 ps at TT
 and +4.1 ps at FF, against the flow's +16.3, +21.5 and +9.5 ps.
 
+Clock slew at the gates
+-----------------------
+
+On the flow's extraction with the typical libraries, every register clock pin stays under the
+60 ps limit, but 20 clock-gate pins do not (63 to 85 ps)::
+
+   85.1  u_bank[11].bank.u_gate.u_icg/CLK
+   78.6  clockgate$_1041/CLK
+   77.4  u_bank[9].bank.u_gate.u_icg/CLK
+
+The tree builder bounds the slew at register pins only. Its nets to the gates run up to 60 um
+(u_bank[11]'s gate hangs 63 um from its BUFx12 with seven other gates on the net). Two tries on
+a scratch copy failed and are not kept. Buffering every clock wire over 30 um put 412 buffers
+into 159 nets, moved those branches, and left setup at -52 ps after repair. The largest cell
+for the 6 drivers whose gate pins read over 70 ps at SS, with the double-width rule on every net
+that reaches no register, left 12 pins at 66 to 74 ps and setup at -24 ps after routing.
+
+The registers on port paths (1,509) see 437.3 to 489.5 ps at SS, midway between early and late,
+against a mean of 464.2 ps over all registers, so all lie within 30 ps of it. These figures come
+from an openroad session on the final DEF and SPEF, not from sign-off, whose clocks check had not
+finished after 30 minutes.
+
 Checks
 ------
 

@@ -8,17 +8,18 @@ read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
-foreach macro $macros {
-  read_lef $kit/lef/$macro.lef
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+# The cell libraries come first: the first Liberty read sets the units (ps, fF) that the SDC uses.
 foreach vt {RVT LVT SLVT} {
   foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
     if {![string match *SRAM* $lib] && ![string match *250407* $lib]} {
       read_liberty $lib
     }
   }
+}
+set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
+foreach macro $macros {
+  read_lef $kit/lef/$macro.lef
+  read_liberty $kit/lib/NLDM/$macro.lib
 }
 read_def $::env(CHECK_DEF)
 read_sdc $::env(CHECK_SDC)
@@ -31,6 +32,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+# Arrivals are read from the timer, so time the design once before asking for them.
+report_worst_slack -max
 set block [ord::get_db_block]
 
 # Sinks, from the clock port through the tree

@@ -52,5 +52,7 @@ extraction and changed nothing, so the two extractions differ by more than 5% on
 Moving the slow gates onto copies of their drivers placed among them (no new level) left 2 gate
 pins over 60 ps, 6 port registers over 45 ps and hold at FF at -6.3 ps, and is not kept.
 
-``make check-scan`` passes on the routed netlist (72 chains, longest 336) and ``make check-slvt`` at
+``make check-clock-tree`` with the final SPEF reports, at SS with late derates, register clock pins
+at 458.4 to 565.2 ps (mean 503.9 ps), SRAM clock pins at 463.6 to 524.7 ps (mean 488.4 ps) and
+gate clock pins from 210.6 ps. ``make check-scan`` passes on the routed netlist (72 chains, longest 336) and ``make check-slvt`` at
 6.05%. Sign-off's clocks check did not finish within the session on any of the runs.

@@ -3,26 +3,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
 
-# Gate clock pins
-# The builder bounds the slew at register pins only, and some of its nets to the clock gates run
-# 60 um. A gate whose clock edge is slow gets a buffer of its own in front of it.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin "[$inst getName]/CLK"
-  if {[get_property [get_pins $pin] slew_max_rise] > 60.0} {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [list $pin] -buffer_name gate_clock -net_name gate_clock \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr gate_buffers
-  }
-}
-utl::info FLW 934 "$gate_buffers clock gates with a slow clock edge get a buffer of their own"
-
 # Clock nets below a net, through the tree's buffers and inverters
 proc ::clock_subtree {net} {
   set found [dict create [$net getName] $net]

@@ -21,10 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core holds the cells and macros at 52%, square; scan flops are swapped in after it.
-export CORE_UTILIZATION ?= 52
-export CORE_ASPECT_RATIO = 1.0
-export CORE_MARGIN = 2
+# The outline is frozen with the RTL. It was sized from the trial synthesis of the 12-bank RTL at 52%
+# utilization of cells and macros, square, with a 2 um margin; scan flops are swapped in after it.
+export DIE_AREA = 0 0 243.857 243.857
+export CORE_AREA = 2.052 2.160 241.812 241.650
 export POST_FLOORPLAN_TCL = $(DTE_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(DTE_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DTE_ROOT)/flow/macro_place.tcl

@@ -7,16 +7,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# The M8 and M9 mesh is the block's supply, with its pins on M9. M6 and M8 both run horizontally,
-# so M6 joins the mesh through via stacks where M9 crosses it. Those cuts, and the M8 to M9 ones,
-# stand 114 nm apart, which keeps the spacing of V6 and V7 (45 nm) and of V8 on the deck.
+# The M8 and M9 mesh is the block's supply, with its pins on M9. M6 and M8 both run horizontally, so
+# M6 joins the mesh through via stacks where M9 crosses it. The stack's M8 landing needs 1 um to a
+# 2 um strap, so M6 keeps the mesh's 10 um pitch and runs in the middle of the 4 um gap between M8
+# pairs. With any other pitch most M6 straps fall beside an M8 strap and get no stack at all.
+# M9 puts its straps 5 um from each bump of flow/power_sources.py, two under every pad.
+# The stack cuts and the M8 to M9 ones stand 114 nm apart, which keeps the spacing of V6 and V7
+# (45 nm) and of V8 on the deck.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.0 -offset 8.808
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.376
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

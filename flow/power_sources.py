@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
 """Supply feed points for the static IR analysis, from the M9 straps of a DEF.
 
-We assume flip-chip bumps on a 50 um pitch for each rail, VDD and VSS on two grids offset by
-half a pitch in both directions (a checkerboard), with a 16 um pad under each bump. Every M9
-strap of the bump's rail that crosses its pad gets three feed points within the pad. The output
-is the [power] sources table of the sign-off configuration, in TOML.
+We assume flip-chip micro-bumps on a 50 um pitch for each rail, VDD and VSS on two lattices offset
+by half a pitch in both directions, with a 16 um pad under each bump. The lattices are centred on
+the die, VSS nearest the lower left corner, so both rails get the same number of bumps. The M9
+straps of flow/pdn.tcl stand a fifth of the bump pitch apart and 5 um from each bump, so two straps
+of the bump's rail cross every pad, and each of them gets three feed points within the pad. The
+output is the [power] sources table of the sign-off configuration, in TOML.
 
 usage: power_sources.py FINAL.def > sources.toml
 """
 
+import math
 import re
 import sys
 
 BUMP_PITCH = 50.0
 PAD = 16.0
 LAYER = "M9"
-RAILS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS = ("VSS", "VDD")
 
 
 def read_def(path):
@@ -45,13 +48,19 @@ def read_def(path):
     return die, straps
 
 
+def bump_rows(low, high, parity):
+    # Both lattices together step half a pitch, symmetric about the centre, with whole pads on the die.
+    centre = (low + high) / 2
+    step = BUMP_PITCH / 2
+    count = math.floor((high - centre - PAD / 2) / step + 0.5)
+    return [centre + (index + 0.5) * step for index in range(-count, count) if (index + count) % 2 == parity]
+
+
 def feed_points(die, straps, rail):
-    first_x, first_y = RAILS[rail]
+    parity = RAILS.index(rail)
     points = []
-    bump_y = die[1] + first_y
-    while bump_y < die[3]:
-        bump_x = die[0] + first_x
-        while bump_x < die[2]:
+    for bump_y in bump_rows(die[1], die[3], parity):
+        for bump_x in bump_rows(die[0], die[2], parity):
             pad = (bump_x - PAD / 2, bump_y - PAD / 2, bump_x + PAD / 2, bump_y + PAD / 2)
             found = 0
             for x1, y1, x2, y2 in straps:
@@ -67,9 +76,7 @@ def feed_points(die, straps, rail):
                     middle = (y1 + y2) / 2
                     points += [(low_x + (high_x - low_x) * share, middle) for share in (0.1, 0.5, 0.9)]
             if found == 0:
-                sys.exit(f"power_sources: no {LAYER} strap of {rail} under the bump at ({bump_x}, {bump_y})")
-            bump_x += BUMP_PITCH
-        bump_y += BUMP_PITCH
+                sys.exit(f"power_sources: no {LAYER} strap of {rail} under the bump at ({bump_x:.3f}, {bump_y:.3f})")
     return points
 
 
@@ -77,11 +84,13 @@ def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__.strip().splitlines()[-1])
     die, straps = read_def(sys.argv[1])
+    points = {rail: feed_points(die, straps[rail], rail) for rail in RAILS}
+    if len(points["VDD"]) != len(points["VSS"]):
+        sys.exit(f"power_sources: {len(points['VDD'])} feed points on VDD against {len(points['VSS'])} on VSS")
     print(f"# Feed points on the {LAYER} straps under bumps {BUMP_PITCH:g} um apart for each rail, {PAD:g} um pads")
-    for rail in RAILS:
-        points = feed_points(die, straps[rail], rail)
+    for rail in ("VDD", "VSS"):
         print(f"sources.{rail} = [")
-        for x, y in points:
+        for x, y in points[rail]:
             print(f'  ["{LAYER}", {x:.3f}, {y:.3f}],')
         print("]")
 

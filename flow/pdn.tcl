@@ -12,8 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2 um strap, so M6 keeps the mesh's 10 um pitch and runs in the middle of the 4 um gap between M8
 # pairs. With any other pitch most M6 straps fall beside an M8 strap and get no stack at all.
 # M9 puts its straps 5 um from each bump of flow/power_sources.py, two under every pad.
-# The stack cuts and the M8 to M9 ones stand 114 nm apart, which keeps the spacing of V6 and V7
-# (45 nm) and of V8 on the deck.
+# Each stack is two columns of cuts wide, 340 nm apart, so its M7 landing is 0.628 um, inside the
+# deck's 640 nm limit for M7, and its V6 bars keep 52 nm of the 45 nm that the deck asks. Full-width
+# stacks failed M7.W.2 and V6.S.1-2-3 at sign-off. One column left M8 landings 54 nm wide (M8.W.2).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,7 +25,7 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid

@@ -132,42 +132,91 @@ check-latency-case:
 	grep -q "^CHECK latency FAIL 10" $(LATENCY_DIR)/case_ten.rpt
 
 # Idle standard-cell power against full load: the bench's idle and workload runs on the layout's
-# netlist in the simulator, activity dumped over each run's window, power at the typical corner.
-POWER_DIR = $(CHECKS_DIR)/power
-POWER_NETLIST ?= $(CHECK_LAYOUT)
-POWER_SPEF ?=
-POWER_SCOPE = activity_top/bench/dut
-POWER_SIM = poppy sim --top activity_top --seed 1 --threads $(CHECK_THREADS) +period_ns=$(LATENCY_PERIOD_NS)
+# netlist, activity recorded as SAIF over each run's window, power at the typical corner with the
+# layout's parasitics. NETLIST and SPEF name the layout; by default the final netlist and the typical
+# extraction that signoff-layout writes for it.
+# The netlist runs under poppy verilate, Poppy's two-state build with Verilator's options, which takes a
+# window of this netlist in about a minute. The kit's cell models serve as they are, but for the clock gates,
+# which take the project's model under every size and flavour, and the scan flops. The kit's scan flop
+# changes its output at once on the clock edge, so a flop at the end of a short clock branch races those
+# at the end of longer ones. Here it updates like a register.
+IDLE_DIR = $(CHECKS_DIR)/idle
+IDLE_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/dte/final/dte.v)
+IDLE_SPEF = $(if $(filter command line environment,$(origin SPEF)),$(SPEF),$(BUILD)/signoff/layout/parasitics/TT.spef)
+IDLE_SIM_NETLIST = $(call check_netlist,$(IDLE_NETLIST))
+IDLE_SIM_DIR = $(IDLE_DIR)/sim/$(notdir $(patsubst %/,%,$(dir $(abspath $(IDLE_NETLIST)))))
+IDLE_SCOPE = activity_top/bench/dut
+IDLE_KIT_MODELS = $(addprefix $(CHECK_KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+IDLE_ICGS = $(shell grep -o '^module ICG[A-Za-z0-9]*' $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v | cut -d' ' -f2)
+IDLE_SCAN_FLOPS = SDFHx1 SDFHx2 SDFHx3 SDFHx4
 
-check-idle-power: $(CHECKS_DIR)/cells/kit.f
-	test -n "$(POWER_NETLIST)" || { echo "CHECK idle_power FAIL no_netlist"; exit 1; }
-	$(call to_netlist,$(POWER_NETLIST))
-	mkdir -p $(POWER_DIR)
-	echo tests/icg_model.sv $(CHECK_MACROS) $(CHECK_RTL) $(CHECK_BENCH) tests/activity_top.sv | tr ' ' '\n' > $(POWER_DIR)/rtl.f
-	echo $(CHECK_PACKAGE) $(CHECK_MACROS) $(call check_netlist,$(POWER_NETLIST)) $(CHECK_BENCH) tests/activity_top.sv \
-	  | tr ' ' '\n' > $(POWER_DIR)/netlist.f
-	cat $(CHECKS_DIR)/cells/kit.f >> $(POWER_DIR)/netlist.f
+$(IDLE_DIR)/cells/cells.v: tests/icg_model.sv
+	mkdir -p $(@D)
+	{ echo '/* verilator tracing_off */'; \
+	  for vt in R L SL; do \
+	    for model in $(IDLE_KIT_MODELS); do \
+	      awk '/^module (ICG|SDFH)/{skip=1} !skip{print} /^endmodule/{skip=0}' $$model | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	    done; \
+	    for icg in $(IDLE_ICGS); do \
+	      sed "s/\bICGx1_ASAP7_75t_R\b/$${icg}_ASAP7_75t_$$vt/" tests/icg_model.sv; \
+	    done; \
+	    for flop in $(IDLE_SCAN_FLOPS); do \
+	      printf 'module %s_ASAP7_75t_%s (QN, D, SE, SI, CLK);\n  output reg QN;\n  input D, SE, SI, CLK;\n' $$flop $$vt; \
+	      printf '  always @(posedge CLK) QN <= !(SE ? SI : D);\nendmodule\n'; \
+	    done; \
+	  done; } > $@.part
+	mv $@.part $@
+
+$(IDLE_SIM_DIR)/activity_top: $(IDLE_SIM_NETLIST) $(IDLE_DIR)/cells/cells.v $(CHECK_PACKAGE) $(CHECK_MACROS) \
+  $(CHECK_BENCH) tests/activity_top.sv
+	mkdir -p $(@D)
+	poppy verilate --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN -Wno-ZERODLY -j $(CHECK_THREADS) \
+	  --top-module activity_top -Mdir $(@D) -o activity_top $(CHECK_PACKAGE) $(CHECK_MACROS) $(IDLE_SIM_NETLIST) \
+	  $(CHECK_BENCH) tests/activity_top.sv -v $(IDLE_DIR)/cells/cells.v > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; echo "CHECK idle_power FAIL build"; exit 1; }
+
+check-idle-power: $(IDLE_DIR)/cells/cells.v $(LATENCY_DIR)/obj/dte_tb
+	test -f "$(IDLE_NETLIST)" || { echo "CHECK idle_power FAIL no_netlist $(IDLE_NETLIST)"; exit 1; }
+	test -f "$(IDLE_SPEF)" || { echo "CHECK idle_power FAIL no_spef $(IDLE_SPEF)"; exit 1; }
+	$(call to_netlist,$(IDLE_NETLIST))
+	$(MAKE) --no-print-directory $(IDLE_SIM_DIR)/activity_top
+	rm -f $(IDLE_DIR)/idle.* $(IDLE_DIR)/workload.* $(IDLE_DIR)/activity.list $(IDLE_DIR)/idle_power.rpt
 	for run in idle workload; do \
-	  $(POWER_SIM) -f $(POWER_DIR)/rtl.f +test=$$run > $(POWER_DIR)/$${run}_window.log 2>&1; \
-	  from=$$(awk "/^FIGURE $${run}_from_ns /{print \$$3}" $(POWER_DIR)/$${run}_window.log); \
-	  to=$$(awk "/^FIGURE $${run}_to_ns /{print \$$3}" $(POWER_DIR)/$${run}_window.log); \
+	  timeout 600 $(LATENCY_DIR)/obj/dte_tb +test=$$run +period_ns=$(LATENCY_PERIOD_NS) > $(IDLE_DIR)/$${run}_window.log 2>&1; \
+	  from=$$(awk "/^FIGURE $${run}_from_ns /{print \$$3}" $(IDLE_DIR)/$${run}_window.log); \
+	  to=$$(awk "/^FIGURE $${run}_to_ns /{print \$$3}" $(IDLE_DIR)/$${run}_window.log); \
 	  test -n "$$from" -a -n "$$to" || { echo "CHECK idle_power FAIL no_window_$$run"; exit 1; }; \
-	  $(POWER_SIM) -nospecify -f $(POWER_DIR)/netlist.f +test=$$run +dump_from_ns=$$from +dump_to_ns=$$to \
-	    +dump_file=$(POWER_DIR)/$$run.vcd > $(POWER_DIR)/$${run}_netlist.log 2>&1; \
-	  grep -q "^ACTIVITY dumped" $(POWER_DIR)/$${run}_netlist.log \
-	    || { tail -5 $(POWER_DIR)/$${run}_netlist.log; echo "CHECK idle_power FAIL no_activity_$$run"; exit 1; }; \
-	  CHECK_NETLIST=$(call check_netlist,$(POWER_NETLIST)) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(POWER_SPEF) \
-	    CHECK_SCOPE=$(POWER_SCOPE) CHECK_VCD=$(POWER_DIR)/$$run.vcd CHECK_REPORT=$(POWER_DIR)/$$run.power \
-	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/power_figure.tcl > $(POWER_DIR)/$${run}_power.log 2>&1; \
+	  echo "$$from $$to" > $(IDLE_DIR)/$$run.window; \
 	done
-	tclsh scripts/check_idle_power.tcl $(POWER_DIR)/idle.power $(POWER_DIR)/workload.power $(POWER_DIR)/idle_power.rpt
+	for run in idle workload; do \
+	  read from to < $(IDLE_DIR)/$$run.window; \
+	  timeout 1800 $(IDLE_SIM_DIR)/activity_top +test=$$run +period_ns=$(LATENCY_PERIOD_NS) +dump_from_ns=$$from \
+	    +dump_to_ns=$$to +dump_file=$(IDLE_DIR)/$$run.saif > $(IDLE_DIR)/$${run}_netlist.log 2>&1 & \
+	done; \
+	wait
+	for run in idle workload; do \
+	  read from to < $(IDLE_DIR)/$$run.window; \
+	  grep -q "^FIGURE $${run}_from_ns $$from\$$" $(IDLE_DIR)/$${run}_netlist.log \
+	    || { tail -5 $(IDLE_DIR)/$${run}_netlist.log; echo "CHECK idle_power FAIL window_moved_$$run"; exit 1; }; \
+	  grep -q "^ACTIVITY dumped .*, 0 bench errors" $(IDLE_DIR)/$${run}_netlist.log && test -s $(IDLE_DIR)/$$run.saif \
+	    || { tail -5 $(IDLE_DIR)/$${run}_netlist.log; echo "CHECK idle_power FAIL no_activity_$$run"; exit 1; }; \
+	  echo "$$run $(IDLE_DIR)/$$run.saif $$from" >> $(IDLE_DIR)/activity.list; \
+	done
+	CHECK_NETLIST=$(IDLE_SIM_NETLIST) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(IDLE_SPEF) CHECK_SCOPE=$(IDLE_SCOPE) \
+	  CHECK_ACTIVITY="$$(cat $(IDLE_DIR)/activity.list)" CHECK_REPORT_DIR=$(IDLE_DIR) \
+	  timeout 3600 openroad -no_init -threads $(CHECK_THREADS) -exit scripts/power_figure.tcl > $(IDLE_DIR)/power.log 2>&1 \
+	  || { tail -5 $(IDLE_DIR)/power.log; echo "CHECK idle_power FAIL no_power"; exit 1; }
+	tclsh scripts/check_idle_power.tcl $(IDLE_DIR)/idle.power $(IDLE_DIR)/workload.power $(IDLE_DIR)/idle_power.rpt
 
 # The check must fail on a pair of power reports whose idle power is 20% of full load.
 check-idle-power-case:
-	mkdir -p $(POWER_DIR)
+	mkdir -p $(IDLE_DIR)
 	! tclsh scripts/check_idle_power.tcl tests/cases/power_idle_high.rpt tests/cases/power_workload.rpt \
-	  $(POWER_DIR)/case.rpt
-	grep -q "^CHECK idle_power FAIL 20.0" $(POWER_DIR)/case.rpt
+	  $(IDLE_DIR)/case.rpt
+	grep -q "^CHECK idle_power FAIL 20.0" $(IDLE_DIR)/case.rpt
 
 # Scan shift through every chain of a stitched netlist or DEF
 SCAN_DIR = $(CHECKS_DIR)/scan

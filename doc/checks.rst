@@ -24,7 +24,7 @@ check has a make target that runs it on a bad input from ``tests/cases/`` and re
      - the testbench's latency run, or ``LATENCY_LOG``
      - ``ack_latency_cycles`` at most 9
    * - ``check-idle-power``
-     - layout netlist in ``POWER_NETLIST``, optional ``POWER_SPEF``
+     - layout netlist in ``NETLIST`` and its parasitics in ``SPEF``
      - idle power at most 15% of full load
    * - ``check-scan``
      - stitched netlist or DEF in ``NETLIST``
@@ -68,14 +68,45 @@ during a harvest sweep. The bad cases are a log without the figure and one with 
 Idle power
 ----------
 
-The testbench's ``idle`` and ``workload`` runs are simulated on the layout's netlist with
-``tests/activity_top.sv`` on top, which dumps the activity of ``dut`` between two times and then ends
-the run. The times are the ``idle_from_ns``/``idle_to_ns`` and ``workload_from_ns``/``workload_to_ns``
-figures that the same run prints on the RTL, found in a first, short RTL run. OpenROAD then reports power
-at the typical corner with the functional constraints and, when given, extracted parasitics. Standard
-cells are the Sequential, Combinational and Clock groups of the report; the Macro group is left out.
-The check divides idle by full load. The bad case is a pair of power reports in ``tests/cases/`` whose
-idle power is 20% of full load.
+The specification limits standard-cell power at idle to 15% of full load. Full load is the testbench's
+``workload`` run over its steady window (``workload_from_ns`` to ``workload_to_ns``), and idle is the
+10,000 quiet cycles of the ``idle`` run with tracking armed (``idle_from_ns`` to ``idle_to_ns``). Both
+windows are printed by the runs themselves, so a short RTL run of each finds them first.
+
+Each run is then simulated on the layout's netlist in the simulator's two-state build, which takes
+Verilator's options, with ``tests/activity_top.sv`` on top. It records the toggles of ``dut`` as SAIF
+from the start of the window to its end and then stops the run. A window of the final netlist takes
+about a minute. The kit's Verilog models stand for the cells, with two exceptions. Every clock gate takes ``tests/icg_model.sv``, and the
+scan flops take a plain register model. The kit's scan flop changes its output at once on its clock
+edge, so in a simulation without delays a flop at the end of a short clock branch overwrites data that
+flops on longer branches have not yet taken. With the kit's model the workload run failed its first
+acknowledges. The netlist run must print its window at exactly the time of the RTL run and must end it
+with no testbench error, or the check fails.
+
+The simulator counts the time before the recording starts as time at 0 on every net. That time is taken
+off ``T0`` and ``DURATION`` of each SAIF file before it is read, so toggle rates are those of the window.
+
+OpenROAD then reads the typical Liberty of all three threshold flavours, the macros, the netlist, the
+functional constraints and the extracted parasitics, annotates both SAIF files under
+``activity_top/bench/dut`` and reports power. Standard cells are the Sequential, Combinational and Clock
+groups of the report. The Macro group is left out, and so is every figure that rests on the macros'
+typical-only models. Registers are also split into those behind a clock gate and those on the
+free-running tree (``idle.registers``, ``workload.registers``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Argument
+     - Default
+   * - ``NETLIST``
+     - ``build/dte/final/dte.v`` (a DEF is turned into a netlist first)
+   * - ``SPEF``
+     - ``build/signoff/layout/parasitics/TT.spef``, the typical extraction of ``make signoff-layout``
+
+A missing netlist or SPEF, a failed build or run, a moved window, an empty SAIF, a failed power run and a
+report without its groups all fail the check. The bad case is a pair of power reports in
+``tests/cases/`` whose idle power is 20% of full load, and ``make check-idle-power-case`` requires the
+failure.
 
 Scan shift
 ----------

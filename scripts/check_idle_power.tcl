@@ -18,6 +18,7 @@ proc read_groups {file} {
     if {[regexp "^(Sequential|Combinational|Clock|Macro|Pad|Total)\\s+($number)\\s+($number)\\s+($number)\\s+($number)" \
            $line -> group internal switching leakage total]} {
       dict set groups $group $total
+      dict set groups $group.leakage $leakage
     }
   }
   close $in
@@ -44,6 +45,7 @@ foreach {run file} [list idle $idle_file workload $load_file] {
   }
   dict set standard $run $cells
   dict set standard ${run}_macro [dict get $groups Macro]
+  dict set standard ${run}_groups $groups
 }
 
 set out [open $report_file w]
@@ -55,6 +57,14 @@ if {[dict exists $standard idle] && [dict exists $standard workload]} {
                [expr {[dict get $standard idle_macro] * 1e3}]]
   puts $out [format "workload standard cells %.4f mW (macros %.4f mW left out)" [expr {$load * 1e3}] \
                [expr {[dict get $standard workload_macro] * 1e3}]]
+
+  # Where the idle power goes
+  set groups [dict get $standard idle_groups]
+  set leakage [expr {[dict get $groups Sequential.leakage] + [dict get $groups Combinational.leakage] + \
+                       [dict get $groups Clock.leakage]}]
+  puts $out [format "idle clock network %.4f mW, registers %.4f mW, logic %.4f mW, of which leakage %.4f mW" \
+               [expr {[dict get $groups Clock] * 1e3}] [expr {[dict get $groups Sequential] * 1e3}] \
+               [expr {[dict get $groups Combinational] * 1e3}] [expr {$leakage * 1e3}]]
   if {$load <= 0} {
     lappend failures "no workload power"
   } else {

@@ -50,188 +50,308 @@ from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 # Feed points on the M9 straps under bumps 50 um apart for each rail, 16 um pads
 sources.VDD = [
-  ["M9", 32.052, 18.600],
-  ["M9", 32.052, 25.000],
-  ["M9", 32.052, 31.400],
-  ["M9", 20.052, 18.600],
-  ["M9", 20.052, 25.000],
-  ["M9", 20.052, 31.400],
-  ["M9", 80.052, 18.600],
-  ["M9", 80.052, 25.000],
-  ["M9", 80.052, 31.400],
-  ["M9", 68.052, 18.600],
-  ["M9", 68.052, 25.000],
-  ["M9", 68.052, 31.400],
-  ["M9", 128.052, 18.600],
-  ["M9", 128.052, 25.000],
-  ["M9", 128.052, 31.400],
-  ["M9", 116.052, 18.600],
-  ["M9", 116.052, 25.000],
-  ["M9", 116.052, 31.400],
-  ["M9", 176.052, 18.600],
-  ["M9", 176.052, 25.000],
-  ["M9", 176.052, 31.400],
-  ["M9", 224.052, 18.600],
-  ["M9", 224.052, 25.000],
-  ["M9", 224.052, 31.400],
-  ["M9", 32.052, 68.600],
-  ["M9", 32.052, 75.000],
-  ["M9", 32.052, 81.400],
-  ["M9", 20.052, 68.600],
-  ["M9", 20.052, 75.000],
-  ["M9", 20.052, 81.400],
-  ["M9", 80.052, 68.600],
-  ["M9", 80.052, 75.000],
-  ["M9", 80.052, 81.400],
-  ["M9", 68.052, 68.600],
-  ["M9", 68.052, 75.000],
-  ["M9", 68.052, 81.400],
-  ["M9", 128.052, 68.600],
-  ["M9", 128.052, 75.000],
-  ["M9", 128.052, 81.400],
-  ["M9", 116.052, 68.600],
-  ["M9", 116.052, 75.000],
-  ["M9", 116.052, 81.400],
-  ["M9", 176.052, 68.600],
-  ["M9", 176.052, 75.000],
-  ["M9", 176.052, 81.400],
-  ["M9", 224.052, 68.600],
-  ["M9", 224.052, 75.000],
-  ["M9", 224.052, 81.400],
-  ["M9", 32.052, 118.600],
-  ["M9", 32.052, 125.000],
-  ["M9", 32.052, 131.400],
-  ["M9", 20.052, 118.600],
-  ["M9", 20.052, 125.000],
-  ["M9", 20.052, 131.400],
-  ["M9", 80.052, 118.600],
-  ["M9", 80.052, 125.000],
-  ["M9", 80.052, 131.400],
-  ["M9", 68.052, 118.600],
-  ["M9", 68.052, 125.000],
-  ["M9", 68.052, 131.400],
-  ["M9", 128.052, 118.600],
-  ["M9", 128.052, 125.000],
-  ["M9", 128.052, 131.400],
-  ["M9", 116.052, 118.600],
-  ["M9", 116.052, 125.000],
-  ["M9", 116.052, 131.400],
-  ["M9", 176.052, 118.600],
-  ["M9", 176.052, 125.000],
-  ["M9", 176.052, 131.400],
-  ["M9", 224.052, 118.600],
-  ["M9", 224.052, 125.000],
-  ["M9", 224.052, 131.400],
-  ["M9", 32.052, 168.600],
-  ["M9", 32.052, 175.000],
-  ["M9", 32.052, 181.400],
-  ["M9", 20.052, 168.600],
-  ["M9", 20.052, 175.000],
-  ["M9", 20.052, 181.400],
-  ["M9", 80.052, 168.600],
-  ["M9", 80.052, 175.000],
-  ["M9", 80.052, 181.400],
-  ["M9", 68.052, 168.600],
-  ["M9", 68.052, 175.000],
-  ["M9", 68.052, 181.400],
-  ["M9", 128.052, 168.600],
-  ["M9", 128.052, 175.000],
-  ["M9", 128.052, 181.400],
-  ["M9", 116.052, 168.600],
-  ["M9", 116.052, 175.000],
-  ["M9", 116.052, 181.400],
-  ["M9", 176.052, 168.600],
-  ["M9", 176.052, 175.000],
-  ["M9", 176.052, 181.400],
-  ["M9", 224.052, 168.600],
-  ["M9", 224.052, 175.000],
-  ["M9", 224.052, 181.400],
-  ["M9", 32.052, 218.600],
-  ["M9", 32.052, 225.000],
-  ["M9", 32.052, 231.400],
-  ["M9", 20.052, 218.600],
-  ["M9", 20.052, 225.000],
-  ["M9", 20.052, 231.400],
-  ["M9", 80.052, 218.600],
-  ["M9", 80.052, 225.000],
-  ["M9", 80.052, 231.400],
-  ["M9", 68.052, 218.600],
-  ["M9", 68.052, 225.000],
-  ["M9", 68.052, 231.400],
-  ["M9", 128.052, 218.600],
-  ["M9", 128.052, 225.000],
-  ["M9", 128.052, 231.400],
-  ["M9", 116.052, 218.600],
-  ["M9", 116.052, 225.000],
-  ["M9", 116.052, 231.400],
-  ["M9", 176.052, 218.600],
-  ["M9", 176.052, 225.000],
-  ["M9", 176.052, 231.400],
-  ["M9", 224.052, 218.600],
-  ["M9", 224.052, 225.000],
-  ["M9", 224.052, 231.400],
+  ["M9", 39.428, 28.029],
+  ["M9", 39.428, 34.428],
+  ["M9", 39.428, 40.828],
+  ["M9", 29.428, 28.029],
+  ["M9", 29.428, 34.428],
+  ["M9", 29.428, 40.828],
+  ["M9", 89.428, 28.029],
+  ["M9", 89.428, 34.428],
+  ["M9", 89.428, 40.828],
+  ["M9", 79.428, 28.029],
+  ["M9", 79.428, 34.428],
+  ["M9", 79.428, 40.828],
+  ["M9", 139.428, 28.029],
+  ["M9", 139.428, 34.428],
+  ["M9", 139.428, 40.828],
+  ["M9", 129.428, 28.029],
+  ["M9", 129.428, 34.428],
+  ["M9", 129.428, 40.828],
+  ["M9", 189.428, 28.029],
+  ["M9", 189.428, 34.428],
+  ["M9", 189.428, 40.828],
+  ["M9", 179.428, 28.029],
+  ["M9", 179.428, 34.428],
+  ["M9", 179.428, 40.828],
+  ["M9", 239.428, 28.029],
+  ["M9", 239.428, 34.428],
+  ["M9", 239.428, 40.828],
+  ["M9", 229.428, 28.029],
+  ["M9", 229.428, 34.428],
+  ["M9", 229.428, 40.828],
+  ["M9", 39.428, 78.028],
+  ["M9", 39.428, 84.428],
+  ["M9", 39.428, 90.829],
+  ["M9", 29.428, 78.028],
+  ["M9", 29.428, 84.428],
+  ["M9", 29.428, 90.829],
+  ["M9", 89.428, 78.028],
+  ["M9", 89.428, 84.428],
+  ["M9", 89.428, 90.829],
+  ["M9", 79.428, 78.028],
+  ["M9", 79.428, 84.428],
+  ["M9", 79.428, 90.829],
+  ["M9", 139.428, 78.028],
+  ["M9", 139.428, 84.428],
+  ["M9", 139.428, 90.829],
+  ["M9", 129.428, 78.028],
+  ["M9", 129.428, 84.428],
+  ["M9", 129.428, 90.829],
+  ["M9", 189.428, 78.028],
+  ["M9", 189.428, 84.428],
+  ["M9", 189.428, 90.829],
+  ["M9", 179.428, 78.028],
+  ["M9", 179.428, 84.428],
+  ["M9", 179.428, 90.829],
+  ["M9", 239.428, 78.028],
+  ["M9", 239.428, 84.428],
+  ["M9", 239.428, 90.829],
+  ["M9", 229.428, 78.028],
+  ["M9", 229.428, 84.428],
+  ["M9", 229.428, 90.829],
+  ["M9", 39.428, 128.028],
+  ["M9", 39.428, 134.428],
+  ["M9", 39.428, 140.828],
+  ["M9", 29.428, 128.028],
+  ["M9", 29.428, 134.428],
+  ["M9", 29.428, 140.828],
+  ["M9", 89.428, 128.028],
+  ["M9", 89.428, 134.428],
+  ["M9", 89.428, 140.828],
+  ["M9", 79.428, 128.028],
+  ["M9", 79.428, 134.428],
+  ["M9", 79.428, 140.828],
+  ["M9", 139.428, 128.028],
+  ["M9", 139.428, 134.428],
+  ["M9", 139.428, 140.828],
+  ["M9", 129.428, 128.028],
+  ["M9", 129.428, 134.428],
+  ["M9", 129.428, 140.828],
+  ["M9", 189.428, 128.028],
+  ["M9", 189.428, 134.428],
+  ["M9", 189.428, 140.828],
+  ["M9", 179.428, 128.028],
+  ["M9", 179.428, 134.428],
+  ["M9", 179.428, 140.828],
+  ["M9", 239.428, 128.028],
+  ["M9", 239.428, 134.428],
+  ["M9", 239.428, 140.828],
+  ["M9", 229.428, 128.028],
+  ["M9", 229.428, 134.428],
+  ["M9", 229.428, 140.828],
+  ["M9", 39.428, 178.028],
+  ["M9", 39.428, 184.428],
+  ["M9", 39.428, 190.828],
+  ["M9", 29.428, 178.028],
+  ["M9", 29.428, 184.428],
+  ["M9", 29.428, 190.828],
+  ["M9", 89.428, 178.028],
+  ["M9", 89.428, 184.428],
+  ["M9", 89.428, 190.828],
+  ["M9", 79.428, 178.028],
+  ["M9", 79.428, 184.428],
+  ["M9", 79.428, 190.828],
+  ["M9", 139.428, 178.028],
+  ["M9", 139.428, 184.428],
+  ["M9", 139.428, 190.828],
+  ["M9", 129.428, 178.028],
+  ["M9", 129.428, 184.428],
+  ["M9", 129.428, 190.828],
+  ["M9", 189.428, 178.028],
+  ["M9", 189.428, 184.428],
+  ["M9", 189.428, 190.828],
+  ["M9", 179.428, 178.028],
+  ["M9", 179.428, 184.428],
+  ["M9", 179.428, 190.828],
+  ["M9", 239.428, 178.028],
+  ["M9", 239.428, 184.428],
+  ["M9", 239.428, 190.828],
+  ["M9", 229.428, 178.028],
+  ["M9", 229.428, 184.428],
+  ["M9", 229.428, 190.828],
+  ["M9", 39.428, 227.952],
+  ["M9", 39.428, 234.044],
+  ["M9", 39.428, 240.136],
+  ["M9", 29.428, 227.952],
+  ["M9", 29.428, 234.044],
+  ["M9", 29.428, 240.136],
+  ["M9", 89.428, 227.952],
+  ["M9", 89.428, 234.044],
+  ["M9", 89.428, 240.136],
+  ["M9", 79.428, 227.952],
+  ["M9", 79.428, 234.044],
+  ["M9", 79.428, 240.136],
+  ["M9", 139.428, 227.952],
+  ["M9", 139.428, 234.044],
+  ["M9", 139.428, 240.136],
+  ["M9", 129.428, 227.952],
+  ["M9", 129.428, 234.044],
+  ["M9", 129.428, 240.136],
+  ["M9", 189.428, 227.952],
+  ["M9", 189.428, 234.044],
+  ["M9", 189.428, 240.136],
+  ["M9", 179.428, 227.952],
+  ["M9", 179.428, 234.044],
+  ["M9", 179.428, 240.136],
+  ["M9", 239.428, 227.952],
+  ["M9", 239.428, 234.044],
+  ["M9", 239.428, 240.136],
+  ["M9", 229.428, 227.952],
+  ["M9", 229.428, 234.044],
+  ["M9", 229.428, 240.136],
 ]
 sources.VSS = [
-  ["M9", 52.052, 43.600],
-  ["M9", 52.052, 50.000],
-  ["M9", 52.052, 56.400],
-  ["M9", 100.052, 43.600],
-  ["M9", 100.052, 50.000],
-  ["M9", 100.052, 56.400],
-  ["M9", 148.052, 43.600],
-  ["M9", 148.052, 50.000],
-  ["M9", 148.052, 56.400],
-  ["M9", 208.052, 43.600],
-  ["M9", 208.052, 50.000],
-  ["M9", 208.052, 56.400],
-  ["M9", 196.052, 43.600],
-  ["M9", 196.052, 50.000],
-  ["M9", 196.052, 56.400],
-  ["M9", 52.052, 93.600],
-  ["M9", 52.052, 100.000],
-  ["M9", 52.052, 106.400],
-  ["M9", 100.052, 93.600],
-  ["M9", 100.052, 100.000],
-  ["M9", 100.052, 106.400],
-  ["M9", 148.052, 93.600],
-  ["M9", 148.052, 100.000],
-  ["M9", 148.052, 106.400],
-  ["M9", 208.052, 93.600],
-  ["M9", 208.052, 100.000],
-  ["M9", 208.052, 106.400],
-  ["M9", 196.052, 93.600],
-  ["M9", 196.052, 100.000],
-  ["M9", 196.052, 106.400],
-  ["M9", 52.052, 143.600],
-  ["M9", 52.052, 150.000],
-  ["M9", 52.052, 156.400],
-  ["M9", 100.052, 143.600],
-  ["M9", 100.052, 150.000],
-  ["M9", 100.052, 156.400],
-  ["M9", 148.052, 143.600],
-  ["M9", 148.052, 150.000],
-  ["M9", 148.052, 156.400],
-  ["M9", 208.052, 143.600],
-  ["M9", 208.052, 150.000],
-  ["M9", 208.052, 156.400],
-  ["M9", 196.052, 143.600],
-  ["M9", 196.052, 150.000],
-  ["M9", 196.052, 156.400],
-  ["M9", 52.052, 193.600],
-  ["M9", 52.052, 200.000],
-  ["M9", 52.052, 206.400],
-  ["M9", 100.052, 193.600],
-  ["M9", 100.052, 200.000],
-  ["M9", 100.052, 206.400],
-  ["M9", 148.052, 193.600],
-  ["M9", 148.052, 200.000],
-  ["M9", 148.052, 206.400],
-  ["M9", 208.052, 193.600],
-  ["M9", 208.052, 200.000],
-  ["M9", 208.052, 206.400],
-  ["M9", 196.052, 193.600],
-  ["M9", 196.052, 200.000],
-  ["M9", 196.052, 206.400],
+  ["M9", 14.428, 3.679],
+  ["M9", 14.428, 9.790],
+  ["M9", 14.428, 15.901],
+  ["M9", 4.428, 3.679],
+  ["M9", 4.428, 9.790],
+  ["M9", 4.428, 15.901],
+  ["M9", 64.428, 3.679],
+  ["M9", 64.428, 9.790],
+  ["M9", 64.428, 15.901],
+  ["M9", 54.428, 3.679],
+  ["M9", 54.428, 9.790],
+  ["M9", 54.428, 15.901],
+  ["M9", 114.428, 3.679],
+  ["M9", 114.428, 9.790],
+  ["M9", 114.428, 15.901],
+  ["M9", 104.428, 3.679],
+  ["M9", 104.428, 9.790],
+  ["M9", 104.428, 15.901],
+  ["M9", 164.428, 3.679],
+  ["M9", 164.428, 9.790],
+  ["M9", 164.428, 15.901],
+  ["M9", 154.428, 3.679],
+  ["M9", 154.428, 9.790],
+  ["M9", 154.428, 15.901],
+  ["M9", 214.428, 3.679],
+  ["M9", 214.428, 9.790],
+  ["M9", 214.428, 15.901],
+  ["M9", 204.428, 3.679],
+  ["M9", 204.428, 9.790],
+  ["M9", 204.428, 15.901],
+  ["M9", 14.428, 53.029],
+  ["M9", 14.428, 59.428],
+  ["M9", 14.428, 65.829],
+  ["M9", 4.428, 53.029],
+  ["M9", 4.428, 59.428],
+  ["M9", 4.428, 65.829],
+  ["M9", 64.428, 53.029],
+  ["M9", 64.428, 59.428],
+  ["M9", 64.428, 65.829],
+  ["M9", 54.428, 53.029],
+  ["M9", 54.428, 59.428],
+  ["M9", 54.428, 65.829],
+  ["M9", 114.428, 53.029],
+  ["M9", 114.428, 59.428],
+  ["M9", 114.428, 65.829],
+  ["M9", 104.428, 53.029],
+  ["M9", 104.428, 59.428],
+  ["M9", 104.428, 65.829],
+  ["M9", 164.428, 53.029],
+  ["M9", 164.428, 59.428],
+  ["M9", 164.428, 65.829],
+  ["M9", 154.428, 53.029],
+  ["M9", 154.428, 59.428],
+  ["M9", 154.428, 65.829],
+  ["M9", 214.428, 53.029],
+  ["M9", 214.428, 59.428],
+  ["M9", 214.428, 65.829],
+  ["M9", 204.428, 53.029],
+  ["M9", 204.428, 59.428],
+  ["M9", 204.428, 65.829],
+  ["M9", 14.428, 103.028],
+  ["M9", 14.428, 109.428],
+  ["M9", 14.428, 115.829],
+  ["M9", 4.428, 103.028],
+  ["M9", 4.428, 109.428],
+  ["M9", 4.428, 115.829],
+  ["M9", 64.428, 103.028],
+  ["M9", 64.428, 109.428],
+  ["M9", 64.428, 115.829],
+  ["M9", 54.428, 103.028],
+  ["M9", 54.428, 109.428],
+  ["M9", 54.428, 115.829],
+  ["M9", 114.428, 103.028],
+  ["M9", 114.428, 109.428],
+  ["M9", 114.428, 115.829],
+  ["M9", 104.428, 103.028],
+  ["M9", 104.428, 109.428],
+  ["M9", 104.428, 115.829],
+  ["M9", 164.428, 103.028],
+  ["M9", 164.428, 109.428],
+  ["M9", 164.428, 115.829],
+  ["M9", 154.428, 103.028],
+  ["M9", 154.428, 109.428],
+  ["M9", 154.428, 115.829],
+  ["M9", 214.428, 103.028],
+  ["M9", 214.428, 109.428],
+  ["M9", 214.428, 115.829],
+  ["M9", 204.428, 103.028],
+  ["M9", 204.428, 109.428],
+  ["M9", 204.428, 115.829],
+  ["M9", 14.428, 153.028],
+  ["M9", 14.428, 159.428],
+  ["M9", 14.428, 165.828],
+  ["M9", 4.428, 153.028],
+  ["M9", 4.428, 159.428],
+  ["M9", 4.428, 165.828],
+  ["M9", 64.428, 153.028],
+  ["M9", 64.428, 159.428],
+  ["M9", 64.428, 165.828],
+  ["M9", 54.428, 153.028],
+  ["M9", 54.428, 159.428],
+  ["M9", 54.428, 165.828],
+  ["M9", 114.428, 153.028],
+  ["M9", 114.428, 159.428],
+  ["M9", 114.428, 165.828],
+  ["M9", 104.428, 153.028],
+  ["M9", 104.428, 159.428],
+  ["M9", 104.428, 165.828],
+  ["M9", 164.428, 153.028],
+  ["M9", 164.428, 159.428],
+  ["M9", 164.428, 165.828],
+  ["M9", 154.428, 153.028],
+  ["M9", 154.428, 159.428],
+  ["M9", 154.428, 165.828],
+  ["M9", 214.428, 153.028],
+  ["M9", 214.428, 159.428],
+  ["M9", 214.428, 165.828],
+  ["M9", 204.428, 153.028],
+  ["M9", 204.428, 159.428],
+  ["M9", 204.428, 165.828],
+  ["M9", 14.428, 203.028],
+  ["M9", 14.428, 209.428],
+  ["M9", 14.428, 215.828],
+  ["M9", 4.428, 203.028],
+  ["M9", 4.428, 209.428],
+  ["M9", 4.428, 215.828],
+  ["M9", 64.428, 203.028],
+  ["M9", 64.428, 209.428],
+  ["M9", 64.428, 215.828],
+  ["M9", 54.428, 203.028],
+  ["M9", 54.428, 209.428],
+  ["M9", 54.428, 215.828],
+  ["M9", 114.428, 203.028],
+  ["M9", 114.428, 209.428],
+  ["M9", 114.428, 215.828],
+  ["M9", 104.428, 203.028],
+  ["M9", 104.428, 209.428],
+  ["M9", 104.428, 215.828],
+  ["M9", 164.428, 203.028],
+  ["M9", 164.428, 209.428],
+  ["M9", 164.428, 215.828],
+  ["M9", 154.428, 203.028],
+  ["M9", 154.428, 209.428],
+  ["M9", 154.428, 215.828],
+  ["M9", 214.428, 203.028],
+  ["M9", 214.428, 209.428],
+  ["M9", 214.428, 215.828],
+  ["M9", 204.428, 203.028],
+  ["M9", 204.428, 209.428],
+  ["M9", 204.428, 215.828],
 ]
 
 [[allow]]

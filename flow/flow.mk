@@ -21,7 +21,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 
-.PHONY: floorplan place cts grt route eco final layout-picture routed-picture power-sources ci-flow ci-checks-case \
+.PHONY: floorplan place cts grt route eco final handoff layout-picture routed-picture power-sources ci-flow ci-checks-case \
   check-floorplan check-floorplan-case signoff-early signoff-layout
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc constraints/dte_environment.sdc
@@ -90,6 +90,25 @@ $(FINAL_DIR)/dte.def: $(LAYOUT_DIR)/eco.def flow/final_rc.tcl flow/final_corners
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/dte.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/dte.v
 	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of both modes
+HANDOFF_DIR = $(BUILD)/$(DESIGN)/handoff
+
+handoff: $(HANDOFF_DIR)/dte_typical.lib
+
+$(HANDOFF_DIR)/dte_typical.lib: $(FINAL_DIR)/dte.def flow/handoff.tcl constraints/dte_func.sdc constraints/dte_shift.sdc \
+    constraints/dte_environment.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/dte.gds $(FINAL_DIR)/dte.v $(FINAL_DIR)/dte.def $(HANDOFF_DIR)/
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/dte.spef
+	cp constraints/dte_func.sdc constraints/dte_shift.sdc constraints/dte_environment.sdc $(HANDOFF_DIR)/
+	sed '/^set_driving_cell/d' constraints/dte_environment.sdc > $(HANDOFF_DIR)/views_environment.sdc
+	sed 's|constraints/dte_environment.sdc|$(abspath $(HANDOFF_DIR))/views_environment.sdc|' constraints/dte_func.sdc \
+	  > $(HANDOFF_DIR)/views.sdc
+	for corner in slow fast typical; do \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) || exit 1; \
+	done
 
 # Timing, limits and clocks of the final layout by the sign-off command, into SIGNOFF_OUT
 SIGNOFF_OUT ?= $(BUILD)/signoff/layout

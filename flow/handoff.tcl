@@ -1,0 +1,24 @@
+# Hand-off views of the final layout for one corner: Liberty timing model, and at the slow corner also
+# the abstract LEF. Each corner runs in a session of its own, since with several corners loaded the
+# fast model takes the slow corner's clock-to-output delays.
+
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
+  typical "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"]
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+foreach lib [dict get $libraries $corner] {
+  read_liberty $lib
+}
+
+# The views' SDC has no driving cell on the inputs, which would be counted into every arc
+read_sdc $out/views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name dte_$corner $out/dte_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/dte.lef
+}

@@ -8,7 +8,7 @@ DESIGN ?= dte
 all: help
 
 help:
-	@echo "targets: model bench synth floorplan place route final signoff ci"
+	@echo "targets: model bench synth floorplan place route final handoff signoff checks ci"
 
 # Checks of every landing, in order: specification checks on the sources and
 # the bench, the flow through global placement with its equivalence proof,
@@ -19,6 +19,20 @@ ci:
 
 ci-function:
 	signoff run signoff/dte.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+# The whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the project's
+# own checks on that layout with the parasitics that the command extracted. The checks run even when
+# the command fails, and the target then fails at the end.
+SIGNOFF_DIR = $(BUILD)/signoff/dte
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final handoff
+	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	tail -3 $(BUILD)/signoff.log
+	$(MAKE) -k checks check-clock-tree SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef
+	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 -include tools/tools.mk
 -include model/model.mk

@@ -25,11 +25,12 @@ ci-function:
 # the command fails, and the target then fails at the end.
 SIGNOFF_DIR = $(BUILD)/signoff/dte
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final handoff
-	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
 	$(MAKE) -k checks check-clock-tree SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef
 	test "$$(cat $(BUILD)/signoff.status)" = 0

@@ -1,6 +1,10 @@
 include = "signoff/dte.limits.toml"
 design = "design.json"
 
+# The clock and constraint audit of the func mode runs single-threaded for over an hour at 95,000 cells,
+# past the time-out of 60 minutes (s02).
+patience = 6
+
 [vars]
 layout = "final"
 

@@ -133,6 +133,19 @@ insertion delay of the rising edge at the slow corner, and their spread as skew.
 has no arrival or when the clock reaches its sinks without a tree. The bad case
 ``tests/cases/clock_no_tree.def`` is such a layout.
 
+Floorplan and scan targets
+--------------------------
+
+``make check-floorplan`` runs in CI on the placed DEF and holds it and ``flow/config.mk`` to the plan.
+The outline must be the one frozen with the RTL (die 243.857 um square, core from (2.052, 2.160) to
+(241.812, 241.650) um), in the settings and in the DEF, with an aspect ratio of 1.0 to 1.25. Cells and
+macros may fill at most 62% of the core after placement. Every macro is placed R0 or MY, fixed and
+inside the core, no cell lies within the macro halo, and the bank channels have their soft blockages.
+Pins lie on their planned edges on M1 to M7, signals stay on M1 to M7, every flop is a scan flop on a
+chain of at most 400, and the scan enable reaches every scan flop and clock gate. The bad case
+``tests/cases/rotated_bank.def`` has a bank turned R90 and an outline that is not the frozen one, and
+``make check-floorplan-case`` requires the failure.
+
 Results
 -------
 

@@ -40,18 +40,32 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Outline: 52% starting utilization, aspect 1.0 to 1.25
+# Outline: frozen at RTL freeze, sized at 52% utilization, aspect 1.0 to 1.25
+set frozen_die {0 0 243.857 243.857}
+set frozen_core {2.052 2.160 241.812 241.650}
+foreach {name frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
+  if {![dict exists $settings $name] || [dict get $settings $name] ne $frozen} {
+    fail outline "$name is '[expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}]', not the frozen '$frozen'"
+  }
+}
+set die [$block getDieArea]
 set core [$block getCoreArea]
+foreach {label box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set measured [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $measured target $frozen {
+    if {abs($value - $target) > 0.001} {
+      fail outline "$label is [join $measured { }] um, not the frozen [join $frozen { }]"
+      break
+    }
+  }
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-if {[dict get $settings CORE_UTILIZATION] != 52} {
-  fail outline "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], not 52"
-}
 if {$aspect < 1.0 || $aspect > 1.25} {
   fail outline "core [format %.1f $core_width] x [format %.1f $core_height] um has aspect [format %.3f $aspect]"
 } else {
-  pass outline "core [format %.1f $core_width] x [format %.1f $core_height] um, aspect [format %.3f $aspect]"
+  pass outline "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect]"
 }
 
 # Utilization of the placed design

@@ -221,6 +221,15 @@ in which it was installed. A configuration write to ``EPOCH_CLOSE`` closes the c
 4. Once every bank has finished its sweep and every record of the old epoch has left the log port, the
    epoch-close event (old epoch and its final count) enters the event queue.
 
+Writes can slow a sweep down but never stop it. While writes keep the lookups of one bank waiting, that
+bank's sweep still reads one set in every six cycles, apart from cycles in which the bank writes back a
+line or the sweep's record waits for the log port. With the log and event ports ready, the close event of
+such a close is taken at the event port no earlier than 1,500 cycles and no later than 1,580 cycles after
+the edge that accepted the close packet. The later bound grows by one cycle for each write owed an
+acknowledge at the edge at which every ``req_ready`` fell, by one for each newly-dirty write that reaches
+the busy bank while the close runs, and by four for each record of the closing epoch. The earlier bound
+holds when writes reach the busy bank again within 16 cycles of acceptance resuming.
+
 A close is refused with the error bit while a sweep runs, while the previous close event has not yet
 entered the event queue, and before initialization has finished. The newly-dirty count of an epoch equals
 the number of set bits over all log records of that epoch.

@@ -179,9 +179,14 @@ Runs
        in set order, each bank at its own pace, so that the writes meet the sweep just before and
        just after it reaches their sets. Then 768 lines again, a close with the log port stalling
        60% of the time, writes during the sweep (copy on touch and new lines), ``STATUS`` and
-       ``EPOCH`` reads during and after the sweep, and a close with the event port stalling.
+       ``EPOCH`` reads during and after the sweep, and a close with the event port stalling. Last,
+       each bank in turn kept busy through a close: all eight ports write one hit line each in that
+       bank until the close event arrives, with every consumer ready.
      - every record of an epoch, copy on touch included, before its close event, and its count equal
-       to the records' set bits; ``STATUS`` bits for sweep and pending close.
+       to the records' set bits; ``STATUS`` bits for sweep and pending close; each busy-bank close
+       event between 1,470 and 1,682 + n cycles after the close packet (see Close with a busy bank),
+       and a run that gets none by then fails. ``busy_close_min_cycles`` and
+       ``busy_close_max_cycles``.
    * - ``close_stall``
      - A close with the log port held stalled, then eight more closes over 1,100 cycles; an empty
        epoch closed twice within 100 cycles; a close after 300 cycles of a stalled log port. Last, on
@@ -203,6 +208,82 @@ Runs
        register reads, refused descriptors of every kind, random address pools, and random stalls on
        every consumer and gaps on every port.
      - everything above.
+
+Close with a busy bank
+----------------------
+
+The last phase of ``harvest`` checks the bound that the interface specification (section Epochs) puts
+on a close while writes keep one bank busy. For each bank in turn, every port writes one line of that
+bank (sets 128 to 240, one granule each) for 40 cycles, then ``mesh0`` sends the close while all eight
+ports keep writing the same granules, and the writes stop when the close event arrives. After its first
+write every line is a hit, and the bank has a lookup waiting in every cycle of its sweep except the first
+three.
+
+Under lookups the sweep reads as its hold-off count allows (Angrboda-DTE bitmap bank, sections Issue and
+Epoch sweep). The slot right after a sweep read never counts, because the read in flight may still fill
+the sweep's record register. The count therefore starts one slot later, and the next read takes the slot
+after four held-off ones, which makes one read in six cycles. Write-back slots and slots in which the
+sweep's record register is full come on top of that.
+
+We count from the edge that accepts the close packet to the edge at which the bench takes the close
+event. In the table, n is the number of writes owed an acknowledge when every ``req_ready`` fell, d the
+newly-dirty writes to the busy bank while the close runs, and r the records of the closing epoch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 17 9 45
+
+   * - Step
+     - Lower
+     - Upper
+     - RTL
+     - Reason
+   * - close packet to ports stopped
+     - 1
+     - 20
+     - 8
+     - The packet can wait in ``mesh0`` behind writes for the busy bank, which the bank's arbiter
+       serves once in eight moves. The rest is a few register stages.
+   * - ports stopped to sweep start
+     - 1
+     - n + 8
+     - n + 1
+     - Every owed write is a hit and takes one slot. Its acknowledge then needs four edges to reach its
+       buffer, and the epoch steps. The lower bound counts none of this.
+   * - sweep start to first read
+     - 1
+     - 5
+     - 1
+     - At most four held-off slots.
+   * - first read to last read
+     - 1,498
+     - 1,530 + d + 3r
+     - 1,533
+     - Lower: up to 8 reads every other cycle in the first 16 cycles, before the first writes after the
+       close reach the bank, then 247 reads six cycles apart. Upper: 255 gaps of six, one write-back
+       slot for each newly-dirty write and for each record of the sweep, two slots for each such record
+       while its grant is made, and one for each record of another bank granted ahead of it.
+   * - last read to close event
+     - 3
+     - 15 + r
+     - 11
+     - ``sweep_busy`` falls, the flush unit marks its newest record, and the event goes through the
+       event queue. Each record still queued costs one cycle at the log port.
+   * - total
+     - 1,504
+     - 1,578 + n + d + 4r
+     - 1,554 + n
+     -
+
+The interface specification rounds the fixed parts to 1,500 and 1,580. The bench holds its writes until
+the close is acknowledged, and on the RTL the bank then has no lookup waiting for 3 cycles, in which
+the sweep reads twice. In the phase d is at most 8, since each busy line is installed once more after its
+harvest, and r at most 16 (the eight busy lines and the eight of the previous busy bank), so the upper
+bound is 1,652 + n. The bench leaves 30 cycles (2%) of margin on each side. A close event earlier than
+1,470 cycles fails the run, and when none has come by 1,682 + n cycles the bench stops the writes and
+fails the run. On the RTL every close takes 1,595 cycles with 41 writes owed, against bounds of 1,470
+and 1,723. On copies of the RTL with a hold-off limit of three slots instead of four, every close took
+1,340 cycles, and with a limit of five no close event came by 1,723, so the phase fails on both.
 
 Directed tests from the model checks
 ------------------------------------
@@ -319,8 +400,8 @@ Design review coverage
 Results
 -------
 
-On the RTL at 12 banks every run passes. The times are wall-clock seconds of one ``make bench`` on an
-otherwise idle build machine, about 3.3 seconds for all twelve.
+On the RTL at 12 banks every run passes. The times are wall-clock seconds of one ``make bench`` on a
+build machine that was also running other jobs, 3.9 seconds for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +413,31 @@ otherwise idle build machine, about 3.3 seconds for all twelve.
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.37
+     - 0.50
      - ``lookups_per_cycle`` 7.0 (6.995)
    * - ``latency``
      - pass
-     - 0.11
+     - 0.13
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``)
    * - ``idle``
      - pass
-     - 0.13
+     - 0.18
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
-     - 0.04
+     - 0.06
      -
    * - ``collide``
      - pass
-     - 0.11
+     - 0.08
      - 149 contended granules; 6 of 8 pairs split by an eviction
    * - ``granularity``
      - pass
-     - 0.18
+     - 0.19
      -
    * - ``backpressure``
      - pass
-     - 0.46
+     - 0.38
      - every port stopped after 146 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
@@ -364,19 +445,20 @@ otherwise idle build machine, about 3.3 seconds for all twelve.
      -
    * - ``harvest``
      - pass
-     - 0.24
-     -
+     - 0.77
+     - every busy-bank close event 1,595 cycles after the close packet, with 41 writes owed (bounds
+       1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.09
+     - 0.11
      -
    * - ``evict_recount``
      - pass
-     - 1.08
+     - 0.96
      - 22,282 writes
    * - ``random``
      - pass
-     - 0.41
+     - 0.48
      - also passes with seeds 2 to 40
 
 ``collide`` and ``random`` failed against the earlier text of the interface specification, which
@@ -395,7 +477,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench
-catches 29 of the 30 (85% needed) and 17 of the 20 (70% needed).
+catches 29 of the 30 (85% needed) and 17 of the 20 (70% needed). Those figures are from the last
+sign-off run, before the busy-bank phase of ``harvest``. With that phase, ``harvest`` fails on each of
+93, 105 and 109 in the sign-off command's own mutated design, where each change sits in one bank, and
+on copies of the RTL with the change made in every bank, and it passes with no mutant on.
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +509,15 @@ catches 29 of the 30 (85% needed) and 17 of the 20 (70% needed).
      - survives. With ``scan_en`` low the gate then stays open, which costs power and changes
        nothing at the pins, and with ``scan_en`` high it gates as in function. No run at the pins can
        see it.
-   * - 93, 105, 109
-     - when the sweep takes an SRAM slot from a stream of lookups (control)
-     - survive. They slow or hurry the sweep while lookups wait, and the specification bounds
-       neither the length of a sweep nor the latency of a contended write.
+   * - 93, 109
+     - ``issue_sweep`` stuck at 1 or inverted where one bank forms ``sweep_held_off``, so its hold-off
+       count never advances (control)
+     - caught by ``harvest``, whose busy-bank phase gets no close event within 1,682 + n cycles,
+       because that bank's sweep never reads while its lookups wait
+   * - 105
+     - bit 1 of the hold-off count's increment stuck at 1 in one bank (control)
+     - caught by ``harvest`` in the same way. The count runs 0, 3, 6, 7, 2, 3 and never reaches 4, so
+       the sweep starves instead of reading sooner.
 
 Checking the bench
 ------------------
@@ -446,11 +536,10 @@ What is not covered
 * The newly-dirty count saturates at 0xFFFFFFFF. Reaching it takes 2^32 newly-dirty writes, which is
   out of reach in simulation. The model saturates the same way.
 * The 12-bit epoch number wraps after 4,096 closes, each at least 256 cycles long. No run closes more
-  than six epochs.
+  than 17 epochs.
 * Outcomes that the specification leaves free are avoided as described above: two lines of one set in
   flight at once outside the free sets, writes between the edge at which a close takes effect and its
   acknowledge, and writes against a configuration write in flight. The bench does not change
   ``THRESHOLD`` while writes are in flight, and sets no threshold in an epoch with free sets.
 * In a free set the newly-dirty result of each write is not predicted, only its sum over each
   granule, which the records fix.
-* The pace of the sweep against a stream of lookups is not checked (mutants 93, 105 and 109).

@@ -12,6 +12,11 @@ module dte_tb;
   localparam int INIT_CEILING = 400;
   localparam longint RUN_CEILING = 200000;
 
+  // Close event of a close with one bank busy, in cycles after the close packet. The ceiling grows by
+  // one cycle for each write owed an acknowledge when the ports stop.
+  localparam int BUSY_CLOSE_FLOOR = 1470;
+  localparam int BUSY_CLOSE_CEILING = 1682;
+
   // clock and reset
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -146,9 +151,12 @@ module dte_tb;
   bit [11:0] next_tag [PORTS];
 
   // generators that refill empty send queues
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_LIST} generator_e;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_LIST, GEN_BUSY} generator_e;
   generator_e generator = GEN_NONE;
   bit [45:0] fill_list [$];
+
+  // one line for each port, all in the bank under test
+  bit [45:0] busy_line [PORTS];
 
   // random traffic shape
   int random_sets = 16;
@@ -175,6 +183,7 @@ module dte_tb;
   int reset_edges = 0;
   longint release_cycle = -1;
   longint ready_cycle = -1;
+  int stop_in_flight = 0;
   int lost_transfers = 0;
   bit reset_at_transfer = 0;
 
@@ -304,6 +313,7 @@ module dte_tb;
       GEN_RANDOM: send_queue[port].push_back(next_random(port));
       GEN_LIST: if (fill_list.size() != 0)
         send_queue[port].push_back(write_desc(port, fill_list.pop_front()));
+      GEN_BUSY: send_queue[port].push_back(write_desc(port, busy_line[port]));
       default: ;
     endcase
   endfunction
@@ -348,6 +358,7 @@ module dte_tb;
     // An accepted close takes effect at the edge at which every req_ready has fallen.
     if (model.close_armed && req_ready == 0) begin
       if (trace) $display("%0d close takes effect", cycle);
+      stop_in_flight = model.writes_in_flight;
       model.apply_close(cycle);
     end
 
@@ -1219,7 +1230,67 @@ module dte_tb;
     cycles(300);
     generator = GEN_NONE;
     wait_closed();
+
+    // each bank in turn kept busy by every port through a whole sweep
+    evt_stall = 0;
+    close_epoch();
+    wait_closed();
+    begin
+      int taken;
+      int fastest;
+      int slowest;
+      fastest = -1;
+      slowest = -1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        busy_close(bank, taken);
+        if (taken >= 0 && (fastest < 0 || taken < fastest)) fastest = taken;
+        if (taken > slowest) slowest = taken;
+      end
+      if (slowest >= 0) begin
+        $display("FIGURE busy_close_min_cycles %0d", fastest);
+        $display("FIGURE busy_close_max_cycles %0d", slowest);
+      end
+    end
     wrap_up();
+  endtask
+
+  // Every port writes one line of the bank, a hit once installed, from before the close until its
+  // event, so that the bank's lookups wait through the whole sweep.
+  task automatic busy_close(int bank, output int taken);
+    longint accepted;
+    int ceiling;
+    for (int port = 0; port < PORTS; port++)
+      busy_line[port] = line_at(bank, 128 + 16 * port, 0, 8 * port, 0);
+    generator = GEN_BUSY;
+    cycles(40);
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+    for (int waited = 0; waited < 100 && !(model.close_pending() && !model.close_armed); waited++)
+      tick();
+    accepted = model.close_accepted;
+    if (!model.close_pending() || model.close_armed) begin
+      generator = GEN_NONE;
+      finish($sformatf("busy bank %0d: close refused or the ports never stopped", bank));
+    end
+
+    // the close event, or a time-out
+    ceiling = BUSY_CLOSE_CEILING + stop_in_flight;
+    while (model.close_pending() && cycle - accepted < ceiling) tick();
+    generator = GEN_NONE;
+    taken = int'(cycle - accepted);
+    if (model.close_pending()) begin
+      fail($sformatf("busy bank %0d: no close event within %0d cycles of the close", bank, ceiling));
+      wait_closed();
+      $display("busy bank %0d: close event %0d cycles after the close, %0d after the writes stopped",
+               bank, cycle - accepted, cycle - accepted - ceiling);
+      taken = -1;
+    end else begin
+      $display("busy bank %0d: close event %0d cycles after the close (%0d to %0d, %0d writes owed)",
+               bank, taken, BUSY_CLOSE_FLOOR, ceiling, stop_in_flight);
+      if (taken < BUSY_CLOSE_FLOOR)
+        fail($sformatf("busy bank %0d: close event %0d cycles after the close, under %0d, the sweep takes too many slots",
+                       bank, taken, BUSY_CLOSE_FLOOR));
+    end
+    wait_acks();
   endtask
 
   // a close waits for the previous close event

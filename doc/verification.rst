@@ -430,7 +430,7 @@ build machine that was also running other jobs, 3.9 seconds for all twelve.
    * - ``collide``
      - pass
      - 0.08
-     - 149 contended granules; 6 of 8 pairs split by an eviction
+     - 146 contended granules; 6 of 8 pairs split by an eviction
    * - ``granularity``
      - pass
      - 0.19

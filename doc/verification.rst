@@ -477,10 +477,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench
-catches 29 of the 30 (85% needed) and 17 of the 20 (70% needed). Those figures are from the last
-sign-off run, before the busy-bank phase of ``harvest``. With that phase, ``harvest`` fails on each of
-93, 105 and 109 in the sign-off command's own mutated design, where each change sits in one bank, and
-on copies of the RTL with the change made in every bank, and it passes with no mutant on.
+catches 29 of the 30 (85% needed) and all 20 in control logic (70% needed), in the whole sign-off run
+s03. Before the busy-bank phase of ``harvest`` it caught 17 of the 20. That phase fails on each of 93,
+105 and 109 in the sign-off command's own mutated design, where each change sits in one bank, and on
+copies of the RTL with the change made in every bank, and it passes with no mutant on.
 
 .. list-table::
    :header-rows: 1

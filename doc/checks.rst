@@ -149,7 +149,7 @@ chain of at most 400, and the scan enable reaches every scan flop and clock gate
 Results
 -------
 
-On the placed layout of the 12-bank design:
+On the final layout of run r09, from ``make signoff`` with the parasitics of the sign-off run s03:
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +157,15 @@ On the placed layout of the 12-bank design:
    * - Check
      - Result
    * - ``check-xprop``
-     - pass on the RTL and the placed netlist, 733 samples each, no unknown output
+     - pass on the RTL, 733 samples, no unknown output
    * - ``check-slvt``
-     - pass, 6,855 SLVT of 79,998 cells (8.57%)
-   * - ``check-scan``
-     - pass, 72 chains, longest 336 flops, 7,318 bits compared
+     - pass, 4.51% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - fails with no activity, since the netlist runs end without dumping their window
+     - pass, 13.3% (idle 5.95 mW against 44.89 mW of standard-cell power at full load, TT)
+   * - ``check-scan``
+     - pass, 72 chains, longest 336 flops, 7,318 bits compared, no mismatch
    * - ``check-clock-tree``
-     - not run on the design, since no layout has a clock tree yet
+     - 24,146 flops from 478 to 549 ps (71 ps), 18 SRAM clock pins from 473 to 501 ps, 3,666 clock
+       gates from 240 to 493 ps, at SS

@@ -29,9 +29,9 @@ EQ_SCAN_OUTPUTS = --remove-port scan_out
 EQ_LAYOUT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
 
 # The layout's folder is set in flow/flow.mk, which is read after this file.
-.PHONY: eqcheck
+.PHONY: equivalence
 .SECONDEXPANSION:
-eqcheck: $$(LAYOUT_DIR)/placed.def
+equivalence: $$(LAYOUT_DIR)/placed.def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_EXE) ref --top dte $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) $(EQ_SCAN_OUTPUTS) \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }

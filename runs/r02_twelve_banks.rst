@@ -64,7 +64,7 @@ Checks
 or MY and fixed, no cell within 2 um of a macro and 8 soft blockages at the channel mouths, 999
 pins on their edges, signals on M1 to M7, 24,146 scan flops on 72 chains, and SE of every scan flop
 and clock gate from ``scan_en``. ``make ci-flow`` finds both modes' constraints clean (no query
-that matches nothing, no unconstrained endpoint) and both supplies connected. ``make eqcheck``
+that matches nothing, no unconstrained endpoint) and both supplies connected. ``make equivalence``
 proves the placed netlist equal to the RTL in 46 s (exit 0).
 
 The early sign-off run on the placed DEF passes lock, placement (taps), exceptions and constrained

@@ -101,6 +101,6 @@ Checks
 
 ``make check-scan NETLIST=build/dte/final/dte.v`` passes on the routed netlist: 72 chains, the
 longest 336, 7,318 shifted bits compared with no mismatch. ``make check-slvt`` passes at 6.03%.
-``make eqcheck EQ_LAYOUT_DB=build/dte/layout/work/results/asap7/dte/base/6_final.odb`` proves the
+``make equivalence EQ_LAYOUT_DB=build/dte/layout/work/results/asap7/dte/base/6_final.odb`` proves the
 routed netlist (filler and tap cells taken off) equal to the RTL. The 86,268 decap cells are
 dropped there, since they have no function.

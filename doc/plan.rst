@@ -242,12 +242,12 @@ Pins
      - Left in the block (ps)
    * - DMA ports 0 to 3
      - west
-     - 4 x 98
+     - 4 x 84
      - 450
      - 429
    * - mesh ports 0 to 3
      - east
-     - 4 x 98
+     - 4 x 84
      - 320
      - 559
    * - log records
@@ -271,7 +271,7 @@ comes from the die's reset register of the quadrant, and the reset and scan port
 outside, as the event port. Every port is driven as from a BUFx4 and loaded with 4 fF (the neighbour's
 BUFx4 input behind about 18 um of M4). Inputs go
 straight into a register and outputs come straight from one, so each port path is one wire and one
-flop. The west and east edges hold 392 pins each on about 250 um, which fits at the M4 and M5 pitches.
+flop. The west and east edges hold 336 pins each, all on M4 within the central band (96 to 148 um on the final layout).
 
 Power grid
 ----------

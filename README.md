@@ -51,7 +51,7 @@ interface specification defines this case, and the design review lists it as ope
 
 | folder | contents |
 | --- | --- |
-| `doc/` | the design plan, the interface specification, the units, the bank, verification, models, performance, own checks and the design review (reStructuredText) |
+| `doc/` | the design plan, the interface specification, the units, the bank, verification, models, performance, own checks, the design review and the integration notes (reStructuredText) |
 | `rtl/` | the SystemVerilog RTL, one module per file; `macros/` holds the SRAM simulation models |
 | `tb/` | the self-checking testbench and its reference model (every run passes, so there is no `tb/pending`) |
 | `model/` | the cycle model, the address-map check and the two Murphi models (`make model`) |

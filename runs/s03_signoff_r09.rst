@@ -65,3 +65,11 @@ passed all three checks on the committed bench and added the busy-bank close fig
 
    SIGNOFF PARTIAL dte (not signed off): 3 passed; not applicable: record; not run: ...
    figures: ... bench_busy_close_min_cycles=1595 bench_busy_close_max_cycles=1595
+
+A second draw of DRC windows (``signoff run signoff/dte.toml --only drc --seed 2 -j 8``) also passed on
+the same layout, in 27 minutes. The two draws of 125 windows each may overlap, so together they checked
+at most 250 of the die's 625 windows::
+
+   PASS  drc          3 of 3 items passed, 1642 s
+           note: the deck ran on 125 of the die's 625 windows; --seed draws others
+           note: 52964 markers lie in 14 rules that stock blocks break too, and are not judged

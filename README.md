@@ -27,7 +27,7 @@ the flow of 48db4db as run r09 (`runs/r09_final.rst`), judged by s03 and by the 
 | standard-cell idle power, share of full load | <= 15% | 13.3% (5.95 of 44.89 mW, TT) | `make check-idle-power`, r09 |
 | SLVT share of cells | <= 35% | 4.5% | `make check-slvt`, r09 |
 | static IR drop on each rail | <= 3% | VDD 1.44%, VSS 1.38% | s03 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in 125 sampled windows | s03 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in two draws of 125 of the 625 windows | s03, and s03 with seed 2 |
 | clock slew at register pins, TT | <= 60 ps | 38.5 ps | s03 |
 | clock skew at port registers | <= 5% of the period (45.5 ps) | 20.4 ps (SS) | s03 |
 | routing, LVS, equivalence with the RTL | clean | clean, 24,160 registers proved | s03 |
@@ -43,7 +43,7 @@ The bank count is 12, the count of 12 to 16 nearest the planned 50,000 cells. Th
 this is listed as open. The outline is frozen at die 243.857 um square, core 239.76 x 239.49 um.
 
 The SRAM views are typical only, so every timing and power figure that involves the macros is an
-estimate. The sign-off DRC sampled a fifth of the die. A pair of same-cycle writes to one granule that
+estimate. The sign-off DRC checks sampled windows, two draws of a fifth of the die each. A pair of same-cycle writes to one granule that
 an eviction splits gives two newly-dirty results, where the requirement reads "exactly one"; the
 interface specification defines this case, and the design review lists it as open (M4).
 

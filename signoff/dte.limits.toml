@@ -67,3 +67,8 @@ min = 6.0
 [[goal]]
 figure = "bench_ack_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: the 52% starting utilization of the 12-bank synthesis, square
+[[goal]]
+figure = "die_area_um2"
+max = 59500

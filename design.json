@@ -7,6 +7,7 @@
     "rtl/dte_logq_sram.sv",
     "rtl/dte_evtq_sram.sv",
     "rtl/dte_ingress.sv",
+    "rtl/dte_group.sv",
     "rtl/dte_req_xbar.sv",
     "rtl/dte_bank.sv",
     "rtl/dte_ack_xbar.sv",

@@ -175,7 +175,15 @@ module dte #(
   logic [7:0] send_valid;
   logic [7:0][3:0] send_bank;
   lookup_t [7:0] send_lookup;
+  logic [7:0][1:0] send_index;
+  logic [7:0][7:0] send_mask;
   logic [7:0][NUM_BANKS-1:0] slot_credit;
+
+  // ingress to the group detector
+  logic [7:0] accepted;
+  logic [7:0] accepted_member;
+  logic [7:0][1:0] accepted_index;
+  logic [7:0][LINE_ADDR_W-1:0] accepted_line;
 
   // acknowledge crossbar to the ingress
   logic [7:0][1:0] landed_valid;
@@ -238,7 +246,12 @@ module dte #(
     .send_valid     (send_valid[0]),
     .send_bank      (send_bank[0]),
     .send_lookup    (send_lookup[0]),
+    .send_index     (send_index[0]),
     .slot_credit    (slot_credit[0]),
+    .accepted        (accepted[0]),
+    .accepted_member (accepted_member[0]),
+    .accepted_index  (accepted_index[0]),
+    .accepted_line   (accepted_line[0]),
     .landed_valid   (landed_valid[0]),
     .landed_data    (landed_data[0]),
     .cfg_valid      (unused_cfg_valid[0]),
@@ -273,7 +286,12 @@ module dte #(
     .send_valid     (send_valid[1]),
     .send_bank      (send_bank[1]),
     .send_lookup    (send_lookup[1]),
+    .send_index     (send_index[1]),
     .slot_credit    (slot_credit[1]),
+    .accepted        (accepted[1]),
+    .accepted_member (accepted_member[1]),
+    .accepted_index  (accepted_index[1]),
+    .accepted_line   (accepted_line[1]),
     .landed_valid   (landed_valid[1]),
     .landed_data    (landed_data[1]),
     .cfg_valid      (unused_cfg_valid[1]),
@@ -308,7 +326,12 @@ module dte #(
     .send_valid     (send_valid[2]),
     .send_bank      (send_bank[2]),
     .send_lookup    (send_lookup[2]),
+    .send_index     (send_index[2]),
     .slot_credit    (slot_credit[2]),
+    .accepted        (accepted[2]),
+    .accepted_member (accepted_member[2]),
+    .accepted_index  (accepted_index[2]),
+    .accepted_line   (accepted_line[2]),
     .landed_valid   (landed_valid[2]),
     .landed_data    (landed_data[2]),
     .cfg_valid      (unused_cfg_valid[2]),
@@ -343,7 +366,12 @@ module dte #(
     .send_valid     (send_valid[3]),
     .send_bank      (send_bank[3]),
     .send_lookup    (send_lookup[3]),
+    .send_index     (send_index[3]),
     .slot_credit    (slot_credit[3]),
+    .accepted        (accepted[3]),
+    .accepted_member (accepted_member[3]),
+    .accepted_index  (accepted_index[3]),
+    .accepted_line   (accepted_line[3]),
     .landed_valid   (landed_valid[3]),
     .landed_data    (landed_data[3]),
     .cfg_valid      (unused_cfg_valid[3]),
@@ -378,7 +406,12 @@ module dte #(
     .send_valid     (send_valid[4]),
     .send_bank      (send_bank[4]),
     .send_lookup    (send_lookup[4]),
+    .send_index     (send_index[4]),
     .slot_credit    (slot_credit[4]),
+    .accepted        (accepted[4]),
+    .accepted_member (accepted_member[4]),
+    .accepted_index  (accepted_index[4]),
+    .accepted_line   (accepted_line[4]),
     .landed_valid   (landed_valid[4]),
     .landed_data    (landed_data[4]),
     .cfg_valid      (cfg_valid),
@@ -413,7 +446,12 @@ module dte #(
     .send_valid     (send_valid[5]),
     .send_bank      (send_bank[5]),
     .send_lookup    (send_lookup[5]),
+    .send_index     (send_index[5]),
     .slot_credit    (slot_credit[5]),
+    .accepted        (accepted[5]),
+    .accepted_member (accepted_member[5]),
+    .accepted_index  (accepted_index[5]),
+    .accepted_line   (accepted_line[5]),
     .landed_valid   (landed_valid[5]),
     .landed_data    (landed_data[5]),
     .cfg_valid      (unused_cfg_valid[5]),
@@ -448,7 +486,12 @@ module dte #(
     .send_valid     (send_valid[6]),
     .send_bank      (send_bank[6]),
     .send_lookup    (send_lookup[6]),
+    .send_index     (send_index[6]),
     .slot_credit    (slot_credit[6]),
+    .accepted        (accepted[6]),
+    .accepted_member (accepted_member[6]),
+    .accepted_index  (accepted_index[6]),
+    .accepted_line   (accepted_line[6]),
     .landed_valid   (landed_valid[6]),
     .landed_data    (landed_data[6]),
     .cfg_valid      (unused_cfg_valid[6]),
@@ -483,7 +526,12 @@ module dte #(
     .send_valid     (send_valid[7]),
     .send_bank      (send_bank[7]),
     .send_lookup    (send_lookup[7]),
+    .send_index     (send_index[7]),
     .slot_credit    (slot_credit[7]),
+    .accepted        (accepted[7]),
+    .accepted_member (accepted_member[7]),
+    .accepted_index  (accepted_index[7]),
+    .accepted_line   (accepted_line[7]),
     .landed_valid   (landed_valid[7]),
     .landed_data    (landed_data[7]),
     .cfg_valid      (unused_cfg_valid[7]),
@@ -496,6 +544,17 @@ module dte #(
   );
 
   // centre
+  dte_group u_group (
+    .clk             (core_clk),
+    .granularity     (granularity),
+    .accepted        (accepted),
+    .accepted_member (accepted_member),
+    .accepted_index  (accepted_index),
+    .accepted_line   (accepted_line),
+    .send_index      (send_index),
+    .send_mask       (send_mask)
+  );
+
   dte_req_xbar #(
     .NUM_BANKS (NUM_BANKS)
   ) u_req_xbar (
@@ -505,6 +564,7 @@ module dte #(
     .send_valid   (send_valid),
     .send_bank    (send_bank),
     .send_lookup  (send_lookup),
+    .send_mask    (send_mask),
     .slot_credit  (slot_credit),
     .bank_valid   (bank_req_valid),
     .bank_lookup  (bank_req_lookup),

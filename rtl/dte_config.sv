@@ -3,7 +3,9 @@
 // acknowledged once its register-read event has been taken by the event unit. An accepted close holds every
 // req_ready low until every port reports no write without a landed acknowledge, then steps the epoch, starts
 // the bank sweeps and releases the ports. Its close event is sent once the flush unit reports the old epoch's
-// records sent and no threshold event waits.
+// records sent and no threshold event waits. A write of the control or granularity register goes through the
+// same drain and changes the register at its end, so that no write is decoded under another arming or
+// granularity than the one it was accepted under.
 module dte_config #(
   parameter int NUM_BANKS = 16
 ) (
@@ -66,6 +68,7 @@ module dte_config #(
   logic init_all;
   logic sweep_any;
   logic close_pending;
+  logic drain_close;
   logic records_sent;
   logic [11:0] closed_epoch;
 
@@ -87,7 +90,10 @@ module dte_config #(
   logic write_refused;
   logic read_refused;
   logic close_request;
+  logic drained_request;
   logic accept_write;
+  logic drain_begin;
+  logic register_write;
   logic [31:0] read_value;
   logic step;
 
@@ -95,6 +101,7 @@ module dte_config #(
   assign register_exists = cfg_register <= 8'h17;
   assign read_only = cfg_register == REG_EPOCH || cfg_register == REG_COUNT || cfg_register == REG_STATUS;
   assign close_request = cfg_register == REG_EPOCH_CLOSE;
+  assign drained_request = close_request || cfg_register == REG_CTRL || cfg_register == REG_GRANULARITY;
 
   always_comb begin
     write_refused = !register_exists || read_only;
@@ -108,6 +115,7 @@ module dte_config #(
 
   assign read_refused = !register_exists;
   assign accept_write = state == IDLE && cfg_valid && cfg_write && !write_refused;
+  assign drain_begin = accept_write && drained_request;
 
   always_comb begin
     read_value = '0;
@@ -146,7 +154,7 @@ module dte_config #(
       cfg_ack_valid <= 1'b0;
       case (state)
         IDLE: begin
-          if (cfg_valid && cfg_write && !write_refused && close_request) begin
+          if (drain_begin) begin
             state <= DRAIN;
             drain_wait <= 2'd2;
           end else if (cfg_valid && !cfg_write && !read_refused) begin
@@ -176,7 +184,7 @@ module dte_config #(
 
       // The ports see accept_enable one edge late, so a descriptor can still be accepted at the edge after the
       // drain begins. The two-cycle wait above lets port_quiet take it in before the epoch steps.
-      accept_enable <= init_all && !(state == IDLE && accept_write && close_request) && !(state == DRAIN && !step);
+      accept_enable <= init_all && !drain_begin && !(state == DRAIN && !step);
     end
   end
 
@@ -189,7 +197,17 @@ module dte_config #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (drain_begin) begin
+      drain_close <= close_request;
+    end
+  end
+
   // registers
+  // A drained write takes effect at the end of its drain. The packet's register and data stay in the
+  // port's configuration registers until its acknowledge.
+  assign register_write = (accept_write && !drained_request) || (step && !drain_close);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -198,7 +216,7 @@ module dte_config #(
       window_enable <= '0;
       window_base <= '0;
       window_limit <= '0;
-    end else if (accept_write) begin
+    end else if (register_write) begin
       case (cfg_register)
         REG_CTRL: armed <= cfg_data[0];
         REG_GRANULARITY: granularity <= cfg_data[2:0];
@@ -223,7 +241,7 @@ module dte_config #(
     if (!rst_n) begin
       settings_write <= 1'b0;
     end else begin
-      settings_write <= accept_write;
+      settings_write <= register_write;
     end
   end
 
@@ -236,8 +254,8 @@ module dte_config #(
       records_sent <= 1'b0;
       close_event_valid <= 1'b0;
     end else begin
-      sweep_start <= step;
-      if (step) begin
+      sweep_start <= step && drain_close;
+      if (step && drain_close) begin
         epoch <= epoch + 12'd1;
         close_pending <= 1'b1;
       end
@@ -255,7 +273,7 @@ module dte_config #(
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step && drain_close) begin
       closed_epoch <= epoch;
     end
   end

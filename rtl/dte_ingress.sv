@@ -2,7 +2,9 @@
 // A 2-entry input FIFO behind a registered req_ready feeds the decoder, which maps the line address to a bank,
 // set, tag and bit and checks the four protected windows. Lookups wait in a 2-entry send buffer for the credit
 // of their crossbar slot; errors and disarmed writes are acknowledged here. Every accepted descriptor holds one
-// of 16 acknowledge places from acceptance until the consumer takes its acknowledge.
+// of 16 acknowledge places from acceptance until the consumer takes its acknowledge. Each descriptor also takes
+// one of four group mask indices at acceptance, and the group detector at the centre reads the accepted
+// descriptor from the input FIFO one cycle later.
 module dte_ingress #(
   parameter int NUM_BANKS = 16,
   parameter int PORT_INDEX = 0
@@ -32,7 +34,14 @@ module dte_ingress #(
   output logic send_valid,
   output logic [3:0] send_bank,
   output dte_pkg::lookup_t send_lookup,
+  output logic [1:0] send_index,
   input  logic [NUM_BANKS-1:0] slot_credit,
+
+  // group detector, for the descriptor taken at the last edge
+  output logic accepted,
+  output logic accepted_member,
+  output logic [1:0] accepted_index,
+  output logic [dte_pkg::LINE_ADDR_W-1:0] accepted_line,
 
   // acknowledge crossbar, from even and odd banks
   input  logic [1:0] landed_valid,
@@ -127,6 +136,8 @@ module dte_ingress #(
   logic pop;
   logic [1:0] input_config;
   logic [1:0] input_remains;
+  logic [1:0][1:0] input_mask_index;
+  logic [1:0] free_index;
 
   assign accept = req_valid & req_ready;
 
@@ -134,6 +145,7 @@ module dte_ingress #(
     for (int index = 0; index < 2; index++) begin
       if (accept && input_write_index == 1'(index)) begin
         input_desc[index] <= req_desc;
+        input_mask_index[index] <= free_index;
       end
     end
   end
@@ -216,6 +228,7 @@ module dte_ingress #(
   logic [1:0] send_entry_valid;
   lookup_t send_entry [2];
   logic [1:0][3:0] send_entry_bank;
+  logic [1:0][1:0] send_entry_index;
   logic [NUM_BANKS-1:0] credit;
   logic send_first;
   logic send_second;
@@ -228,6 +241,7 @@ module dte_ingress #(
   assign send_valid = send_first || send_second;
   assign send_bank = send_second ? send_entry_bank[1] : send_entry_bank[0];
   assign send_lookup = send_second ? send_entry[1] : send_entry[0];
+  assign send_index = send_second ? send_entry_index[1] : send_entry_index[0];
 
   // entries left after the send, packed towards entry 0
   assign send_kept = send_first ? {1'b0, send_entry_valid[1]} : send_second ? 2'b01 : send_entry_valid;
@@ -249,16 +263,62 @@ module dte_ingress #(
     if (send_first) begin
       send_entry[0] <= send_entry[1];
       send_entry_bank[0] <= send_entry_bank[1];
+      send_entry_index[0] <= send_entry_index[1];
     end
     if (load_lookup && !send_kept[0]) begin
       send_entry[0] <= decoded;
       send_entry_bank[0] <= decoded_bank;
+      send_entry_index[0] <= input_mask_index[input_read_index];
     end
     if (load_lookup && send_kept[0]) begin
       send_entry[1] <= decoded;
       send_entry_bank[1] <= decoded_bank;
+      send_entry_index[1] <= input_mask_index[input_read_index];
     end
   end
+
+  // Group mask indices. An index is held from acceptance until the lookup enters its crossbar slot, or
+  // until the descriptor is acknowledged at decode. One freed at an edge may be taken again at that edge,
+  // which four indices need when both FIFO entries and both send entries are in use.
+  logic [3:0] index_busy;
+  logic [3:0] index_release;
+  logic [3:0] index_free;
+
+  always_comb begin
+    index_release = '0;
+    if (send_valid) begin
+      index_release[send_index] = 1'b1;
+    end
+    if (pop && !head_lookup) begin
+      index_release[input_mask_index[input_read_index]] = 1'b1;
+    end
+  end
+
+  assign index_free = ~index_busy | index_release;
+  assign free_index = index_free[0] ? 2'd0 : index_free[1] ? 2'd1 : index_free[2] ? 2'd2 : 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_busy <= '0;
+    end else begin
+      index_busy <= (index_busy & ~index_release) | (accept ? 4'd1 << free_index : 4'd0);
+    end
+  end
+
+  // The detector reads the descriptor just taken from its FIFO entry. A write joins a group only if it
+  // will go to a bank, under the arming that its decode will see.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      accepted_member <= 1'b0;
+    end else begin
+      accepted <= accept;
+      accepted_member <= accept && req_desc[63:58] == 6'd0 && armed;
+    end
+  end
+
+  assign accepted_index = input_mask_index[~input_write_index];
+  assign accepted_line = input_desc[~input_write_index][LINE_ADDR_W-1:0];
 
   // slot credits, one for each bank
   always_ff @(posedge clk) begin

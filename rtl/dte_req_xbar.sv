@@ -1,6 +1,9 @@
 // Request crossbar: one slot register for each port and bank, and a round-robin arbiter for each bank.
-// An ingress writes a slot only while it holds that slot's credit. Each cycle a bank's arbiter moves one occupied
+// An ingress writes a slot only while it holds that slot's credit. Each cycle a bank's arbiter moves one eligible
 // slot into the bank's input FIFO when the bank has a FIFO credit, and returns the slot's credit to its port.
+// A slot whose lookup belongs to a same-cycle group is eligible only once every member waits in its slot; the
+// arbiter then grants the members one after another and nothing else until the last, so that they reach the
+// bank back to back.
 module dte_req_xbar #(
   parameter int NUM_BANKS = 16
 ) (
@@ -12,6 +15,7 @@ module dte_req_xbar #(
   input  logic [7:0] send_valid,
   input  logic [7:0][3:0] send_bank,
   input  dte_pkg::lookup_t [7:0] send_lookup,
+  input  logic [7:0][7:0] send_mask,
   output logic [7:0][NUM_BANKS-1:0] slot_credit,
 
   // bank input FIFOs
@@ -56,6 +60,14 @@ module dte_req_xbar #(
     logic [7:0] incoming;
     logic [7:0] slot_valid;
     logic [BODY_W-1:0] slot [8];
+    logic [7:0] slot_mask [8];
+    logic [7:0] marked;
+    logic [7:0] group_ready;
+    logic [7:0] group_ready_next;
+    logic [7:0] eligible;
+    logic [7:0] remaining;
+    logic [7:0] candidates;
+    logic [7:0] kept;
     logic [2:0] pointer;
     logic [2:0] chosen;
     logic [1:0] fifo_credit;
@@ -77,9 +89,34 @@ module dte_req_xbar #(
       .gated_clk   (slice_clk)
     );
 
-    assign chosen = round_robin(slot_valid, pointer);
-    assign move = |slot_valid && fifo_credit != 2'd0;
+    // A marked slot holds a group member; its own bit of the mask is set exactly then.
+    always_comb begin
+      for (int port = 0; port < 8; port++) begin
+        marked[port] = slot_mask[port][port];
+      end
+    end
+
+    // While a group is being granted only its remaining members compete.
+    assign eligible = slot_valid & (~marked | group_ready);
+    assign candidates = |remaining ? remaining : eligible;
+    assign chosen = round_robin(candidates, pointer);
+    assign move = |candidates && fifo_credit != 2'd0;
     assign moved[bank] = move ? 8'd1 << chosen : 8'd0;
+    assign kept = slot_valid & ~moved[bank];
+
+    // A member is ready when every port of its mask holds a member that names it. Only slots that stay
+    // through this edge count, so the register is exact for the next cycle: a slot filled at this edge was
+    // empty before, and is judged one edge later.
+    always_comb begin
+      for (int port = 0; port < 8; port++) begin
+        group_ready_next[port] = kept[port];
+        for (int other = 0; other < 8; other++) begin
+          if (other != port && slot_mask[port][other] && !(kept[other] && slot_mask[other][port])) begin
+            group_ready_next[port] = 1'b0;
+          end
+        end
+      end
+    end
 
     assign bank_valid[bank] = move;
     assign bank_lookup[bank] = {chosen, slot[chosen]};
@@ -94,13 +131,25 @@ module dte_req_xbar #(
     end
 
     always_ff @(posedge slice_clk) begin
+      for (int port = 0; port < 8; port++) begin
+        if (incoming[port]) begin
+          slot_mask[port] <= send_mask[port];
+        end
+      end
+    end
+
+    always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
         slot_valid <= '0;
         pointer <= '0;
+        group_ready <= '0;
+        remaining <= '0;
       end else begin
-        slot_valid <= (slot_valid & ~moved[bank]) | incoming;
+        slot_valid <= kept | incoming;
+        group_ready <= group_ready_next;
         if (move) begin
           pointer <= chosen + 3'd1;
+          remaining <= (|remaining ? remaining : slot_mask[chosen]) & ~moved[bank];
         end
       end
     end

@@ -2,10 +2,12 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before any design work, by readers who
-worked concrete cases through it. A second reading of the plan added cases R2-1 and R2-2, and the model checks (Angrboda-DTE models) added
-M1 to M4. Each row gives
-the failing case, its severity, the fix taken and the test or run that covers it. Test names are runs of
-the top-level testbench (Angrboda-DTE verification) or models (Angrboda-DTE models, Angrboda-DTE
+worked concrete cases through it. A second reading of the plan added cases R2-1 and R2-2, and the model
+checks (Angrboda-DTE models) added M1 to M4. M4 turned out to miss the requirement, and its fix, the gang
+grant (Angrboda-DTE design plan, Same-cycle groups), was read against the requirements and the design in
+the same way. G0 restates the case that called for it, and G1 to G4 are what that reading found. Each row
+gives the failing case, its severity, the fix taken and the test or run that covers it. Test names are runs
+of the top-level testbench (Angrboda-DTE verification) or models (Angrboda-DTE models, Angrboda-DTE
 performance).
 
 .. list-table::
@@ -113,9 +115,46 @@ performance).
    * - M4
      - Two writes to one granule accepted in one cycle are both newly dirty when a write of another line
        to the same set reaches the bank between them and evicts the line.
+     - serious
+     - Closed. It was first rated minor and left open with counting per residency, but it misses the
+       requirement's "exactly one". Fixed by the gang grant (G0).
+     - bench run ``collide``, strict: exactly one result for every same-edge group, no free case
+   * - G0
+     - M4 in the built design: in the ``collide`` run 6 of 8 same-edge pairs gave two newly-dirty results
+       when a write of another line of their set was sent between them.
+     - serious
+     - Gang grant. Bank-bound writes to one granule accepted at one edge are marked with their port mask,
+       and the bank's arbiter grants them only when all wait in their slots, back to back.
+     - ``collide``: another line of the set between members, groups of 3 and 8, log port stalled, a
+       refused member or a disarm at the edge, a group at a close; group model
+   * - G1
+     - A per-port sequence number for the mask table wraps. A member waits in send entry 0 for a busy
+       bank while four later lookups to other banks pass it, and the fifth overwrites its mask. It is
+       granted alone and its partner waits for ever, and so does the next close drain.
+     - serious
+     - Four mask indices per port from a free list, taken at acceptance, carried with the descriptor,
+       freed at slot entry or at a local acknowledge.
+     - ``collide``: a member held in send entry 0 while later lookups pass it; group model with the send
+       stage's lookahead
+   * - G2
+     - A member waits in its input FIFO while ``mesh0`` disarms and changes the granularity. Decoded under
+       the new code it goes to another bank than its partner and both wait for ever, or it misses on the
+       code in the same bank and is newly dirty too.
+     - serious
+     - A write of ``CTRL`` or ``GRANULARITY`` is carried out after the drain of an epoch close.
+     - ``collide``: a disarm and a granularity write while a member waits; group model with both writes
+       between acceptance and decode
+   * - G3
+     - The cost estimate counted only the compares and left out the slot masks (96 x 8 bits), the mask
+       tables, the free lists and the arbiters' registers.
      - minor
-     - None in the design. Count and downgrade are per residency, so both results are recorded and
-       counted and the epoch's count still equals its records. This departs from the requirement's
-       literal "exactly one" for a same-cycle pair, and is listed as open.
-     - bank model; bench run ``collide`` (pairs split by an eviction, with the count checked against the
-       records)
+     - Restated as 5,000 to 9,000 cells, to be set by a trial synthesis.
+     - trial synthesis figure in the run records
+   * - G4
+     - While a group waits for bank FIFO credits, a granted member's slot refills with the next group of
+       the same ports, so a grant that follows the masks mixes the two groups.
+     - minor
+     - A started group follows a register of the members still to grant. Readiness counts only slots
+       that stay through the edge, and a slot's own mask bit is its marked bit.
+     - ``collide``: two back-to-back groups of the same ports in a credit pause; group model; placed
+       timing of the arbiter's cycle

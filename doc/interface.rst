@@ -152,6 +152,7 @@ Acknowledges of one port may return in any order. Each port keeps 16 acknowledge
 descriptor is accepted only while one of them is free, so a slow acknowledge consumer stalls only its own
 port. Uncontended, the acknowledge of a write is sampled by the consumer at most 9 cycles after the
 acceptance edge, from every port to every bank, also while a harvest sweep runs. The design gives 8.
+The members of a same-cycle group (see Tracking) are contended, and their latency is given there.
 
 Address mapping
 ---------------
@@ -194,13 +195,44 @@ A newly-dirty write in an enabled protected window whose 4 KB page had no dirty 
 the write also emits one downgrade event with the page number. After an eviction the page is clean
 again, so it can be downgraded again in the same epoch.
 
+A write is bank-bound when it is a type-0 descriptor with bits [63:60] zero and is accepted while tracking
+is armed. Only bank-bound writes reach a bank. A refused descriptor, a write while disarmed and a
+configuration packet are answered at their port and never meet another write.
+
 Writes to one granule from several ports give exactly one newly-dirty acknowledge while the granule's
 line stays in its bank. Which of them gets it is free, whatever their acceptance cycles, because each
 port queues its writes on its own and a write held behind a busy bank can reach its bank after a later
 write of another port. Writes of one port to one line reach the bank in acceptance order, so the first
-of them is the newly-dirty one. Where a write of another line to the same set reaches the bank between two such writes and evicts
-the line, the second write starts a new residency and is newly dirty too, so the pair then gives two
-newly-dirty results, each recorded and counted.
+of them is the newly-dirty one. Where writes to one granule were accepted at different edges and a write
+of another line to the same set reaches the bank between them and evicts the line, the later write starts
+a new residency and is newly dirty too. Each residency then gives one newly-dirty result, and each is
+recorded and counted.
+
+Same-cycle groups
+~~~~~~~~~~~~~~~~~
+
+Bank-bound writes accepted at one edge on different ports form a group when two or more of them have the
+same granule number, that is, equal line address bits [45:2+G] under the granularity in force. A group
+holds two to eight writes, and one edge can carry several groups. A group gets exactly one newly-dirty
+acknowledge when its granule was clean as the group reached its bank (no line of the current epoch held
+its bit), and none when it was already dirty. Which member gets it is free. The members reach the bank
+one after another with no other write of that bank between them, so a write of another line to the same
+set cannot split a group. Against writes to its granule accepted at other edges a group counts as one
+write in the rules above.
+
+For example, at G = 0 ``dma1`` and ``mesh2`` write line 0x40 and ``mesh3`` writes line 0x41 at one edge.
+All three are in granule 0x10 and form one group. At the next edge ``dma0`` writes a line of another region
+that maps to the same bank and set. That write reaches the bank before or after the whole group, never
+between two members, so exactly one member is newly dirty when granule 0x10 was clean. When ``dma0``'s
+write comes after the group, its eviction record holds bit 16 of region 0.
+
+Because the members pass the bank one after another, their acknowledges come later than that of a single
+write. With the block otherwise idle and no sweep running, the consumers sample the group's earliest
+acknowledge 9 cycles after the acceptance edge and each further one a cycle after the one before. When the
+granule was clean, the newly-dirty member's write-back takes one more bank cycle, which delays the third
+and later acknowledges by one cycle. A group of two thus gives 9 and 10 cycles, and a group of eight gives
+9 to 16 on a dirty granule and 9, 10 and 12 to 17 on a clean one. A sweep running in the bank can add
+cycles.
 
 Epochs
 ------
@@ -210,9 +242,10 @@ in which it was installed. A configuration write to ``EPOCH_CLOSE`` closes the c
 
 1. A few cycles after the close packet is accepted on ``mesh0``, every ``req_ready`` goes low at the same
    edge, and stays low until every write accepted before that edge has its acknowledge in its port's
-   acknowledge buffer (about ten cycles). Every write accepted before that edge belongs to the old epoch,
-   also one accepted after the close packet, and every write accepted after acceptance resumes belongs to
-   the new one.
+   acknowledge buffer (about ten cycles). This is the drain, which writes of ``CTRL`` and ``GRANULARITY``
+   also go through (see Registers). Every write accepted before that edge belongs to the old epoch, also
+   one accepted after the close packet, and every write accepted after acceptance resumes belongs to the
+   new one.
 2. The epoch number increments, the newly-dirty count of the old epoch is kept for its event and the
    count restarts at 0, and acceptance resumes.
 3. Every bank sweeps its lines. A line of the old epoch leaves as a harvest record and is cleared. A write
@@ -314,6 +347,13 @@ Unused bits read as 0 and are ignored on writes. A write to ``GRANULARITY`` whil
 above 4, is refused with the error bit. A write to a read-only register is refused with the error bit.
 A page is in window n when the window is enabled and base <= page <= limit.
 
+A write to ``CTRL`` or ``GRANULARITY`` that is not refused is carried out after the drain of an epoch close
+(Epochs, step 1). Once every write accepted before ``req_ready`` fell has its acknowledge in its port's
+buffer, the register changes, the configuration write is acknowledged and the ports accept again. A write
+accepted before every ``req_ready`` falls, also one accepted after the configuration packet, is decoded
+under the old arming and granularity, and a write accepted after acceptance resumes under the new. The
+drain happens whether or not the value changes. Writes to the other registers take effect without it.
+
 The newly-dirty count saturates at 0xFFFFFFFF. The threshold event fires once in an epoch, at the first
 cycle in which ``THRESHOLD`` is not 0 and the count is at or above it, and carries the count of that
 cycle.
@@ -398,11 +438,16 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - same granule from two ports in one cycle
-     - exactly one newly dirty, which one is free; both when a write of another line to the same set
-       evicts the line between them (one result for each residency, see Tracking)
-   * - same granule from two ports in different cycles
-     - exactly one newly dirty; which one is free, since the ports queue on their own
+   * - bank-bound writes to one granule from two to eight ports at one edge (a group)
+     - exactly one newly dirty when the granule was clean, none when it was dirty; which member is free;
+       no write of another line reaches the bank between the members, so no eviction splits a group
+   * - a group and a refused, disarmed or configuration descriptor at the same edge
+     - the other descriptor is not a member and is answered at its port; the rest form a group when two or
+       more remain
+   * - same granule from two ports at different edges
+     - exactly one newly dirty while the line stays in its bank, which one is free, since the ports queue
+       on their own; one for each residency when a write of another line to the same set evicts the line
+       between them (see Tracking)
    * - same set back to back
      - the second sees the first's bit
    * - write against the harvest of its line
@@ -410,7 +455,10 @@ Where requests meet
        no bit is lost
    * - write on the same line as an earlier write of the same port
      - seen in order
-   * - configuration write against writes on other ports
+   * - ``CTRL`` or ``GRANULARITY`` write against writes on other ports
+     - writes accepted before every ``req_ready`` falls for its drain, also after the configuration
+       packet, are decoded under the old value, later ones under the new
+   * - write of another register against writes on other ports
      - a write accepted after the configuration write's acknowledge was taken sees the new value; for
        writes accepted before that the order is free
    * - granularity change
@@ -419,8 +467,8 @@ Where requests meet
    * - epoch close against writes
      - writes accepted before every ``req_ready`` falls for the close, also after the close packet, fall in
        the old epoch, later ones in the new
-   * - two writes of one cycle around a close
-     - both fall in the same epoch, since acceptance stops for the close
+   * - a group, or any two writes of one edge, around a close
+     - all fall in the same epoch, since acceptance stops for the close
    * - second close while the first is still being harvested or its event is pending
      - refused with the error bit
    * - reset in mid-traffic

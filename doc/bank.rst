@@ -149,6 +149,53 @@ its line replaces the SRAM data in the test. The set compare of the two reads is
 into a flag of the read stage, so the select of the bypass is the AND of two register bits and settles
 well before the SRAM data.
 
+Same-cycle groups
+-----------------
+
+The bank knows nothing of groups. The request crossbar writes a group's members into the bank FIFO on
+consecutive grants with no other lookup between them, and the bank takes its FIFO in order, so the members
+are read one after another. The first member tests the granule and, when it was clean, sets the bit and
+installs or updates the line. A member read at the next edge sees that bit through the bypass, and a
+member read later finds it in the SRAM, because the first member's write-back takes the port at the edge
+in between. Only one member is newly dirty, whichever came first.
+
+A sweep read is the only other SRAM work that can fall between two members, once lookups have held the
+sweep off for four slots. It cannot clear the first member's bit. The sweep copies and clears only lines
+of the old epoch, and the first member has already made the line one of the current epoch, either by
+setting its bit in a current line or by installing a fresh line (after copying an old one on touch or
+evicting another tag).
+
+In the example below three members m1 to m3 of a group write a clean granule in set 5, and all wait in
+the FIFO at edge E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - SRAM port
+     - Result register
+     - Write-back register
+   * - E
+     - read m1 (set 5)
+     -
+     -
+   * - E+1
+     - read m2 (set 5)
+     - m1, newly dirty
+     - m1's line
+   * - E+2
+     - write m1's line
+     - m2, bit found set through the bypass
+     - nothing
+   * - E+3
+     - read m3 (set 5)
+     -
+     -
+   * - E+4
+     - free for the next read
+     - m3, bit found set in the SRAM
+     - nothing
+
 Read and test
 -------------
 
@@ -228,10 +275,11 @@ write-back register. Other lines are left alone. Because the sweep's reads and w
 same port and bypass as lookups, a lookup before the sweep reaches its set copies the line itself, and a
 lookup after it finds the line invalid.
 
-The sweep waits while a lookup waits. To avoid starving it, the bank counts the slots in which the sweep
-could have read but a lookup held it off, and after four such slots the sweep takes the next one. The
-count clears when the sweep reads. A sweep read that is already in the SRAM when a lookup arrives can delay
-that lookup by one edge, which is the spare cycle of the latency budget.
+The sweep waits while a lookup waits, also a group member that waits in the crossbar for the rest of its
+group. To avoid starving it, the bank counts the slots in which the sweep could have read but a lookup
+held it off, and after four such slots the sweep takes the next one. The count clears when the sweep
+reads. A sweep read that is already in the SRAM when a lookup arrives can delay that lookup by one edge,
+which is the spare cycle of the latency budget.
 
 ``sweep_busy`` falls one edge after the last of these is gone: the sweep's last read, its record register
 and every old-epoch record in the lookup record buffer. When it falls no record of the old epoch is held in

@@ -26,11 +26,16 @@ Units
    * - ``dte_ingress``
      - 8
      - 2-entry input FIFO, decode, granularity map, four-window check, 2-entry send buffer, credits for
-       its NUM_BANKS crossbar slots, 16-entry acknowledge buffer, local acknowledges (errors, disarmed)
+       its NUM_BANKS crossbar slots, 16-entry acknowledge buffer, local acknowledges (errors, disarmed),
+       four group mask indices
+   * - ``dte_group``
+     - 1
+     - compares the bank-bound writes accepted at one edge, and keeps four group masks for each port
    * - ``dte_req_xbar``
      - 1
-     - one request slot for each port and bank (96 at 12 banks), a round-robin arbiter for each bank,
-       credits for each bank's input FIFO
+     - one request slot with its group mask for each port and bank (96 at 12 banks), a round-robin arbiter
+       for each bank that grants a same-cycle group's members back to back, credits for each bank's input
+       FIFO
    * - ``dte_bank``
      - NUM_BANKS
      - 3-entry input FIFO, SRAM issue, read and test, bypass, write-back, record and downgrade buffers,
@@ -47,7 +52,8 @@ Units
        32x46 SRAM, event port
    * - ``dte_config``
      - 1
-     - registers, arm, granularity and window state, epoch close sequence
+     - registers, arm, granularity and window state, drain before a change of arming or granularity,
+       epoch close sequence
    * - ``dte_counter``
      - 1
      - newly-dirty count of the epoch, threshold event
@@ -108,6 +114,10 @@ The consumer samples the acknowledge at A8, so the uncontended latency is 8 cycl
 every bank, one under the limit of 9. The spare cycle covers a harvest step that is already in the bank's
 SRAM when a lookup arrives. The sweep's write-back then takes the edge A4 and the lookup reads at A5.
 
+Every descriptor also takes a group mask index at A0, has its mask written at A1, and as a lookup
+carries the mask into its slot at A2. For a write that is not in a same-cycle group that changes none of
+the edges above. A group's members run later from A3 on (see Same-cycle groups).
+
 Buffer depths follow their credit loops. A credit returns one register stage after the entry is freed,
 so the bank FIFO loop is 3 cycles (3 entries) and the landing FIFO loop is 5 cycles plus waiting at the
 port arbiter (6 entries). With 2-entry buffers the landing loop alone caps a bank at 0.4 lookups a cycle.
@@ -147,6 +157,61 @@ register of its own and never takes the entry that lookups reserve. The close ev
 sweep has finished in every bank and the old epoch's last record has left the log port. A second close is
 refused until that event is in the event queue, so at most one old epoch exists at a time and one parity
 bit is enough.
+
+Same-cycle groups
+-----------------
+
+The requirements ask that a DMA write and a CPU write to one line in one cycle give exactly one newly-dirty
+result. Serializing such writes at the bank, with the bypass, is not enough. Each port queues its writes on
+its own, so two writes accepted at one edge can reach their bank several cycles apart. A write of another
+line to the same set that the bank serves between them evicts the line, and the later write installs the
+line again and is newly dirty too. Before the fix the bench's ``collide`` run split 6 of 8 such pairs. A
+victim register or a pinned line would not bound this either, since the gap between the two writes has no
+bound (a stalled log port stops a bank for as long as it lasts).
+
+We therefore act where "one cycle" is known, at acceptance, and grant each such group at its bank as one
+unit (gang grant). The interface specification (Tracking) defines a group and its outcome, and the units
+document gives the registers. In short:
+
+- A group is two or more bank-bound writes accepted at one edge whose granule numbers are equal. We
+  compare granules and not lines, because two lines of one granule share one bit and would split in the
+  same way.
+- Each port has four group mask indices. An accepted descriptor takes one and carries it, the group
+  detector at the centre writes the descriptor's port mask at that index at A1, and the lookup takes the
+  mask into its crossbar slot at A2.
+- A bank's arbiter grants a marked slot only when every member of its group waits in its slot, and then
+  grants the members back to back, following a register of the members still to grant. Unmarked slots are
+  served as before, also while a group waits for its members, and other banks are not affected.
+- A write of the arming or of the granularity takes effect only after the drain of an epoch close. The
+  detector and the decoder then agree on which writes go to a bank and to which bank.
+
+A waiting group cannot deadlock the crossbar. The send buffer never passes an older request to the same
+bank and a slot holds one request, so the requests of one port reach one bank in acceptance order. Take the
+oldest group that still has a member to grant. If it is being granted, all its members are in their slots
+and it completes as the bank FIFO frees credits. Otherwise every request ahead of one of its members was
+accepted earlier, and is either a single write, which is always eligible and is granted in its
+round-robin turn, or a member of an older group, which has already been granted. Each member therefore
+reaches its slot, the group becomes eligible and is granted. The oldest waiting group always completes, and
+then the next oldest. The argument needs masks that name exactly the members of one group. A false partner
+that never reaches the bank would hold a group for ever, so the detector compares exactly (never a hash),
+and the arbiter's eligibility register counts only slots that stay occupied through the edge at which it
+loads. It also assumes that the bank keeps draining, which holds as long as the log and event ports do
+not stall for ever.
+
+An uncontended single write keeps its 8 cycles (9 with a sweep step), because an unmarked slot is eligible
+as before, at the cost of one gate in the arbiter's path. The first member of a group enters the bank FIFO
+at A4, one edge after a single write would, since its eligibility is registered, and each further member
+follows at the next grant. At the bank a clean granule's write-back delays the third and later members by
+one more edge. The interface
+specification (Same-cycle groups) gives the resulting acknowledge latencies. A group is contended by
+definition, so the 9-cycle limit for uncontended writes does not apply to it.
+
+The compare reads the input FIFO entries at the pins and writes the mask table at the centre, about 400 ps
+of the 909 ps cycle by estimate. The arbiter's cycle is the one to watch: the eligibility register now
+loads through the round-robin choice, and the slot multiplexer and the link to the corner bank follow it.
+We estimated the cost at 5,000 to 9,000 cells (the compares, the mask tables and index free lists, 96 slot
+masks of 8 bits and the arbiters' eligibility and group registers), and the trial synthesis of this RTL
+sets the figure.
 
 Memories
 --------

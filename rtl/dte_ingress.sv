@@ -278,8 +278,8 @@ module dte_ingress #(
   end
 
   // Group mask indices. An index is held from acceptance until the lookup enters its crossbar slot, or
-  // until the descriptor is acknowledged at decode. One freed at an edge may be taken again at that edge,
-  // which four indices need when both FIFO entries and both send entries are in use.
+  // until the descriptor leaves decode without becoming a lookup. One freed at an edge may be taken again
+  // at that edge.
   logic [3:0] index_busy;
   logic [3:0] index_release;
   logic [3:0] index_free;

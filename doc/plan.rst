@@ -64,13 +64,16 @@ Units
 Bank count
 ----------
 
-The trial synthesis at 909 ps counted 81,658 cells (29,301 registers) at 16 banks and 66,992 cells
-(23,461 registers) at 12, so NUM_BANKS is 12, the count nearest the planned 50,000 cells. The design is
-still about 40% over that figure. Most of it is storage that the plan sets: at 12 banks the 96 crossbar
-slots hold about 6,000 flops, the eight 16-entry acknowledge buffers 2,000, and each bank about 840
-(FIFO, write-back, result, record and downgrade buffers), so the register count alone is near half the
-planned cells. Throughput scales with the bank count, and the cycle model gives 7.0 lookups a cycle at
-12 banks, above the required 6.0 (see Angrboda-DTE performance).
+The requirement estimates about 50,000 standard cells. The trial synthesis at 909 ps counted 81,658 cells
+(29,301 registers) at 16 banks and 69,867 (24,146 registers) at 12, so NUM_BANKS is 12, the setting nearest
+the estimate. Most of the rest is storage that this plan sets: at 12 banks the 96 crossbar slots hold about
+6,000 flops, the eight 16-entry acknowledge buffers 2,000, and each bank about 840 (FIFO, write-back,
+result, record and downgrade buffers), so the registers alone come near half the estimate. The planned
+size is therefore about 75,000 to 80,000 cells after synthesis, same-cycle groups included. The RTL with
+the groups synthesizes to 76,427 cells (25,467 registers), 6,560 more than without them, and the layout
+adds the clock tree, hold and repair buffers to about 93,000 (see the run records). No logic was added or
+removed to reach a size. Throughput scales with the bank count, and the cycle model gives 7.0 lookups a
+cycle at 12 banks, above the required 6.0 (see Angrboda-DTE performance).
 
 Request pipeline
 ----------------
@@ -210,8 +213,8 @@ The compare reads the input FIFO entries at the pins and writes the mask table a
 of the 909 ps cycle by estimate. The arbiter's cycle is the one to watch: the eligibility register now
 loads through the round-robin choice, and the slot multiplexer and the link to the corner bank follow it.
 We estimated the cost at 5,000 to 9,000 cells (the compares, the mask tables and index free lists, 96 slot
-masks of 8 bits and the arbiters' eligibility and group registers), and the trial synthesis of this RTL
-sets the figure.
+masks of 8 bits and the arbiters' eligibility and group registers). The trial synthesis of this RTL
+counted 6,560 cells and 1,321 registers more than the RTL without groups (76,427 against 69,867).
 
 Memories
 --------

@@ -19,7 +19,13 @@ How the bench checks
 
 Everything is decided at the falling clock edge for the rising edge that follows. At that point the
 bench knows which transfers will take place (valid and ready are both stable), so the model sees every
-accepted descriptor in the order of the edges that accepted it, and in port order within one edge.
+accepted descriptor in the order of the edges that accepted it, and in port order within one edge. A
+configuration packet goes to the model after the writes of its own edge, since those writes are decoded
+under the old configuration.
+
+A directed case that needs several writes taken at one edge sends them as a bundle. The bench presents a
+bundle only at an edge at which every port of the bundle is ready and free to send, so that all of its
+descriptors are accepted together and the edge is known.
 
 The model keeps the state that every outcome depends on: the registers, the epoch, the newly-dirty
 count, and one bitmap line for each bank and set, with its region, granularity code and 64-bit bitmap.
@@ -38,7 +44,7 @@ each valid line. The outputs are then checked as follows.
        bench keeps source tags unique among the descriptors of a port in flight. The protected,
        error and reserved bits must equal the prediction, and so must the newly-dirty bit, except
        where several ports write one granule (below). No port may hold more than 16 acknowledges
-       owed.
+       owed. Every same-cycle group gives at most one newly-dirty acknowledge, with no exception.
    * - log record
      - must be one of the records owed for its epoch (a multiset). When the close event of an epoch
        arrives, no record of that epoch may still be owed, the union of the epoch's bitmaps must equal
@@ -61,6 +67,13 @@ each valid line. The outputs are then checked as follows.
 
 Where the specification leaves an outcome free, the bench checks what is fixed and avoids what is not:
 
+* Bank-bound writes of several ports to one granule accepted at one edge form a same-cycle group
+  (interface specification, Same-cycle groups). The model names each group by its edge and granule,
+  whatever the set, and fails the run as soon as a second member is newly dirty. When its granule was
+  clean the group must give exactly one newly-dirty acknowledge, and when it was dirty none. The model
+  predicts that directly, except in a free set (below). There it still asks for exactly one when no write
+  to the granule came before the group in its epoch or arrived while the group was in flight. Against
+  writes of other edges the group takes part in the rule that follows.
 * Writes of several ports to one granule meet in any order at the bank, whatever their acceptance
   cycles. A write that finds its granule set by a write still in flight joins that write's group,
   and the group stays open while any of its writes is in flight. Exactly one write of a group must
@@ -79,9 +92,14 @@ Where the specification leaves an outcome free, the bench checks what is fixed a
   the new epoch.
 * Events of different kinds are checked each against its own expectation, so their order between
   kinds is free. Only the threshold event is held to come before its epoch's close event.
-* Writes accepted before a configuration write's acknowledge may see the old or the new value. The
-  bench therefore holds writes back while a configuration write (other than a close) or a read of
-  ``COUNT`` or ``STATUS`` is waiting or in flight.
+* A write of ``CTRL`` or ``GRANULARITY`` is carried out after a drain, so every write accepted before
+  it, also one at its own edge, is decoded under the old value. The model applies such a write at its
+  acceptance, after the writes of its edge. Writes accepted after the packet but before every
+  ``req_ready`` falls would also see the old value, and for other registers the order is free until the
+  acknowledge. The bench therefore holds new writes back while a configuration write (other than a
+  close) or a read of ``COUNT`` or ``STATUS`` is waiting or in flight, and sends such a packet only
+  while no write is in flight. Two ``collide`` cases break this on purpose: writes at the edge of a
+  ``CTRL`` write, and ``CTRL`` and ``GRANULARITY`` writes while an earlier write still waits.
 * The order in which a bank handles writes of two different lines of one set is not stated, and it
   decides which line is evicted. The bench never lets a write join a bank set while writes of
   another line of that set are in flight, except in a few sets that a run marks free for the rest of
@@ -120,12 +138,20 @@ Runs
      - ``lookups_per_cycle`` (accepted writes per cycle), at least 6.0; ``workload_from_ns`` and
        ``workload_to_ns`` bound the steady state for power.
    * - ``latency``
-     - One write at a time from every port to every bank. Then 1,536 lines are filled and the epoch
-       is closed, and while the sweep reads and writes every bank, each port writes to every bank in
-       rounds of eight writes to eight different banks.
-     - ``ack_latency_cycles``, the worst over both passes, at most 9, counted from the accepting edge
-       to the edge at which the consumer takes the acknowledge; ``ack_latency_quiet_cycles`` for the
-       first pass. The run fails if the sweep ends before the second pass does.
+     - One write at a time from every port to every bank. Same-cycle groups of two to eight ports in
+       the idle block, each on a clean granule and again on the same, now dirty, granule. Then 1,536
+       lines are filled and the epoch is closed, and while the sweep reads and writes every bank, each
+       port writes to every bank in rounds of eight writes to eight different banks. Last, each bank
+       in turn holds 128 lines alone when the epoch closes, so that its sweep has the log port to
+       itself and keeps the SRAM busy, and gets 32 single writes, four from each port with 0 to 3
+       idle cycles after each.
+     - ``ack_latency_cycles``, the worst over all single writes, at most 9, counted from the accepting
+       edge to the edge at which the consumer takes the acknowledge; ``ack_latency_quiet_cycles`` for
+       the first pass. One line ``LATENCY port P bank B quiet Q sweep S`` for every port and bank,
+       with the worst of the first pass and of the passes during a sweep. Each group's acknowledges,
+       in order, at most 9, 10 and one more each after that, plus one from the third on when the
+       granule was clean (interface specification, Same-cycle groups). The run fails if a sweep
+       ends before its writes do.
    * - ``idle``
      - 10,000 quiet cycles with tracking armed and a window enabled, then one write from every port to
        every bank, each after a gap of 12 to 200 cycles.
@@ -144,12 +170,13 @@ Runs
        edge, for every such pair. All eight ports on one granule and on eight granules of one page;
        one line back to back from one port and from ports in turn; one bank loaded by every port on
        one line; a write held in its port behind writes to a busy bank against a later write of
-       another port. Eight pairs split by an eviction (see below). Pairs just before and just after
-       a close of 576 lines, writes accepted after the close packet, and random collisions while the
-       sweep runs.
-     - exactly one newly dirty per group, one downgrade per pair; every split pair's granule in an
-       eviction record; the harvest, copy on touch and the close count against the model. The run
-       fails if no pair was split or if the sweep ends before the collisions.
+       another port. Then the same-cycle group cases of the table below. Pairs just before and just
+       after a close of 576 lines, writes accepted after the close packet, and random collisions
+       while the sweep runs.
+     - exactly one newly dirty per group, none on a dirty granule, one downgrade per pair; every
+       split group's granule in an eviction record; the harvest, copy on touch and the close count
+       against the model. The run fails if a bank meant to stall does not, or if the sweep ends
+       before the collisions.
    * - ``granularity``
      - For each code 0 to 4: a granularity write while armed (refused), a code above 4 (refused), a
        write while disarmed, the new code, then random writes under it onto the sets and region
@@ -285,6 +312,69 @@ fails the run. On the RTL every close takes 1,595 cycles with 41 writes owed, ag
 and 1,723. On copies of the RTL with a hold-off limit of three slots instead of four, every close took
 1,340 cycles, and with a limit of five no close event came by 1,723, so the phase fails on both.
 
+Same-cycle groups
+-----------------
+
+The interface specification (Tracking, Same-cycle groups) gives every group exactly one newly-dirty
+acknowledge on a clean granule and none on a dirty one. A write of another line that reaches the bank
+between the members is no exception, because the members pass the bank back to back. The model checks
+every group that any run makes, and ``collide`` adds the directed cases below. Each case sends its
+members as a bundle, so they are accepted at one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Case
+     - How
+     - Checked
+   * - split groups
+     - Twelve trials: four pairs, four groups of three and four of all eight ports. A DMA member first
+       has three or four writes queued for a busy bank, and a mesh member sends a write of another line
+       of the group's set right after its own. Every other trial holds ``log_ready`` low for 120 cycles
+       once the members are taken. The set is free, so the model predicts no single result in it.
+     - exactly one newly-dirty acknowledge for the group's granule, and the granule in an eviction
+       record
+   * - refused member and arming edge
+     - A group of three with one member refused for bits [63:60], and one with two refused. A group
+       taken at the edge of a ``CTRL`` write that arms, and one at the edge of a ``CTRL`` write that
+       disarms.
+     - error bit for the refused members and one result for the rest; nothing set at the arming edge,
+       so a later write of the granule is newly dirty; one result at the disarming edge
+   * - held member
+     - Bank 5 stalled (below). ``dma1`` puts a write into its slot for bank 5, then a pair with
+       ``mesh2`` whose member waits in send entry 0, then six writes to six other banks, which pass it
+       through entry 1.
+     - the six acknowledged while the member waits, then one result for the pair
+   * - back-to-back groups
+     - Bank 9 stalled. Four groups of ``dma1``, ``mesh1`` and ``mesh2`` on two granules of one line,
+       the first evicting the set's old line, then ``log_ready`` low 60% of the time for 300 cycles,
+       so that the bank has no FIFO credit in the middle of a group.
+     - one result for the first group on each granule, none for the second
+   * - groups around a close
+     - A close on ``mesh0`` and behind it 24 groups of three ports on one granule and 24 pairs on
+       another, one at every edge at which the ports take them.
+     - in each epoch one result for the first group on each granule and none for the later ones
+   * - configuration under a waiting member
+     - Bank 7 stalled. ``dma2`` has three writes for it, then a pair with ``mesh1``, whose ``dma2``
+       member waits in its input FIFO while ``mesh0`` disarms, writes granularity 2 and arms again.
+       ``log_ready`` rises 100 cycles later.
+     - the member decoded under the arming and granularity of its own edge: status as predicted at
+       acceptance, one result for the pair
+
+A bank is stalled by holding ``log_ready`` low while four other ports send 96 writes that each evict a
+line of the bank (sets 0 to 95). The log queue and then the bank's record entries fill, and the bank takes
+no further lookup. The bench waits until writes to the bank are owed and none has been acknowledged for
+40 cycles, and fails the run when that has not happened within 400 cycles.
+
+On the RTL before the gang grant, 11 of the 12 split groups gave two newly-dirty results (all but the
+first pair), and the configuration case failed. There the ``CTRL`` write took effect at once, so the
+waiting member and four writes of the stalling ports, still in their input FIFOs, were decoded disarmed
+and acknowledged with status 0 instead of their predicted protected and newly-dirty bits. The other
+cases passed on that RTL, since it had no mask table to wrap and no group register to mix. On the RTL
+with the gang grant every case passes, and none of the run's 219 same-cycle groups gives a second
+result.
+
 Directed tests from the model checks
 ------------------------------------
 
@@ -305,10 +395,8 @@ Each counterexample of the Angrboda-DTE models (section Directed tests) stands i
    * - F4
      - ``collide``
      - A DMA port with three or four writes waiting for a busy bank and a mesh port write granule g in
-       one edge, and the mesh port then writes another line of g's set. In 6 of 8 trials the held
-       write reaches the bank last and both writes are newly dirty, and in the other two one is. Every
-       trial puts g in an eviction record, and the per-granule check ties each newly-dirty result to
-       a record.
+       one edge, and the mesh port then writes another line of g's set. Now one of the split groups of
+       Same-cycle groups below: exactly one of the two is newly dirty, and g is in an eviction record.
    * - F1
      - ``backpressure``
      - 96 writes that each evict in one bank, and two lines of one set written in turn by one port,
@@ -393,15 +481,26 @@ Design review coverage
    * - M3
      - ``harvest``
      - copy-on-touch records of a sweep held up by the log port arrive before the close event
-   * - M4
+   * - M4, G0
      - ``collide``
-     - pairs split by an eviction give two newly-dirty results, each in a record and counted
+     - split groups of two, three and eight ports with another line of their set between the members,
+       half of them with ``log_ready`` low: exactly one newly-dirty result each; every other group of
+       every run is held to the same
+   * - G1
+     - ``collide``
+     - a member held in send entry 0 while six later writes of its port pass it
+   * - G2
+     - ``collide``
+     - a disarm, a granularity write and an arm while a member waits in its input FIFO
+   * - G4
+     - ``collide``
+     - back-to-back groups of the same three ports while their bank has no FIFO credit
 
 Results
 -------
 
-On the RTL at 12 banks every run passes. The times are wall-clock seconds of one ``make bench`` on a
-build machine that was also running other jobs, 3.9 seconds for all twelve.
+On the RTL at 12 banks, with the same-cycle groups, every run passes. The times are wall-clock seconds
+of one ``make bench`` on a build machine that was also running other jobs, 8.3 seconds for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -413,53 +512,62 @@ build machine that was also running other jobs, 3.9 seconds for all twelve.
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.50
-     - ``lookups_per_cycle`` 7.0 (6.995)
+     - 0.79
+     - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
      - pass
-     - 0.13
-     - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``)
+     - 0.73
+     - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
+       bank 8 quiet and 9 during a sweep; groups of two to eight at 9, 10 and one more each, with the
+       extra cycle from the third member on a clean granule, as the specification gives
    * - ``idle``
      - pass
-     - 0.18
+     - 0.34
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
-     - 0.06
+     - 0.12
      -
    * - ``collide``
      - pass
-     - 0.08
-     - 146 contended granules; 6 of 8 pairs split by an eviction
+     - 0.32
+     - 182 contended granules and 219 same-cycle groups, none with a second newly-dirty result, the 12
+       split groups included
    * - ``granularity``
      - pass
-     - 0.19
+     - 0.43
      -
    * - ``backpressure``
      - pass
-     - 0.38
-     - every port stopped after 146 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
+     - 0.75
+     - every port stopped after 144 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
-     - 0.08
+     - 0.15
      -
    * - ``harvest``
      - pass
-     - 0.77
+     - 1.72
      - every busy-bank close event 1,595 cycles after the close packet, with 41 writes owed (bounds
        1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.11
+     - 0.17
      -
    * - ``evict_recount``
      - pass
-     - 0.96
+     - 1.88
      - 22,282 writes
    * - ``random``
      - pass
-     - 0.48
+     - 1.14
      - also passes with seeds 2 to 40
+
+In the ``latency`` run a write meets a harvest step only in a narrow window: the sweep must have
+issued a read of a valid line at the edge at which the write enters its crossbar slot, so that the
+line's write-back takes the write's SRAM cycle. Rounds of writes to every bank while all banks sweep
+met it for 6 of the 96 port and bank pairs. The pass with one bank sweeping alone, and writes to it with
+0 to 3 idle cycles between them, meets it on every pair, nearly always after 2 idle cycles.
 
 ``collide`` and ``random`` failed against the earlier text of the interface specification, which
 promised that a write always sees every write to the same line accepted in an earlier cycle, and put
@@ -542,4 +650,5 @@ What is not covered
   acknowledge, and writes against a configuration write in flight. The bench does not change
   ``THRESHOLD`` while writes are in flight, and sets no threshold in an epoch with free sets.
 * In a free set the newly-dirty result of each write is not predicted, only its sum over each
-  granule, which the records fix.
+  granule, which the records fix. A same-cycle group in a free set must still give at most one, and
+  exactly one when nothing else wrote its granule in the epoch.

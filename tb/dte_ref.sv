@@ -43,6 +43,7 @@ package dte_ref;
     int set_key;
     bit [11:0] epoch;
     int bank;
+    int edge_group;
     bit [63:0] desc;
   } pending_t;
 
@@ -105,6 +106,20 @@ package dte_ref;
     bit [NUM_PORTS-1:0] group_ports [int];
     int next_group;
 
+    // Bank-bound writes of several ports accepted at one edge on one granule reach the bank back to
+    // back, so together they give exactly one newly-dirty result when the granule was clean and none
+    // when it was dirty, whatever else the bank serves. A group is fresh while no write to its granule
+    // came before it in its epoch or has come since, so that it must give exactly one even in a free set.
+    int edge_group_of [string];
+    longint edge_cycle;
+    int edge_size [int];
+    int edge_left [int];
+    int edge_dirty [int];
+    bit edge_fresh [int];
+    bit edge_free [int];
+    int edge_open [string];
+    int next_edge;
+
     // Sets whose writes the bench lets meet in any order (the pair split by an eviction). Their lines,
     // records and newly-dirty results are checked only by the per-epoch invariants.
     bit free_sets [string];
@@ -147,6 +162,8 @@ package dte_ref;
     longint stat_closes;
     longint stat_refused;
     longint stat_contended;
+    longint stat_edge_groups;
+    longint stat_edge_doubles;
 
     function new(int banks);
       num_banks = banks;
@@ -186,6 +203,15 @@ package dte_ref;
       group_dirty.delete();
       group_ports.delete();
       next_group = 0;
+      edge_group_of.delete();
+      edge_cycle = -1;
+      edge_size.delete();
+      edge_left.delete();
+      edge_dirty.delete();
+      edge_fresh.delete();
+      edge_free.delete();
+      edge_open.delete();
+      next_edge = 0;
       free_sets.delete();
       free_writes.delete();
       free_evicted.delete();
@@ -396,6 +422,7 @@ package dte_ref;
       entry.set_key = -1;
       entry.epoch = epoch;
       entry.bank = -1;
+      entry.edge_group = -1;
       entry.desc = desc;
 
       case (classify(port, desc))
@@ -461,6 +488,7 @@ package dte_ref;
       entry.set_key = set_key;
       entry.bank = bank_of(region);
       entry.granule = granule_key(epoch, gran, region, b);
+      join_edge_group(entry, port, is_free(set_key));
       written[entry.granule] = 1;
       if (acks_left.exists(int'(epoch))) acks_left[int'(epoch)]++;
       else acks_left[int'(epoch)] = 1;
@@ -535,6 +563,76 @@ package dte_ref;
         group_size[group]++;
         group_left[group]++;
       end
+    endfunction
+
+    // The group of this edge on the write's granule, opened by its first member
+    function void join_edge_group(ref pending_t entry, input int port, input bit free);
+      string key;
+      int group;
+      if (now != edge_cycle) begin
+        edge_group_of.delete();
+        edge_cycle = now;
+      end
+      key = entry.granule;
+      if (edge_group_of.exists(key)) begin
+        group = edge_group_of[key];
+        edge_size[group]++;
+        edge_left[group]++;
+      end else begin
+        group = next_edge++;
+        edge_group_of[key] = group;
+        edge_size[group] = 1;
+        edge_left[group] = 1;
+        edge_dirty[group] = 0;
+        edge_fresh[group] = !written.exists(key);
+        edge_free[group] = free;
+        if (edge_open.exists(key) && edge_left.exists(edge_open[key])) edge_fresh[edge_open[key]] = 0;
+        edge_open[key] = group;
+      end
+      entry.edge_group = group;
+    endfunction
+
+    // One member of an edge's group acknowledged; returns 1 when the group failed
+    function bit leave_edge_group(int port, bit [15:0] data, pending_t entry);
+      int group;
+      bit failed;
+      group = entry.edge_group;
+      failed = 0;
+      edge_dirty[group] += data[0];
+      edge_left[group]--;
+      if (data[0] && edge_dirty[group] == 2) begin
+        stat_edge_doubles++;
+        failed = 1;
+        fail($sformatf("port %0d tag %03h: second newly-dirty result of %0d writes to one granule accepted at cycle %0d (line %012h)",
+                       port, data[15:4], edge_size[group], entry.accepted, entry.desc[45:0]));
+      end
+      if (edge_left[group] == 0) begin
+        if (edge_size[group] > 1) stat_edge_groups++;
+        if (edge_free[group] && edge_fresh[group] && edge_dirty[group] == 0) begin
+          failed = 1;
+          fail($sformatf("port %0d tag %03h: none of %0d writes to a clean granule accepted at cycle %0d newly dirty (line %012h)",
+                         port, data[15:4], edge_size[group], entry.accepted, entry.desc[45:0]));
+        end
+        if (edge_open.exists(entry.granule) && edge_open[entry.granule] == group)
+          edge_open.delete(entry.granule);
+        edge_size.delete(group);
+        edge_left.delete(group);
+        edge_dirty.delete(group);
+        edge_fresh.delete(group);
+        edge_free.delete(group);
+      end
+      return failed;
+    endfunction
+
+    // oldest write owed an acknowledge by a bank, or -1
+    function longint oldest_waiting(int bank);
+      longint oldest;
+      oldest = -1;
+      foreach (pending[key])
+        if (pending[key].write && pending[key].bank == bank
+            && (oldest < 0 || pending[key].accepted < oldest))
+          oldest = pending[key].accepted;
+      return oldest;
     endfunction
 
     // configuration packet other than a close; returns the status
@@ -649,6 +747,7 @@ package dte_ref;
       pending_t entry;
       int key;
       bit [3:0] status;
+      bit edge_failed;
       now = cycle;
       info.matched = 0;
       info.write = 0;
@@ -685,6 +784,8 @@ package dte_ref;
                        port, data[15:4], status, entry.status, entry.desc[45:0], entry.accepted));
       end
 
+      edge_failed = entry.edge_group >= 0 ? leave_edge_group(port, data, entry) : 0;
+
       if (entry.group >= 0) begin
         int group;
         group = entry.group;
@@ -693,7 +794,7 @@ package dte_ref;
                          port, data[15:4]));
         group_dirty[group] += status[0];
         group_left[group]--;
-        if (status[0] && group_dirty[group] == 2)
+        if (status[0] && group_dirty[group] == 2 && !edge_failed)
           fail($sformatf("port %0d tag %03h: second newly-dirty write of %0d to one granule (line %012h)",
                          port, data[15:4], group_size[group], entry.desc[45:0]));
         if (group_left[group] == 0) begin

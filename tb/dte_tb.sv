@@ -144,11 +144,20 @@ module dte_tb;
 
   // stimulus and consumer settings
   bit [63:0] send_queue [PORTS][$];
+  int send_bundle [PORTS][$];
   int ack_stall [PORTS];
   int log_stall = 0;
   int evt_stall = 0;
   int gap [PORTS];
   bit [11:0] next_tag [PORTS];
+
+  // Descriptors of one bundle are presented only at an edge at which every port of the bundle is
+  // ready, so that all of them are accepted at that edge.
+  int bundle_size [int];
+  int next_bundle = 1;
+
+  // lets configuration writes go while writes are in flight
+  bit config_with_writes = 0;
 
   // generators that refill empty send queues
   typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_LIST, GEN_BUSY} generator_e;
@@ -199,17 +208,31 @@ module dte_tb;
   bit measure_latency = 0;
   int latency_worst = 0;
   int latency_samples = 0;
+
+  // worst latency of each port and bank, without and with a sweep running
+  int latency_pass = 0;
+  int latency_at [2][PORTS][BANKS];
+
+  // latencies of the members of one same-cycle group, which are contended
+  bit measure_group = 0;
+  int group_latency [$];
   longint window_start = -1;
   longint window_end = -1;
   longint window_writes = 0;
   longint accepted_writes = 0;
   longint accepted_total [PORTS];
+  longint last_bank_ack [BANKS];
   int errors = 0;
   bit trace = 0;
 
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic string port_name(int port);
+    if (port < MESH0) return $sformatf("dma%0d", port);
+    return $sformatf("mesh%0d", port - MESH0);
   endfunction
 
   // descriptors
@@ -306,15 +329,35 @@ module dte_tb;
     return write_desc(port, address);
   endfunction
 
+  function automatic void push(int port, bit [63:0] desc, int bundle = 0);
+    send_queue[port].push_back(desc);
+    send_bundle[port].push_back(bundle);
+  endfunction
+
+  function automatic bit [63:0] pop(int port);
+    void'(send_bundle[port].pop_front());
+    return send_queue[port].pop_front();
+  endfunction
+
   function automatic void refill(int port);
     if (send_queue[port].size() != 0) return;
     case (generator)
-      GEN_WORKLOAD: send_queue[port].push_back(next_workload(port));
-      GEN_RANDOM: send_queue[port].push_back(next_random(port));
-      GEN_LIST: if (fill_list.size() != 0)
-        send_queue[port].push_back(write_desc(port, fill_list.pop_front()));
-      GEN_BUSY: send_queue[port].push_back(write_desc(port, busy_line[port]));
+      GEN_WORKLOAD: push(port, next_workload(port));
+      GEN_RANDOM: push(port, next_random(port));
+      GEN_LIST: if (fill_list.size() != 0) push(port, write_desc(port, fill_list.pop_front()));
+      GEN_BUSY: push(port, write_desc(port, busy_line[port]));
       default: ;
+    endcase
+  endfunction
+
+  // whether a port may present its head now, before holds that other ports set at this edge
+  function automatic bit may_present(int port, bit [63:0] desc);
+    case (model.classify(port, desc))
+      DESC_COUNTED: return model.quiet_in_flight == 0 && !model.writes_held() && model.write_allowed(desc);
+      DESC_IDLE_WRITE: return model.quiet_in_flight == 0 && !model.writes_held();
+      DESC_QUIET: return (model.writes_in_flight == 0 || config_with_writes) && !model.quiet_held();
+      DESC_CLOSE: return model.close_outcome(cycle) >= 0;
+      default: return 1;
     endcase
   endfunction
 
@@ -324,6 +367,10 @@ module dte_tb;
     bit first_reset_edge;
     bit hold_writes;
     int order [PORTS];
+    bit bundle_go [int];
+    int bundle_heads [int];
+    bit mesh0_taken;
+    bit [63:0] mesh0_desc;
 
     cycle++;
     model.now = cycle;
@@ -372,11 +419,15 @@ module dte_tb;
         ack_info_t info;
         if (trace) $display("%0d ack port %0d %04h", cycle, port, ack_data[port]);
         info = model.take_ack(port, ack_data[port], cycle);
-        if (info.matched && info.write && measure_latency) begin
+        if (info.matched && info.bank >= 0) last_bank_ack[info.bank] = cycle;
+        if (info.matched && info.write && measure_group) group_latency.push_back(int'(cycle - info.accepted));
+        else if (info.matched && info.write && measure_latency) begin
           int latency;
           latency = int'(cycle - info.accepted);
           latency_samples++;
           if (latency > latency_worst) latency_worst = latency;
+          if (info.bank >= 0 && latency > latency_at[latency_pass][port][info.bank])
+            latency_at[latency_pass][port][info.bank] = latency;
           if (latency > LATENCY_LIMIT)
             fail($sformatf("port %0d bank %0d acknowledged %0d cycles after acceptance", port,
                            info.bank, latency));
@@ -408,8 +459,29 @@ module dte_tb;
     evt_held = evt_valid && !evt_ready;
     evt_last = evt_record;
 
-    // Requests. mesh0 goes first because its configuration packets decide what the others may send.
+    // Bundles go when every member is at the head of its queue, ready, and free to go.
+    for (int port = 0; port < PORTS; port++) begin
+      refill(port);
+      if (send_queue[port].size() != 0 && send_bundle[port][0] != 0) begin
+        int bundle;
+        bundle = send_bundle[port][0];
+        if (!bundle_heads.exists(bundle)) begin
+          bundle_heads[bundle] = 0;
+          bundle_go[bundle] = 1;
+        end
+        bundle_heads[bundle]++;
+        if (!req_ready[port] || !may_present(port, send_queue[port][0])) bundle_go[bundle] = 0;
+      end
+    end
+    foreach (bundle_heads[bundle])
+      if (bundle_heads[bundle] != bundle_size[bundle]) bundle_go[bundle] = 0;
+
+    // Requests. mesh0 goes first because its configuration packets decide what the others may send,
+    // and the model takes such a packet last, because writes accepted at the same edge as a
+    // configuration write are decoded under the old configuration.
     hold_writes = model.quiet_in_flight != 0 || model.writes_held();
+    mesh0_taken = 0;
+    mesh0_desc = '0;
     order[0] = MESH0;
     for (int n = 1; n < PORTS; n++) order[n] = n <= MESH0 ? n - 1 : n;
     for (int n = 0; n < PORTS; n++) begin
@@ -417,7 +489,6 @@ module dte_tb;
       bit present;
       bit [63:0] desc;
       port = order[n];
-      refill(port);
       present = 0;
       desc = '0;
       if (send_queue[port].size() != 0) begin
@@ -427,13 +498,14 @@ module dte_tb;
           DESC_COUNTED: present = !hold_writes && model.write_allowed(desc);
           DESC_IDLE_WRITE: present = !hold_writes;
           DESC_QUIET: begin
-            present = model.writes_in_flight == 0 && !model.quiet_held();
+            present = (model.writes_in_flight == 0 || config_with_writes) && !model.quiet_held();
             hold_writes = 1;
           end
           DESC_CLOSE: present = model.close_outcome(cycle) >= 0;
           default: ;
         endcase
-        if (present && gap[port] != 0 && chance(gap[port])) present = 0;
+        if (send_bundle[port][0] != 0) present = bundle_go[send_bundle[port][0]];
+        else if (present && gap[port] != 0 && chance(gap[port])) present = 0;
       end
       req_valid[port] = present;
       req_desc[port] = present ? desc : {random_state[63:0]};
@@ -443,11 +515,18 @@ module dte_tb;
           reset_request = 1;
           first_reset_edge = 1;
         end
-        void'(send_queue[port].pop_front());
-        if (first_reset_edge) lose(port, desc);
-        else accept(port, desc);
+        void'(pop(port));
+        if (first_reset_edge) begin
+          lose(port, desc);
+        end else if (port == MESH0 && desc[59:58] != DESC_WRITE) begin
+          mesh0_taken = 1;
+          mesh0_desc = desc;
+        end else begin
+          accept(port, desc);
+        end
       end
     end
+    if (mesh0_taken) accept(MESH0, mesh0_desc);
 
     reset_driven = reset_request;
     core_rst_n = !reset_request;
@@ -479,7 +558,7 @@ module dte_tb;
       refill(port);
       req_valid[port] = send_queue[port].size() != 0;
       req_desc[port] = send_queue[port].size() != 0 ? send_queue[port][0] : '0;
-      if (req_valid[port] && req_ready[port]) lose(port, send_queue[port].pop_front());
+      if (req_valid[port] && req_ready[port]) lose(port, pop(port));
       ack_ready[port] = 1;
     end
     log_ready = 1;
@@ -575,7 +654,22 @@ module dte_tb;
   endtask
 
   task automatic send(int port, bit [63:0] desc);
-    send_queue[port].push_back(desc);
+    push(port, desc);
+  endtask
+
+  // descriptors that the ports must take at one edge
+  task automatic send_together(int ports [$], bit [63:0] descs [$]);
+    int bundle;
+    bundle = next_bundle++;
+    bundle_size[bundle] = ports.size();
+    foreach (ports[n]) push(ports[n], descs[n], bundle);
+  endtask
+
+  // one write of the same line from each port, all taken at one edge
+  task automatic send_group(int ports [$], bit [45:0] address);
+    bit [63:0] descs [$];
+    foreach (ports[n]) descs.push_back(write_desc(ports[n], address));
+    send_together(ports, descs);
   endtask
 
   task automatic write_register(bit [7:0] number, bit [31:0] data);
@@ -631,8 +725,9 @@ module dte_tb;
   function automatic void end_run(string reason);
     if (reason != "") fail(reason);
     else model.final_check();
-    $display("writes %0d, newly dirty %0d, contended granules %0d, records %0d, downgrades %0d, reads %0d, closes %0d, refused %0d, cycles %0d",
-             model.stat_writes, model.stat_dirty, model.stat_contended, model.stat_records,
+    $display("writes %0d, newly dirty %0d, contended granules %0d, same-edge groups %0d (%0d with two newly dirty), records %0d, downgrades %0d, reads %0d, closes %0d, refused %0d, cycles %0d",
+             model.stat_writes, model.stat_dirty, model.stat_contended, model.stat_edge_groups,
+             model.stat_edge_doubles, model.stat_records,
              model.stat_downgrades, model.stat_reads, model.stat_closes, model.stat_refused, cycle);
     if (errors + model.errors != 0) $display("BENCH FAIL (%0d errors)", errors + model.errors);
     else $display("BENCH PASS");
@@ -700,10 +795,41 @@ module dte_tb;
     $display("FIGURE ack_latency_quiet_cycles %0d", latency_worst);
     measure_latency = 0;
 
+    // Same-cycle groups of two to eight ports in the idle block, each on a clean granule and then on
+    // the same granule, now dirty. The members pass the bank one a cycle, and on a clean granule the
+    // newly-dirty member's write-back holds the third and later members one more cycle.
+    for (int size = 2; size <= PORTS; size++)
+      for (int dirty = 0; dirty < 2; dirty++) begin
+        int members [$];
+        int bound;
+        string seen;
+        string allowed;
+        for (int n = 0; n < size; n++) members.push_back((n + size) % PORTS);
+        group_latency.delete();
+        measure_group = 1;
+        send_group(members, line_at(BANKS - 1 - size % BANKS, 150, 0, 7, 0));
+        wait_acks();
+        measure_group = 0;
+        group_latency.sort();
+        seen = "";
+        allowed = "";
+        foreach (group_latency[n]) begin
+          bound = LATENCY_LIMIT + n + (!dirty && n >= 2);
+          seen = {seen, $sformatf(" %0d", group_latency[n])};
+          allowed = {allowed, $sformatf(" %0d", bound)};
+          if (group_latency[n] > bound)
+            fail($sformatf("group of %0d on a %s granule: acknowledge %0d of the group after %0d cycles, over %0d",
+                           size, dirty ? "dirty" : "clean", n + 1, group_latency[n], bound));
+        end
+        $display("group of %0d on a %s granule:%s (at most%s)", size, dirty ? "dirty" : "clean", seen, allowed);
+        cycles(4);
+      end
+
     // the sweep reads and writes every bank while single writes go in
     fill_lines(0, 128);
     close_epoch();
     measure_latency = 1;
+    latency_pass = 1;
     for (int round = 0; round < BANKS; round++) begin
       for (int port = 0; port < PORTS; port++)
         send(port, write_desc(port, line_at((port + round) % BANKS, 200 + round, 0,
@@ -713,8 +839,35 @@ module dte_tb;
     end
     measure_latency = 0;
     if (!model.close_pending()) fail("the sweep ended before the writes that were to meet it");
-    if (latency_samples != 2 * PORTS * BANKS)
+
+    // One bank at a time holds 128 lines when the epoch closes, so its sweep has the log port to
+    // itself and keeps the SRAM busy with harvest steps. Every port writes to it twice, four cycles
+    // apart, and most of these writes find a step in the SRAM.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_closed();
+      for (int set = 0; set < 128; set++) fill_list.push_back(line_at(bank, set, 1, random_below(64), 0));
+      generator = GEN_LIST;
+      while (fill_list.size() != 0) tick();
+      generator = GEN_NONE;
+      wait_acks();
+      close_epoch();
+      measure_latency = 1;
+      for (int n = 0; n < 4 * PORTS; n++) begin
+        single_write(n % PORTS, line_at(bank, 208 + n, 0, random_below(64), 0));
+        cycles(n / PORTS);
+      end
+      measure_latency = 0;
+      if (!model.close_pending()) fail($sformatf("bank %0d: the sweep ended before the writes that were to meet it", bank));
+    end
+    if (latency_samples != 2 * PORTS * BANKS + 4 * PORTS * BANKS)
       fail($sformatf("%0d latency samples", latency_samples));
+    for (int port = 0; port < PORTS; port++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        $display("LATENCY port %s bank %0d quiet %0d sweep %0d", port_name(port), bank,
+                 latency_at[0][port][bank], latency_at[1][port][bank]);
+        if (latency_at[0][port][bank] < 0 || latency_at[1][port][bank] < 0)
+          fail($sformatf("port %0d bank %0d: no latency measured", port, bank));
+      end
     $display("FIGURE ack_latency_cycles %0d", latency_worst);
     wrap_up();
   endtask
@@ -778,6 +931,7 @@ module dte_tb;
       fail("no descriptor was on its way at the first reset edge");
     for (int port = 0; port < PORTS; port++) begin
       send_queue[port].delete();
+      send_bundle[port].delete();
       ack_stall[port] = 0;
     end
     log_stall = 0;
@@ -817,10 +971,167 @@ module dte_tb;
     wrap_up();
   endtask
 
+  // Stops one bank. With log_ready low, writes from the feeding ports that each evict a line of the
+  // bank's sets 0 to 95 fill the log queue and then the bank's record buffer, and the bank takes no
+  // lookup until the log port runs again. The sets must hold lines of another tag.
+  task automatic stall_bank(int bank, int tag, int feeders [$]);
+    int waited;
+    log_stall = 100;
+    for (int set = 0; set < 96; set++)
+      send(feeders[set % feeders.size()],
+           write_desc(feeders[set % feeders.size()], line_at(bank, set, tag, set % 64, 0)));
+    waited = 0;
+    while (!(model.oldest_waiting(bank) >= 0 && cycle - last_bank_ack[bank] >= 40) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (waited == 400) fail($sformatf("bank %0d did not stall with the log port stalled", bank));
+  endtask
+
+  task automatic fill_bank(int bank, int tag);
+    for (int set = 0; set < 96; set++) fill_list.push_back(line_at(bank, set, tag, set % 64, 0));
+    generator = GEN_LIST;
+    while (fill_list.size() != 0) tick();
+    generator = GEN_NONE;
+    wait_acks();
+  endtask
+
+  function automatic bit [63:0] refused_write(int port, bit [45:0] address);
+    bit [63:0] desc;
+    desc = write_desc(port, address);
+    desc[63:60] = 4'b0100;
+    return desc;
+  endfunction
+
+  // Members refused for bits [63:60] leave the group, and a group taken at the edge of an arming
+  // packet is decoded under the arming of that edge.
+  task automatic collide_refused_and_disarmed();
+    bit [45:0] address;
+    $display("case refused member and arming edge from cycle %0d", cycle);
+    address = line_at(4, 160, 0, 9, 0);
+    send_together({0, 4, 6}, {write_desc(0, address), refused_write(4, address), write_desc(6, address)});
+    wait_acks();
+    address = line_at(4, 160, 0, 10, 0);
+    send_together({1, 2, 7}, {refused_write(1, address), write_desc(2, address), refused_write(7, address)});
+    wait_acks();
+
+    // Disarmed at that edge: nothing is set, so a later write is newly dirty.
+    write_register(REG_CTRL, 0);
+    address = line_at(8, 161, 0, 30, 0);
+    send_together({MESH0, 1, 3, 5}, {config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 1), write_desc(1, address),
+                                     write_desc(3, address), write_desc(5, address)});
+    wait_acks();
+    single_write(2, address);
+
+    // Armed at that edge, though the same edge disarms: one of the group is newly dirty.
+    address = line_at(8, 161, 0, 31, 0);
+    send_together({MESH0, 0, 6, 7}, {config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 0), write_desc(0, address),
+                                     write_desc(6, address), write_desc(7, address)});
+    wait_acks();
+    write_register(REG_CTRL, 1);
+    single_write(3, address);
+  endtask
+
+  // A member waits in send entry 0 for the slot of a stalled bank while six later writes of its port
+  // to other banks pass it through entry 1, more than a 4-entry sequence number can tell apart.
+  task automatic collide_passed_member();
+    bit [45:0] address;
+    bit [63:0] member;
+    bit [63:0] passing [$];
+    int acknowledged;
+    $display("case member passed in its send buffer from cycle %0d", cycle);
+    fill_bank(5, 10);
+    stall_bank(5, 11, {0, 2, 3, 7});
+    send(1, write_desc(1, line_at(5, 140, 0, 3, 0)));
+    cycles(10);
+    address = line_at(5, 141, 0, 17, 0);
+    member = write_desc(1, address);
+    send_together({1, 6}, {member, write_desc(6, address)});
+    for (int n = 0; n < 6; n++) begin
+      passing.push_back(write_desc(1, line_at(6 + n, 142, 0, n, 0)));
+      send(1, passing[n]);
+    end
+    cycles(60);
+    acknowledged = 0;
+    foreach (passing[n]) if (!model.tag_busy(1, passing[n][57:46])) acknowledged++;
+    $display("held member: %0d of 6 later writes of its port acknowledged while it waits", acknowledged);
+    if (!model.tag_busy(1, member[57:46])) fail("held member acknowledged while its bank was stalled");
+    log_stall = 0;
+    wait_acks();
+  endtask
+
+  // A member waits in its input FIFO behind writes for a stalled bank while mesh0 disarms, changes the
+  // granularity and arms again. Its decode must still see the arming and granularity of its own edge.
+  task automatic collide_config_under_group();
+    bit [45:0] address;
+    $display("case configuration under a waiting member from cycle %0d", cycle);
+    fill_bank(7, 10);
+    stall_bank(7, 11, {0, 1, 3, 6});
+    for (int n = 0; n < 3; n++) send(2, write_desc(2, line_at(7, 140 + n, 0, n, 0)));
+    cycles(10);
+    address = line_at(7, 143, 0, 21, 0);
+    send_group({2, 5}, address);
+    cycles(10);
+    config_with_writes = 1;
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 0));
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_GRANULARITY, 2));
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 1));
+    cycles(100);
+    log_stall = 0;
+    wait_acks();
+    config_with_writes = 0;
+    write_register(REG_CTRL, 0);
+    write_register(REG_GRANULARITY, 0);
+    write_register(REG_CTRL, 1);
+  endtask
+
+  // Groups of the same three ports back to back while a stalled bank has no FIFO credit, then while
+  // the log port stalls now and then: two granules of one line, each written by two groups, and the
+  // first group evicts the set's old line.
+  task automatic collide_credit_pause();
+    bit [45:0] first;
+    bit [45:0] second;
+    $display("case back-to-back groups in a credit pause from cycle %0d", cycle);
+    fill_bank(9, 10);
+    single_write(0, line_at(9, 150, 0, 1, 0));
+    stall_bank(9, 11, {0, 2, 3, 7});
+    first = line_at(9, 150, 1, 5, 0);
+    second = line_at(9, 150, 1, 40, 0);
+    send_group({1, 5, 6}, first);
+    send_group({1, 5, 6}, second);
+    send_group({1, 5, 6}, second);
+    send_group({1, 5, 6}, first);
+    cycles(50);
+    log_stall = 60;
+    cycles(300);
+    log_stall = 0;
+    wait_acks();
+  endtask
+
+  // Groups on one granule at every edge around a close. Those taken before the ports stop fall in the
+  // old epoch, the first of them newly dirty, and the first group after the ports resume is newly
+  // dirty again in the new epoch.
+  task automatic collide_close_edge();
+    bit [45:0] address;
+    bit [45:0] second;
+    $display("case groups at the edge of a close from cycle %0d", cycle);
+    wait_settled();
+    address = line_at(3, 170, 0, 12, 0);
+    second = line_at(10, 171, 0, 50, 0);
+    send(MESH0, config_desc(MESH0, DESC_CFG_WRITE, REG_EPOCH_CLOSE, 0));
+    for (int n = 0; n < 24; n++) begin
+      send_group({1, 2, 7}, address);
+      send_group({0, 5}, second);
+    end
+    wait_acks();
+    wait_closed();
+    cycles(SWEEP_FLOOR_CYCLES);
+  endtask
+
   // writes that meet on one granule, one line, and one harvest
   task automatic run_collide();
     bit [45:0] address;
-    int splits;
+    int doubles;
     start();
     write_register(REG_CTRL, 1);
     set_window(0, near_page(0), near_page(40'h1fff));
@@ -875,43 +1186,64 @@ module dte_tb;
     send(3, write_desc(3, address));
     wait_acks();
 
-    // The pair split by an eviction. A DMA port holds writes for a busy bank when it and a mesh port
-    // write granule g in one cycle, and the mesh port then writes another line of g's set. Whatever
-    // the order at the bank, g leaves in an eviction record, and when the held write comes last the
-    // pair gives two newly-dirty results.
+    // Groups split by an eviction. One member port holds writes for a busy bank when the group writes
+    // granule g at one edge, and another member then writes another line of g's set. The bank serves
+    // the group back to back, so exactly one member is newly dirty whatever else reaches the bank, and
+    // g leaves in an eviction record. Every other trial stalls the log port meanwhile.
     write_register(REG_WINDOW_ENABLE, 0);
-    splits = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    doubles = 0;
+    for (int trial = 0; trial < 12; trial++) begin
       int busy;
       int target;
-      int dma;
-      int mesh;
+      int holder;
+      int spoiler;
+      int members [$];
+      int newly;
       bit [45:0] other;
       busy = (2 * trial) % BANKS;
       target = (2 * trial + 1) % BANKS;
-      dma = trial % 4;
-      mesh = 4 + (trial + 1) % 4;
+      holder = trial % 4;
+      spoiler = 4 + (trial + 1) % 4;
+      members = {holder, spoiler};
+      if (trial >= 8) members = {0, 1, 2, 3, 4, 5, 6, 7};
+      else if (trial >= 4) members.push_back(4 + (trial + 2) % 4);
       model.make_free(target, 120 + trial);
       address = line_at(target, 120 + trial, 0, random_below(64), 0);
       other = line_at(target, 120 + trial, 1, random_below(64), 0);
       for (int port = 0; port < PORTS; port++)
-        if (port != mesh)
-          for (int n = 0; n < (port == dma ? 3 + trial % 2 : 6); n++)
+        if (port != spoiler)
+          for (int n = 0; n < (port == holder ? 3 + trial % 2 : 6); n++)
             send(port, write_desc(port, line_at(busy, 90 + trial, 0, n, 0)));
-      while (send_queue[dma].size() != 0) tick();
-      if (trace) $display("%0d split pair %012h, other line %012h", cycle, address, other);
-      send(dma, write_desc(dma, address));
-      send(mesh, write_desc(mesh, address));
-      send(mesh, write_desc(mesh, other));
+      while (send_queue[holder].size() != 0) tick();
+      if (trace) $display("%0d split group %012h, other line %012h", cycle, address, other);
+      send_group(members, address);
+      send(spoiler, write_desc(spoiler, other));
+      if (trial % 2 == 1) begin
+        wait_sent();
+        log_stall = 100;
+        cycles(120);
+        log_stall = 0;
+      end
       wait_acks();
-      if (model.newly_count(address) == 2) splits++;
-      cycles(20);
+      newly = model.newly_count(address);
+      $display("split group %0d: %0d ports, log port %s, %0d newly-dirty results", trial, members.size(),
+               trial % 2 == 1 ? "stalled" : "ready", newly);
+      if (newly != 1) begin
+        fail($sformatf("split group %0d: %0d newly-dirty results for %0d writes of one edge (line %012h)",
+                       trial, newly, members.size(), address));
+        if (newly > 1) doubles++;
+      end
+      for (int waited = 0; waited < 200 && model.evicted_count(address) == 0; waited++) tick();
       if (model.evicted_count(address) == 0)
-        fail($sformatf("granule %012h of a split pair in no eviction record", address));
+        fail($sformatf("granule %012h of a split group in no eviction record", address));
     end
-    $display("pairs split by an eviction: %0d of 8", splits);
-    if (splits == 0) fail("no pair was split by an eviction");
+    $display("split groups with two or more newly-dirty results: %0d of 12", doubles);
     write_register(REG_WINDOW_ENABLE, 4'b0011);
+
+    collide_refused_and_disarmed();
+    collide_passed_member();
+    collide_credit_pause();
+    collide_close_edge();
 
     // pairs just before and just after a close of a full cache, and through its sweep
     fill_lines(0, 48);
@@ -938,6 +1270,7 @@ module dte_tb;
     wait_acks();
     if (!model.close_pending()) fail("the sweep ended before the collisions that were to meet it");
     wait_settled();
+    collide_config_under_group();
     wrap_up();
   endtask
 
@@ -1445,6 +1778,13 @@ module dte_tb;
       next_tag[port] = 0;
       ack_last[port] = '0;
       accepted_total[port] = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      last_bank_ack[bank] = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        latency_at[0][port][bank] = -1;
+        latency_at[1][port][bank] = -1;
+      end
     end
     log_last = '0;
     evt_last = '0;

@@ -614,9 +614,10 @@ copies of the RTL with the change made in every bank, and it passes with no muta
        at every granularity in every bank; the earlier test tried one random bit for each bank
    * - 10
      - the test enable of the clock gate of one acknowledge-crossbar slice, inverted
-     - survives. With ``scan_en`` low the gate then stays open, which costs power and changes
-       nothing at the pins, and with ``scan_en`` high it gates as in function. No run at the pins can
-       see it.
+     - survives in the sign-off count, and is caught by the clock-gate check below. With ``scan_en``
+       low the gate then stays open, which costs idle power and changes nothing at the pins, and with
+       ``scan_en`` high it gates as in function, which changes nothing either, since ``scan_out`` is
+       tied low in the RTL. No run that reads only the pins can see it.
    * - 93, 109
      - ``issue_sweep`` stuck at 1 or inverted where one bank forms ``sweep_held_off``, so its hold-off
        count never advances (control)
@@ -626,6 +627,37 @@ copies of the RTL with the change made in every bank, and it passes with no muta
      - bit 1 of the hold-off count's increment stuck at 1 in one bank (control)
      - caught by ``harvest`` in the same way. The count runs 0, 3, 6, 7, 2, 3 and never reaches 4, so
        the sweep starves instead of reading sooner.
+
+Clock gates
+-----------
+
+"Clock gating throughout" and the idle-power limit need every gate to hold its clock while its enable is
+low and ``scan_en`` is low. That is not visible at the pins, so ``make bench-gates`` builds the bench
+together with ``tests/gate_watch.sv`` and runs every run of the design description. The file binds a
+watcher to every clock-gate cell of the kit, ``ICGx1`` to ``ICGx8DC`` in the R, L, SL and SRAM flavours.
+The RTL instantiates ``ICGx1_ASAP7_75t_R`` in ``dte_clock_gate``, and the netlists hold the same cells
+at other sizes, so the watcher follows each gate into them. A cell name that the design does not use
+binds nothing, and a netlist without these cells has no watcher.
+
+The watcher reads only the cell's ``CLK``, ``ENA`` and ``GCLK`` pins and the bench's ``scan_en``. It keeps
+its own copy of the cell's latch with ``scan_en`` in place of the ``SE`` pin, and counts every gated clock
+edge at which that copy is closed. Gates are judged from the third reset edge on, as outputs are. Each
+run ends with a line such as ``GATES 46 clock gates, 168700 gated edges, 0 with enable and scan_en low``,
+and the target fails on any run that does not pass or whose count is not 0.
+
+The watcher cannot sit in the bench that the sign-off command runs, because that command counts a
+``bind`` as reaching inside the design (``bench/inside``, 40 places). Mutant 10 therefore stays a
+survivor there. With the same watcher bound in the bench, the command's own bench run passed all 15
+items with 46 gates watched.
+
+On the RTL every run shows no such edge. On a copy whose acknowledge crossbar has the inverted test
+enable of mutant 10, the bench itself still passes every run, and the check fails every run from the
+first cycle after reset on. ``idle`` then counts 173,456 of its 186,262 gated edges with enable and
+``scan_en`` low, and ``workload`` 23,227 of 221,395.
+
+On the final netlist of the r09 layout, built with the project's clock-gate model under every size and
+flavour, ``idle`` and ``workload`` pass and watch all 3,666 gates (sizes x1 to x8DC), with no gated edge
+while disabled. That netlist predates the same-cycle groups, so only these two runs were taken on it.
 
 Checking the bench
 ------------------
@@ -637,6 +669,11 @@ does. A copy that flips bit 7 of the 100th log record before the model sees it f
 unexpected record, a close event ahead of a record, a union of bitmaps that misses a written granule,
 a count that differs from the records' set bits, and one granule whose newly-dirty acknowledge has no
 record.
+
+``make bench-gate-fault`` builds the clock-gate check on a copy of the RTL edited by
+``tests/cases/ack_gate_test_enable.sed``, which inverts the test enable of the acknowledge crossbar's
+gates as mutant 10 does, and runs ``idle``. The target fails unless the watcher of an acknowledge crossbar
+gate reports its clock running with enable and ``scan_en`` low.
 
 What is not covered
 -------------------
@@ -652,3 +689,8 @@ What is not covered
 * In a free set the newly-dirty result of each write is not predicted, only its sum over each
   granule, which the records fix. A same-cycle group in a free set must still give at most one, and
   exactly one when nothing else wrote its granule in the epoch.
+* ``scan_en`` stays low in every run. Gates that fail to open in shift are left to the scan shift
+  simulation, and the clock-gate check does not watch gating built from other cells than the kit's
+  clock-gate cells.
+* The clock-gate check runs only through ``make bench-gates``, not in the sign-off command's bench or
+  its mutant count.

@@ -216,6 +216,7 @@ module dte_tb;
   // latencies of the members of one same-cycle group, which are contended
   bit measure_group = 0;
   int group_latency [$];
+
   longint window_start = -1;
   longint window_end = -1;
   longint window_writes = 0;

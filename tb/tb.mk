@@ -34,7 +34,7 @@ define tb_runs
 	  [ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-build bench-fault
+.PHONY: bench bench-build bench-fault bench-gates bench-gate-fault
 
 bench-build: $(TB_DIR)/bench/obj/$(TB_TOP)
 
@@ -63,3 +63,48 @@ bench-fault:
 	  last=$$(grep -v '^- ' $(TB_FAULT_DIR)/workload.log | tail -1); \
 	  echo "broken copy: $$last"; \
 	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac
+
+# Clock gates: the bench with a watcher bound to every clock-gate cell of the kit (tests/gate_watch.sv).
+# Every run must pass and show no gated clock edge with its enable and scan_en low. The watcher stays out
+# of the bench that the sign-off command runs, which may not reach inside the design.
+TB_GATES_DIR = $(TB_DIR)/gates
+
+$(TB_GATES_DIR)/obj/$(TB_TOP): design.json $(TB_RTL) $(TB_BENCH) $(TB_MACROS) tests/gate_watch.sv
+	mkdir -p $(TB_GATES_DIR)
+	$(TB_VERILATOR) -Mdir $(TB_GATES_DIR)/obj -o $(TB_TOP) $(TB_MACROS) $(TB_RTL) $(TB_BENCH) tests/gate_watch.sv \
+	  > $(TB_GATES_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(TB_GATES_DIR)/build.log | head -40; exit 1; }
+
+bench-gates: $(TB_GATES_DIR)/obj/$(TB_TOP)
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(TB_GATES_DIR)/runs
+	@failed=0; \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    timeout 60 $(TB_GATES_DIR)/obj/$(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > "$(TB_GATES_DIR)/$$name.log" 2>&1; \
+	    gates=$$(grep '^GATES ' "$(TB_GATES_DIR)/$$name.log"); \
+	    printf '%-28s %s\n' "$$name" "$${gates:-GATES missing}"; \
+	    grep -q '^BENCH PASS$$' "$(TB_GATES_DIR)/$$name.log" && echo "$$gates" | grep -q ', 0 with enable' \
+	      || failed=$$((failed + 1)); \
+	  done < $(TB_GATES_DIR)/runs; \
+	  echo "bench-gates: $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
+# The check must fail on a copy of the RTL whose acknowledge crossbar gates have their test enable inverted
+# (tests/cases/ack_gate_test_enable.sed): the slice clocks then run with scan_en low, which changes nothing
+# at the pins.
+TB_GATE_FAULT_DIR = $(TB_DIR)/gate_fault
+
+bench-gate-fault:
+	rm -rf $(TB_GATE_FAULT_DIR)/rtl
+	mkdir -p $(TB_GATE_FAULT_DIR)/rtl
+	cp $(TB_RTL) $(TB_GATE_FAULT_DIR)/rtl/
+	sed -i -f tests/cases/ack_gate_test_enable.sed $(TB_GATE_FAULT_DIR)/rtl/dte_ack_xbar.sv
+	grep -q '\.test_enable (~scan_en)' $(TB_GATE_FAULT_DIR)/rtl/dte_ack_xbar.sv
+	$(TB_VERILATOR) -Mdir $(TB_GATE_FAULT_DIR)/obj -o $(TB_TOP) $(TB_MACROS) \
+	  $(addprefix $(TB_GATE_FAULT_DIR)/rtl/,$(notdir $(TB_RTL))) $(TB_BENCH) tests/gate_watch.sv \
+	  > $(TB_GATE_FAULT_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(TB_GATE_FAULT_DIR)/build.log | head -40; exit 1; }
+	timeout 60 $(TB_GATE_FAULT_DIR)/obj/$(TB_TOP) +test=idle +period_ns=$(TB_PERIOD_NS) > $(TB_GATE_FAULT_DIR)/idle.log 2>&1; \
+	  grep -m1 'gated clock ran' $(TB_GATE_FAULT_DIR)/idle.log; \
+	  grep '^GATES ' $(TB_GATE_FAULT_DIR)/idle.log; \
+	  grep -q 'u_ack_xbar.*gated clock ran with its enable and scan_en low' $(TB_GATE_FAULT_DIR)/idle.log
+	! grep -q '^GATES .*, 0 with enable' $(TB_GATE_FAULT_DIR)/idle.log

@@ -23,6 +23,8 @@ ci-function:
 # The whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then the project's
 # own checks on that layout with the parasitics that the command extracted. The checks run even when
 # the command fails, and the target then fails at the end.
+# With BUILD set to another folder than build/, the command reads the layout from there and writes its
+# reports beside it.
 SIGNOFF_DIR = $(BUILD)/signoff/dte
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
@@ -30,9 +32,11 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final handoff
-	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -3 $(BUILD)/signoff.log
-	$(MAKE) -k checks check-clock-tree SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef
+	$(MAKE) -k checks check-clock-tree check-floorplan bench-gates SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef \
+	  CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 -include tools/tools.mk

@@ -5,13 +5,16 @@ design = "design.json"
 # past the time-out of 60 minutes (s02).
 patience = 6
 
+# The build folder may be another one than build/ (-D build=...), so that a sign-off layout can be
+# built clean beside earlier ones.
 [vars]
 layout = "final"
+build = "build"
 
 [files]
-synth = "build/dte/synth/dte.v"
-def = "build/dte/$layout/dte.def"
-gds = "build/dte/$layout/dte.gds"
+synth = "$build/dte/synth/dte.v"
+def = "$build/dte/$layout/dte.def"
+gds = "$build/dte/$layout/dte.gds"
 
 [[mode]]
 name = "func"

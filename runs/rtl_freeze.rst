@@ -23,3 +23,27 @@ from the synthesized area:
      - 57,420
 
 A floorplan from the fixed outline has the same rows as the r05 layout, row for row.
+
+Change after the freeze: same-cycle groups
+------------------------------------------
+
+The requirement that a DMA write and a CPU write to one line accepted in one cycle give exactly one
+newly-dirty result was missed by the frozen RTL. The strict collide run (bench of commit 8aab83b) on
+the frozen RTL as of 23a3ad5 failed with 32 errors:
+
+.. code-block:: text
+
+   split groups with two or more newly-dirty results: 11 of 12
+   ERROR cycle 1047: port 1 tag 036: second newly-dirty result of 2 writes to one granule accepted at cycle 1029 (line 00fbdf75e7cd)
+   ERROR cycle 6610: port 0 tag 149: status 0000, expected 001_ (line 00fbdff55351, accepted cycle 6535)
+   BENCH FAIL (32 errors)
+
+Three of four pairs, and every group of three and of eight, gave two newly-dirty results when a
+write of another line of the same set reached the bank between its members, with the log port ready or
+stalled. A disarm written while a member still waited in its input FIFO had that member and the
+writes behind it decoded disarmed.
+
+The RTL was changed at 572a618 (same-cycle groups granted together, and the drain before a control or
+granularity write), with a comment corrected at c05b0e7. The same bench passes every run on it, with
+219 same-edge groups in the collide run and none with two newly-dirty results. The outline stays as
+frozen, and the trial layout r10 of the new RTL fits it (run record r10).

@@ -488,7 +488,7 @@ package dte_ref;
       entry.set_key = set_key;
       entry.bank = bank_of(region);
       entry.granule = granule_key(epoch, gran, region, b);
-      join_edge_group(entry, port, is_free(set_key));
+      join_edge_group(entry, is_free(set_key));
       written[entry.granule] = 1;
       if (acks_left.exists(int'(epoch))) acks_left[int'(epoch)]++;
       else acks_left[int'(epoch)] = 1;
@@ -566,7 +566,7 @@ package dte_ref;
     endfunction
 
     // The group of this edge on the write's granule, opened by its first member
-    function void join_edge_group(ref pending_t entry, input int port, input bit free);
+    function void join_edge_group(ref pending_t entry, input bit free);
       string key;
       int group;
       if (now != edge_cycle) begin

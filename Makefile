@@ -45,3 +45,4 @@ signoff:
 -include tools/checks.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include scripts/reports.mk

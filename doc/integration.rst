@@ -3,8 +3,12 @@ Angrboda-DTE integration notes
 
 The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP7 with its supply on an
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
-quadrant. These notes collect what the chip needs from the block and what it must give it. The figures
-are those of the signed-off layout (run r09 and sign-off run s03 in ``runs/``).
+quadrant. These notes collect what the chip needs from the block and what it must give it.
+
+The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
+the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by
+default ``build/signoff/dte``). Each file names its generator, the run and the commit it came from, and
+the text here quotes none of their figures, so a new layout only needs the reports made again.
 
 Views
 -----
@@ -33,104 +37,186 @@ Views
      - ``dte_func.sdc``, ``dte_shift.sdc``, ``dte_environment.sdc``
      - the block's own constraints, which the timing views were written from
 
+Each view is read back by the tool that consumes it. The abstract and the Liberty model of each corner
+are read into OpenROAD with the block as a macro in a wrapper, and every port must have a pin shape and
+its timing arcs. The netlist is timed with its own SPEF at SS and FF beside the sign-off run.
+
+.. include:: ../reports/views.rst
+
 Pins
 ----
 
-Pins lie on the edges that face their neighbours, in groups that keep a port's request and acknowledge
-together. Port 0 of each side is the northernmost.
+Pins lie on the edges that face their neighbours: the DMA ports on the west edge, the mesh ports on the
+east edge, the log and event ports on the south edge, and clock, reset and scan on the north edge. Each
+port keeps its request and acknowledge signals together. In the table the order runs from north to south
+on the west and east edges and from west to east on the north and south edges. ``reports/pins.csv``
+lists every pin in that order with its port, bit, layer and position, and the pin report fails when the
+abstract of the hand-off does not hold the same pins at the same positions on the same layers.
 
-.. list-table::
-   :header-rows: 1
+.. include:: ../reports/pins.rst
 
-   * - Interface
-     - Edge and layer
-     - Position on the final layout (um)
-   * - ``dma0`` to ``dma3``, 84 pins each
-     - west, M4
-     - y 139.8 to 147.8, 126.3 to 134.2, 113.9 to 121.8 and 96.0 to 104.0
-   * - ``mesh0`` to ``mesh3``, 84 pins each
-     - east, M4
-     - the same heights as the DMA ports (``mesh1`` 126.0 to 133.9)
-   * - ``log_valid``, ``log_ready``, ``log_record``
-     - south, M5
-     - x 109.5 to 121.8
-   * - ``evt_valid``, ``evt_ready``, ``evt_record``
-     - south, M5
-     - x 124.9 to 129.4
-   * - ``scan_in``, then ``scan_en``, ``core_rst_n``, ``core_clk``, then ``scan_out``
-     - north, M5
-     - x 102.6 to 109.5, 110.2 to 110.4 and 134.4 to 141.2
-
-Within a port the order is ``req_valid``, ``req_ready``, ``req_desc[63:0]``, ``ack_valid``,
-``ack_ready`` and ``ack_data[15:0]``, and the placer keeps that order along the edge.
+Bit 3 of every ``ack_data`` is the reserved status bit, which is always 0 (see the interface
+specification, Acknowledge). A tie cell drives it, so the Liberty models give it no arc.
 
 Bank placement
 --------------
 
-The twelve bank SRAMs stand in four groups of three, one in each corner of the core, and the log and
-event queues stand in the south spine in front of their pins. Each group has a mirrored pair whose pin
-edges face a shared channel, and a third bank nearer the centre. No bank is rotated, because their pins
-are on M4. The block uses M1 to M7 for its signals and M8 and M9 for its supply mesh, so chip signals
-should not be routed over it. The corner banks are
-about 170 um from the die centre, which the nine-cycle acknowledge budget already contains, so the
-position of the block on the die does not change its latency.
+The placement follows the data flow. Descriptors enter at the ingress units, the DMA ports at the west
+end and the mesh ports at the east end of a horizontal band across the middle of the die. Both sides
+meet in the request crossbar at the centre, which sends each lookup to one of the twelve banks, and the
+acknowledge crossbar next to it brings the results back to the ports. Every bank therefore talks to the
+centre and to nothing else on the request path, so the banks stand as close to the centre as the band
+allows: four groups of three, one group in each corner, flush with the north or south core edge. The
+corner bank is the farthest, and its links still have to be one register-to-register hop, since the
+acknowledge latency of 9 cycles has no cycle for a wire stage.
 
-Timing
-------
+In each group a mirrored pair faces its pin edges into a shared channel, where the logic of both banks
+and their hold buffers are placed, and the third bank stands nearer the centre with its pins towards the
+spine. No bank is rotated, because their pins are on M4. Records leave every bank for the flush unit,
+whose log queue and the event queue stand in the south spine in front of the log and event pins. The
+clock enters on the north edge and its root is at the centre of the die. Soft placement blockages keep
+the placer out of the mouths of the bank channels.
+
+The tables below give the distance from each port group to each bank along the routing directions, the
+request and acknowledge links of the farthest and the nearest bank with their routed length and worst
+setup slack, the channels, the blockages, and the clock tap of every SRAM.
+
+.. include:: ../reports/floorplan.rst
+
+``reports/bank_distances.csv`` holds the distance from each port to each bank. The picture shows the
+cells coloured by unit, the banks by number and the blockages outlined, without the supply mesh and the
+wires.
+
+.. figure:: ../reports/floorplan.png
+   :width: 100%
+
+   Units of the final layout.
+
+Clock
+-----
 
 Every port is registered on both sides of the boundary inside the block. The block was closed with the
 outside delays of the specification (DMA 450 ps, mesh 320 ps, log 500 ps, events and the north pins
-400 ps), each port driven as from a BUFx4 and loaded with 4 fF. Port budgets count from the mean clock
-arrival at the block's registers, which is 469 ps after ``core_clk`` at SS, 339 ps at TT and 264 ps at
-FF, and the port registers lie within 20.4 ps of that mean. The chip's clock tree should deliver
-``core_clk`` to the pin with those insertion delays in mind.
+400 ps), each port driven as from a BUFx4 and loaded with 4 fF. Those budgets count from the mean clock
+arrival at the block's registers, not from ``core_clk`` at the pin. The chip's clock tree must
+therefore deliver ``core_clk`` to the pin early by the block's insertion delay below, so that the
+block's registers and the neighbour's registers see the same edge. An edge that arrives late by some
+amount takes that amount from the outputs' budget and gives it to the inputs.
 
-.. list-table::
-   :header-rows: 1
+.. include:: ../reports/integration.rst
+   :start-after: .. section clock
+   :end-before: .. end of clock
 
-   * - Check (s03)
-     - Result
-   * - worst setup slack, SS, 909 ps
-     - +31.2 ps
-   * - worst hold slack, SS, TT and FF
-     - +8.7 ps (FF)
-   * - clock slew at register pins, TT
-     - 38.5 ps
-   * - acknowledge latency, uncontended
-     - 9 cycles with a harvest sweep running, 8 without
+The worst paths of every class, in both modes at SS and FF, and the insertion delay by kind of sink are
+in ``reports/timing.rst``, with the paths themselves in ``reports/timing_paths.txt``.
 
-The reset ``core_rst_n`` is synchronous and passes through two register stages, at the north edge and
-at each unit, so the block enters and leaves reset two edges after the pin. A descriptor whose transfer
-completes at one of the first three edges at which the pin is sampled low is lost and never acknowledged
-(see the interface specification, Reset and initialization). Scan shift runs at 100 MHz with ``scan_en`` high, through 72 chains of at most
-336 flops from ``scan_in`` to ``scan_out``.
-
-Power
+Reset
 -----
 
+The reset ``core_rst_n`` is synchronous and must be held low for at least four cycles. It passes through
+two register stages, at the north edge and next to each unit, so the block enters and leaves reset two
+edges after the pin. Counting the edges at which the pin is sampled low as R1, R2 and so on:
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure (TT)
-     - Value
-   * - full load, sustained workload, with the SRAMs
-     - 106.5 mW
-   * - standard cells at full load
-     - 44.9 mW
-   * - standard cells at idle, tracking armed
-     - 5.95 mW (13.3% of full load)
-   * - static IR drop inside the block, VDD and VSS
-     - 1.44% and 1.38% of 0.7 V
+   * - Transfer completing at
+     - Outcome
+   * - R1, R2 or R3, descriptor accepted by the block
+     - lost and never acknowledged
+   * - R1, R2 or R3, acknowledge, log record or event taken by the chip
+     - delivered; the same output may stay valid up to R3
+   * - after R3, while reset lasts
+     - none takes place, since every ``req_ready``, ``ack_valid``, ``log_valid`` and ``evt_valid`` is low
+   * - after the pin rises
+     - ``req_ready`` stays low while the banks clear their lines, about 260 cycles
 
-The drop was taken with feed points on the M9 straps under micro-bumps 50 um apart for each rail, the
-VDD and VSS lattices offset by half a pitch, with a 16 um pad on each. A package with a coarser bump
-pitch gives a larger drop in the block. The limit of 3% is shared between the block and the chip's own
-grid, so the chip has about 1.5% left for itself. Power and drop through the SRAMs rest on their
-typical-only views and on 1.8 mW per bank SRAM and 0.6 mW per queue SRAM, so they are estimates.
+A descriptor held valid from the first cycle after reset is accepted once initialization ends. The
+interface specification (Reset and initialization) gives the whole behaviour.
+
+Scan
+----
+
+Scan shift runs at 100 MHz through ``core_clk`` with ``scan_en`` high. Each chain runs from one bit of
+``scan_in`` to the same bit of ``scan_out``, and no chain holds more than 400 flops. ``scan_en`` must be
+low in functional operation, where the block's constraints hold it at 0.
+
+.. include:: ../reports/integration.rst
+   :start-after: .. section scan
+   :end-before: .. end of scan
+
+Power and IR drop
+-----------------
+
+The power at TT, full load and idle, split by kind of cell and by unit, and the IR drop map are in
+``reports/power.rst``. The static IR drop of the sign-off run was taken with the supply fed at points on
+the M9 straps under micro-bumps 50 um apart for each rail, the VDD and VSS lattices offset by half a pitch
+and each bump with a 16 um pad. A package with a coarser bump pitch gives a larger drop in the block.
+The limit of 3% is shared between the block and the chip's own grid and package, whose drops add.
+
+.. include:: ../reports/integration.rst
+   :start-after: .. section ir
+   :end-before: .. end of ir
+
+SRAM views
+----------
+
+The SRAM macros have typical views only. Their timing is derated by 10% instead of the cells' 5%, and
+their power and the drop under them rest on the kit's Liberty and on the requirement's 1.8 mW for each
+bank SRAM and 0.6 mW for each queue SRAM. Every figure that involves a macro is therefore an estimate:
+the SRAM read paths, the hold checks at the SRAM inputs, the clock arrival at the SRAM pins, the macro
+power and the IR drop.
+
+DRC windows
+-----------
+
+The sign-off DRC checks sampled windows of the die rather than the whole layout. The table lists the
+runs and how many windows each checked. Draws with different seeds may overlap, and the rest of the die
+was not checked by the deck.
+
+.. include:: ../reports/integration.rst
+   :start-after: .. section drc
+   :end-before: .. end of drc
+
+Reports
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``reports/``
+     - Contents
+     - Generator
+   * - ``pins.rst``, ``pins.csv``
+     - pin order and its check against the abstract
+     - ``scripts/report_pins.py``
+   * - ``floorplan.rst``, ``bank_distances.csv``, ``floorplan.png``
+     - bank placement, links, channels, blockages and SRAM clock taps
+     - ``scripts/report_floorplan.tcl``, ``scripts/report_picture.py``
+   * - ``timing.rst``, ``timing_paths.txt``
+     - worst paths by class, ports against their budgets, clock insertion delay
+     - ``scripts/report_timing.tcl``, ``scripts/report_timing.py``
+   * - ``power.rst``, ``ir_drop.png``
+     - power by kind of cell and by unit, IR drop
+     - ``scripts/report_power.tcl``, ``scripts/report_power.py``
+   * - ``latency.rst``
+     - acknowledge latency of every port to every bank on the layout's netlist
+     - ``scripts/report_latency.py``
+   * - ``views.rst``
+     - hand-off views read back
+     - ``scripts/report_views.tcl``, ``scripts/report_views.py``
+   * - ``integration.rst``
+     - clock, IR, scan, DRC and open-item figures of these notes
+     - ``scripts/report_integration.py``
+   * - ``dte_units.png``
+     - the README's picture
+     - ``scripts/report_picture.py``
 
 Open items
 ----------
 
-A same-cycle pair of writes to one granule that an eviction of its line separates gives two newly-dirty
-results (design review, M4). The epoch count still equals the bits of its records. The block holds
-69,852 cells after synthesis, about 40% more than the 50,000 planned.
+The items below are those that ``signoff/pending`` lists for the run, each with its figure.
+
+.. include:: ../reports/integration.rst
+   :start-after: .. section open
+   :end-before: .. end of open

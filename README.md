@@ -7,7 +7,7 @@ per epoch, writes into write-protected windows raise permission-downgrade events
 the block as 128-bit log records when lines are evicted or harvested at an epoch close. It is laid out
 flat on ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
-![Routed layout](runs/dte_routed.png)
+![Units of the final layout: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
 ## Status
 

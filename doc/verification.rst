@@ -577,16 +577,19 @@ bank lose its newly-dirty result to a later write of another port, and counts wr
 meet) now states both outcomes, and the bench checks them as described above. No disagreement with
 the RTL is left.
 
-Together the runs reach 100% of the RTL's lines (760) and 99.4% of its branches (360 of 362). The two
-branches left are the saturation of the newly-dirty count and one arm of the flush unit's sequence
-compare.
+Together the runs reach 100% of the RTL's lines (833) and 99.2% of its branches (385 of 388), in the
+sign-off command's coverage check on the RTL with the same-cycle groups. The three branches left are the
+saturation of the newly-dirty count, one arm of the flush unit's sequence compare, and the configuration
+unit's default arm for a register number below the window registers, which no write that is carried
+out reaches.
 
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic. The bench
 catches 29 of the 30 (85% needed) and all 20 in control logic (70% needed), in the whole sign-off run
-s03. Before the busy-bank phase of ``harvest`` it caught 17 of the 20. That phase fails on each of 93,
+s03. On the RTL with the same-cycle groups the draw moves, and the strict bench again catches 29 of 30
+and 20 of 20. Its one survivor, number 11, is the fault of mutant 10 below on another slice's gate. Before the busy-bank phase of ``harvest`` it caught 17 of the 20. That phase fails on each of 93,
 105 and 109 in the sign-off command's own mutated design, where each change sits in one bank, and on
 copies of the RTL with the change made in every bank, and it passes with no mutant on.
 

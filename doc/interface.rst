@@ -152,6 +152,11 @@ Acknowledges of one port may return in any order. Each port keeps 16 acknowledge
 descriptor is accepted only while one of them is free, so a slow acknowledge consumer stalls only its own
 port. Uncontended, the acknowledge of a write is sampled by the consumer at most 9 cycles after the
 acceptance edge, from every port to every bank, also while a harvest sweep runs. The design gives 8.
+A write is uncontended when it never waits for another lookup: no lookup of its bank is ahead of it in
+the crossbar or the bank's input FIFO, and no other lookup's write-back takes the SRAM in a cycle in
+which it could read. A newly-dirty write keeps the SRAM for a second cycle, so writes of one bank that
+reach it three cycles apart are contended. Such a stream, all newly dirty, while the bank's sweep is busy,
+was seen at 10 cycles (one cycle for the earlier write's write-back, one for a sweep step).
 The members of a same-cycle group (see Tracking) are contended, and their latency is given there.
 
 Address mapping

@@ -149,12 +149,12 @@ performance).
        tables, the free lists and the arbiters' registers.
      - minor
      - Restated as 5,000 to 9,000 cells, to be set by a trial synthesis.
-     - trial synthesis figure in the run records
+     - trial synthesis: 6,560 cells and 1,321 registers (run record r10)
    * - G4
      - While a group waits for bank FIFO credits, a granted member's slot refills with the next group of
        the same ports, so a grant that follows the masks mixes the two groups.
      - minor
      - A started group follows a register of the members still to grant. Readiness counts only slots
        that stay through the edge, and a slot's own mask bit is its marked bit.
-     - ``collide``: two back-to-back groups of the same ports in a credit pause; group model; placed
-       timing of the arbiter's cycle
+     - ``collide``: two back-to-back groups of the same ports in a credit pause; group model; routed
+       timing of the arbiter's cycle (members register to the bank FIFO, +20.3 ps at SS in r10)

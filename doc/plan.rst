@@ -294,8 +294,12 @@ sets the figure (``runs/``), and the outline is fixed at RTL freeze.
 - A north spine between the two north groups takes the clock, reset and scan ports.
 - Soft blockages keep the placer out of the mouths of the bank channels beyond what the bank logic needs.
 
-The corner bank lies about 170 um from the centre. A link of that length, buffered on M4 and M5, fits in
-one cycle, so the far and the near banks share one latency and no wire stage is needed.
+The crossbars sit at the centre of the band, so every bank is one register-to-register hop from them, and
+the corner banks are the farthest. The corner bank lies about 170 um from the centre. A link of that
+length, buffered on M4 and M5, fits in one cycle, so the far and the near banks share one latency and no
+wire stage is needed. The integration notes (Bank placement) list the routed request and acknowledge links
+of the farthest and the nearest bank with their slack at SS, as ``make reports`` measures them on the
+final layout.
 
 Pins
 ----

@@ -105,6 +105,8 @@ $(HANDOFF_DIR)/dte_typical.lib: $(FINAL_DIR)/dte.def flow/handoff.tcl constraint
 	sed '/^set_driving_cell/d' constraints/dte_environment.sdc > $(HANDOFF_DIR)/views_environment.sdc
 	sed 's|constraints/dte_environment.sdc|$(abspath $(HANDOFF_DIR))/views_environment.sdc|' constraints/dte_func.sdc \
 	  > $(HANDOFF_DIR)/views.sdc
+	sed 's|constraints/dte_environment.sdc|$(abspath constraints/dte_environment.sdc)|' constraints/dte_func.sdc \
+	  > $(HANDOFF_DIR)/resolved_func.sdc
 	for corner in slow fast typical; do \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) || exit 1; \

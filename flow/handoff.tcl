@@ -22,3 +22,9 @@ write_timing_model -library_name dte_$corner $out/dte_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/dte.lef
 }
+
+# The block's own constraints with the port budgets worked out for this corner's clock tree, as plain
+# numbers, so that the chip can read them without the scripts that compute them
+set ::clock_tree_built 1
+read_sdc $out/resolved_func.sdc
+write_sdc -no_timestamp $out/dte_func_$corner.sdc

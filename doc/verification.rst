@@ -144,14 +144,15 @@ Runs
        port writes to every bank in rounds of eight writes to eight different banks. Last, each bank
        in turn holds 128 lines alone when the epoch closes, so that its sweep has the log port to
        itself and keeps the SRAM busy, and gets 32 single writes, four from each port with 0 to 3
-       idle cycles after each.
-     - ``ack_latency_cycles``, the worst over all single writes, at most 9, counted from the accepting
-       edge to the edge at which the consumer takes the acknowledge; ``ack_latency_quiet_cycles`` for
-       the first pass. One line ``LATENCY port P bank B quiet Q sweep S`` for every port and bank,
-       with the worst of the first pass and of the passes during a sweep. Each group's acknowledges,
-       in order, at most 9, 10 and one more each after that, plus one from the third on when the
-       granule was clean (interface specification, Same-cycle groups). The run fails if a sweep
-       ends before its writes do.
+       idle cycles after each. Then it gets a stream of 32 more from the ports in turn, accepted 4 to
+       7 cycles apart without waiting for their acknowledges (see Streams during a sweep).
+     - ``ack_latency_cycles``, the worst over all uncontended writes, at most 9, counted from the
+       accepting edge to the edge at which the consumer takes the acknowledge;
+       ``ack_latency_quiet_cycles`` for the first pass. One line
+       ``LATENCY port P bank B quiet Q sweep S`` for every port and bank, with the worst of the first
+       pass and of the passes during a sweep. Each group's acknowledges, in order, at most 9, 10 and one
+       more each after that, plus one from the third on when the granule was clean (interface
+       specification, Same-cycle groups). The run fails if a sweep ends before its writes do.
    * - ``idle``
      - 10,000 quiet cycles with tracking armed and a window enabled, then one write from every port to
        every bank, each after a gap of 12 to 200 cycles.
@@ -311,6 +312,50 @@ bound is 1,652 + n. The bench leaves 30 cycles (2%) of margin on each side. A cl
 fails the run. On the RTL every close takes 1,595 cycles with 41 writes owed, against bounds of 1,470
 and 1,723. On copies of the RTL with a hold-off limit of three slots instead of four, every close took
 1,340 cycles, and with a limit of five no close event came by 1,723, so the phase fails on both.
+
+Streams during a sweep
+----------------------
+
+The interface specification (Acknowledge) holds a write to 9 cycles only while it never waits for
+another lookup. A newly-dirty write takes the SRAM a second time two edges after its read, so a write
+accepted 3 cycles after an earlier one to its bank finds that write-back in its first read slot whenever
+the earlier write lost its spare cycle to the sweep. The stream of the ``latency`` run therefore keeps
+its writes at least 4 cycles apart. It cycles through gaps of 4, 5, 6 and 7 and starts each round of
+eight one gap later, so that the writes fall at every phase of the sweep's steps, and it runs while the
+sweep still has old lines to copy and clear. The acknowledges are not waited for, so several writes of
+the stream are in flight at once, but each of them reaches an empty bank FIFO after the previous write
+has read and written back.
+
+On the RTL, 171 of the 384 stream writes meet a sweep step and take 9 cycles, and none takes more.
+During bank 0's stream the sweep is at sets 80 to 105, among the old lines. The stream was first tried
+with gaps of 3 to 6, the first eight writes 3 cycles apart, and then one ``mesh0`` write in every bank
+took 10 cycles. With every write 2 or 3 cycles apart more than 30 did. None of the gaps from 4 to 7,
+alone or mixed, gave a write over 9. The table follows the first of the writes at 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Bank 0, ``mesh0`` write of a stream 3 cycles apart
+     - Why
+   * - A3
+     - sweep read while the write waits in its crossbar slot
+     - four slots held off by the earlier writes of the stream
+   * - A4
+     - write-back of the previous write (``dma3``)
+     - that write lost its own spare cycle
+   * - A5
+     - write-back of the sweep's harvest step
+     - the line read at A3 was an old one
+   * - A6
+     - the write reads, and its acknowledge is taken at A10
+     -
+
+In a build of the bench that printed the bank's issue signals, the hold-off count never reached four
+while a stream 4 to 7 cycles apart ran. The held-off sweep read is reached only by queues of lookups,
+as in the last phase of ``harvest``, and by contended streams such as the one above, which the bench
+does not hold to a bound.
 
 Same-cycle groups
 -----------------
@@ -500,7 +545,8 @@ Results
 -------
 
 On the RTL at 12 banks, with the same-cycle groups, every run passes. The times are wall-clock seconds
-of one ``make bench`` on a build machine that was also running other jobs, 8.3 seconds for all twelve.
+of one ``make bench`` on a build machine that was also running other jobs, 7.2 seconds for all twelve.
+The sign-off command's bench check took 6.3 seconds of simulation for the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -512,55 +558,56 @@ of one ``make bench`` on a build machine that was also running other jobs, 8.3 s
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.79
+     - 0.77
      - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
      - pass
-     - 0.73
+     - 0.65
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
-       bank 8 quiet and 9 during a sweep; groups of two to eight at 9, 10 and one more each, with the
-       extra cycle from the third member on a clean granule, as the specification gives
+       bank 8 quiet and 9 during a sweep; 171 of the 384 stream writes at 9, the rest at 8; groups of
+       two to eight at 9, 10 and one more each, with the extra cycle from the third member on a clean
+       granule, as the specification gives
    * - ``idle``
      - pass
-     - 0.34
+     - 0.27
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
-     - 0.12
+     - 0.10
      -
    * - ``collide``
      - pass
-     - 0.32
+     - 0.34
      - 182 contended granules and 219 same-cycle groups, none with a second newly-dirty result, the 12
        split groups included
    * - ``granularity``
      - pass
-     - 0.43
+     - 0.34
      -
    * - ``backpressure``
      - pass
-     - 0.75
+     - 0.67
      - every port stopped after 144 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
-     - 0.15
+     - 0.16
      -
    * - ``harvest``
      - pass
-     - 1.72
+     - 1.36
      - every busy-bank close event 1,595 cycles after the close packet, with 41 writes owed (bounds
        1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.17
+     - 0.23
      -
    * - ``evict_recount``
      - pass
-     - 1.88
+     - 1.63
      - 22,282 writes
    * - ``random``
      - pass
-     - 1.14
+     - 0.71
      - also passes with seeds 2 to 40
 
 In the ``latency`` run a write meets a harvest step only in a narrow window: the sweep must have

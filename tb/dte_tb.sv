@@ -842,8 +842,8 @@ module dte_tb;
     if (!model.close_pending()) fail("the sweep ended before the writes that were to meet it");
 
     // One bank at a time holds 128 lines when the epoch closes, so its sweep has the log port to
-    // itself and keeps the SRAM busy with harvest steps. Every port writes to it twice, four cycles
-    // apart, and most of these writes find a step in the SRAM.
+    // itself and keeps the SRAM busy with harvest steps. Every port writes to it four times alone, and
+    // most of these writes find a step in the SRAM. Then every port writes to it four times in a stream.
     for (int bank = 0; bank < BANKS; bank++) begin
       wait_closed();
       for (int set = 0; set < 128; set++) fill_list.push_back(line_at(bank, set, 1, random_below(64), 0));
@@ -857,10 +857,20 @@ module dte_tb;
         single_write(n % PORTS, line_at(bank, 208 + n, 0, random_below(64), 0));
         cycles(n / PORTS);
       end
+
+      // Stream writes are accepted 4 to 7 cycles apart, so each reaches the bank after the one before
+      // has read and written back, also when that one lost its spare cycle. At 3 cycles apart a
+      // write-back can take the next write's read slot, which makes that write contended.
+      for (int n = 0; n < 4 * PORTS; n++) begin
+        send(n % PORTS, write_desc(n % PORTS, line_at(bank, 160 + n, 0, random_below(64), 0)));
+        wait_sent();
+        cycles(3 + (n + n / PORTS) % 4);
+      end
+      wait_acks();
       measure_latency = 0;
       if (!model.close_pending()) fail($sformatf("bank %0d: the sweep ended before the writes that were to meet it", bank));
     end
-    if (latency_samples != 2 * PORTS * BANKS + 4 * PORTS * BANKS)
+    if (latency_samples != 2 * PORTS * BANKS + 8 * PORTS * BANKS)
       fail($sformatf("%0d latency samples", latency_samples));
     for (int port = 0; port < PORTS; port++)
       for (int bank = 0; bank < BANKS; bank++) begin

@@ -35,7 +35,12 @@ Views
      - for flat timing of the chip
    * - constraints
      - ``dte_func.sdc``, ``dte_shift.sdc``, ``dte_environment.sdc``
-     - the block's own constraints, which the timing views were written from
+     - the block's own constraints, which the timing views were written from; their port budgets are
+       worked out by a script of the sign-off command against the mean clock arrival
+   * - constraints, resolved
+     - ``dte_func_slow.sdc``, ``dte_func_typical.sdc``, ``dte_func_fast.sdc``
+     - the func constraints as the timer holds them at each corner, with the port budgets as plain
+       numbers against a register's clock pin, for a chip flow without that script
 
 Each view is read back by the tool that consumes it. The abstract and the Liberty model of each corner
 are read into OpenROAD with the block as a macro in a wrapper, and every port must have a pin shape and
@@ -216,6 +221,21 @@ Open items
 ----------
 
 The items below are those that ``signoff/pending`` lists for the run, each with its figure.
+
+Apart from that list, integration should know these limits of the block:
+
+- A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
+  specification's terms (each write waits for the earlier one's write-back). With the bank's sweep busy,
+  such writes were seen at 10 cycles, one over the bound for uncontended writes. Writes four or more
+  cycles apart stay within 9. Whether the root complex's ordering queue covers the 10-cycle case is for
+  the chip's architects to confirm.
+- The SRAM views are typical only, so every timing and power figure that involves the macros is an
+  estimate (derated by 10% in timing).
+- The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge
+  crossbar clock gate, which no run at the pins can see. The project's clock-gate check
+  (``make bench-gates``) catches it.
+- The sign-off DRC deck checks a sample of the die's windows. The DRC table above lists the draws and
+  how many windows they covered. The rest were not checked.
 
 .. include:: ../reports/integration.rst
    :start-after: .. section open

@@ -396,6 +396,22 @@ members as a bundle, so they are accepted at one edge.
        the first evicting the set's old line, then ``log_ready`` low 60% of the time for 300 cycles,
        so that the bank has no FIFO credit in the middle of a group.
      - one result for the first group on each granule, none for the second
+   * - late second member
+     - Bank 11 stalled. Two trials, ``dma1`` with ``mesh1`` on bank 10 and ``mesh2`` with ``dma2`` on
+       bank 8, each two groups of the same two ports on one granule. Between the groups the late port
+       (``mesh1``, ``dma2``) writes another line of the set (trial 0, a free set) or another set of the
+       bank (trial 1), then three writes to bank 11. ``log_ready`` rises once the first groups and the
+       writes between them are acknowledged. Then the same two pairs on bank 2 in its credit pauses,
+       each with a write of another line of the set between its groups.
+     - the first group newly dirty, the second held until the release, then newly dirty again after
+       the eviction (trial 0) or not at all (trial 1); the granule in an eviction record (trial 0). In
+       the credit pauses one or two results for the two groups
+   * - groups at the end of a drain
+     - Disarmed, a ``CTRL`` write that arms and a group of three behind it, held until every
+       ``req_ready`` has fallen and taken at the first edge at which the ports accept again. Then
+       disarmed, granularity 2, and the same with a pair on lines base + 1 and base + 13, which share a
+       granule only at granularity 2.
+     - the group taken at that edge; one newly-dirty result for each group
    * - groups around a close
      - A close on ``mesh0`` and behind it 24 groups of three ports on one granule and 24 pairs on
        another, one at every edge at which the ports take them.
@@ -407,6 +423,38 @@ members as a bundle, so they are accepted at one edge.
      - the member decoded under the arming and granularity of its own edge: status as predicted at
        acceptance, one result for the pair
 
+The late second member follows finding F5 of the models, where the second group's member on one port
+reaches its slot at least one edge after the first group's last grant while the other port's member
+already waits in its slot. The bench cannot see the slots, so the case makes the gap long and shows it at
+the pins. Behind the write between the groups, the late port sends three writes to the stalled bank. The
+first takes the port's slot for that bank and the other two fill both send entries, so the late member
+waits in its input FIFO and cannot reach bank 10 or 8 until bank 11 takes a lookup again. Before
+``log_ready`` rises the bench requires both members of each first group and the write between them
+acknowledged, and the writes to bank 11 and both members of each second group still owed. The first
+group's last grant therefore came before the late member left its port, while the early port had
+nothing ahead of its second member. The write between the groups takes the late port's slot first, as in
+the models' counterexample, where a readiness register loaded before the edge's grant starts the second
+group with that write or an empty slot in place of its member. In trial 0 the write between is acknowledged before the second group
+can reach the bank, so it has evicted the line and the second group must be newly dirty again.
+
+The long hold leaves the early port's second member out of its slot until after the first group has
+gone, so the edge that grants the first group's last member is left to the second part of the case. Bank
+2 is stalled while both groups and the write between are taken, and then runs with ``log_ready`` low 60%
+of the time, as in the back-to-back groups. A credit pause after the first group's first grant lets the
+early port's second member fill its slot before the last grant, while the late port's slot refills with
+the write between. Whether the write between passes the bank before or after the second group is free,
+so the bench asks for one or two results over both groups, and the model holds each group to at most
+one. Whether a credit pause falls between the first group's members at that edge cannot be seen at the
+pins. A copy of the RTL whose readiness register is loaded from the slots before the edge's grant (the
+fault of finding F5) still passes the whole ``collide`` run, as it passed the run without these cases, so
+the bench does not yet show that it reaches the failing edge.
+
+The drain case holds its group until the bench has seen every ``req_ready`` low after the ``CTRL``
+packet, and then sends it as a bundle, which goes at the first edge at which its ports are ready again.
+The group is therefore the first write accepted after acceptance resumes, decoded under the new arming
+and granularity (interface specification, Registers). A group decoded under the old state would give no result when disarmed, or
+two results on two granules at granularity 0.
+
 A bank is stalled by holding ``log_ready`` low while four other ports send 96 writes that each evict a
 line of the bank (sets 0 to 95). The log queue and then the bank's record entries fill, and the bank takes
 no further lookup. The bench waits until writes to the bank are owed and none has been acknowledged for
@@ -417,7 +465,7 @@ first pair), and the configuration case failed. There the ``CTRL`` write took ef
 waiting member and four writes of the stalling ports, still in their input FIFOs, were decoded disarmed
 and acknowledged with status 0 instead of their predicted protected and newly-dirty bits. The other
 cases passed on that RTL, since it had no mask table to wrap and no group register to mix. On the RTL
-with the gang grant every case passes, and none of the run's 219 same-cycle groups gives a second
+with the gang grant every case passes, and none of the run's 234 same-cycle groups gives a second
 result.
 
 Directed tests from the model checks
@@ -465,6 +513,14 @@ Each counterexample of the Angrboda-DTE models (section Directed tests) stands i
      - ``log_ready`` and ``evt_ready`` low while all ports write until every ``req_ready`` has been
        low for 100 cycles (146 writes were taken), then released. Every request is acknowledged once
        and no record or event is lost.
+   * - F5
+     - ``collide``
+     - The late second member of Same-cycle groups below: two groups of the same two ports, the second
+       group's member on one port held in its input FIFO until the first group is acknowledged.
+   * - drain
+     - ``collide``
+     - The groups at the end of a drain of Same-cycle groups below, after an arming write and after a
+       granularity change.
 
 Design review coverage
 ----------------------
@@ -539,7 +595,8 @@ Design review coverage
      - a disarm, a granularity write and an arm while a member waits in its input FIFO
    * - G4
      - ``collide``
-     - back-to-back groups of the same three ports while their bank has no FIFO credit
+     - back-to-back groups of the same three ports while their bank has no FIFO credit, and of two
+       ports with the second group's member late on one port
 
 Results
 -------
@@ -578,7 +635,7 @@ The sign-off command's bench check took 6.3 seconds of simulation for the same r
    * - ``collide``
      - pass
      - 0.34
-     - 182 contended granules and 219 same-cycle groups, none with a second newly-dirty result, the 12
+     - 191 contended granules and 234 same-cycle groups, none with a second newly-dirty result, the 12
        split groups included
    * - ``granularity``
      - pass

@@ -159,6 +159,10 @@ module dte_tb;
   // lets configuration writes go while writes are in flight
   bit config_with_writes = 0;
 
+  // Lets a bundle of writes go while a CTRL or GRANULARITY write is still owed its acknowledge. Set
+  // only once the ports have stopped for its drain, so that the bundle is decoded under the new value.
+  bit writes_at_resume = 0;
+
   // generators that refill empty send queues
   typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_LIST, GEN_BUSY} generator_e;
   generator_e generator = GEN_NONE;
@@ -354,8 +358,9 @@ module dte_tb;
   // whether a port may present its head now, before holds that other ports set at this edge
   function automatic bit may_present(int port, bit [63:0] desc);
     case (model.classify(port, desc))
-      DESC_COUNTED: return model.quiet_in_flight == 0 && !model.writes_held() && model.write_allowed(desc);
-      DESC_IDLE_WRITE: return model.quiet_in_flight == 0 && !model.writes_held();
+      DESC_COUNTED: return (model.quiet_in_flight == 0 || writes_at_resume) && !model.writes_held()
+                           && model.write_allowed(desc);
+      DESC_IDLE_WRITE: return (model.quiet_in_flight == 0 || writes_at_resume) && !model.writes_held();
       DESC_QUIET: return (model.writes_in_flight == 0 || config_with_writes) && !model.quiet_held();
       DESC_CLOSE: return model.close_outcome(cycle) >= 0;
       default: return 1;
@@ -1119,6 +1124,174 @@ module dte_tb;
     wait_acks();
   endtask
 
+  // Two groups of the same two ports on one granule, where the late port's second member reaches its
+  // slot long after the first group's last grant while the early port's second member waits in its
+  // slot. Between the groups the late port sends a write to the same bank, which takes its slot, and
+  // three writes to a stalled bank. The slot and both send entries then hold writes for the stalled
+  // bank, so the late member stays in its input FIFO until the log port runs again.
+  task automatic collide_late_member();
+    int early [2];
+    int late [2];
+    int bank [2];
+    bit [45:0] address [2];
+    bit [63:0] first [2][2];
+    bit [63:0] second [2][2];
+    bit [63:0] between [2];
+    bit [63:0] blocked [2][3];
+    int waited;
+    $display("case late second member from cycle %0d", cycle);
+    write_register(REG_WINDOW_ENABLE, 0);
+    fill_bank(11, 10);
+    stall_bank(11, 11, {0, 3, 4, 7});
+
+    // Trial 0 puts a write of another line of the set between the groups, so the second group finds
+    // the granule clean again. Trial 1 writes another set of the bank between them and the second group
+    // finds the granule dirty.
+    early = '{1, 6};
+    late = '{5, 2};
+    bank = '{10, 8};
+    model.make_free(10, 190);
+    address[0] = line_at(10, 190, 0, 37, 0);
+    address[1] = line_at(8, 191, 0, 12, 0);
+    for (int trial = 0; trial < 2; trial++) begin
+      first[trial][0] = write_desc(early[trial], address[trial]);
+      first[trial][1] = write_desc(late[trial], address[trial]);
+      send_together({early[trial], late[trial]}, {first[trial][0], first[trial][1]});
+      between[trial] = write_desc(late[trial], trial == 0 ? line_at(10, 190, 1, 3, 0) : line_at(8, 192, 0, 5, 0));
+      send(late[trial], between[trial]);
+      for (int n = 0; n < 3; n++) begin
+        blocked[trial][n] = write_desc(late[trial], line_at(11, 140 + 3 * trial + n, 0, n, 0));
+        send(late[trial], blocked[trial][n]);
+      end
+      second[trial][0] = write_desc(early[trial], address[trial]);
+      second[trial][1] = write_desc(late[trial], address[trial]);
+      send_together({early[trial], late[trial]}, {second[trial][0], second[trial][1]});
+    end
+
+    // first groups and the writes between acknowledged, second groups held
+    waited = 0;
+    while (send_queue[early[0]].size() != 0 || send_queue[late[0]].size() != 0
+           || send_queue[early[1]].size() != 0 || send_queue[late[1]].size() != 0
+           || model.tag_busy(early[0], first[0][0][57:46]) || model.tag_busy(late[0], first[0][1][57:46])
+           || model.tag_busy(early[1], first[1][0][57:46]) || model.tag_busy(late[1], first[1][1][57:46])
+           || model.tag_busy(late[0], between[0][57:46]) || model.tag_busy(late[1], between[1][57:46])) begin
+      tick();
+      if (++waited > 300) finish("watchdog: first groups of the late-member case not acknowledged");
+    end
+    cycles(20);
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int n = 0; n < 3; n++)
+        if (!model.tag_busy(late[trial], blocked[trial][n][57:46]))
+          fail($sformatf("late member %0d: write to the stalled bank acknowledged", trial));
+      if (!model.tag_busy(early[trial], second[trial][0][57:46]) || !model.tag_busy(late[trial], second[trial][1][57:46]))
+        fail($sformatf("late member %0d: second group acknowledged while its late member was held", trial));
+      if (model.newly_count(address[trial]) != 1)
+        fail($sformatf("late member %0d: first group gave %0d newly-dirty results", trial,
+                       model.newly_count(address[trial])));
+    end
+    $display("late members held until cycle %0d, first groups and writes between acknowledged", cycle);
+
+    log_stall = 0;
+    wait_acks(2000);
+    for (int trial = 0; trial < 2; trial++) begin
+      $display("late member %0d: %s and %s on bank %0d, %0d newly-dirty results for two groups", trial,
+               port_name(early[trial]), port_name(late[trial]), bank[trial], model.newly_count(address[trial]));
+      if (model.newly_count(address[trial]) != 2 - trial)
+        fail($sformatf("late member %0d: second group gave %0d newly-dirty results, expected %0d", trial,
+                       model.newly_count(address[trial]) - 1, 1 - trial));
+    end
+    for (waited = 0; waited < 200 && model.evicted_count(address[0]) == 0; waited++) tick();
+    if (model.evicted_count(address[0]) == 0)
+      fail($sformatf("granule %012h of the late-member case in no eviction record", address[0]));
+
+    // The same with the first group granted in credit pauses of bank 2, so that the early port's
+    // second member can fill its slot before the first group's last grant. The write between is the
+    // only gap on the late port.
+    fill_bank(2, 10);
+    stall_bank(2, 11, {0, 3, 4, 7});
+    for (int trial = 0; trial < 2; trial++) begin
+      model.make_free(2, 193 + trial);
+      address[trial] = line_at(2, 193 + trial, 0, 20 + trial, 0);
+      send_group({early[trial], late[trial]}, address[trial]);
+      send(late[trial], write_desc(late[trial], line_at(2, 193 + trial, 1, 3, 0)));
+      send_group({early[trial], late[trial]}, address[trial]);
+    end
+    cycles(50);
+    log_stall = 60;
+    cycles(300);
+    log_stall = 0;
+    wait_acks(2000);
+    // The write between may reach the bank after the second group, which then finds the granule
+    // dirty, since only writes of one port to one line keep their order.
+    for (int trial = 0; trial < 2; trial++) begin
+      $display("late member in a credit pause %0d: %0d newly-dirty results for two groups", trial,
+               model.newly_count(address[trial]));
+      if (model.newly_count(address[trial]) < 1 || model.newly_count(address[trial]) > 2)
+        fail($sformatf("late member in a credit pause %0d: %0d newly-dirty results for two groups", trial,
+                       model.newly_count(address[trial])));
+    end
+    write_register(REG_WINDOW_ENABLE, 4'b0011);
+  endtask
+
+  // Sends a CTRL or GRANULARITY write and a group behind it that the ports take at the first edge at
+  // which they accept again after the drain.
+  task automatic group_at_resume(bit [63:0] packet, int ports [$], bit [45:0] addresses [$]);
+    bit [63:0] descs [$];
+    longint stopped;
+    longint resumed;
+    int waited;
+    send(MESH0, packet);
+    waited = 0;
+    while (req_ready != 0) begin
+      tick();
+      if (++waited > 200) finish("watchdog: ports did not stop for a configuration drain");
+    end
+    stopped = cycle;
+
+    foreach (ports[n]) descs.push_back(write_desc(ports[n], addresses[n]));
+    writes_at_resume = 1;
+    send_together(ports, descs);
+    resumed = -1;
+    waited = 0;
+    while (resumed < 0) begin
+      bit all_ready;
+      tick();
+      all_ready = 1;
+      foreach (ports[n]) if (!req_ready[ports[n]]) all_ready = 0;
+      if (all_ready) resumed = cycle;
+      if (++waited > 200) finish("watchdog: ports did not accept again after a configuration drain");
+    end
+    foreach (ports[n])
+      if (send_queue[ports[n]].size() != 0) fail("group not taken at the first edge after a drain");
+    writes_at_resume = 0;
+    $display("group of %0d taken at cycle %0d, ports stopped from cycle %0d", ports.size(), resumed, stopped);
+    wait_acks(2000);
+  endtask
+
+  // A group at the first accepting edge after an arming drain, and one after a granularity change whose
+  // members share a granule only under the new code.
+  task automatic collide_resume();
+    bit [45:0] address;
+    bit [45:0] base;
+    $display("case groups at the end of a drain from cycle %0d", cycle);
+    write_register(REG_CTRL, 0);
+    address = line_at(3, 200, 0, 44, 0);
+    group_at_resume(config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 1), {0, 5, 7}, {address, address, address});
+    if (model.newly_count(address) != 1)
+      fail($sformatf("group after an arming drain gave %0d newly-dirty results", model.newly_count(address)));
+
+    // Lines base + 1 and base + 13 fall in one 1 KB granule but in different 256 B and 512 B ones.
+    write_register(REG_CTRL, 0);
+    write_register(REG_GRANULARITY, 2);
+    base = line_at(4, 201, 0, 21, 2) & ~46'hf;
+    group_at_resume(config_desc(MESH0, DESC_CFG_WRITE, REG_CTRL, 1), {2, 6}, {base | 46'd1, base | 46'd13});
+    if (model.newly_count(base) != 1)
+      fail($sformatf("group after a granularity change gave %0d newly-dirty results", model.newly_count(base)));
+    write_register(REG_CTRL, 0);
+    write_register(REG_GRANULARITY, 0);
+    write_register(REG_CTRL, 1);
+  endtask
+
   // Groups on one granule at every edge around a close. Those taken before the ports stop fall in the
   // old epoch, the first of them newly dirty, and the first group after the ports resume is newly
   // dirty again in the new epoch.
@@ -1254,6 +1427,8 @@ module dte_tb;
     collide_refused_and_disarmed();
     collide_passed_member();
     collide_credit_pause();
+    collide_late_member();
+    collide_resume();
     collide_close_edge();
 
     // pairs just before and just after a close of a full cache, and through its sweep

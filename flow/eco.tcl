@@ -28,6 +28,19 @@ foreach corner {slow fast} {
     set failing 1
   }
 }
+# Slew at the slow corner with 5% in hand. The flow's own reports judge slew at the fast corner, and a
+# rebuffered scan enable net reached 348 ps against the slow cells' 320 ps in r10 unseen. The tighter
+# limit stays set for the repair below.
+set_max_transition 304 [current_design]
+with_output_to_variable slew_report {
+  report_check_types -max_slew -corner slow -violators
+}
+set slew_failing [regexp -all {VIOLATED} $slew_report]
+utl::info FLW 944 "before the ECO, slow: $slew_failing pins over 304 ps of slew"
+if {$slew_failing} {
+  set failing 1
+}
+
 if {!$failing} {
   utl::info FLW 941 "no violations, the routed layout stays as it is"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
@@ -52,6 +65,10 @@ foreach corner {slow fast} {
   utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+with_output_to_variable slew_report {
+  report_check_types -max_slew -corner slow -violators
+}
+utl::info FLW 945 "after the repair, slow: [regexp -all {VIOLATED} $slew_report] pins over 304 ps of slew"
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
 set touched [dict create]

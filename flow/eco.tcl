@@ -28,9 +28,11 @@ foreach corner {slow fast} {
     set failing 1
   }
 }
-# Slew at the slow corner with 5% in hand. The flow's own reports judge slew at the fast corner, and a
-# rebuffered scan enable net reached 348 ps against the slow cells' 320 ps in r10 unseen. The tighter
-# limit stays set for the repair below.
+# Slew at the slow corner with 5% in hand. Each mode holds scan_en constant, and the timer then gives
+# the scan enable tree no slew, but sign-off judges it: on the r10 layout a rebuffered branch reached
+# 336 ps against the slow cells' 320 ps unseen here. So the check and the design repair below see
+# scan_en free, and the tighter limit stays set for that repair.
+unset_case_analysis [get_ports scan_en]
 set_max_transition 304 [current_design]
 with_output_to_variable slew_report {
   report_check_types -max_slew -corner slow -violators
@@ -57,6 +59,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 # Only the ends that fail get cells: the rest of the routed layout stays as it is.
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
@@ -65,9 +68,11 @@ foreach corner {slow fast} {
   utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+unset_case_analysis [get_ports scan_en]
 with_output_to_variable slew_report {
   report_check_types -max_slew -corner slow -violators
 }
+set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 945 "after the repair, slow: [regexp -all {VIOLATED} $slew_report] pins over 304 ps of slew"
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.

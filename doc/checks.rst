@@ -149,7 +149,8 @@ chain of at most 400, and the scan enable reaches every scan flop and clock gate
 Results
 -------
 
-On the final layout of run r09, from ``make signoff`` with the parasitics of the sign-off run s03:
+On the final layout of run r11, with the parasitics of the sign-off run s05 (``make BUILD=build/s05 -k
+checks check-clock-tree check-floorplan bench-gates`` with that run's TT and SS extraction):
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +160,18 @@ On the final layout of run r09, from ``make signoff`` with the parasitics of the
    * - ``check-xprop``
      - pass on the RTL, 733 samples, no unknown output
    * - ``check-slvt``
-     - pass, 4.51% of cells
+     - pass, 6.94% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 13.3% (idle 5.95 mW against 44.89 mW of standard-cell power at full load, TT)
+     - pass, 13.0% (idle 5.92 mW against 45.68 mW of standard-cell power at full load, TT)
    * - ``check-scan``
-     - pass, 72 chains, longest 336 flops, 7,318 bits compared, no mismatch
+     - pass, 72 chains, longest 354 flops, 7,293 bits compared, no mismatch
    * - ``check-clock-tree``
-     - 24,146 flops from 478 to 549 ps (71 ps), 18 SRAM clock pins from 473 to 501 ps, 3,666 clock
-       gates from 240 to 493 ps, at SS
+     - 25,467 flops from 451 to 514 ps (62 ps), 18 SRAM clock pins from 444 to 499 ps, 3,922 clock
+       gates from 232 to 477 ps, at SS
+   * - ``check-floorplan``
+     - pass, every rule holds on the placed layout
+   * - ``bench-gates``
+     - pass, every run of the bench with 46 clock gates watched and no gated edge while enable and
+       ``scan_en`` are low

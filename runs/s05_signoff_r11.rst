@@ -84,3 +84,11 @@ Further DRC draws on the same GDS, each a run of its own with 2 cores
 (``signoff run signoff/dte.toml --only drc --seed N -D build=build/s05 --out build/s05/signoff/drc_seedN``),
 passed with seeds 2 and 3. Each draw takes 125 of the die's 625 windows, and draws may overlap, so the
 three draws checked at most 375 windows. The rest of the die was not checked by the deck.
+
+The run with four jobs (s07) passed design, placement, structure, grid, crossings, LVS and the
+equivalence proof, and was then stopped after 27 minutes, when the kernel killed the command itself
+(22.9 GB) while the ``rtl`` check's reader held 16 GB. A whole run of this design does not fit the
+machine's memory whenever those two meet, which was luck in s04 and did not happen in three runs on r11.
+``signoff/pending`` lists the check under a ``tool:`` reason, and the check is run alone on r11
+(``signoff run signoff/dte.toml --only rtl -D build=build/s05 --out build/s05/signoff/rtl_only``) as its
+stand-in.

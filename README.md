@@ -18,8 +18,10 @@ final layout r11 (`runs/r11_slew_eco.rst`) was judged by the whole sign-off run 
 (`runs/s05_signoff_r11.rst`): 27 checks passed, and the `rtl` check did not run to a verdict because
 its netlist reader was killed for lack of memory while other jobs ran beside it. The command's verdict
 is therefore `SIGNOFF FAIL`, and only a whole run that passes signs the block off. The project's own
-checks pass on r11 with the extraction of s05 (`doc/checks.rst`, Results), and `signoff/pending` is
-empty. The figures below stand as of commit 1101664 (RTL c05b0e7, flow 98d3e8a, bench b5fbb46).
+checks pass on r11 with the extraction of s05 (`doc/checks.rst`, Results). A third whole run (s07) was
+killed by the kernel itself: the command's own process and the `rtl` check's reader together need more
+than the machine's 47 GB. `signoff/pending` lists that check under a `tool:` reason, and the check run
+alone on r11 stands in for it. The figures below stand as of commit 1101664 (RTL c05b0e7, flow 98d3e8a, bench b5fbb46).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |

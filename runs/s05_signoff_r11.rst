@@ -92,3 +92,8 @@ machine's memory whenever those two meet, which was luck in s04 and did not happ
 ``signoff/pending`` lists the check under a ``tool:`` reason, and the check is run alone on r11
 (``signoff run signoff/dte.toml --only rtl -D build=build/s05 --out build/s05/signoff/rtl_only``) as its
 stand-in.
+
+The stand-in passed on r11 in 21 minutes, with nothing else that needed much memory beside it::
+
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF PARTIAL dte (not signed off): 1 passed; not run: lock, design, bench, ...

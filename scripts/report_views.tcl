@@ -32,7 +32,8 @@ proc netlist_ports {netlist} {
   return $bits
 }
 
-# Outputs that a tie cell drives, directly or through an assignment, have no arc to check.
+# Outputs that a tie cell drives, directly, through buffers or inverters that repair put in, or through
+# an assignment, have no arc to check.
 proc constant_nets {netlist} {
   set in [open $netlist]
   set text [read $in]
@@ -40,6 +41,17 @@ proc constant_nets {netlist} {
   set nets [dict create]
   foreach {match net} [regexp -all -inline {TIE(?:LO|HI)\S*\s+\S+\s*\(\.[LH]\(\s*\\?(\S+?)\s*\)\)} $text] {
     dict set nets $net 1
+  }
+  set stages [regexp -all -inline {(?:BUF|INV)\S*_ASAP7_75t_\S+\s+\\?\S+\s*\(\.A\(\s*\\?(\S+?)\s*\),\s*\.Y\(\s*\\?(\S+?)\s*\)\)} $text]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach {match input output} $stages {
+      if {[dict exists $nets $input] && ![dict exists $nets $output]} {
+        dict set nets $output 1
+        set grown 1
+      }
+    }
   }
   foreach {match left right} [regexp -all -inline {assign\s+\\?(\S+)\s*=\s*\\?(\S+?)\s*;} $text] {
     if {[dict exists $nets $right]} {

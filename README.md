@@ -21,7 +21,8 @@ is therefore `SIGNOFF FAIL`, and only a whole run that passes signs the block of
 checks pass on r11 with the extraction of s05 (`doc/checks.rst`, Results). A third whole run (s07) was
 killed by the kernel itself: the command's own process and the `rtl` check's reader together need more
 than the machine's 47 GB. `signoff/pending` lists that check under a `tool:` reason, and the check run
-alone on r11 stands in for it. The figures below stand as of commit 1101664 (RTL c05b0e7, flow 98d3e8a, bench b5fbb46).
+alone on r11 stands in for it. The figures below stand as of commit 1101664 (RTL c05b0e7, flow 98d3e8a, bench b5fbb46), and the
+hand-off reports in `reports/` come from the same layout and run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,7 +30,7 @@ alone on r11 stands in for it. The figures below stand as of commit 1101664 (RTL
 | hold slack at SS, TT and FF, both modes | >= 0 | +5.6 ps (FF) | s05 |
 | slew, capacitance and fanout | >= 0 margin | pass (the scan enable tree repaired in the ECO round after s04) | s05 |
 | lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s05 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without | bench `latency`, s05 goals, `make check-latency` |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without; the same on the final netlist, farthest bank included | bench `latency`, s05 goals, `reports/latency.rst` |
 | same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run, none split | bench `collide`, s05 |
 | standard-cell idle power, share of full load | <= 15% | 13.0% (5.92 of 45.68 mW, TT) | `make check-idle-power`, r11 with s05 extraction |
 | SLVT share of cells | <= 35% | 6.94% | `make check-slvt`, r11 |

@@ -5,20 +5,20 @@ dte,bench_ack_latency_quiet_cycles,8
 dte,bench_bank_hit_lookups_per_cycle,0.923
 dte,bench_busy_close_max_cycles,1595
 dte,bench_busy_close_min_cycles,1595
-dte,bench_idle_from_ns,301.2
-dte,bench_idle_to_ns,9401.2
-dte,bench_lookups_per_cycle,6.995
-dte,bench_workload_from_ns,793.5
-dte,bench_workload_to_ns,4433.5
-dte,cell_area_um2,16202.3
+dte,bench_idle_from_ns,303.9
+dte,bench_idle_to_ns,9403.9
+dte,bench_lookups_per_cycle,7
+dte,bench_workload_from_ns,796.2
+dte,bench_workload_to_ns,4436.2
+dte,cell_area_um2,17071.8
 dte,core_area_um2,57420.1
 dte,die_area_um2,59466.2
 dte,excepted_endpoints,0
 dte,exceptions,2
-dte,hold_slack_ns,0.008706
+dte,hold_slack_ns,0.005579
 dte,period_ns,0.909
-dte,power_mw,106.537
-dte,setup_slack_ns,0.031214
-dte,synth_cells,69852
-dte,timed_endpoints,107502
-dte,wire_length_um,1.00991e+06
+dte,power_mw,106.916
+dte,setup_slack_ns,0.021587
+dte,synth_cells,76412
+dte,timed_endpoints,113298
+dte,wire_length_um,1.07719e+06

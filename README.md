@@ -12,41 +12,39 @@ ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
 ## Status
 
-The block is **not yet signed off**. The RTL gained same-cycle groups after the freeze, so that writes to
-one granule accepted in one cycle give exactly one newly-dirty result (`runs/rtl_freeze.rst`). Its
-final layout r11 (`runs/r11_slew_eco.rst`) was judged by the whole sign-off run s05
-(`runs/s05_signoff_r11.rst`): 27 checks passed, and the `rtl` check did not run to a verdict because
-its netlist reader was killed for lack of memory while other jobs ran beside it. The command's verdict
-is therefore `SIGNOFF FAIL`, and only a whole run that passes signs the block off. The project's own
-checks pass on r11 with the extraction of s05 (`doc/checks.rst`, Results). A third whole run (s07) was
-killed by the kernel itself: the command's own process and the `rtl` check's reader together need more
-than the machine's 47 GB. `signoff/pending` lists that check under a `tool:` reason, and the check run
-alone on r11 stands in for it. The figures below stand as of commit 1101664 (RTL c05b0e7, flow 98d3e8a, bench b5fbb46), and the
-hand-off reports in `reports/` come from the same layout and run.
+The block is **signed off**: the whole sign-off run s08 (`runs/s08_signoff_r11.rst`) ended
+`SIGNOFF PASS` (28 checks passed) on the final layout r11 (`runs/r11_slew_eco.rst`), with
+`signoff/pending` empty. The RTL gained same-cycle groups after the freeze, so that writes to one
+granule accepted in one cycle give exactly one newly-dirty result (`runs/rtl_freeze.rst`). The earlier
+whole runs on r11 (s05 to s07, `runs/s05_signoff_r11.rst`) lost the `rtl` check or the command itself
+to the machine's memory; s08 passed every check, `rtl` included. The project's own checks pass on r11
+with the extraction of s05 (`doc/checks.rst`, Results). The figures below stand as of commit 7c131d0
+(RTL c05b0e7, flow 98d3e8a, bench b5fbb46), and the hand-off reports in `reports/` come from the same
+layout with the extraction of s05, whose figures s08 repeated exactly.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup slack at SS, 909 ps, both modes | >= 0 | +21.6 ps | s05 |
-| hold slack at SS, TT and FF, both modes | >= 0 | +5.6 ps (FF) | s05 |
-| slew, capacitance and fanout | >= 0 margin | pass (the scan enable tree repaired in the ECO round after s04) | s05 |
-| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s05 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without; the same on the final netlist, farthest bank included | bench `latency`, s05 goals, `reports/latency.rst` |
-| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run, none split | bench `collide`, s05 |
+| setup slack at SS, 909 ps, both modes | >= 0 | +21.6 ps | s08 |
+| hold slack at SS, TT and FF, both modes | >= 0 | +5.6 ps (FF) | s08 |
+| slew, capacitance and fanout | >= 0 margin | pass (the scan enable tree repaired in the ECO round after s04) | s08 |
+| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s08 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without; the same on the final netlist, farthest bank included | bench `latency`, s08 goals, `reports/latency.rst` |
+| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run, none split | bench `collide`, s08 |
 | standard-cell idle power, share of full load | <= 15% | 13.0% (5.92 of 45.68 mW, TT) | `make check-idle-power`, r11 with s05 extraction |
 | SLVT share of cells | <= 35% | 6.94% | `make check-slvt`, r11 |
-| static IR drop on each rail | <= 3% | VDD 1.36%, VSS 1.36% | s05 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in three draws of 125 of the 625 windows | s05, seeds 2 and 3 |
-| clock slew at register pins, TT | <= 60 ps | 47.0 ps | s05 |
-| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.9 ps (SS) | s05 |
-| routing, LVS, equivalence with the synthesized netlist | clean | clean | s05 |
-| final netlist against the RTL (`rtl` check) | proved | not judged in s05 (reader killed, out of memory); passed on r10 in s04 | s04, s05 |
-| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s05 |
-| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s05 goals |
-| standard cells | about 50,000 (estimate) | 76,412 after synthesis at 12 banks, planned 75,000 to 80,000 | s05 |
+| static IR drop on each rail | <= 3% | VDD 1.36%, VSS 1.36% | s08 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in four draws of 125 of the 625 windows | s08, seeds 2, 3 and 4 |
+| clock slew at register pins, TT | <= 60 ps | 47.0 ps | s08 |
+| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.9 ps (SS) | s08 |
+| routing, LVS, equivalence with the synthesized netlist | clean | clean | s08 |
+| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s08 |
+| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s08 |
+| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s08 goals |
+| standard cells | about 50,000 (estimate) | 76,412 after synthesis at 12 banks, planned 75,000 to 80,000 | s08 |
 | scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r11 |
-| line and branch coverage | >= 90% | 100% and 99.2% | s05 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s05 |
-| power on the workload, TT | (reported) | 106.9 mW with the SRAMs | s05 |
+| line and branch coverage | >= 90% | 100% and 99.2% | s08 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s08 |
+| power on the workload, TT | (reported) | 106.9 mW with the SRAMs | s08 |
 
 The bank count is 12, the setting of 12 to 16 nearest the requirement's estimate of about 50,000 cells.
 The planned size is about 75,000 to 80,000 cells after synthesis, set by the storage that the plan
@@ -58,14 +56,14 @@ What the figures rest on, and what stays open:
 
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate.
-- The sign-off DRC deck checks sampled windows. Three draws of 125 of the die's 625 windows passed on r11 (the run s05 and seeds 2 and 3), so at most 375 windows were checked and the rest were not.
+- The sign-off DRC deck checks sampled windows. Four draws of 125 of the die's 625 windows passed on r11 (the default draw of s05 and s08, and seeds 2, 3 and 4), so at most 500 windows were checked and the rest were not.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms, and with the bank's sweep busy such writes were seen at 10 cycles. Writes four
   or more cycles apart stay within 9 (integration notes, Open items).
-- Release 1.0 is not made: the release run (`signoff run signoff/dte.toml --release`) compares its figures with the record of a whole run of its own, and needs a passing whole run first.
+- Release 1.0 is not made yet: the release run (`signoff run signoff/dte.toml --release`) compares its figures with the record of s08 in `runs/signoff.csv`.
 
 ## Layout of the repository
 

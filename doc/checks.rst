@@ -150,7 +150,9 @@ Results
 -------
 
 On the final layout of run r11, with the parasitics of the sign-off run s05 (``make BUILD=build/s05 -k
-checks check-clock-tree check-floorplan bench-gates`` with that run's TT and SS extraction):
+checks check-clock-tree check-floorplan bench-gates`` with that run's TT and SS extraction). The same
+checks ran again at the end of ``make signoff`` for the run s08, with s08's extraction, and gave the same
+results line for line:
 
 .. list-table::
    :header-rows: 1

@@ -301,6 +301,15 @@ wire stage is needed. The integration notes (Bank placement) list the routed req
 of the farthest and the nearest bank with their slack at SS, as ``make reports`` measures them on the
 final layout.
 
+As laid out in r11, the placer did not keep every unit at its planned end of the band, since no region
+holds it there. The east copy of the settings (``settings_east``, 328 cells) stands at x = 23 to 84 um,
+beside the configuration registers at the west end, so it does not shorten the wires to the mesh
+ingress as the copy was meant to; and about a third of each mesh ingress's cells (179 to 255 of 560 to
+612) lie west of the centre line, near the crossbars that they feed. The units picture in the README
+shows both. The sign-off timing of r11 passes on these paths as on all others (s08), so the layout was
+not changed; a later layout that needs the margin can fence the copy and the ingress at the east end.
+(Counted from the components of the final DEF of r11.)
+
 Pins
 ----
 

@@ -63,6 +63,9 @@ What the figures rest on, and what stays open:
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms, and with the bank's sweep busy such writes were seen at 10 cycles. Writes four
   or more cycles apart stay within 9 (integration notes, Open items).
+- The placer put the east copy of the settings beside the configuration registers at the west end of
+  the band, and a third of each mesh ingress towards the centre, where the units picture shows light
+  green in the west; timing passes there, and no region holds them (design plan, Floorplan).
 - Release 1.0 is not made yet: the release run (`signoff run signoff/dte.toml --release`) compares its figures with the record of s08 in `runs/signoff.csv`.
 
 ## Layout of the repository

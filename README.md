@@ -10,6 +10,17 @@ ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
 ![Units of the final layout r11: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
+## Release 1.0
+
+Release 1.0 is commit 6248456, tagged `v1.0`. On that commit, with the final layout r11 built in a clean
+build folder from the committed sources, the whole sign-off (`make signoff`, run s08,
+`runs/s08_signoff_r11.rst`) ended `SIGNOFF PASS` with 28 checks and the project's own checks passing,
+and the release run (`signoff run signoff/dte.toml --release`, run s09, `runs/s09_release_r11.rst`)
+ended `SIGNOFF PASS` with 29 checks, its figures equal to the record of s08 in `runs/signoff.csv`.
+`signoff/pending` is empty. The commits after the tag change only records and documents. The layout
+was built in the working checkout with nothing uncommitted, not in a fresh clone; the CI trial in a
+fresh clone runs the flow through global placement.
+
 ## Status
 
 The block is **signed off**: the whole sign-off run s08 (`runs/s08_signoff_r11.rst`) ended
@@ -18,8 +29,9 @@ The block is **signed off**: the whole sign-off run s08 (`runs/s08_signoff_r11.r
 granule accepted in one cycle give exactly one newly-dirty result (`runs/rtl_freeze.rst`). The earlier
 whole runs on r11 (s05 to s07, `runs/s05_signoff_r11.rst`) lost the `rtl` check or the command itself
 to the machine's memory; s08 passed every check, `rtl` included. The project's own checks pass on r11
-with the extraction of s05 (`doc/checks.rst`, Results). The figures below stand as of commit 7c131d0
-(RTL c05b0e7, flow 98d3e8a, bench b5fbb46), and the hand-off reports in `reports/` come from the same
+with the extractions of s05 and of s08 (`doc/checks.rst`, Results). The figures below come from s08 at
+commit 7c131d0 and were repeated by the release run s09 at 6248456 (RTL c05b0e7, flow 98d3e8a, bench
+b5fbb46), and the hand-off reports in `reports/` come from the same
 layout with the extraction of s05, whose figures s08 repeated exactly.
 
 | Target | Limit | Measured | Run |
@@ -66,7 +78,6 @@ What the figures rest on, and what stays open:
 - The placer put the east copy of the settings beside the configuration registers at the west end of
   the band, and a third of each mesh ingress towards the centre, where the units picture shows light
   green in the west; timing passes there, and no region holds them (design plan, Floorplan).
-- Release 1.0 is not made yet: the release run (`signoff run signoff/dte.toml --release`) compares its figures with the record of s08 in `runs/signoff.csv`.
 
 ## Layout of the repository
 

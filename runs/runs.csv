@@ -9,4 +9,4 @@ r07,bdf9ec9,88e3827,final (GDS),87342,24146,16145,239.8 x 239.5,23.3,0,6.3,0,0,6
 r08,bdf9ec9,88e3827,final (GDS),86925,24146,16136,239.8 x 239.5,27.2,0,6.5,0,0,4.91,r08_power_grid.rst
 r09,bdf9ec9,48db4db,final (GDS),94816,24146,16406,239.8 x 239.5,19.8,0,10.4,0,0,4.51,r09_final.rst
 r10,572a618,48db4db,final (GDS),100179,25467,17276,239.8 x 239.5,10.3,0,8.3,0,0,6.93,r10_groups_trial.rst
-r11,c05b0e7,98d3e8a,final (GDS),100180,25467,17276,239.8 x 239.5,10.6,0,8.3,0,0,,r11_slew_eco.rst
+r11,c05b0e7,98d3e8a,final (GDS),100180,25467,17276,239.8 x 239.5,10.6,0,8.3,0,0,6.94,r11_slew_eco.rst

@@ -32,5 +32,5 @@ The DRC check took the same default draw of 125 windows as s05 and s08. The comm
 reached 23.2 GB and a netlist reader up to 19.9 GB; the available memory fell to 1.0 GB at its lowest
 (memory log every 20 s), and the machine's swap file of 32 GB was not used.
 
-Commit 6248456 carries the annotated tag v1.0 (Release 1.0). The commits after it change only records
-and documents.
+Release 1.0 is commit 6248456, named by commit in the README's table of releases. The commits after it
+change only records and documents.

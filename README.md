@@ -10,16 +10,18 @@ ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
 ![Units of the final layout r11: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 6248456, tagged `v1.0`. On that commit, with the final layout r11 built in a clean
-build folder from the committed sources, the whole sign-off (`make signoff`, run s08,
-`runs/s08_signoff_r11.rst`) ended `SIGNOFF PASS` with 28 checks and the project's own checks passing,
-and the release run (`signoff run signoff/dte.toml --release`, run s09, `runs/s09_release_r11.rst`)
-ended `SIGNOFF PASS` with 29 checks, its figures equal to the record of s08 in `runs/signoff.csv`.
-`signoff/pending` is empty. The commits after the tag change only records and documents. The layout
-was built in the working checkout with nothing uncommitted, not in a fresh clone; the CI trial in a
-fresh clone runs the flow through global placement.
+A release is a commit on `main` that passed `make signoff` and the release run
+(`signoff run signoff/dte.toml --release`) on a layout built from that commit. Releases are named by
+commit. The repository carries no tags.
+
+| Version | Commit | Layout | Sign-off run | Release run | What changed |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | 6248456 | r11 | s08 (`runs/s08_signoff_r11.rst`) | s09 (`runs/s09_release_r11.rst`) | first release: same-cycle groups, scan enable tree repaired in the ECO round |
+
+Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder. The
+commits after it change only records and documents until the placement work that follows.
 
 ## Status
 

@@ -156,5 +156,7 @@ performance).
      - minor
      - A started group follows a register of the members still to grant. Readiness counts only slots
        that stay through the edge, and a slot's own mask bit is its marked bit.
-     - ``collide``: two back-to-back groups of the same ports in a credit pause; group model; routed
-       timing of the arbiter's cycle (members register to the bank FIFO, +20.3 ps at SS in r10)
+     - ``collide``: two back-to-back groups of the same ports in a credit pause, and the late member
+       after a credit gap, which fails on readiness loaded before the grant (``make
+       bench-early-ready-fault``); group model; routed timing of the arbiter's cycle (members register
+       to the bank FIFO, +20.3 ps at SS in r10)

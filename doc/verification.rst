@@ -406,6 +406,12 @@ members as a bundle, so they are accepted at one edge.
      - the first group newly dirty, the second held until the release, then newly dirty again after
        the eviction (trial 0) or not at all (trial 1); the granule in an eviction record (trial 0). In
        the credit pauses one or two results for the two groups
+   * - late member after a credit gap
+     - Bank 3 idle, its last grant to ``mesh3``. At one edge ``dma0`` to ``dma3`` send newly-dirty hits
+       on four sets of the bank and ``mesh0`` and ``mesh1`` a pair on a clean granule. Then ``mesh1``
+       writes another set of the bank, and the same pair follows.
+     - one result for the first pair and none for the second; every write acknowledged within 300
+       cycles
    * - groups at the end of a drain
      - Disarmed, a ``CTRL`` write that arms and a group of three behind it, held until every
        ``req_ready`` has fallen and taken at the first edge at which the ports accept again. Then
@@ -445,9 +451,52 @@ early port's second member fill its slot before the last grant, while the late p
 the write between. Whether the write between passes the bank before or after the second group is free,
 so the bench asks for one or two results over both groups, and the model holds each group to at most
 one. Whether a credit pause falls between the first group's members at that edge cannot be seen at the
-pins. A copy of the RTL whose readiness register is loaded from the slots before the edge's grant (the
-fault of finding F5) still passes the whole ``collide`` run, as it passed the run without these cases, so
-the bench does not yet show that it reaches the failing edge.
+pins, and a copy of the RTL with the fault of finding F5 passes both parts.
+
+The credit-gap case reaches that edge at a known cycle, using the bank's write-backs in place of the log
+port. A newly-dirty lookup takes the SRAM again two edges after its read, so a bank that reads two of
+them on consecutive edges is then held for two edges. Its FIFO credits come back in pairs, with two
+edges between pairs. All six writes of the first edge reach their slots together. The arbiter starts at
+``dma0``, so the hits take the three free credits and the first of the first returned pair, and
+``mesh0``'s member takes the second. ``mesh1``'s member then waits for the next pair. Counted from the
+first grant at edge g, the grants on the RTL and on a copy whose readiness register is loaded from the
+slots before the edge's grant (the fault of finding F5, ``tests/cases/early_ready.sed``) are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - RTL
+     - Faulty copy
+   * - g to g+3
+     - the four hits
+     - the same
+   * - g+4
+     - ``mesh0``'s first member
+     - the same
+   * - g+5, g+6
+     - no credit, and ``mesh0``'s second member enters its slot at g+6
+     - the same
+   * - g+7
+     - ``mesh1``'s first member, the last of the first group
+     - the same, and the readiness register marks both ``mesh0`` and ``mesh1`` ready
+   * - g+8
+     - nothing ready
+     - ``mesh0``'s second member starts the second group, with ``mesh1`` still to grant and its slot
+       empty
+   * - g+10, g+11
+     - the write between (g+10), granted alone
+     - the write between (g+11), granted as the second group's ``mesh1`` member
+   * - g+14, g+15
+     - the second group
+     - nothing. ``mesh1``'s second member waits in its slot for a ``mesh0`` member that never comes.
+
+At the pins the faulty copy acknowledges ``mesh0``'s second member ahead of the write between, which is
+still a free order, and never acknowledges ``mesh1``'s second member. The case fails the run when one of
+its writes is still owed 300 cycles after they were queued. Moved to any other of the 12 banks, it
+catches the fault in the same way. Whether the write between passes the bank before or after the second
+group does not change the result, since it writes another set.
 
 The drain case holds its group until the bench has seen every ``req_ready`` low after the ``CTRL``
 packet, and then sends it as a bundle, which goes at the first edge at which its ports are ready again.
@@ -465,7 +514,7 @@ first pair), and the configuration case failed. There the ``CTRL`` write took ef
 waiting member and four writes of the stalling ports, still in their input FIFOs, were decoded disarmed
 and acknowledged with status 0 instead of their predicted protected and newly-dirty bits. The other
 cases passed on that RTL, since it had no mask table to wrap and no group register to mix. On the RTL
-with the gang grant every case passes, and none of the run's 234 same-cycle groups gives a second
+with the gang grant every case passes, and none of the run's 227 same-cycle groups gives a second
 result.
 
 Directed tests from the model checks
@@ -515,8 +564,11 @@ Each counterexample of the Angrboda-DTE models (section Directed tests) stands i
        and no record or event is lost.
    * - F5
      - ``collide``
-     - The late second member of Same-cycle groups below: two groups of the same two ports, the second
-       group's member on one port held in its input FIFO until the first group is acknowledged.
+     - The late second member and the late member after a credit gap of Same-cycle groups below: two
+       groups of the same two ports, the second group's member on one port held in its input FIFO until
+       the first group is acknowledged, or held in the send buffer behind a write of its own port while
+       the other port's member fills its slot in a gap of the bank's credits. The second case fails on
+       a copy of the RTL with the fault (``make bench-early-ready-fault``).
    * - drain
      - ``collide``
      - The groups at the end of a drain of Same-cycle groups below, after an arming write and after a
@@ -596,14 +648,16 @@ Design review coverage
    * - G4
      - ``collide``
      - back-to-back groups of the same three ports while their bank has no FIFO credit, and of two
-       ports with the second group's member late on one port
+       ports with the second group's member late on one port; the late member after a credit gap,
+       which fails on an arbiter whose readiness register is loaded before the grant
 
 Results
 -------
 
 On the RTL at 12 banks, with the same-cycle groups, every run passes. The times are wall-clock seconds
-of one ``make bench`` on a build machine that was also running other jobs, 7.2 seconds for all twelve.
-The sign-off command's bench check took 6.3 seconds of simulation for the same runs.
+of one ``make bench`` on the build machine at a load of about 2, 3.1 seconds for all twelve. Two more
+runs of the same build gave 3.2 seconds each. The sign-off command's bench check (``--only bench``)
+passed all 15 items, with 3.3 seconds of simulation for the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -615,56 +669,56 @@ The sign-off command's bench check took 6.3 seconds of simulation for the same r
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.77
+     - 0.34
      - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
      - pass
-     - 0.65
+     - 0.29
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
        bank 8 quiet and 9 during a sweep; 171 of the 384 stream writes at 9, the rest at 8; groups of
        two to eight at 9, 10 and one more each, with the extra cycle from the third member on a clean
        granule, as the specification gives
    * - ``idle``
      - pass
-     - 0.27
+     - 0.12
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
-     - 0.10
+     - 0.04
      -
    * - ``collide``
      - pass
-     - 0.34
-     - 191 contended granules and 234 same-cycle groups, none with a second newly-dirty result, the 12
+     - 0.14
+     - 191 contended granules and 227 same-cycle groups, none with a second newly-dirty result, the 12
        split groups included
    * - ``granularity``
      - pass
-     - 0.34
+     - 0.14
      -
    * - ``backpressure``
      - pass
-     - 0.67
+     - 0.30
      - every port stopped after 144 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
-     - 0.16
+     - 0.05
      -
    * - ``harvest``
      - pass
-     - 1.36
+     - 0.58
      - every busy-bank close event 1,595 cycles after the close packet, with 41 writes owed (bounds
        1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.23
+     - 0.06
      -
    * - ``evict_recount``
      - pass
-     - 1.63
+     - 0.74
      - 22,282 writes
    * - ``random``
      - pass
-     - 0.71
+     - 0.32
      - also passes with seeds 2 to 40
 
 In the ``latency`` run a write meets a harvest step only in a narrow window: the sweep must have
@@ -686,6 +740,9 @@ sign-off command's coverage check on the RTL with the same-cycle groups. The thr
 saturation of the newly-dirty count, one arm of the flush unit's sequence compare, and the configuration
 unit's default arm for a register number below the window registers, which no write that is carried
 out reaches.
+
+These coverage figures and the mutant counts below were taken before the late member after a credit
+gap was added to ``collide``, and have not been measured again with it.
 
 Mutants
 -------
@@ -781,6 +838,16 @@ record.
 ``tests/cases/ack_gate_test_enable.sed``, which inverts the test enable of the acknowledge crossbar's
 gates as mutant 10 does, and runs ``idle``. The target fails unless the watcher of an acknowledge crossbar
 gate reports its clock running with enable and ``scan_en`` low.
+
+``make bench-early-ready-fault`` builds the bench on a copy of the RTL edited by
+``tests/cases/early_ready.sed``, whose bank arbiters load the readiness register from the slots before
+the edge's grant, and runs ``collide``. The target fails when the edit does not apply and when the run
+does not end with ``BENCH FAIL``. On that copy the run fails in the late member after a credit gap, with
+``mesh1``'s second member never acknowledged::
+
+  ERROR cycle 5365: credit gap: second group's member on mesh1 not acknowledged
+  ERROR cycle 5366: watchdog: credit-gap case not acknowledged
+  faulty arbiter: BENCH FAIL (2 errors)
 
 What is not covered
 -------------------

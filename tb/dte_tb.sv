@@ -17,6 +17,9 @@ module dte_tb;
   localparam int BUSY_CLOSE_FLOOR = 1470;
   localparam int BUSY_CLOSE_CEILING = 1682;
 
+  // bank of the credit-gap case in collide
+  localparam int CREDIT_GAP_BANK = 3;
+
   // clock and reset
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -1233,6 +1236,63 @@ module dte_tb;
     write_register(REG_WINDOW_ENABLE, 4'b0011);
   endtask
 
+  // The late second member again, with the gap in the bank's credits placed by the bank's own
+  // write-backs. Four newly-dirty hits from dma0 to dma3 and a pair of mesh0 and mesh1 are taken at
+  // one edge by an idle bank whose arbiter starts at dma0. The bank reads two lookups and then writes
+  // back twice, so its FIFO credits return in pairs three edges apart. The hits take the first four
+  // grants and mesh0's member the fifth, the second of a pair. mesh0's second member then fills its slot
+  // before mesh1's first member is granted at the next pair, while mesh1 holds a write of another set
+  // of the bank and its second member in its send buffer.
+  task automatic collide_credit_gap();
+    bit [45:0] address;
+    bit [45:0] hits [4];
+    bit [63:0] first [2];
+    bit [63:0] second [2];
+    bit [63:0] between;
+    bit [63:0] descs [$];
+    int waited;
+    $display("case late second member after a credit gap from cycle %0d", cycle);
+    write_register(REG_WINDOW_ENABLE, 0);
+    for (int n = 0; n < 4; n++) begin
+      single_write(7, line_at(CREDIT_GAP_BANK, 220 + n, 0, 0, 0));
+      hits[n] = line_at(CREDIT_GAP_BANK, 220 + n, 0, 1, 0);
+    end
+
+    // The last grant of the bank goes to mesh3, so its round robin starts at dma0.
+    single_write(7, line_at(CREDIT_GAP_BANK, 226, 0, 0, 0));
+
+    address = line_at(CREDIT_GAP_BANK, 224, 0, 30, 0);
+    for (int n = 0; n < 2; n++) begin
+      first[n] = write_desc(MESH0 + n, address);
+      second[n] = write_desc(MESH0 + n, address);
+    end
+    for (int n = 0; n < 4; n++) descs.push_back(write_desc(n, hits[n]));
+    descs.push_back(first[0]);
+    descs.push_back(first[1]);
+    send_together({0, 1, 2, 3, MESH0, MESH0 + 1}, descs);
+    between = write_desc(MESH0 + 1, line_at(CREDIT_GAP_BANK, 225, 0, 5, 0));
+    send(MESH0 + 1, between);
+    send_together({MESH0, MESH0 + 1}, {second[0], second[1]});
+
+    // A readiness register loaded before the grant starts the second group with mesh1's slot empty,
+    // and mesh1's second member then waits for ever.
+    waited = 0;
+    while (!queues_empty() || model.pending.num() != 0) begin
+      tick();
+      if (++waited > 300) begin
+        for (int n = 0; n < 2; n++)
+          if (model.tag_busy(MESH0 + n, second[n][57:46]))
+            fail($sformatf("credit gap: second group's member on %s not acknowledged", port_name(MESH0 + n)));
+        finish("watchdog: credit-gap case not acknowledged");
+      end
+    end
+    $display("credit gap: %0d newly-dirty results for two groups", model.newly_count(address));
+    if (model.newly_count(address) != 1)
+      fail($sformatf("credit gap: %0d newly-dirty results for two groups on a clean granule",
+                     model.newly_count(address)));
+    write_register(REG_WINDOW_ENABLE, 4'b0011);
+  endtask
+
   // Sends a CTRL or GRANULARITY write and a group behind it that the ports take at the first edge at
   // which they accept again after the drain.
   task automatic group_at_resume(bit [63:0] packet, int ports [$], bit [45:0] addresses [$]);
@@ -1428,6 +1488,7 @@ module dte_tb;
     collide_passed_member();
     collide_credit_pause();
     collide_late_member();
+    collide_credit_gap();
     collide_resume();
     collide_close_edge();
 

@@ -34,7 +34,7 @@ define tb_runs
 	  [ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-build bench-fault bench-gates bench-gate-fault
+.PHONY: bench bench-build bench-fault bench-gates bench-gate-fault bench-early-ready-fault
 
 bench-build: $(TB_DIR)/bench/obj/$(TB_TOP)
 
@@ -108,3 +108,24 @@ bench-gate-fault:
 	  grep '^GATES ' $(TB_GATE_FAULT_DIR)/idle.log; \
 	  grep -q 'u_ack_xbar.*gated clock ran with its enable and scan_en low' $(TB_GATE_FAULT_DIR)/idle.log
 	! grep -q '^GATES .*, 0 with enable' $(TB_GATE_FAULT_DIR)/idle.log
+
+# The collide run must fail on a copy of the RTL whose bank arbiters load their readiness register from
+# the slots as they stand before the edge's grant (tests/cases/early_ready.sed). Its credit-gap case then
+# starts a second group with one slot empty and leaves that member without an acknowledge.
+TB_EARLY_READY_DIR = $(TB_DIR)/early_ready
+
+bench-early-ready-fault:
+	rm -rf $(TB_EARLY_READY_DIR)/rtl
+	mkdir -p $(TB_EARLY_READY_DIR)/rtl
+	cp $(TB_RTL) $(TB_EARLY_READY_DIR)/rtl/
+	sed -i -f tests/cases/early_ready.sed $(TB_EARLY_READY_DIR)/rtl/dte_req_xbar.sv
+	grep -q 'group_ready_next\[port\] = slot_valid\[port\];' $(TB_EARLY_READY_DIR)/rtl/dte_req_xbar.sv
+	grep -q '!(slot_valid\[other\] && slot_mask\[other\]\[port\])' $(TB_EARLY_READY_DIR)/rtl/dte_req_xbar.sv
+	$(TB_VERILATOR) -Mdir $(TB_EARLY_READY_DIR)/obj -o $(TB_TOP) $(TB_MACROS) \
+	  $(addprefix $(TB_EARLY_READY_DIR)/rtl/,$(notdir $(TB_RTL))) $(TB_BENCH) \
+	  > $(TB_EARLY_READY_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(TB_EARLY_READY_DIR)/build.log | head -40; exit 1; }
+	timeout 60 $(TB_EARLY_READY_DIR)/obj/$(TB_TOP) +test=collide +period_ns=$(TB_PERIOD_NS) > $(TB_EARLY_READY_DIR)/collide.log 2>&1; \
+	  grep -m3 '^ERROR' $(TB_EARLY_READY_DIR)/collide.log; \
+	  last=$$(grep -v '^- ' $(TB_EARLY_READY_DIR)/collide.log | tail -1); \
+	  echo "faulty arbiter: $$last"; \
+	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac

@@ -106,7 +106,7 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the cycle and address-map models |
+| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; the cycle and address-map models |
 | `make synth floorplan place` | the flow through global placement |
 | `make route final` | clock tree, routing, ECO round, fill, final DEF and GDS |
 | `make handoff` | the hand-off views in `build/dte/handoff`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of both modes and the func SDC resolved at each corner |

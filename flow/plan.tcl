@@ -22,6 +22,11 @@ namespace eval ::plan {
 
   # Keep-out between macros and standard-cell rows
   variable macro_halo 2.0
+
+  # Cell density of a placement region, at synthesis
+  # Slightly over the 52% of the outline, so that the band keeps room for the request crossbar; the
+  # tree and repair add about 8% to a unit's area.
+  variable region_density 0.55
 }
 
 proc ::plan::um {dbu} {

@@ -150,6 +150,74 @@ if {$intruders == 0 && $soft >= $bank_count / 2} {
   pass keep-out "no cell within [um $halo] um of a macro, $soft soft blockages at channel mouths"
 }
 
+# Units at their places in the band
+# The band lies between the north and south bank rows. Its west end lies over the west bank groups,
+# its east end over the east ones, and the centre between them. Every register and clock gate of a
+# unit, which keep their RTL names, must lie in the unit's part of the band.
+set banks [lsearch -all -inline -glob [lmap inst $macros {list [[$inst getMaster] getName] $inst}] {fakeram_256x128 *}]
+set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_lx [$core xMin]
+set spine_ux [$core xMax]
+set band_ly [$core yMin]
+set band_uy [$core yMax]
+foreach pair $banks {
+  set box [[lindex $pair 1] getBBox]
+  if {[$box xMax] < $die_middle_x} {
+    set spine_lx [expr {max($spine_lx, [$box xMax])}]
+  } else {
+    set spine_ux [expr {min($spine_ux, [$box xMin])}]
+  }
+  if {[$box yMax] < $die_middle_y} {
+    set band_ly [expr {max($band_ly, [$box yMax])}]
+  } else {
+    set band_uy [expr {min($band_uy, [$box yMin])}]
+  }
+}
+set places [list \
+  "west end" [list [$core xMin] $band_ly $spine_lx $band_uy] {u_ingress_dma[0-9].* {settings_west\[*}} \
+  "east end" [list $spine_ux $band_ly [$core xMax] $band_uy] {u_ingress_mesh[0-9].* {settings_east\[*}} \
+  "centre" [list $spine_lx $band_ly $spine_ux $band_uy] {u_config.* u_counter.*}]
+set unit_members [dict create]
+set unit_outside [dict create]
+set unit_example [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {place limits patterns} $places {
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      set unit [lindex [split [regsub {\[.*} $name {}] .] 0]
+      dict incr unit_members "$unit $place"
+      lassign $limits lx ly ux uy
+      set box [$inst getBBox]
+      if {[$box xMin] < $lx || [$box xMax] > $ux || [$box yMin] < $ly || [$box yMax] > $uy} {
+        dict incr unit_outside "$unit $place"
+        if {![dict exists $unit_example "$unit $place"]} {
+          dict set unit_example "$unit $place" "$name at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]]"
+        }
+      }
+      break
+    }
+  }
+}
+foreach {place limits patterns} $places {
+  if {[llength [dict filter $unit_members key "* $place"]] == 0} {
+    fail units "no register of [join $patterns {, }] found for the $place"
+  }
+}
+set bad_units 0
+dict for {key members} $unit_members {
+  if {[dict exists $unit_outside $key]} {
+    incr bad_units
+    set place [lrange $key 1 end]
+    fail units "[dict get $unit_outside $key] of [lindex $key 0]'s $members registers lie outside the $place of the band, such as [dict get $unit_example $key]"
+  }
+}
+if {$bad_units == 0 && [dict size $unit_members] > 0} {
+  pass units "[dict size $unit_members] units in their places: ingress and settings copy at each end of the band, configuration and counter at the centre ([format {%.1f to %.1f} [um $spine_lx] [um $spine_ux]] um)"
+}
+
 # Pins on their edges, on M1 to M7
 set edges {dma* WEST mesh* EAST log_* SOUTH evt_* SOUTH core_clk NORTH core_rst_n NORTH scan_* NORTH}
 set die [$block getDieArea]

@@ -141,10 +141,14 @@ The outline must be the one frozen with the RTL (die 243.857 um square, core fro
 (241.812, 241.650) um), in the settings and in the DEF, with an aspect ratio of 1.0 to 1.25. Cells and
 macros may fill at most 62% of the core after placement. Every macro is placed R0 or MY, fixed and
 inside the core, no cell lies within the macro halo, and the bank channels have their soft blockages.
-Pins lie on their planned edges on M1 to M7, signals stay on M1 to M7, every flop is a scan flop on a
-chain of at most 400, and the scan enable reaches every scan flop and clock gate. The bad case
-``tests/cases/rotated_bank.def`` has a bank turned R90 and an outline that is not the frozen one, and
-``make check-floorplan-case`` requires the failure.
+Every register and clock gate of each DMA ingress and of ``settings_west`` must lie in the west end of
+the band (between the bank rows, west of the west groups' east edge), those of each mesh ingress and of
+``settings_east`` in the east end, and those of the configuration unit and the counter in the centre
+between the groups. Pins lie on their planned edges on M1 to M7, signals stay on M1 to M7, every flop is
+a scan flop on a chain of at most 400, and the scan enable reaches every scan flop and clock gate. The
+bad case ``tests/cases/rotated_bank.def`` has a bank turned R90 and an outline that is not the frozen
+one, and ``make check-floorplan-case`` requires the failure. The units rule was seen to fail on the placed
+DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 
 Results
 -------

@@ -301,14 +301,36 @@ wire stage is needed. The integration notes (Bank placement) list the routed req
 of the farthest and the nearest bank with their slack at SS, as ``make reports`` measures them on the
 final layout.
 
-As laid out in r11, the placer did not keep every unit at its planned end of the band, since no region
-holds it there. The east copy of the settings (``settings_east``, 328 cells) stands at x = 23 to 84 um,
-beside the configuration registers at the west end, so it does not shorten the wires to the mesh
-ingress as the copy was meant to; and about a third of each mesh ingress's cells (179 to 255 of 560 to
-612) lie west of the centre line, near the crossbars that they feed. The units picture in the README
-shows both. The sign-off timing of r11 passes on these paths as on all others (s08), so the layout was
-not changed; a later layout that needs the margin can fence the copy and the ingress at the east end.
-(Counted from the components of the final DEF of r11.)
+Placement regions hold the units of the band to their places, since wire length alone does not. In
+r11, laid out without them, the east settings copy stood beside the configuration registers at the west
+end and about a third of each mesh ingress lay west of the centre line (runs/r12_regions.rst gives the
+cause). Each region holds all of its unit's cells and is sized for them at 55% density, so that the
+band keeps room for the request crossbar:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place
+   * - ``band_west``
+     - the DMA ingress and ``settings_west``
+     - full height of the band, against the west end's inner edge (the west groups' east edge)
+   * - ``band_east``
+     - the mesh ingress and ``settings_east``
+     - the mirror image at the east end
+   * - ``band_centre``
+     - the group detector, the configuration registers and the counter
+     - full height of the band, centred between the groups
+
+The ingress boxes stand against the inner edge of their end rather than against the pins, because the
+acknowledge crossbar's port arbiter writes the ingress's acknowledge buffer and pops the crossbar's
+landing FIFOs in the same cycle, a path that goes to the ingress and back. The ports reach their input
+registers across a strip of about 15 um, which the banks' logic shares. The configuration registers stand
+at the centre because they feed both settings copies, the counter and the event queue, and their packets
+arrive from ``mesh0`` at one cycle's reach. The crossbars take the band around the centre box and the
+north spine. ``make check-floorplan`` holds every register and clock gate of these units to its part of
+the band.
 
 Pins
 ----

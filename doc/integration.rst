@@ -169,11 +169,15 @@ The limit of 3% is shared between the block and the chip's own grid and package,
 SRAM views
 ----------
 
-The SRAM macros have typical views only. Their timing is derated by 10% instead of the cells' 5%, and
-their power and the drop under them rest on the kit's Liberty and on the requirement's 1.8 mW for each
-bank SRAM and 0.6 mW for each queue SRAM. Every figure that involves a macro is therefore an estimate:
-the SRAM read paths, the hold checks at the SRAM inputs, the clock arrival at the SRAM pins, the macro
-power and the IR drop.
+The SRAM macros have typical views only. Their timing is derated by 10% instead of the cells' 5%. Their
+power in the power report comes from the kit's Liberty on the workload's activity, which charges the same
+energy on every edge of a macro's clock pin, whatever the macro does. The sign-off run adds the
+requirement's 1.8 mW for each bank SRAM and 0.6 mW for each queue SRAM to that power, so its macro figure
+counts each macro twice, and its IR drop was taken at that larger power. The chip should budget the
+macros at the power report's figure, which counts each macro once and lies above the requirement's
+figures, until views of the real SRAMs replace the kit's. Every figure that involves a macro is an
+estimate: the SRAM read paths, the hold checks at the SRAM inputs, the clock arrival at the SRAM pins, the
+macro power and the IR drop.
 
 DRC windows
 -----------

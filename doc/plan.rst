@@ -380,9 +380,11 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps with a macro grid on M5 over the banks' M4 rails, and an
-M8 and M9 mesh that is the block's supply. Signals use M1 to M7 only. Static IR drop is judged with the
-banks at 1.8 mW and the queue SRAMs at 0.6 mW each, fed from points on the M9 mesh at the die's bump
-pitch, and is limited to 3% on each rail.
+M8 and M9 mesh that is the block's supply. Signals use M1 to M7 only. Static IR drop is judged at the
+power of the kit's SRAM views on the workload with the specification's 1.8 mW for each bank and 0.6 mW
+for each queue SRAM added to every macro, so it bounds the drop at the specification's figures. The
+supply is fed from points on the M9 mesh at the die's bump pitch, and the drop is limited to 3% on each
+rail.
 
 Budgets
 -------

@@ -144,6 +144,9 @@ def main():
 
     config = tomllib.load(open(config_path, "rb"))
     sources = config.get("power", {}).get("sources", {})
+    macro_mw = config.get("power", {}).get("macro_mw", {})
+    if "include" in config:
+        macro_mw = tomllib.load(open(config["include"], "rb")).get("power", {}).get("macro_mw", macro_mw)
 
     # Macro outlines from the layout and the kit's views
     sizes = {}
@@ -154,8 +157,10 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die_um = int(re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)", text).group(1)) / units
     macros = []
+    masters = collections.Counter()
     for master, x, y in re.findall(r"^\s*- \S+ (fake\w+)\s+\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M):
         width, height = sizes[master]
+        masters[master] += 1
         macros.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
     draw_map(map_path, rails, die_um, macros)
     stamp_png(map_path, stamp)
@@ -183,8 +188,9 @@ def main():
         list_table(out, ["Cells", "Full load", "of it leakage", "Idle", "of it leakage"], rows)
         share = 100.0 * totals["idle"][2] / totals["workload"][2] if totals["workload"][2] else 0.0
         out.write(f"Standard cells draw {totals['workload'][2]:.2f} mW at full load and {totals['idle'][2]:.2f} mW "
-                  f"at idle ({share:.1f}%). The SRAM figures come from the kit's typical-only views and are "
-                  "estimates.\n\n")
+                  f"at idle ({share:.1f}%). The SRAM rows come from the kit's typical-only views, which charge "
+                  "the same energy on every edge of a macro's clock pin, whatever the macro does, and have no "
+                  "read or write energy. They are estimates.\n\n")
 
         rows = []
         units = sorted({key[1] for key in power["workload"] if key[0] == "unit"},
@@ -198,9 +204,27 @@ def main():
                   "unit of most of their neighbours.\n\n")
         list_table(out, ["Unit", "Cells", "Full load", "Idle", "Idle share"], rows)
 
-        if "power_mw" in figures:
-            out.write(f"The sign-off run's own power figure on the same workload is {figures['power_mw']:.1f} mW, "
-                      f"of which {figures.get('macro_power_mw', 0.0):.1f} mW in the macros.\n\n")
+        if "power_mw" not in figures or "macro_power_mw" not in figures:
+            print("FAIL the sign-off run gives no power_mw or macro_power_mw")
+            print("POWER FAIL missing figures")
+            sys.exit(1)
+        missing = sorted(set(masters) - set(macro_mw))
+        if missing:
+            print(f"FAIL no macro_mw in the sign-off configuration for {', '.join(missing)}")
+            print("POWER FAIL missing figures")
+            sys.exit(1)
+        added = sum(count * macro_mw[master] for master, count in masters.items())
+        views = figures["macro_power_mw"] - added
+        out.write(f"The sign-off run's own figure on the same workload is {figures['power_mw']:.1f} mW, of which "
+                  f"{figures['macro_power_mw']:.1f} mW in the macros. Its configuration adds the specification's "
+                  "figures for IR analysis to each macro ("
+                  + ", ".join(f"{macro_mw[master]} mW for each of {count} {master}"
+                              for master, count in sorted(masters.items()))
+                  + f", {added:.1f} mW in all) on top of the {views:.1f} mW that the kit's views give on its "
+                  "own activity, so that figure counts the macros twice, and the IR drop below was taken at that "
+                  "power. The chip should budget the macros at the views' figure, which counts each macro once "
+                  f"and lies above the specification's {added:.1f} mW, until views of the real SRAMs replace the "
+                  "kit's.\n\n")
 
         out.write("Static IR drop of the sign-off run, with the supply fed at "
                   + ", ".join(f"{len(points)} points on {rail}" for rail, points in sorted(sources.items()))

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Where each unit's named cells stand in a layout, and which nets pull them.
 
-usage: unit_sides.py LAYOUT.def [--pull UNIT]
+usage: unit_sides.py LAYOUT.def [--pull UNIT] [--wires UNITS.tsv]
 
 The named cells are the registers and clock gates, which keep their RTL names. The band ends and the
 centre are those of the design plan: the west end lies over the west bank groups, the east end over the
@@ -86,6 +86,60 @@ def zone_of(x, spine):
     return "centre"
 
 
+OUTPUT_PINS = re.compile(r"^(Y|Q|QN|CON|SN|GCLK|H|L|rd_out.*)$")
+ADDED = re.compile(r"^(rebuffer|load_slew|split|hold|input|output|wire|max_length|max_cap|clkbuf|clkload|sram_clock)")
+
+
+def wires(def_path, units_path, cells):
+    """Routed length of the signal nets by the unit of their driver, and the cells that the flow added."""
+    unit_of = {}
+    for line in open(units_path):
+        name, unit = line.rstrip("\n").split("\t")[:2]
+        unit_of[name.replace("\\", "")] = unit
+    text = open(def_path).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    length = collections.Counter()
+    count = collections.Counter()
+    for block in section.split(";\n"):
+        head = re.match(r"\s*- (\S+)", block)
+        if not head or "+ ROUTED" not in block:
+            continue
+        parts = block.split("+ ROUTED")
+        driver = None
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", parts[0]):
+            if inst != "PIN" and OUTPUT_PINS.match(pin):
+                driver = inst.replace("\\", "")
+                break
+        if driver is None:
+            continue
+        copy = re.match(r"(settings_west|settings_east)\[", driver)
+        unit = copy.group(1) if copy else unit_of.get(driver, "other")
+        total = 0
+        for statement in re.split(r"\bNEW\b", parts[1]):
+            previous = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement):
+                if previous is None:
+                    previous = (int(x), int(y))
+                    continue
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+                total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                previous = point
+        length[unit] += total / dbu
+        count[unit] += 1
+    print("\nrouted signal nets by the unit of their driver")
+    for unit in sorted(length):
+        print(f"WIRES {unit:28s} {count[unit]:7d} nets {length[unit]:11.1f} um")
+    added = collections.Counter()
+    for name in cells:
+        match = ADDED.match(name)
+        if match:
+            added[match.group(1)] += 1
+    print("\ncells added by placement, the clock tree and repair, by name")
+    for kind in sorted(added):
+        print(f"ADDED {kind:12s} {added[kind]:6d}")
+
+
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
@@ -113,6 +167,9 @@ def main():
         mean_y = sum(y for _, _, y in members) / len(members)
         print(f"{unit:22s} {len(members):6d} {west:6d} {len(members) - west:6d} {zones['west end']:6d}"
               f" {zones['centre']:6d} {zones['east end']:6d} {mean_x:7.1f} {mean_y:7.1f}")
+
+    if "--wires" in sys.argv:
+        wires(sys.argv[1], sys.argv[sys.argv.index("--wires") + 1], cells)
 
     if "--pull" not in sys.argv:
         return

@@ -28,9 +28,10 @@ foreach corner {slow fast} {
 }
 
 # The round runs where setup fails or hold comes within its margin at either corner. Sign-off
-# read fast-corner hold up to 5 ps worse than this extraction, so hold keeps 6 ps in hand.
+# read fast-corner hold up to 6.4 ps worse than this extraction (s10), and the clock moves below
+# change hold after their nets are routed again, so hold keeps 12 ps in hand.
 set setup_margin 2
-set hold_margin 6
+set hold_margin 12
 set failing 0
 foreach corner {slow fast} {
   if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {

@@ -178,6 +178,14 @@ source $::env(DTE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port registers within 25 ps of the mean clock arrival, before the repair below sees their paths
+source [file join [file dirname $::env(POST_CTS_TCL)] port_clocks.tcl]
+lassign [::late_port_registers 25] mean_arrival late_registers
+foreach register $late_registers {
+  ::move_up_clock $register [expr {$mean_arrival + 25}]
+}
+estimate_parasitics -placement
+
 # Timing repair, setup at the slow corner and hold at both
 # Setup keeps 10 ps for the routes to come, and hold 5 ps for the extracted wires.
 repair_timing -setup -setup_margin 10 -verbose

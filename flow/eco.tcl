@@ -6,15 +6,6 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # Parasitics of each corner, extracted in a session of their own, since extraction drops the
 # router's patches from the database that is written here
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -42,43 +33,11 @@ foreach corner {slow fast} {
 # the scan enable tree no slew, but sign-off judges it: on the r10 layout a rebuffered branch reached
 # 336 ps against the slow cells' 320 ps unseen here. So the check and the design repair below see
 # scan_en free, and the tighter limit stays set for that repair.
-# Port registers near the mean clock arrival
-# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival at the
-# registers, and a deep gated branch of a DMA ingress left one of them 59.8 ps after it at SS (r12). A
-# late port register's clock gate, or the register itself where no gate drives it, moves up to the net
-# one clock buffer nearer the root, which carries the same gated clock, until it is within 30 ps of the
-# mean here, where arrivals read about a tenth later than in sign-off.
+# Port registers left late by the tree, within 30 ps of the mean here, where arrivals read about a
+# tenth later than in sign-off
+source [file join [file dirname [info script]] port_clocks.tcl]
 set skew_bound 30
-set arrival_sum 0.0
-set arrival_count 0
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    set arrival_sum [expr {$arrival_sum + $arrival}]
-    incr arrival_count
-  }
-}
-set mean_arrival [expr {$arrival_sum / $arrival_count}]
-set port_registers [dict create]
-foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
-    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
-    dict set port_registers [get_full_name $cell] $cell
-  }
-}
-proc clock_arrival {register} {
-  return [get_property [get_pins -of_objects $register -filter "name == CLK"] arrival_max_rise]
-}
-set late_registers {}
-foreach register [dict values $port_registers] {
-  if {[clock_arrival $register] > $mean_arrival + $skew_bound} {
-    lappend late_registers $register
-  }
-}
-utl::info FLW 946 [format "mean clock arrival %.1f ps at %d registers, %d of %d port registers over %d ps after it" \
-  $mean_arrival $arrival_count [llength $late_registers] [dict size $port_registers] $skew_bound]
+lassign [::late_port_registers $skew_bound] mean_arrival late_registers
 if {[llength $late_registers] > 0} {
   set failing 1
 }
@@ -113,24 +72,9 @@ global_route -start_incremental
 # Late port registers up the clock tree
 set moved_nets [dict create]
 foreach register $late_registers {
-  for {set hop 0} {$hop < 2 && [clock_arrival $register] > $mean_arrival + $skew_bound} {incr hop} {
-    set sink [[sta::sta_to_db_inst $register] findITerm CLK]
-    set gate [clock_driver [$sink getNet]]
-    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
-      set sink [$gate findITerm CLK]
-    }
-    set buffer [clock_driver [$sink getNet]]
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set upper [[$buffer findITerm A] getNet]
-    dict set moved_nets [[$sink getNet] getName] [$sink getNet]
-    dict set moved_nets [$upper getName] $upper
-    $sink disconnect
-    $sink connect $upper
+  foreach net [::move_up_clock $register [expr {$mean_arrival + $skew_bound}]] {
+    dict set moved_nets [$net getName] $net
   }
-  utl::info FLW 947 [format "%s clocked at %.1f ps after %d moves" [get_full_name $register] \
-    [clock_arrival $register] $hop]
 }
 
 repair_design

@@ -52,7 +52,7 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/
 # Clock tree, with its repair against the built tree
 cts: $(LAYOUT_DIR)/cts.def
 
-$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/placed.def flow/closing.mk flow/clock_tree.tcl flow/clock_repair.tcl \
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/placed.def flow/closing.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/port_clocks.tcl \
     constraints/dte_func.sdc constraints/dte_environment.sdc
 	$(LAYOUT_MAKE) clean_cts clean_route clean_finish
 	$(LAYOUT_MAKE) cts
@@ -76,7 +76,7 @@ $(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/grt.def
 # ECO round on the routed database; it reads the route stage's result and writes 5_route.odb
 eco: $(LAYOUT_DIR)/eco.def
 
-$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/routed.def flow/extract.tcl flow/eco.tcl
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/routed.def flow/extract.tcl flow/eco.tcl flow/port_clocks.tcl
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SPEF=5_4_eco.spef
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

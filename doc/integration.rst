@@ -5,8 +5,8 @@ The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
 quadrant. These notes collect what the chip needs from the block and what it must give it.
 
-They describe Release 1.0 (commit 6248456): the final layout r11, signed off by the whole sign-off run
-s08 and passed by the release run s09, with no open item in ``signoff/pending`` (README, Releases).
+They describe the final layout r14, judged by the whole sign-off run s11, of the release named in the
+README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09.
 
 The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
 the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by

@@ -10,15 +10,15 @@ dte,bench_idle_to_ns,9403.9
 dte,bench_lookups_per_cycle,7
 dte,bench_workload_from_ns,796.2
 dte,bench_workload_to_ns,4436.2
-dte,cell_area_um2,17071.8
+dte,cell_area_um2,18001.1
 dte,core_area_um2,57420.1
 dte,die_area_um2,59466.2
 dte,excepted_endpoints,0
 dte,exceptions,2
-dte,hold_slack_ns,0.005579
+dte,hold_slack_ns,0.006013
 dte,period_ns,0.909
-dte,power_mw,106.916
-dte,setup_slack_ns,0.021587
+dte,power_mw,114.972
+dte,setup_slack_ns,0.033107
 dte,synth_cells,76412
 dte,timed_endpoints,113298
-dte,wire_length_um,1.07719e+06
+dte,wire_length_um,1.32339e+06

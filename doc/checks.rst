@@ -153,10 +153,10 @@ DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 Results
 -------
 
-On the final layout of run r11, with the parasitics of the sign-off run s05 (``make BUILD=build/s05 -k
-checks check-clock-tree check-floorplan bench-gates`` with that run's TT and SS extraction). The same
-checks ran again at the end of ``make signoff`` for the run s08, with s08's extraction, and gave the same
-results line for line:
+On the final layout of run r14, with the parasitics of the sign-off run s11, at the end of ``make
+signoff`` in a fresh clone (the checks run with that run's TT and SS extraction). The same checks ran
+again on r14 rebuilt in a fresh clone of 1de3eb5, with the extraction of the release run s12, and gave
+the same results line for line:
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +166,19 @@ results line for line:
    * - ``check-xprop``
      - pass on the RTL, 733 samples, no unknown output
    * - ``check-slvt``
-     - pass, 6.94% of cells
+     - pass, 12.53% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 13.0% (idle 5.92 mW against 45.68 mW of standard-cell power at full load, TT)
+     - pass, 14.7% (idle 7.90 mW against 53.70 mW of standard-cell power at full load, TT); r11 gave
+       13.0%, and the larger clock tree of the placement regions takes most of the rise
    * - ``check-scan``
      - pass, 72 chains, longest 354 flops, 7,293 bits compared, no mismatch
    * - ``check-clock-tree``
-     - 25,467 flops from 451 to 514 ps (62 ps), 18 SRAM clock pins from 444 to 499 ps, 3,922 clock
-       gates from 232 to 477 ps, at SS
+     - 25,467 flops from 458 to 558 ps (100 ps), 18 SRAM clock pins from 451 to 488 ps, 3,922 clock
+       gates from 237 to 527 ps, at SS. On r11 the flops spread over 62 ps; the deeper gated branches of
+       the ingress regions are the later ones, and the port registers among them stay within 27.4 ps of
+       the mean (s11)
    * - ``check-floorplan``
      - pass, every rule holds on the placed layout
    * - ``bench-gates``

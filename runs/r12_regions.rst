@@ -139,6 +139,9 @@ The layout figures come from the final DEF of each layout (``scripts/unit_sides.
 for the routed length of the signal nets by the unit of their driver) and the flow's own reports. r14 is
 r12 with the late port registers moved up the clock tree (``runs/r14_port_clocks.rst``), the layout that
 was signed off; its placement is r12's.
+The slack and power rows come from ``make reports``: r11 with the extraction of s05 (the reports of
+release 1.0), r14 with the extraction of the release run s12, which equals that of s11. For r12 only the
+sign-off run s10 gave a figure.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +222,35 @@ was signed off; its placement is r12's.
      - +8.3 ps
      - +6.7 ps
      - +12.1 ps
+   * - worst setup slack at SS, mesh ports in and out, sign-off extraction
+     - +66.6 and +220.6 ps
+     - not reported
+     - +98.7 and +198.3 ps
+   * - worst setup slack at SS, DMA ports in and out, sign-off extraction
+     - +26.1 and +145.6 ps
+     - not reported
+     - +56.2 and +124.0 ps
+   * - worst setup slack at SS, register to register, sign-off extraction
+     - +21.6 ps
+     - +20.2 ps
+     - +33.1 ps
+   * - standard-cell power at TT, workload and idle
+     - 44.93 and 5.77 mW (12.9%)
+     - not reported
+     - 52.85 and 7.72 mW (14.6%)
+   * - clock tree and clock gates in that, workload and idle
+     - 20.59 and 4.39 mW
+     - not reported
+     - 25.88 and 6.22 mW
 
 The regions do what the plan asks, and the settings nets are 18% shorter. Everything else got longer.
 The placer had put the ingress units where their wires to the crossbars, the group detector and the
 acknowledge arbiters were short, and the plan's places cost 24% more signal wire, 4,030 more repair
-buffers and 1,072 more hold buffers. The global route overflow lies between the west ingress box and
+buffers and 1,072 more hold buffers. The mesh ports gained 32 ps of setup slack on the way in and lost
+22 ps on the way out, since the acknowledge registers of the mesh ingress (``head_ack``) now stand at the
+inner edge of the east region, further from the pins. Standard-cell power rose by 7.9 mW at full
+load, two thirds of it in the clock tree, which reaches further into the two ingress regions, and the
+idle share rose from 12.9% to 14.6%. The global route overflow lies between the west ingress box and
 the centre (x = 60 to 120 um, y = 80 to 140 um), where the DMA ingress's wires to the crossbars and the
 banks cross the band. The router finished it with no violation.
 

@@ -12,4 +12,4 @@ r10,572a618,48db4db,final (GDS),100179,25467,17276,239.8 x 239.5,10.3,0,8.3,0,0,
 r11,c05b0e7,98d3e8a,final (GDS),100180,25467,17276,239.8 x 239.5,10.6,0,8.3,0,0,6.94,r11_slew_eco.rst
 r12,c05b0e7,c468b43,final (GDS),106042,25467,18171,239.8 x 239.5,17.9,0,6.7,2348 gcell edges over capacity (none short of tracks),0,12.50,r12_regions.rst
 r13,c05b0e7,f9cdb29,final (GDS),,25467,,239.8 x 239.5,3.3,0,-0.3,,,,r14_port_clocks.rst
-r14,c05b0e7,7ef5834,final (GDS),106055,25467,18205,239.8 x 239.5,18.4,0,12.1,2216 gcell edges over capacity (none short of tracks),0,,r14_port_clocks.rst
+r14,c05b0e7,7ef5834,final (GDS),106055,25467,18205,239.8 x 239.5,18.4,0,12.1,2216 gcell edges over capacity (none short of tracks),0,12.53,r14_port_clocks.rst

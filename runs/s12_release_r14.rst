@@ -39,4 +39,18 @@ The DRC check took the default draw of 125 of the 625 windows, the one of s11. T
 to 261 MB at its lowest and 9.2 GB of the 32 GB swap file was used at most (memory log every 30 s),
 while the rtl check and the DRC draw of seed 4 ran together.
 
+The DRC draws ``signoff run signoff/dte.toml --only drc --seed N -j 2`` for seeds 4, 2 and 3, each
+with its own ``--out``, ran on the same GDS and each ended with the drc check passed (125 windows a
+draw, markers only in the 14 rules that stock blocks break too). With the default draw of s11 and s12
+that makes four draws, so at most 500 of the die's 625 windows were checked and the rest were not. The
+project's own checks then ran on this build with the extraction of s12 and passed as on s11::
+
+   CHECK xprop PASS
+   CHECK slvt PASS 12.53%
+   CHECK latency PASS 9
+   CHECK idle_power PASS 14.7%
+   CHECK scan PASS longest=354
+   check_floorplan: all rules hold
+   bench-gates: 0 failed
+
 Release 1.1 is commit 1de3eb5, named by commit in the README's table of releases.

@@ -132,6 +132,11 @@ arbiter, which pops the landing FIFO in the same cycle: in c that path crossed 9
 ingress against the inner edge and leaving the crossbars free removed that class. The 12 endpoints left
 in g are inside bank 3, and the tree and repair closed them.
 
+Correction: the message of commit c468b43 says that the failing endpoints fell from 590 "(regions on the
+registers alone)" to 12. The 590 endpoints belong to trial b (all cells of each unit, whole band ends);
+trial a, the regions on the registers and clock gates alone, ended at -287 ps. The table above is the
+record; the commit message can't be changed.
+
 Before and after
 ----------------
 

@@ -178,6 +178,7 @@ module dte #(
   logic [7:0][1:0] send_index;
   logic [7:0][7:0] send_mask;
   logic [7:0][NUM_BANKS-1:0] slot_credit;
+  logic [7:0] lookup_held;
 
   // ingress to the group detector
   logic [7:0] accepted;
@@ -206,7 +207,7 @@ module dte #(
   logic [NUM_BANKS-1:0] dg_ready;
   logic [NUM_BANKS-1:0] init_done;
   logic [NUM_BANKS-1:0] sweep_busy;
-  logic [NUM_BANKS-1:0] unused_bank_idle;
+  logic [NUM_BANKS-1:0] bank_idle;
 
   // counter, flush and events
   logic [31:0] count;
@@ -221,6 +222,110 @@ module dte #(
   logic close_event_valid;
   logic [43:0] close_event;
   logic close_event_ready;
+  logic sweep_load;
+  logic read_load;
+  logic closing;
+  logic threshold_load;
+  logic req_xbar_idle;
+  logic ack_xbar_idle;
+  logic flush_idle;
+  logic events_idle;
+
+  // Branch clock gates near the clock root
+  // Each bank group, the two crossbars and the south spine (flush and event units) run on a branch of the
+  // tree that is stopped while nothing below it is busy. The ports, the configuration, the counter and the
+  // group detector stay on the free-running clock. Every wake term is true at least two edges before the
+  // first edge that the branch must pass, because the enable is registered and the gate's latch adds the
+  // second. Reset and bank initialization hold every branch open.
+  localparam int BANKS_PER_GROUP = (NUM_BANKS + 3) / 4;
+
+  logic starting;
+  logic [NUM_BANKS-1:0] bank_sent;
+  logic [NUM_BANKS-1:0] bank_wake;
+  logic [3:0] group_wake;
+  logic crossbar_wake;
+  logic south_wake;
+  logic [3:0] group_open;
+  logic crossbar_open;
+  logic south_open;
+  logic [3:0] group_clk;
+  logic crossbar_clk;
+  logic south_clk;
+
+  assign starting = !reset_pin_n || !(&init_done);
+
+  // a lookup that enters a slot for the bank at the next edge
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_sent[bank] = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        if (send_valid[port] && send_bank[port] == 4'(bank)) begin
+          bank_sent[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bank_wake = ~bank_idle | bank_req_pending | bank_sent;
+
+  always_comb begin
+    group_wake = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank_wake[bank]) begin
+        group_wake[bank / BANKS_PER_GROUP] = 1'b1;
+      end
+    end
+    for (int group = 0; group < 4; group++) begin
+      group_wake[group] = group_wake[group] || starting || sweep_load || sweep_start;
+    end
+  end
+
+  assign crossbar_wake = starting
+                         || !req_xbar_idle
+                         || !ack_xbar_idle
+                         || |lookup_held
+                         || !(&bank_idle);
+
+  assign south_wake = starting
+                      || !flush_idle
+                      || !events_idle
+                      || !(&bank_idle)
+                      || sweep_load
+                      || sweep_start
+                      || closing
+                      || read_load
+                      || read_event_valid
+                      || threshold_load
+                      || threshold_valid;
+
+  always_ff @(posedge core_clk) begin
+    group_open <= group_wake;
+    crossbar_open <= crossbar_wake;
+    south_open <= south_wake;
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : u_branch_group
+    dte_clock_gate gate (
+      .clk         (core_clk),
+      .enable      (group_open[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[group])
+    );
+  end
+
+  dte_clock_gate u_branch_crossbar (
+    .clk         (core_clk),
+    .enable      (crossbar_open),
+    .test_enable (scan_en),
+    .gated_clk   (crossbar_clk)
+  );
+
+  dte_clock_gate u_branch_south (
+    .clk         (core_clk),
+    .enable      (south_open),
+    .test_enable (scan_en),
+    .gated_clk   (south_clk)
+  );
 
   // observation ports, DMA on the west edge and mesh on the east edge
   dte_ingress #(
@@ -248,6 +353,7 @@ module dte #(
     .send_lookup    (send_lookup[0]),
     .send_index     (send_index[0]),
     .slot_credit    (slot_credit[0]),
+    .lookup_held    (lookup_held[0]),
     .accepted        (accepted[0]),
     .accepted_member (accepted_member[0]),
     .accepted_index  (accepted_index[0]),
@@ -288,6 +394,7 @@ module dte #(
     .send_lookup    (send_lookup[1]),
     .send_index     (send_index[1]),
     .slot_credit    (slot_credit[1]),
+    .lookup_held    (lookup_held[1]),
     .accepted        (accepted[1]),
     .accepted_member (accepted_member[1]),
     .accepted_index  (accepted_index[1]),
@@ -328,6 +435,7 @@ module dte #(
     .send_lookup    (send_lookup[2]),
     .send_index     (send_index[2]),
     .slot_credit    (slot_credit[2]),
+    .lookup_held    (lookup_held[2]),
     .accepted        (accepted[2]),
     .accepted_member (accepted_member[2]),
     .accepted_index  (accepted_index[2]),
@@ -368,6 +476,7 @@ module dte #(
     .send_lookup    (send_lookup[3]),
     .send_index     (send_index[3]),
     .slot_credit    (slot_credit[3]),
+    .lookup_held    (lookup_held[3]),
     .accepted        (accepted[3]),
     .accepted_member (accepted_member[3]),
     .accepted_index  (accepted_index[3]),
@@ -408,6 +517,7 @@ module dte #(
     .send_lookup    (send_lookup[4]),
     .send_index     (send_index[4]),
     .slot_credit    (slot_credit[4]),
+    .lookup_held    (lookup_held[4]),
     .accepted        (accepted[4]),
     .accepted_member (accepted_member[4]),
     .accepted_index  (accepted_index[4]),
@@ -448,6 +558,7 @@ module dte #(
     .send_lookup    (send_lookup[5]),
     .send_index     (send_index[5]),
     .slot_credit    (slot_credit[5]),
+    .lookup_held    (lookup_held[5]),
     .accepted        (accepted[5]),
     .accepted_member (accepted_member[5]),
     .accepted_index  (accepted_index[5]),
@@ -488,6 +599,7 @@ module dte #(
     .send_lookup    (send_lookup[6]),
     .send_index     (send_index[6]),
     .slot_credit    (slot_credit[6]),
+    .lookup_held    (lookup_held[6]),
     .accepted        (accepted[6]),
     .accepted_member (accepted_member[6]),
     .accepted_index  (accepted_index[6]),
@@ -528,6 +640,7 @@ module dte #(
     .send_lookup    (send_lookup[7]),
     .send_index     (send_index[7]),
     .slot_credit    (slot_credit[7]),
+    .lookup_held    (lookup_held[7]),
     .accepted        (accepted[7]),
     .accepted_member (accepted_member[7]),
     .accepted_index  (accepted_index[7]),
@@ -558,7 +671,7 @@ module dte #(
   dte_req_xbar #(
     .NUM_BANKS (NUM_BANKS)
   ) u_req_xbar (
-    .clk          (core_clk),
+    .clk          (crossbar_clk),
     .rst_n        (unit_rst_n.req_xbar),
     .scan_en      (scan_en),
     .send_valid   (send_valid),
@@ -569,20 +682,22 @@ module dte #(
     .bank_valid   (bank_req_valid),
     .bank_lookup  (bank_req_lookup),
     .bank_credit  (bank_req_credit),
-    .bank_pending (bank_req_pending)
+    .bank_pending (bank_req_pending),
+    .idle         (req_xbar_idle)
   );
 
   dte_ack_xbar #(
     .NUM_BANKS (NUM_BANKS)
   ) u_ack_xbar (
-    .clk          (core_clk),
+    .clk          (crossbar_clk),
     .rst_n        (unit_rst_n.ack_xbar),
     .scan_en      (scan_en),
     .bank_valid   (bank_ack_valid),
     .bank_ack     (bank_ack),
     .bank_credit  (bank_ack_credit),
     .landed_valid (landed_valid),
-    .landed_data  (landed_data)
+    .landed_data  (landed_data),
+    .idle         (ack_xbar_idle)
   );
 
   dte_config #(
@@ -607,6 +722,9 @@ module dte #(
     .port_quiet        (port_quiet),
     .epoch             (epoch),
     .sweep_start       (sweep_start),
+    .sweep_load        (sweep_load),
+    .read_load         (read_load),
+    .closing           (closing),
     .init_done         (init_done),
     .sweep_busy        (sweep_busy),
     .threshold         (threshold),
@@ -634,17 +752,18 @@ module dte #(
     .count           (count),
     .final_count     (final_count),
     .threshold_valid (threshold_valid),
+    .threshold_load  (threshold_load),
     .threshold_event (threshold_event),
     .threshold_ready (threshold_ready)
   );
 
-  // bitmap banks, four groups of four in the corners
+  // bitmap banks, four groups in the corners
   for (genvar index = 0; index < NUM_BANKS; index++) begin : u_bank
     dte_bank #(
       .NUM_BANKS  (NUM_BANKS),
       .BANK_INDEX (index)
     ) bank (
-      .clk         (core_clk),
+      .clk         (group_clk[index / BANKS_PER_GROUP]),
       .rst_n       (bank_rst_n[index]),
       .scan_en     (scan_en),
       .req_valid   (bank_req_valid[index]),
@@ -665,7 +784,7 @@ module dte #(
       .sweep_start (sweep_start),
       .init_done   (init_done[index]),
       .sweep_busy  (sweep_busy[index]),
-      .idle        (unused_bank_idle[index])
+      .idle        (bank_idle[index])
     );
   end
 
@@ -673,7 +792,7 @@ module dte #(
   dte_flush #(
     .NUM_BANKS (NUM_BANKS)
   ) u_flush (
-    .clk              (core_clk),
+    .clk              (south_clk),
     .rst_n            (unit_rst_n.flush),
     .scan_en          (scan_en),
     .rec_valid        (rec_valid),
@@ -684,13 +803,14 @@ module dte #(
     .old_records_sent (old_records_sent),
     .log_valid        (log_valid),
     .log_ready        (log_ready),
-    .log_record       (log_record)
+    .log_record       (log_record),
+    .idle             (flush_idle)
   );
 
   dte_events #(
     .NUM_BANKS (NUM_BANKS)
   ) u_events (
-    .clk               (core_clk),
+    .clk               (south_clk),
     .rst_n             (unit_rst_n.events),
     .scan_en           (scan_en),
     .dg_valid          (dg_valid),
@@ -707,7 +827,8 @@ module dte #(
     .close_event_ready (close_event_ready),
     .evt_valid         (evt_valid),
     .evt_ready         (evt_ready),
-    .evt_record        (evt_record)
+    .evt_record        (evt_record),
+    .idle              (events_idle)
   );
 
 endmodule

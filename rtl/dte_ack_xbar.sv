@@ -16,7 +16,9 @@ module dte_ack_xbar #(
 
   // ingress acknowledge buffers, from even and odd banks, source tag and status [2:0]
   output logic [7:0][1:0] landed_valid,
-  output logic [7:0][1:0][14:0] landed_data
+  output logic [7:0][1:0][14:0] landed_data,
+
+  output logic idle
 );
 
   import dte_pkg::*;
@@ -47,6 +49,7 @@ module dte_ack_xbar #(
   logic [7:0][1:0][NUM_BANKS-1:0] request;
   logic [7:0][1:0][NUM_BANKS-1:0] grant;
   logic [NUM_BANKS-1:0] pop;
+  logic [NUM_BANKS-1:0] slice_idle;
 
   // Landing FIFOs. The head entry is a register of its own with the port decoded, so that the port arbiters
   // start from flops; the other five entries sit behind it.
@@ -67,6 +70,7 @@ module dte_ack_xbar #(
     logic [14:0] entry_data;
 
     assign head_valid[bank] = entry_valid;
+    assign slice_idle[bank] = !entry_valid && body_count == 3'd0;
     assign head_port[bank] = entry_port;
     assign head_data[bank] = entry_data;
 
@@ -171,5 +175,7 @@ module dte_ack_xbar #(
       bank_credit <= pop;
     end
   end
+
+  assign idle = &slice_idle && bank_credit == '0;
 
 endmodule

@@ -34,6 +34,9 @@ module dte_config #(
   // banks
   output logic [11:0] epoch,
   output logic sweep_start,
+  output logic sweep_load,
+  output logic read_load,
+  output logic closing,
   input  logic [NUM_BANKS-1:0] init_done,
   input  logic [NUM_BANKS-1:0] sweep_busy,
 
@@ -142,6 +145,11 @@ module dte_config #(
 
   // packet sequence
   assign step = state == DRAIN && drain_wait == 2'd0 && &port_quiet;
+
+  // loads of sweep_start and read_event_valid at the next edge, and a close not yet reported
+  assign sweep_load = step && drain_close;
+  assign read_load = state == IDLE && cfg_valid && !cfg_write && !read_refused;
+  assign closing = close_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

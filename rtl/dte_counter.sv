@@ -18,6 +18,7 @@ module dte_counter #(
 
   // threshold event
   output logic threshold_valid,
+  output logic threshold_load,
   output logic [43:0] threshold_event,
   input  logic threshold_ready
 );
@@ -55,6 +56,7 @@ module dte_counter #(
   logic fire;
 
   assign fire = !fired && threshold != 32'd0 && count >= threshold && !threshold_valid;
+  assign threshold_load = fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -29,7 +29,9 @@ module dte_events #(
   // event port
   output logic evt_valid,
   input  logic evt_ready,
-  output logic [dte_pkg::EVT_W-1:0] evt_record
+  output logic [dte_pkg::EVT_W-1:0] evt_record,
+
+  output logic idle
 );
 
   import dte_pkg::*;
@@ -236,5 +238,14 @@ module dte_events #(
   // The gate opens for a granted or taken event, a queued one and a read in flight or held. It is also open
   // in reset, so that the synchronous reset reaches the gated registers.
   assign queue_enable = !rst_n || |source_ready || intake_valid || queue_count != 6'd0 || in_flight || read_valid;
+
+  // idle: nothing granted, queued, staged or offered
+  assign idle = source_ready == '0
+                && !intake_valid
+                && queue_count == 6'd0
+                && !in_flight
+                && !read_valid
+                && !evt_valid
+                && !skid_valid;
 
 endmodule

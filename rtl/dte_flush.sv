@@ -23,7 +23,9 @@ module dte_flush #(
   // log port
   output logic log_valid,
   input  logic log_ready,
-  output logic [127:0] log_record
+  output logic [127:0] log_record,
+
+  output logic idle
 );
 
   import dte_pkg::*;
@@ -273,5 +275,18 @@ module dte_flush #(
       endcase
     end
   end
+
+  // idle: nothing granted, queued, staged or offered, and no close under way
+  assign idle = rec_ready == '0
+                && !intake_valid
+                && queue_count == 7'd0
+                && !in_flight
+                && !read_valid
+                && !log_valid
+                && !skid_valid
+                && !sent
+                && !busy_any
+                && close_state == CLOSE_IDLE
+                && !old_records_sent;
 
 endmodule

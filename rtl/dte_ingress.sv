@@ -36,6 +36,7 @@ module dte_ingress #(
   output dte_pkg::lookup_t send_lookup,
   output logic [1:0] send_index,
   input  logic [NUM_BANKS-1:0] slot_credit,
+  output logic lookup_held,
 
   // group detector, for the descriptor taken at the last edge
   output logic accepted,
@@ -514,6 +515,9 @@ module dte_ingress #(
 
   // The gate opens for a waiting descriptor, a buffered lookup, an acknowledge in flight or a stored one. It is
   // also open in reset, so that the synchronous reset reaches the gated registers.
+  // a descriptor in the input FIFO or a lookup in the send buffer, either of which can reach a slot
+  assign lookup_held = |input_valid || |send_entry_valid;
+
   assign work_enable = !rst_n || |input_valid || |send_entry_valid || lookup_count != 5'd0 || cfg_pending || cfg_valid || store_count != 4'd0;
 
 endmodule

@@ -22,7 +22,9 @@ module dte_req_xbar #(
   output logic [NUM_BANKS-1:0] bank_valid,
   output dte_pkg::lookup_t [NUM_BANKS-1:0] bank_lookup,
   input  logic [NUM_BANKS-1:0] bank_credit,
-  output logic [NUM_BANKS-1:0] bank_pending
+  output logic [NUM_BANKS-1:0] bank_pending,
+
+  output logic idle
 );
 
   import dte_pkg::*;
@@ -53,6 +55,7 @@ module dte_req_xbar #(
   endfunction
 
   logic [NUM_BANKS-1:0][7:0] moved;
+  logic [NUM_BANKS-1:0] slice_idle;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : slice
     logic slice_clk;
@@ -154,6 +157,9 @@ module dte_req_xbar #(
       end
     end
 
+    assign slice_idle[bank] = slot_valid == '0 && group_ready == '0 && remaining == '0 && fifo_credit == 2'd3
+                              && !bank_pending[bank];
+
     // bank FIFO credits
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -178,5 +184,8 @@ module dte_req_xbar #(
       end
     end
   end
+
+  // every slot empty, every FIFO credit home and no slot credit on its way
+  assign idle = &slice_idle && slot_credit == '0;
 
 endmodule

@@ -160,3 +160,75 @@ performance).
        after a credit gap, which fails on readiness loaded before the grant (``make
        bench-early-ready-fault``); group model; routed timing of the arbiter's cycle (members register
        to the bank FIFO, +20.3 ps at SS in r10)
+
+Branch clock gates
+------------------
+
+The branch gates of release 1.2 (Angrboda-DTE design plan, Branch clock gates) were read against the
+requirements and the RTL of release 1.1 in the same way, working each wake-up source through the
+pipeline edge by edge from the acceptance edge A0. The first draft of the terms missed five sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - P1
+     - An idle block accepts one write at A0. With the crossbars woken by the send buffer, the branch opens
+       at A3, but the free-running ingress hands the lookup to its unclocked slot at A2. The lookup and its
+       slot credit are lost, and the next close drains for ever.
+     - serious
+     - The crossbars' first source is a descriptor in an ingress input FIFO (``lookup_held``).
+     - ``wake_ports`` (every port after every branch has closed); suppressed-edge checker and forced-open
+       comparison on every run
+   * - P2
+     - Two writes to an idle bank land in their slots at A2. With only the send buffers as a source, the
+       group closes at A4, when the arbiter grants the second write into the unclocked bank FIFO. The write
+       and a FIFO credit are lost, and a same-cycle pair loses both members.
+     - serious
+     - A bank group stays open while a slot holds a lookup for one of its banks (``bank_req_pending``).
+     - ``wake_pair`` (a same-cycle pair to an idle bank); suppressed-edge checker
+   * - P3
+     - After a lookup, its landing credit returns to the bank at A8, when no upstream source holds the
+       group open. Six isolated writes to one bank use up its landing credits and the bank never issues
+       again. A downgrade left in the bank's buffer is taken again every second cycle.
+     - serious
+     - A branch stays open while any unit below it is not idle. The bank's ``idle`` (FIFO, read stage,
+       write-back, acknowledge, record and downgrade buffers, landing credits) is the pattern, and both
+       crossbars and the flush and event units now have one.
+     - ``wake_credits`` (12 isolated writes to one bank, each after its branch has closed);
+       suppressed-edge checker
+   * - P4
+     - At an epoch close the drain leaves the banks and the south spine idle. ``sweep_start`` is high for
+       one cycle, but the enable flops saw no source, so no bank sweeps, the close event is never queued
+       and every later close is refused.
+     - serious
+     - ``sweep_load`` (the term that loads ``sweep_start``) and ``sweep_start`` open every bank group and
+       the south branch, and the south branch stays open until the close event is taken (``closing``).
+     - ``wake_close`` (close, harvest and register read from idle); the RTL copy without the
+       ``sweep_start`` term fails the checker and the comparison (``make bench-branch-fault``)
+   * - P5
+     - One eviction record bypasses the empty log queue and ``log_valid`` rises with ``log_ready`` low. The
+       south branch closes, and when ``log_ready`` rises the output register is not clocked, so the consumer
+       takes the same record at every edge. A register-read response at the event port does the same.
+     - serious
+     - The flush and event units are not idle while an output register or skid holds a transfer.
+     - ``wake_hold`` (log and event transfers held until every branch has closed)
+   * - M1
+     - The 10% idle aim was argued against about 50 mW of full load, but the band's regions aim to bring
+       full load back towards 44.9 mW, where 10% is 4.49 mW, so the estimate showed no margin.
+     - minor
+     - Both cases are estimated (8.5% and 9.3%), and idle and full load are measured on one layout.
+     - ``make check-idle-power`` on the released layout
+
+The same reading found these sound: a lookup reaches the bank FIFO two edges after its send buffer, and
+the bank's acknowledge reaches the landing FIFO while the bank is busy; credit returns to the ingress
+land on free-running registers; a register read, a threshold event and a close event from idle wake the
+south branch two edges before the event unit's registered grant; configuration writes land on
+free-running registers; reset and initialization keep every branch open; ``scan_en`` opens every branch
+in shift. Hold between gated and free-running branches will cost hold buffers where the common tree is
+lost, which is reported as a class of its own.

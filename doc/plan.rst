@@ -256,15 +256,144 @@ Clocks and reset
 by 5% early and late. The reset is synchronous and timed like any other input. It is registered at the north edge and
 again next to each unit, so that no path runs from the pin to every register in one cycle.
 
-Clock gating has two levels. A coarse gate for each bank (its registers and its SRAM clock), each
-ingress, each crossbar slice and the flush and event units opens one cycle before work arrives and stays
-open while a credit that the unit lent is outstanding. Port input registers, ready registers and credit
-counters are never behind a coarse gate, because their work can arrive without warning. Synthesis infers
-fine gates below the coarse ones. The coarse gates are placed at the branch points of the tree near their
-loads, and ``scan_en`` drives every gate's test enable.
+Clock gating has three levels. Six branch gates next to the clock root stop the trunks to the four bank
+groups, to the crossbars and to the south spine (see Branch clock gates). Below them, a coarse gate for
+each bank (its registers and its SRAM clock), each ingress, each crossbar slice and the flush and event
+units opens one cycle before work arrives and stays open while a credit that the unit lent is
+outstanding. Port input registers, ready registers and credit counters are never behind a coarse gate,
+because their work can arrive without warning. Synthesis infers fine gates below the coarse ones. The
+coarse gates are placed at the branch points of the tree near their loads, and ``scan_en`` drives every
+gate's test enable.
 
 The clock root is at the centre of the die. The SRAM clock pins are planned to lead their bank's
 registers slightly, which helps both the read-and-test path and the 50 ps hold at the SRAM inputs.
+
+Branch clock gates
+------------------
+
+With the ports quiet, most of the standard-cell power in r14 was the clock tree above the coarse gates
+(5.52 mW of 7.72 mW idle at TT, ``reports/power.rst`` of release 1.1): the trunks from the root to the
+bank groups, the crossbars and the south spine toggle every cycle. The requirements name this as a known
+risk of the block. So each trunk that leaves the centre for those units has a gate of its own next to
+the root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Branch
+     - Enable flop
+   * - ``u_branch_group[0]`` to ``[3]``
+     - the banks of one corner group (bank index / 3 at 12 banks; 0 north-west, 1 north-east, 2
+       south-west, 3 south-east), SRAMs included
+     - ``group_open[0]`` to ``[3]``
+   * - ``u_branch_crossbar``
+     - the request and acknowledge crossbars
+     - ``crossbar_open``
+   * - ``u_branch_south``
+     - the flush and event units with the log and event queues
+     - ``south_open``
+
+The trunks to the band ends stay free-running, because the port input, ready and credit registers there
+must clock without warning. So do the configuration registers, the settings copies, the counter, the
+group detector and the reset registers.
+
+Each gate's enable is a flop on the free-running clock beside the gate, loaded from a wake term. A flop
+loaded at edge E sets the gate's latch in the low phase after E, so the gate passes edge E+1. A term that
+is true after edge E-1 therefore opens the branch for edge E+1, two edges later, and every branch must
+be open at each edge at which a register or SRAM behind it would change. A unit's idle output is true
+when every buffer, FIFO, pipeline stage, skid and output register, record and event in it is empty and
+every credit it lent or borrowed is home, so an idle unit with quiet inputs changes nothing. The terms,
+counted from the acceptance edge A0 of a write (see Request pipeline), from the step S at which
+``sweep_start`` is loaded, and from the reset pin's edge P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Wake term
+     - True after
+     - First edge it must pass
+     - Lead
+   * - bank group
+     - a lookup leaves a send buffer for one of the group's banks (``send_valid`` to that bank)
+     - A1
+     - A3, the bank FIFO write by the arbiter's grant
+     - 2
+   * - bank group
+     - a slot holds a lookup for one of the group's banks (``bank_req_pending``)
+     - A2, and while it waits
+     - A4, the read, or the grant of a waiting slot
+     - 2
+   * - bank group
+     - a bank of the group not idle (``idle`` of the bank, landing credits included)
+     - A3 to the return of its last landing credit
+     - A5 to that return
+     - 2
+   * - bank group, south
+     - ``sweep_load``, the term that loads ``sweep_start``
+     - S-1
+     - S+1, where the banks start their sweep and the flush unit its close
+     - 2
+   * - bank group, south
+     - ``sweep_start``
+     - S
+     - S+2, after which the sweep and the close keep the branches open
+     - 2
+   * - crossbars
+     - a descriptor in an ingress input FIFO or a lookup in its send buffer (``lookup_held``)
+     - A0
+     - A2, the slot write
+     - 2
+   * - crossbars
+     - either crossbar not idle (slots, bank FIFO credits, landing FIFOs, credit returns)
+     - A2 to the last credit return
+     - A4 to that return
+     - 2
+   * - crossbars, south
+     - any bank not idle
+     - from the bank FIFO write A3
+     - the landing FIFO write A6, and a record, downgrade or threshold grant
+     - 3 or more
+   * - south
+     - ``read_load``, ``threshold_load``, the loads of a register-read and a threshold event
+     - R-1
+     - R+1, the event unit's grant
+     - 2
+   * - south
+     - ``read_event_valid``, ``threshold_valid``, and a close not yet reported (``closing``)
+     - R, or S to the close event's grant
+     - R+2 on
+     - 2
+   * - south
+     - the flush or the event unit not idle, which includes the log and event output registers and skids
+     - while a transfer waits for ``log_ready`` or ``evt_ready``
+     - every edge until it is taken
+     - 2
+   * - every branch
+     - ``starting``, the reset pin register low or a bank still initializing
+     - P+1
+     - P+3, the first edge with the units' reset, to the end of initialization
+     - 2
+
+The crossbars' first source is the input FIFO, not the send buffer, because the send buffer hands a
+lookup to its slot one edge after it is loaded. A bank group stays open while a slot holds a lookup for
+one of its banks, because the grant into the bank FIFO can come at any later edge. The crossbars and the
+south spine take any busy bank as a source, because a bank's acknowledge, FIFO credit return, record,
+downgrade and newly-dirty pulse all come from its pipeline, and the flush and event units take them by a
+registered grant one edge after their valid. No gate adds a cycle to any path, so the latency is
+unchanged, and the bench's pins are the same with every enable forced to 1.
+
+Reset holds every branch open: ``starting`` is true from the edge after the reset pin is sampled low
+until every bank has finished initialization, so every register behind a branch gate sees the
+synchronous reset and the 256-line initialization, and the enable flops need no reset of their own.
+``scan_en`` drives each branch gate's test enable, and the enable flops are scan flops.
+
+The branch gates and their enable flops are placed within about 15 um of the root buffer, so the enable
+path starts and ends near the root and has a whole cycle less the skew between them. The tree below each
+branch gate and the free-running branches are balanced to one insertion delay. The gate and its extra
+levels are not common to both sides of a path between a gated and a free-running register, so hold on
+those paths is reported as a class of its own at FF.
 
 Scan
 ----

@@ -47,3 +47,19 @@ The RTL was changed at 572a618 (same-cycle groups granted together, and the drai
 granularity write), with a comment corrected at c05b0e7. The same bench passes every run on it, with
 219 same-edge groups in the collide run and none with two newly-dirty results. The outline stays as
 frozen, and the trial layout r10 of the new RTL fits it (run record r10).
+
+Change after the freeze: branch clock gates
+-------------------------------------------
+
+Release 1.1 met the idle target of 15% with little room: 14.6% at TT on r14 (7.72 of 52.85 mW in its
+power report), of which 5.52 mW was the clock tree above the coarse gates, the trunks from the root to
+the bank groups, the crossbars and the south spine that toggle at every edge of the quiet run. The
+requirements name this as a known risk of the block (clock power with the ports quiet).
+
+The RTL was changed at 0b8767b. ``rtl/dte.sv`` gains six branch clock gates next to the root, one for
+each bank group, one for both crossbars and one for the flush and event units, with registered enables
+and their wake terms (Angrboda-DTE design plan, Branch clock gates). Both crossbars and the flush and
+event units gain an ``idle`` output, the ingress a ``lookup_held`` output, the configuration unit the
+loads of ``sweep_start`` and of the register-read event and its close state, and the counter the load of
+the threshold event. The function at the pins, the ports and the outline do not change. Synthesis gives
+76,634 cells and 25,473 registers (76,412 before). The locked testbench passes every run on the new RTL.

@@ -103,24 +103,24 @@ def kind_of(master, info):
 
 
 def named_stage(name):
-    """Stage of a cell from its RTL name, or None."""
-    match = re.match(r"u_ingress_(dma|mesh)\d\.(\w+?)(\[|\$|\.|$)", name)
+    """Stage of a cell from its RTL name as (unit, stage, port), or None."""
+    match = re.match(r"u_ingress_((dma|mesh)\d)\.(\w+?)(\[|\$|\.|$)", name)
     if match:
-        stage = STAGE_OF_REGISTER.get(match.group(2))
-        return (EDGE[match.group(1)] + " ingress", stage) if stage else None
+        stage = STAGE_OF_REGISTER.get(match.group(3))
+        return (EDGE[match.group(2)] + " ingress", stage, match.group(1)) if stage else None
     match = re.match(r"settings_(west|east)\[(\d+)\]", name)
     if match:
-        return (SETTINGS_EDGE[match.group(1)] + " ingress", "settings copy")
+        return (SETTINGS_EDGE[match.group(1)] + " ingress", "settings copy", "")
     for pattern, unit in UNITS:
         if re.match(pattern, name):
-            return (unit, "")
+            return (unit, "", "")
     return None
 
 
 def port_stage(name):
     for pattern, stage in PORTS:
         if re.match(pattern, name):
-            return (stage, "")
+            return (stage, "", "")
     return None
 
 
@@ -316,7 +316,7 @@ class Layout:
                             elif inst in stage:
                                 votes[stage[inst]] += 1
                 if votes:
-                    stage[name] = votes.most_common(1)[0][0]
+                    stage[name] = most(votes)
 
         # Settings bits that mark the comparators and the address map
         marks = {}
@@ -330,18 +330,34 @@ class Layout:
         sinks = self.cone(logic, fanout, stage)
         fed = self.cone(logic, fanin, {name: mark for name, mark in marks.items() if mark})
         for name in logic:
-            ingress = {s[0] for s in sinks[name] if s[0].endswith("ingress")}
-            if len(ingress) == 1 and "window" in fed[name]:
-                stage[name] = (ingress.pop(), "window comparators")
-            elif len(ingress) == 1 and "granularity" in fed[name]:
-                stage[name] = (ingress.pop(), "address map")
+            ports = {(found[0], found[2]) for found in sinks[name] if found[2]}
+            if len(ports) != 1:
+                continue
+            (unit, port), = ports
+            if "window" in fed[name]:
+                stage[name] = (unit, "window comparators", port)
+            elif "granularity" in fed[name]:
+                stage[name] = (unit, "address map", port)
 
-        # With the comparators and the address map known, the FIFO's read multiplexer feeds several stages.
+        # Logic that reads one stage of one port alone, as the multiplexer that hands a FIFO entry to the
+        # group detector, stays with that stage where it has no more nets out than in, and otherwise goes
+        # with what it feeds. Other logic goes with what it feeds, where that is one stage, or else with
+        # what feeds it.
         logic = [name for name in logic if name not in stage]
         sinks = self.cone(logic, fanout, stage)
         sources = self.cone(logic, fanin, stage)
+        readers = {name: next(iter(sources[name])) for name in logic
+                   if len(sources[name]) == 1 and next(iter(sources[name]))[2]}
+        for group in self.groups(readers, fanout, fanin):
+            inputs = {other for name in group for other in fanin[name] if other not in group}
+            outputs = {name for name in group if any(other not in group for other in fanout[name])}
+            if len(outputs) <= len(inputs):
+                for name in group:
+                    stage[name] = readers[name]
         undecided = []
         for name in logic:
+            if name in stage:
+                continue
             if len(sinks[name]) == 1:
                 stage[name] = next(iter(sinks[name]))
             elif len(sources[name]) == 1:
@@ -355,13 +371,30 @@ class Layout:
             for name in undecided:
                 count = collections.Counter(stage[other] for other in fanout[name] | fanin[name] if other in stage)
                 if count:
-                    votes[name] = count.most_common(1)[0][0]
+                    votes[name] = most(count)
             if not votes:
                 break
             for name, chosen in votes.items():
                 stage[name] = chosen
             undecided = [name for name in undecided if name not in stage]
-        self.stage = stage
+        self.stage = {name: found[:2] for name, found in stage.items()}
+
+    def groups(self, readers, fanout, fanin):
+        """Connected groups of cells that read the same stage."""
+        seen = set()
+        for start in readers:
+            if start in seen:
+                continue
+            group = {start}
+            stack = [start]
+            while stack:
+                name = stack.pop()
+                for other in fanout[name] | fanin[name]:
+                    if other in readers and other not in group and readers[other] == readers[start]:
+                        group.add(other)
+                        stack.append(other)
+            seen |= group
+            yield group
 
     def cone(self, names, graph, labels):
         """Labels reached from each cell through logic, stopping at labelled cells."""
@@ -472,6 +505,11 @@ class Layout:
                     if inst == "PIN" or self.kind[inst] != "buffer":
                         break
         return found
+
+
+def most(votes):
+    """The choice with the most votes, the first in order on a tie, so that runs agree."""
+    return min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
 
 
 def pair(first, second):

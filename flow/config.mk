@@ -34,10 +34,11 @@ export TAPCELL_TCL = $(DTE_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(DTE_ROOT)/flow/pdn.tcl
 
 # Placement
-# Regions hold the ingress and its settings copy at each end of the band, and the configuration
-# registers and counter at the centre.
+# Regions hold the input FIFO at each end of the band, and the group detector, configuration registers,
+# counter, settings copies and window comparators at the centre. The stage of every cell comes from the
+# floorplan's netlist.
 export PRE_GLOBAL_PLACE_TCL = $(DTE_ROOT)/flow/regions.tcl
-export DTE_UNITS = $(dir $(DTE_NETLIST))units.tsv
+export DTE_STAGES = $(WORK_HOME)/stages.tsv
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DTE_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 

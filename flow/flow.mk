@@ -40,11 +40,11 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/1_2_yosys.v flow/config.mk flow/p
 
 place: $(LAYOUT_DIR)/placed.def
 
-# Unit of every cell of the synthesized netlist, for the placement regions
-$(SYNTH_DIR)/units.tsv: $(SYNTH_DIR)/dte.v scripts/report_units.py
-	python3 scripts/report_units.py $< $@ '*u_group*'
+# Stage of every cell of the floorplan, for the placement regions
+$(LAYOUT_WORK)/stages.tsv: $(LAYOUT_DIR)/floorplan.def scripts/cut_table.py
+	python3 scripts/cut_table.py --stages $@ $<
 
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/regions.tcl $(SYNTH_DIR)/units.tsv
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/regions.tcl $(LAYOUT_WORK)/stages.tsv
 	$(LAYOUT_MAKE) clean_place
 	$(LAYOUT_MAKE) place
 	LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl

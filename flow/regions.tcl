@@ -1,10 +1,6 @@
-# Placement regions for the ingress at each end of the band and the configuration at the centre
-# The settings copies and the window comparators that they feed form one tightly wired cluster whose
-# only ties to the pins are the line-address bits of each port. Wire length alone does not care which
-# end of the band that cluster takes, and in r11 the east copy and a third of the mesh ingress went
-# west with the configuration registers. The placer keeps every other cell out of a region, so a
-# region takes all of its unit's cells, named or not, as the unit file of the synthesized netlist
-# assigns them, and is sized to hold them.
+# Placement regions of the band, from the cuts between the ingress stages and the units
+# Each region takes every cell of its stages, named or not, as scripts/cut_table.py assigns them on the
+# floorplan's netlist, and is sized from their area. The placer keeps every other cell out of a region.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -14,92 +10,105 @@ lassign [::plan::spine] spine_lx spine_ux
 lassign [::plan::band] band_ly band_uy
 set halo $::plan::macro_halo
 
-# Cells by unit
-set units_file [open $::env(DTE_UNITS)]
-set unit_of [dict create]
-foreach line [split [read $units_file] "\n"] {
-  lassign [split $line "\t"] name unit
+# Cells by stage
+set stages_file [open $::env(DTE_STAGES)]
+set stage_of [dict create]
+foreach line [split [read $stages_file] "\n"] {
+  lassign [split $line "\t"] name unit stage
   if {$name ne ""} {
-    dict set unit_of $name $unit
+    dict set stage_of $name [string trim "$unit $stage"]
   }
 }
-close $units_file
-
-# A clock gate joins the unit of most of the registers that it clocks, so that it stays beside them.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set votes [dict create]
-  foreach iterm [$net getITerms] {
-    set load [string map {\\ ""} [[$iterm getInst] getName]]
-    if {[dict exists $unit_of $load]} {
-      dict incr votes [dict get $unit_of $load]
-    }
-  }
-  if {[dict size $votes] > 0} {
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $votes]]
-    dict set unit_of [string map {\\ ""} [$inst getName]] [lindex $ranked 0]
-  }
-}
+close $stages_file
 
 set members [dict create]
 set area [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![dict exists $unit_of $name]} continue
-  set unit [dict get $unit_of $name]
-  dict lappend members $unit $inst
+  if {![dict exists $stage_of $name]} continue
+  set stage [dict get $stage_of $name]
+  dict lappend members $stage $inst
   set master [$inst getMaster]
-  if {![dict exists $area $unit]} {
-    dict set area $unit 0.0
+  if {![dict exists $area $stage]} {
+    dict set area $stage 0.0
   }
-  dict set area $unit [expr {[dict get $area $unit] + [::plan::um [$master getWidth]] * [::plan::um [$master getHeight]]}]
+  dict set area $stage [expr {[dict get $area $stage] + [::plan::um [$master getWidth]] * [::plan::um [$master getHeight]]}]
 }
 
-# Boxes as {lx ly ux uy} in um, each sized for its cells at the planned region density
-# An ingress box takes the full height of the band and stands against the inner edge of its end. Its
-# acknowledge buffer is written by the acknowledge crossbar's port arbiter, which also pops the
-# crossbar's landing FIFOs in the same cycle, so that path goes to the ingress and back. Against the
-# pin edge the box left it 206 ps short at placement; the ports reach the box over 15 um. The centre
-# box holds the group detector and the configuration registers with the counter, full height and
-# centred in the band. The crossbars take the band around it and the north spine.
-proc width_for {units area height} {
+proc width_for {stages area height} {
   set total 0.0
-  foreach unit $units {
-    if {![dict exists $area $unit]} {
-      utl::error FLW 930 "no cell of unit '$unit' in $::env(DTE_UNITS)"
+  foreach stage $stages {
+    if {![dict exists $area $stage]} {
+      utl::error FLW 930 "no cell of stage '$stage' in $::env(DTE_STAGES)"
     }
-    set total [expr {$total + [dict get $area $unit]}]
+    set total [expr {$total + [dict get $area $stage]}]
   }
   return [expr {$total / $::plan::region_density / $height}]
 }
-set west_units {{ingress west}}
-set east_units {{ingress east}}
-set centre_units {{group detector} {configuration and counter}}
-set middle [expr {($spine_lx + $spine_ux) / 2}]
-set height [expr {$band_uy - $band_ly - 2 * $halo}]
-set west_width [width_for $west_units $area $height]
-set east_width [width_for $east_units $area $height]
-set centre_width [width_for $centre_units $area $height]
+
+# What stays at each end
+# The input FIFO takes the descriptor and drives the ready register at the pins, so it stays at its end.
+# The address map reads 46 nets a port from the FIFO and sends 147 into the send entries, the send
+# entries have 88 a port to the request crossbar, and the acknowledge buffers 65 a port to the
+# acknowledge crossbar against 17 to the pins. All three are left to the placer.
+set west_stages {{DMA ingress input FIFO}}
+set east_stages {{mesh ingress input FIFO}}
+
+# What stays at the centre
+# The group detector compares the lines of all eight ports, and the configuration feeds both settings
+# copies and the counter. Each copy takes the 328 settings bits from the configuration and feeds its
+# four ports' window comparators with 324 nets, while the comparators read 40 nets a port from the FIFO
+# and send three on, so copies and comparators go to the centre too.
+set centre_stages {{group detector} configuration counter {DMA ingress settings copy} {DMA ingress window comparators}
+  {mesh ingress settings copy} {mesh ingress window comparators}}
+
+# Span of an edge's ports along the edge, in um
+proc pin_span {block pattern} {
+  set low Inf
+  set high -Inf
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set low [expr {min($low, [::plan::um [$box yMin]])}]
+      set high [expr {max($high, [::plan::um [$box yMax]])}]
+    }
+  }
+  if {$low == Inf} {
+    utl::error FLW 932 "no placed pin matches '$pattern'"
+  }
+  return [list $low $high]
+}
+
+# Boxes as {lx ly ux uy} in um
+# Each input FIFO spans its ports along the edge and stands against the inner edge of its end. It has
+# about 190 nets a port towards the centre (group detector, comparators, address map, send entries and
+# acknowledge buffers) against 67 to its pins, and its path through the comparators at the centre back to
+# the send entries must fit in one cycle. The centre box takes the full height of the band.
+lassign [pin_span $block dma*] west_low west_high
+lassign [pin_span $block mesh*] east_low east_high
+set west_width [width_for $west_stages $area [expr {$west_high - $west_low}]]
+set east_width [width_for $east_stages $area [expr {$east_high - $east_low}]]
 set low [expr {$band_ly + $halo}]
 set high [expr {$band_uy - $halo}]
+set centre_width [width_for $centre_stages $area [expr {$high - $low}]]
+set middle [expr {($spine_lx + $spine_ux) / 2}]
 set regions [list \
-  band_west [list [expr {$spine_lx - $west_width}] $low $spine_lx $high] $west_units \
-  band_east [list $spine_ux $low [expr {$spine_ux + $east_width}] $high] $east_units \
-  band_centre [list [expr {$middle - $centre_width / 2}] $low [expr {$middle + $centre_width / 2}] $high] $centre_units]
+  band_west [list [expr {$spine_lx - $west_width}] $west_low $spine_lx $west_high] $west_stages \
+  band_east [list $spine_ux $east_low [expr {$spine_ux + $east_width}] $east_high] $east_stages \
+  band_centre [list [expr {$middle - $centre_width / 2}] $low [expr {$middle + $centre_width / 2}] $high] $centre_stages]
 
-foreach {name box units} $regions {
+foreach {name box stages} $regions {
   lassign $box lx ly ux uy
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [::plan::dbu $lx] [::plan::dbu $ly] [::plan::dbu $ux] [::plan::dbu $uy]
   set count 0
-  foreach unit $units {
-    foreach inst [dict get $members $unit] {
+  foreach stage $stages {
+    foreach inst [dict get $members $stage] {
       $region addInst $inst
       incr count
     }
   }
-  utl::info FLW 931 [format "region %s at %.1f %.1f %.1f %.1f um holds %d cells of %s" $name {*}$box $count [join $units {, }]]
+  utl::info FLW 931 [format "region %s at %.1f %.1f %.1f %.1f um holds %d cells of %s" $name {*}$box $count [join $stages {, }]]
 }

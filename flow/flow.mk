@@ -153,11 +153,20 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
-# The check must fail on a floorplan with a rotated bank.
+# The check must fail on a floorplan with a rotated bank, and on r11's placement of the band, where the
+# mesh input FIFO, both settings copies and the configuration stood away from their places.
 check-floorplan-case:
 	mkdir -p $(LAYOUT_DIR)
 	! CHECK_DEF=tests/cases/rotated_bank.def openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_case.log 2>&1
 	grep "FAIL macros: .* is placed R90" $(LAYOUT_DIR)/check_case.log
+	! CHECK_DEF=tests/cases/r11_placed_units.def openroad -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_case_units.log 2>&1
+	grep "FAIL units: 26 of 26 registers of u_ingress_mesh0's input FIFO lie outside the east end of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
+	grep "FAIL units: 41 of 41 registers of settings_east's settings copy lie outside the centre of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
+	grep "FAIL units: 61 of 72 registers of u_config's configuration lie outside the centre of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
 
 # Constraints and taps of the placed design, by the sign-off command
 signoff-early: $(LAYOUT_DIR)/placed.def

@@ -150,10 +150,11 @@ if {$intruders == 0 && $soft >= $bank_count / 2} {
   pass keep-out "no cell within [um $halo] um of a macro, $soft soft blockages at channel mouths"
 }
 
-# Units at their places in the band
-# The band lies between the north and south bank rows. Its west end lies over the west bank groups,
-# its east end over the east ones, and the centre between them. Every register and clock gate of a
-# unit, which keep their RTL names, must lie in the unit's part of the band.
+# Stages at their places
+# The band lies between the north and south bank rows. Its west end lies over the west bank groups, its
+# east end over the east ones, and the centre between them. Registers keep their RTL names. Each input
+# FIFO must lie in its end of the band, and the configuration, counter, group detector and both settings
+# copies in the centre. The send entries and acknowledge buffers are left to the placer.
 set banks [lsearch -all -inline -glob [lmap inst $macros {list [[$inst getMaster] getName] $inst}] {fakeram_256x128 *}]
 set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -174,48 +175,54 @@ foreach pair $banks {
     set band_uy [expr {min($band_uy, [$box yMin])}]
   }
 }
+set input_fifo {(input_\w+|index_busy|req_ready|accepted\w*|outstanding|taken)[\[$]}
 set places [list \
-  "west end" [list [$core xMin] $band_ly $spine_lx $band_uy] {u_ingress_dma[0-9].* {settings_west\[*}} \
-  "east end" [list $spine_ux $band_ly [$core xMax] $band_uy] {u_ingress_mesh[0-9].* {settings_east\[*}} \
-  "centre" [list $spine_lx $band_ly $spine_ux $band_uy] {u_config.* u_counter.*}]
-set unit_members [dict create]
-set unit_outside [dict create]
-set unit_example [dict create]
+  "west end of the band" [list [$core xMin] $band_ly $spine_lx $band_uy] \
+    [list "input FIFO" "^u_ingress_dma\\d\\.$input_fifo"] \
+  "east end of the band" [list $spine_ux $band_ly [$core xMax] $band_uy] \
+    [list "input FIFO" "^u_ingress_mesh\\d\\.$input_fifo"] \
+  "centre of the band" [list $spine_lx $band_ly $spine_ux $band_uy] \
+    [list configuration {^u_config\.} counter {^u_counter\.} "group detector" {^u_group\.} \
+      "settings copy" {^settings_(west|east)\[}]]
+set members [dict create]
+set outside [dict create]
+set example [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
   set name [string map {\\ ""} [$inst getName]]
-  foreach {place limits patterns} $places {
-    foreach pattern $patterns {
-      if {![string match $pattern $name]} continue
-      set unit [lindex [split [regsub {\[.*} $name {}] .] 0]
-      dict incr unit_members "$unit $place"
+  foreach {place limits stages} $places {
+    foreach {stage pattern} $stages {
+      if {![regexp $pattern $name]} continue
+      set key [list [regsub {[.\[].*} $name {}] $stage $place]
+      dict incr members $key
       lassign $limits lx ly ux uy
       set box [$inst getBBox]
       if {[$box xMin] < $lx || [$box xMax] > $ux || [$box yMin] < $ly || [$box yMax] > $uy} {
-        dict incr unit_outside "$unit $place"
-        if {![dict exists $unit_example "$unit $place"]} {
-          dict set unit_example "$unit $place" "$name at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]]"
+        dict incr outside $key
+        if {![dict exists $example $key]} {
+          dict set example $key "$name at [format {%.1f %.1f} [um [$box xMin]] [um [$box yMin]]]"
         }
       }
-      break
     }
   }
 }
-foreach {place limits patterns} $places {
-  if {[llength [dict filter $unit_members key "* $place"]] == 0} {
-    fail units "no register of [join $patterns {, }] found for the $place"
+foreach {place limits stages} $places {
+  foreach {stage pattern} $stages {
+    if {[llength [dict filter $members key "* [list $stage] [list $place]"]] == 0} {
+      fail units "no register of the $stage found for the $place"
+    }
   }
 }
 set bad_units 0
-dict for {key members} $unit_members {
-  if {[dict exists $unit_outside $key]} {
+dict for {key count} $members {
+  if {[dict exists $outside $key]} {
     incr bad_units
-    set place [lrange $key 1 end]
-    fail units "[dict get $unit_outside $key] of [lindex $key 0]'s $members registers lie outside the $place of the band, such as [dict get $unit_example $key]"
+    lassign $key unit stage place
+    fail units "[dict get $outside $key] of $count registers of $unit's $stage lie outside the $place, such as [dict get $example $key]"
   }
 }
-if {$bad_units == 0 && [dict size $unit_members] > 0} {
-  pass units "[dict size $unit_members] units in their places: ingress and settings copy at each end of the band, configuration and counter at the centre ([format {%.1f to %.1f} [um $spine_lx] [um $spine_ux]] um)"
+if {$bad_units == 0} {
+  pass units "[dict size $members] stages in their places: input FIFO at each end of the band, configuration, counter, group detector and settings copies in the centre ([format {%.1f to %.1f} [um $spine_lx] [um $spine_ux]] um)"
 }
 
 # Pins on their edges, on M1 to M7

@@ -13,3 +13,11 @@ r11,c05b0e7,98d3e8a,final (GDS),100180,25467,17276,239.8 x 239.5,10.6,0,8.3,0,0,
 r12,c05b0e7,c468b43,final (GDS),106042,25467,18171,239.8 x 239.5,17.9,0,6.7,2348 gcell edges over capacity (none short of tracks),0,12.50,r12_regions.rst
 r13,c05b0e7,f9cdb29,final (GDS),,25467,,239.8 x 239.5,3.3,0,-0.3,,,,r14_port_clocks.rst
 r14,c05b0e7,7ef5834,final (GDS),106055,25467,18205,239.8 x 239.5,18.4,0,12.1,2216 gcell edges over capacity (none short of tracks),0,12.53,r14_port_clocks.rst
+r15t1,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,19.6,0,,2489 gcell edges over capacity (2530 tracks),,,"r15_cuts.rst, trial t1"
+r15t2,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,15.7,0,,310 gcell edges over capacity (324 tracks),,,"r15_cuts.rst, trial t2"
+r15t3,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,8.0,0,,10 gcell edges over capacity (10 tracks),,,"r15_cuts.rst, trial t3"
+r15t4,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,16.8,0,,62 gcell edges over capacity (67 tracks),,,"r15_cuts.rst, trial t4"
+r15t5,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,18.2,0,,68 gcell edges over capacity (72 tracks),,,"r15_cuts.rst, trial t5"
+r15t6,c05b0e7,8466f1e,global route,104752,25467,18016,239.8 x 239.5,13.3,0,10.5,42 gcell edges over capacity (42 tracks),,,"r15_cuts.rst, trial t6"
+r15t7,c05b0e7,8466f1e,global route,105226,25467,18049,239.8 x 239.5,13.2,0,10.7,33 gcell edges over capacity (33 tracks),,,"r15_cuts.rst, trial t7"
+r15,c05b0e7,8466f1e,global route,103114,25467,17904,239.8 x 239.5,17.3,0,10.1,74 gcell edges over capacity (76 tracks),,,r15_cuts.rst

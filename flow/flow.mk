@@ -40,11 +40,11 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/1_2_yosys.v flow/config.mk flow/p
 
 place: $(LAYOUT_DIR)/placed.def
 
-# Unit of every cell of the synthesized netlist, for the placement regions
-$(SYNTH_DIR)/units.tsv: $(SYNTH_DIR)/dte.v scripts/report_units.py
-	python3 scripts/report_units.py $< $@ '*u_group*'
+# Stage of every cell of the floorplan, for the placement regions
+$(LAYOUT_WORK)/stages.tsv: $(LAYOUT_DIR)/floorplan.def scripts/cut_table.py
+	python3 scripts/cut_table.py --stages $@ $<
 
-$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/regions.tcl $(SYNTH_DIR)/units.tsv
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/regions.tcl $(LAYOUT_WORK)/stages.tsv
 	$(LAYOUT_MAKE) clean_place
 	$(LAYOUT_MAKE) place
 	LAYOUT_DB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
@@ -153,11 +153,20 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
-# The check must fail on a floorplan with a rotated bank.
+# The check must fail on a floorplan with a rotated bank, and on r11's placement of the band, where the
+# mesh input FIFO, both settings copies and the configuration stood away from their places.
 check-floorplan-case:
 	mkdir -p $(LAYOUT_DIR)
 	! CHECK_DEF=tests/cases/rotated_bank.def openroad -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_case.log 2>&1
 	grep "FAIL macros: .* is placed R90" $(LAYOUT_DIR)/check_case.log
+	! CHECK_DEF=tests/cases/r11_placed_units.def openroad -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_case_units.log 2>&1
+	grep "FAIL units: 26 of 26 registers of u_ingress_mesh0's input FIFO lie outside the east end of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
+	grep "FAIL units: 41 of 41 registers of settings_east's settings copy lie outside the centre of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
+	grep "FAIL units: 61 of 72 registers of u_config's configuration lie outside the centre of the band" \
+	  $(LAYOUT_DIR)/check_case_units.log
 
 # Constraints and taps of the placed design, by the sign-off command
 signoff-early: $(LAYOUT_DIR)/placed.def

@@ -21,7 +21,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQN* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL \
   *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
 
-.PHONY: floorplan place cts grt route eco final handoff layout-picture routed-picture power-sources ci-flow ci-checks-case \
+.PHONY: floorplan place cts grt grt-figures route eco final handoff layout-picture routed-picture power-sources ci-flow ci-checks-case \
   check-floorplan check-floorplan-case signoff-early signoff-layout
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/dte.v constraints/dte_func.sdc constraints/dte_environment.sdc
@@ -65,6 +65,12 @@ $(LAYOUT_DIR)/grt.def: $(LAYOUT_DIR)/cts.def flow/global_route.tcl
 	$(LAYOUT_MAKE) clean_route clean_finish
 	$(LAYOUT_MAKE) grt
 	LAYOUT_DB=$(LAYOUT_RESULTS)/5_1_grt.odb LAYOUT_DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Figures at global route for trials: wire, added cells, overflow and worst setup by class of path
+grt-figures: $(LAYOUT_DIR)/grt.def
+	GRT_RESULTS=$(LAYOUT_RESULTS) GRT_LOG=$(LAYOUT_WORK)/logs/asap7/dte/base/5_1_grt.log \
+	  $(PNR_EXE) -exit scripts/report_grt.tcl > $(LAYOUT_DIR)/grt_figures.txt; status=$$?; \
+	  cat $(LAYOUT_DIR)/grt_figures.txt; exit $$status
 
 # Detailed route and filler cells
 route: $(LAYOUT_DIR)/routed.def

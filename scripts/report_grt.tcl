@@ -1,6 +1,6 @@
 # Figures of a layout at global route: wire, added cells, overflow and worst setup slack by class of path
-# Run from the project root with laypnr (it reads its own .odb): GRT_RESULTS names the flow's results folder
-# and GRT_LOG the log of its global route step.
+# Run by make grt-figures: GRT_RESULTS names the flow's results folder and GRT_LOG the log of its global
+# route step.
 
 set results $::env(GRT_RESULTS)
 set kit $::env(FLOW_HOME)/platforms/asap7

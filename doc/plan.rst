@@ -430,36 +430,43 @@ wire stage is needed. The integration notes (Bank placement) list the routed req
 of the farthest and the nearest bank with their slack at SS, as ``make reports`` measures them on the
 final layout.
 
-Placement regions hold the units of the band to their places, since wire length alone does not. In
-r11, laid out without them, the east settings copy stood beside the configuration registers at the west
-end and about a third of each mesh ingress lay west of the centre line (runs/r12_regions.rst gives the
-cause). Each region holds all of its unit's cells and is sized for them at 55% density, so that the
-band keeps room for the request crossbar:
+Placement regions hold what must stand at a fixed place in the band, and leave the rest to the placer.
+They are derived from a table of the nets between the stages of each ingress and the units around it,
+measured on the routed layouts of release 1.1 (r14) and of r11 (``scripts/cut_table.py``, run record
+r15). Per port, the input FIFO has 67 nets to its pins and about 190 towards the centre. The address map
+sends 147 nets a port on to the send entries, which have 88 to the request crossbar, and the
+acknowledge store and output pair have 65 to the acknowledge crossbar and 17 to the pins. Each settings
+copy takes all 328 settings bits from the configuration and feeds its four ports' window comparators,
+which send three nets a port on. So the widest ties of every stage but the input FIFO point to the
+centre. Release 1.1 held each ingress whole at its end, and its send entries, settings nets and group
+detector nets crossed the band, which cost 0.25 m of wire against r11 and left the global route over
+capacity between the west ingress and the centre.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Units
+     - Stages
      - Place
    * - ``band_west``
-     - the DMA ingress and ``settings_west``
-     - full height of the band, against the west end's inner edge (the west groups' east edge)
+     - the input FIFO of the DMA ports
+     - against the inner edge of the west end, spanning its ports along the edge
    * - ``band_east``
-     - the mesh ingress and ``settings_east``
+     - the input FIFO of the mesh ports
      - the mirror image at the east end
    * - ``band_centre``
-     - the group detector, the configuration registers and the counter
-     - full height of the band, centred between the groups
+     - the group detector, the configuration registers, the counter, both settings copies and both sets
+       of window comparators
+     - centred between the groups
 
-The ingress boxes stand against the inner edge of their end rather than against the pins, because the
-acknowledge crossbar's port arbiter writes the ingress's acknowledge buffer and pops the crossbar's
-landing FIFOs in the same cycle, a path that goes to the ingress and back. The ports reach their input
-registers across a strip of about 15 um, which the banks' logic shares. The configuration registers stand
-at the centre because they feed both settings copies, the counter and the event queue, and their packets
-arrive from ``mesh0`` at one cycle's reach. The crossbars take the band around the centre box and the
-north spine. ``make check-floorplan`` holds every register and clock gate of these units to its part of
-the band.
+The input FIFO takes the descriptor and drives ``req_ready``, so it stays at its end, against the inner
+edge since most of its nets go inward. The settings copies and their comparators stand with the
+configuration, because a copy has 328 nets to it against 43 a port to the FIFO and send entries of its
+edge. The address map, the send entries and the acknowledge buffers are free, and the placer puts the
+send entries between the FIFO and the request crossbar and the acknowledge buffers beside the
+acknowledge crossbar, as the table suggests. ``make check-floorplan`` holds every input FIFO register to
+its end of the band and every register of the configuration, counter, group detector and settings copies
+to the centre.
 
 Pins
 ----

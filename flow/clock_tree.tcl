@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
 }
 
+# Branch gates
+source [file join [file dirname [info script]] branch_gates.tcl]
+
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
 # registers. They leave the clock for now and are hung on their bank's register tree afterwards.

@@ -52,7 +52,8 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/
 # Clock tree, with its repair against the built tree
 cts: $(LAYOUT_DIR)/cts.def
 
-$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/placed.def flow/closing.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/port_clocks.tcl \
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/placed.def flow/closing.mk flow/clock_tree.tcl flow/branch_gates.tcl flow/clock_repair.tcl \
+    flow/port_clocks.tcl \
     constraints/dte_func.sdc constraints/dte_environment.sdc
 	$(LAYOUT_MAKE) clean_cts clean_route clean_finish
 	$(LAYOUT_MAKE) cts

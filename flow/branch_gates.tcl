@@ -1,0 +1,123 @@
+# Branch clock gates beside the clock root, each with its enable register
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ::inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc ::place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Registers and macros below a gate, through buffers, inverters and the coarse and fine gates
+proc ::gated_sinks {gate} {
+  set sinks {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# The enable register and the inverters or buffers between it and the gate, from the register on
+proc ::enable_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm ENA] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 952 "[$gate getName]: enable has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [linsert $chain 0 $inst]
+    }
+    if {![regexp {^(BUF|INV)} $master] || [llength [$net getITerms]] != 2} {
+      utl::error FLW 953 "[$gate getName]: enable comes from [$inst getName] ($master), not from a register"
+    }
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Clock root
+# insert_buffer appends a number to the root's name.
+set roots [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clock_root*]
+if {[llength $roots] != 1} {
+  utl::error FLW 950 "[llength $roots] clock_root buffers to place the branch gates by, not one"
+}
+set root [$block findInst [lindex $roots 0]]
+
+# The root is legalized first, since the rows at the die centre are full and it can move a few um.
+detailed_placement
+lassign [::inst_centre $root] root_x root_y
+
+# Gates and enable registers
+# Each gate stands 8 um from the root towards the centre of its registers, so that the six trunks
+# leave the root in their own directions. The enable register and its inverter follow 2 and 4 um
+# further out, so the enable path stays within a few microns of the gate.
+set gate_distance [expr {8.0 * $dbu}]
+set chain_step [expr {2.0 * $dbu}]
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_branch*u_icg [$inst getName]]} {
+    continue
+  }
+  set sinks [::gated_sinks $inst]
+  if {[llength $sinks] == 0} {
+    utl::error FLW 951 "branch gate [$inst getName] clocks nothing"
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach sink $sinks {
+    lassign [::inst_centre $sink] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set dx [expr {$x_sum / [llength $sinks] - $root_x}]
+  set dy [expr {$y_sum / [llength $sinks] - $root_y}]
+  set length [expr {hypot($dx, $dy)}]
+  if {$length < $dbu} {
+    set dx 0.0
+    set dy 1.0
+    set length 1.0
+  }
+  set dx [expr {$dx / $length}]
+  set dy [expr {$dy / $length}]
+
+  # The tree builder moves and sizes clock gates towards their loads (it took the south gate 90 um
+  # away), so the branch gate is held where it stands.
+  ::place_centred $inst [expr {$root_x + $dx * $gate_distance}] [expr {$root_y + $dy * $gate_distance}]
+  $inst setDoNotTouch 1
+  set step 0
+  foreach cell [lreverse [::enable_chain $inst]] {
+    incr step
+    set distance [expr {$gate_distance + $step * $chain_step}]
+    ::place_centred $cell [expr {$root_x + $dx * $distance}] [expr {$root_y + $dy * $distance}]
+  }
+  utl::info FLW 954 [format "%s placed %.1f um from the root towards its %d sinks (%.0f um away), enable %s beside it" \
+    [$inst getName] [expr {$gate_distance / $dbu}] [llength $sinks] [expr {$length / $dbu}] \
+    [[lindex [::enable_chain $inst] 0] getName]]
+  incr gates
+}
+utl::info FLW 955 "$gates branch gates beside the clock root"

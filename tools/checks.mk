@@ -246,15 +246,20 @@ check-scan-case: $(CHECKS_DIR)/cells/kit.f
 	grep -q "ends at nothing after 1 flops" $(SCAN_DIR)/case_broken/scan.rpt
 	grep -q "shifted bits differ" $(SCAN_DIR)/case_gated/scan.rpt
 
-# Clock insertion delay and skew by sink kind on a layout after the clock tree, at the slow corner
+# Clock insertion delay and skew by sink kind and by branch on a layout after the clock tree, at the
+# slow corner, or with CLOCK_CORNER=FF at the fast one with hold between branches. CLOCK_BRANCH_GATES
+# is the number of branch gates that the layout must have (0 for one from before them).
 CLOCK_DIR = $(CHECKS_DIR)/clock_tree
 DEF ?= $(CHECK_LAYOUT)
 CLOCK_SPEF ?=
 CLOCK_SDC ?= $(CHECK_SDC)
+CLOCK_CORNER ?= SS
+CLOCK_BRANCH_GATES ?= 6
 
 define clock_run
 mkdir -p $(3) && \
 	  { CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(CLOCK_SPEF) CHECK_REPORT=$(3)/clock_tree.rpt \
+	    CHECK_CORNER=$(CLOCK_CORNER) CHECK_BRANCH_GATES=$(or $(4),$(CLOCK_BRANCH_GATES)) \
 	    openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_clock_tree.tcl > $(3)/clock_tree.log 2>&1; \
 	    line=$$(grep '^CHECK clock_tree ' $(3)/clock_tree.log | tail -1); \
 	    echo "$${line:-CHECK clock_tree FAIL no_result}"; case "$$line" in *" PASS"*) ;; *) false ;; esac; }
@@ -264,7 +269,10 @@ check-clock-tree:
 	test -n "$(DEF)" || { echo "CHECK clock_tree FAIL no_layout"; exit 1; }
 	$(call clock_run,$(DEF),$(CLOCK_SDC),$(CLOCK_DIR))
 
-# The check must fail on a layout whose clock net reaches its sinks without a tree.
+# The check must fail on a layout whose clock net reaches its sinks without a tree, and on one where
+# a bank register hangs on the free-running clock instead of its branch gate.
 check-clock-tree-case:
-	! { $(call clock_run,tests/cases/clock_no_tree.def,tests/cases/clock_no_tree.sdc,$(CLOCK_DIR)/case); }
+	! { $(call clock_run,tests/cases/clock_no_tree.def,tests/cases/clock_no_tree.sdc,$(CLOCK_DIR)/case,0); }
 	grep -q "^CHECK clock_tree FAIL no_tree" $(CLOCK_DIR)/case/clock_tree.log
+	! { $(call clock_run,tests/cases/clock_branch_bypassed.def,tests/cases/clock_no_tree.sdc,$(CLOCK_DIR)/case_branch); }
+	grep -q "^CHECK clock_tree FAIL branch_mismatch=1" $(CLOCK_DIR)/case_branch/clock_tree.log

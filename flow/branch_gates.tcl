@@ -71,14 +71,11 @@ set root [$block findInst [lindex $roots 0]]
 detailed_placement
 lassign [::inst_centre $root] root_x root_y
 
-# Gates and enable registers
+# Gates
 # Each gate stands 8 um from the root towards the centre of its registers, so that the six trunks
-# leave the root in their own directions. The enable register and its inverter follow 2 and 4 um
-# further out, so the enable path stays within a few microns of the gate.
+# leave the root in their own directions.
 set gate_distance [expr {8.0 * $dbu}]
-set chain_step [expr {2.0 * $dbu}]
-
-set gates 0
+set directions [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_branch*u_icg [$inst getName]]} {
     continue
@@ -102,22 +99,37 @@ foreach inst [$block getInsts] {
     set dy 1.0
     set length 1.0
   }
-  set dx [expr {$dx / $length}]
-  set dy [expr {$dy / $length}]
+  dict set directions $inst [list [expr {$dx / $length}] [expr {$dy / $length}]]
 
   # The tree builder moves and sizes clock gates towards their loads (it took the south gate 90 um
   # away), so the branch gate is held where it stands.
-  ::place_centred $inst [expr {$root_x + $dx * $gate_distance}] [expr {$root_y + $dy * $gate_distance}]
+  ::place_centred $inst [expr {$root_x + $dx / $length * $gate_distance}] [expr {$root_y + $dy / $length * $gate_distance}]
   $inst setDoNotTouch 1
+  utl::info FLW 954 [format "%s placed %.1f um from the root towards its %d sinks (%.0f um away)" \
+    [$inst getName] [expr {$gate_distance / $dbu}] [llength $sinks] [expr {$length / $dbu}]]
+}
+detailed_placement
+
+# Enable registers
+# The legalizer keeps these cells out of the centre's placement region, at whose edge the root
+# stands, so a gate can end up a few um from its aim. Its enable register and inverter are placed
+# against the gate as it was legalized, one and two rows further from the root.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {inst direction} $directions {
+  lassign [::inst_centre $inst] gate_x gate_y
+  set side [expr {[lindex $direction 1] < 0 ? -1 : 1}]
   set step 0
   foreach cell [lreverse [::enable_chain $inst]] {
     incr step
-    set distance [expr {$gate_distance + $step * $chain_step}]
-    ::place_centred $cell [expr {$root_x + $dx * $distance}] [expr {$root_y + $dy * $distance}]
+    ::place_centred $cell $gate_x [expr {$gate_y + $side * $step * $row_height}]
   }
-  utl::info FLW 954 [format "%s placed %.1f um from the root towards its %d sinks (%.0f um away), enable %s beside it" \
-    [$inst getName] [expr {$gate_distance / $dbu}] [llength $sinks] [expr {$length / $dbu}] \
-    [[lindex [::enable_chain $inst] 0] getName]]
-  incr gates
 }
-utl::info FLW 955 "$gates branch gates beside the clock root"
+detailed_placement
+dict for {inst direction} $directions {
+  set register [lindex [::enable_chain $inst] 0]
+  lassign [::inst_centre $inst] gate_x gate_y
+  lassign [::inst_centre $register] register_x register_y
+  utl::info FLW 955 [format "%s %.1f um from the root, enable register %s %.1f um from the gate" [$inst getName] \
+    [expr {hypot($gate_x - $root_x, $gate_y - $root_y) / $dbu}] [$register getName] \
+    [expr {hypot($register_x - $gate_x, $register_y - $gate_y) / $dbu}]]
+}

@@ -13,6 +13,12 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+
+# Port skew at the slow corner, as sign-off holds it (5% of the period)
+source [file join [file dirname [info script]] port_clocks.tcl]
+lassign [::port_skew] mean latest earliest
+puts $report [format "port registers against the mean clock arrival %.1f ps (slow): latest %+.1f ps, earliest %+.1f ps" \
+  $mean $latest $earliest]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/6_corners.rpt]
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/6_setup_slow.rpt

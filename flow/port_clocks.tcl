@@ -71,3 +71,20 @@ proc ::move_up_clock {register limit} {
     [::clock_arrival $register] $hop]
   return $changed
 }
+
+# Port skew: the port registers' latest and earliest clock arrival against the mean of the registers
+proc ::port_skew {} {
+  lassign [::late_port_registers 0] mean late
+  set latest -1e9
+  set earliest 1e9
+  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
+    set arrival [::clock_arrival $cell]
+    set latest [expr {max($latest, $arrival - $mean)}]
+    set earliest [expr {min($earliest, $arrival - $mean)}]
+  }
+  return [list $mean $latest $earliest]
+}

@@ -35,9 +35,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ($::env(CHECK_SPEF))"
 } else {
+  # Clock wires as the clock tree plan estimates them, on M5
   source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock on M5"
 }
 # Arrivals are read from the timer, so time the design once before asking for them.
 report_worst_slack -max

@@ -99,6 +99,22 @@ def main():
                 rows.append([f"{label}, {direction}", entry[3], slack(entry[0]), f"``{entry[1]}`` to ``{entry[2]}``"])
         list_table(out, ["Ports", "Delay in the block (ps)", "Slack (ps)", "Worst path"], rows)
 
+        out.write("Hold between branches of the clock tree at FF. The units behind the six branch gates (each "
+                  "bank group, the crossbars, the flush and event units) and the free-running rest share only "
+                  "the root of the tree, so a path from one of them to another forms a class of its own. The "
+                  "figures are the worst such path, the ends that one reaches with less than 20 ps of slack, and "
+                  "the hold buffers on those paths.\n\n")
+        rows = []
+        for mode in ("func", "shift"):
+            entry = sessions[(mode, "FF")][0].get("branch_hold")
+            if entry is None or len(entry) != 6:
+                failures.append(f"FAIL no hold between branches in {mode} at FF")
+                rows.append([mode, "-", "-", "-", "-"])
+                continue
+            path = "none under 150 ps" if entry[0] == "none" else f"``{entry[1]}`` to ``{entry[2]}`` ({entry[5]})"
+            rows.append([mode, slack(entry[0]) if entry[0] != "none" else "over +150", path, entry[3], entry[4]])
+        list_table(out, ["Mode", "Worst slack (ps)", "Worst path", "Ends under 20 ps", "Hold buffers"], rows)
+
         out.write("Clock insertion delay of the rising edge in ps, by kind of sink, in the functional mode "
                   "(latest arrival at SS, earliest at FF).\n\n")
         rows = []

@@ -191,6 +191,34 @@ foreach {name selection} $classes {
   puts $excerpts [string trim [sta::redirect_string_end]]
   puts $excerpts ""
 }
+
+# Hold between branches
+# Paths between registers of two branches of the tree, one of them behind a branch gate, share only
+# the root, so they form a class of their own at the fast corner.
+if {$check eq "min"} {
+  source [file join [file dirname [info script]] clock_branches.tcl]
+  set register_cells [all_registers -cells]
+  set banks [::branch::bank_count [lmap cell $register_cells {get_full_name $cell}]]
+  set cells_by_branch [dict create]
+  foreach cell $register_cells {
+    dict lappend cells_by_branch [::branch::of_name [get_full_name $cell] $banks] $cell
+  }
+  set hold_threshold 20
+  lassign [::branch::crossing_hold $cells_by_branch $hold_threshold 150] worst ends holds
+  if {$worst eq ""} {
+    puts $summary "branch_hold\tnone\t-\t-\t$ends\t$holds\t-"
+  } else {
+    lassign $worst slack start end direction
+    puts $summary [format "branch_hold\t%.1f\t%s\t%s\t%d\t%d\t%s" $slack $start $end $ends $holds $direction]
+    puts $excerpts "== branch_hold ($direction)"
+    puts $excerpts "% report_checks -path_delay min -digits 1 -from $start -to $end"
+    sta::redirect_string_begin
+    report_checks -path_delay min -digits 1 -from [get_pins [string map {[ \\[ ] \\]} $start]] \
+      -to [get_pins [string map {[ \\[ ] \\]} $end]] -format full
+    puts $excerpts [string trim [sta::redirect_string_end]]
+    puts $excerpts ""
+  }
+}
 close $excerpts
 
 # Clock insertion delay by sink kind

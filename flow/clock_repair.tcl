@@ -182,7 +182,7 @@ estimate_parasitics -placement
 source [file join [file dirname $::env(POST_CTS_TCL)] port_clocks.tcl]
 lassign [::late_port_registers 25] mean_arrival late_registers
 foreach register $late_registers {
-  ::move_up_clock $register [expr {$mean_arrival + 25}]
+  ::move_up_clock $register [expr {$mean_arrival + 25}] $mean_arrival
 }
 estimate_parasitics -placement
 

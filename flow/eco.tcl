@@ -72,7 +72,7 @@ global_route -start_incremental
 # Late port registers up the clock tree
 set moved_nets [dict create]
 foreach register $late_registers {
-  foreach net [::move_up_clock $register [expr {$mean_arrival + $skew_bound}]] {
+  foreach net [::move_up_clock $register [expr {$mean_arrival + $skew_bound}] $mean_arrival] {
     dict set moved_nets [$net getName] $net
   }
 }

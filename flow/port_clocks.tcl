@@ -50,9 +50,13 @@ proc ::late_port_registers {bound} {
 }
 
 # Moves a late register's clock up by one buffer at a time, at most two, and returns the nets changed.
-proc ::move_up_clock {register limit} {
+# A hop is kept only where it brings the register nearer the mean. Below the branch gates one buffer
+# is about 75 ps, and in r16b a hop took six mesh input registers from over 25 ps late to 50 ps early,
+# and 55 ps early once routed.
+proc ::move_up_clock {register limit {mean ""}} {
   set changed {}
   for {set hop 0} {$hop < 2 && [::clock_arrival $register] > $limit} {incr hop} {
+    set before [::clock_arrival $register]
     set sink [[sta::sta_to_db_inst $register] findITerm CLK]
     set gate [::clock_driver [$sink getNet]]
     if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
@@ -62,10 +66,16 @@ proc ::move_up_clock {register limit} {
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
       break
     }
+    set lower [$sink getNet]
     set upper [[$buffer findITerm A] getNet]
-    lappend changed [$sink getNet] $upper
     $sink disconnect
     $sink connect $upper
+    if {$mean ne "" && abs([::clock_arrival $register] - $mean) >= abs($before - $mean)} {
+      $sink disconnect
+      $sink connect $lower
+      break
+    }
+    lappend changed $lower $upper
   }
   utl::info FLW 947 [format "%s clocked at %.1f ps after %d moves" [get_full_name $register] \
     [::clock_arrival $register] $hop]

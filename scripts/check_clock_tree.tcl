@@ -2,15 +2,16 @@
 # OpenROAD's own latency report counts only register clock pins. Here the sinks are found by walking
 # the clock net from its port through buffers, inverters and clock gates: flop clock pins, SRAM clock
 # pins and clock-gate inputs. Parasitics come from CHECK_SPEF when given, else from placement.
-# CHECK_CORNER is SS (latest arrivals, the default) or FF (earliest arrivals, and hold between branches).
+# CHECK_CORNER is SS (latest arrivals, the default), TT (latest arrivals, for the slew limit) or FF
+# (earliest arrivals, and hold between branches).
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
-if {![dict exists {SS max FF min} $corner]} {
+if {![dict exists {SS max TT max FF min} $corner]} {
   puts "CHECK clock_tree FAIL corner=$corner"
   exit 1
 }
-set arrival_property [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
+set arrival_property [dict get {SS arrival_max_rise TT arrival_max_rise FF arrival_min_rise} $corner]
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -128,6 +129,18 @@ if {[llength $all] > 0} {
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   puts $out [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f" all [llength $all] $low $high $mean [expr {$high - $low}]]
 }
+
+# Largest clock slew at a flop clock pin
+set slew_worst 0.0
+set slew_pin -
+foreach pin [dict get $sinks flop] {
+  set slew [get_property [get_pins $pin] slew_max]
+  if {[string is double -strict $slew] && $slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin $pin
+  }
+}
+puts $out [format "largest clock slew at a flop %.1f ps (%s)" $slew_worst [string map {\\ ""} $slew_pin]]
 
 # Branches
 # Registers are counted to the branch that the RTL puts their unit on, which also serves a layout

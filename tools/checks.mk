@@ -247,8 +247,9 @@ check-scan-case: $(CHECKS_DIR)/cells/kit.f
 	grep -q "shifted bits differ" $(SCAN_DIR)/case_gated/scan.rpt
 
 # Clock insertion delay and skew by sink kind and by branch on a layout after the clock tree, at the
-# slow corner, or with CLOCK_CORNER=FF at the fast one with hold between branches. CLOCK_BRANCH_GATES
-# is the number of branch gates that the layout must have (0 for one from before them).
+# slow corner, with CLOCK_CORNER=TT at the typical one, or with FF at the fast one with hold between
+# branches. CLOCK_BRANCH_GATES is the number of branch gates that the layout must have (0 for one
+# from before them).
 CLOCK_DIR = $(CHECKS_DIR)/clock_tree
 DEF ?= $(CHECK_LAYOUT)
 CLOCK_SPEF ?=

@@ -178,11 +178,14 @@ source $::env(DTE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Port registers within 25 ps of the mean clock arrival, before the repair below sees their paths
+# Port registers within 20 ps of the mean clock arrival, before the repair below sees their paths
+# In r16d the ECO round moved seven mesh port registers that were left late here, after hold repair had
+# padded their input paths against the late clock, and one such path then missed setup by 6.8 ps.
 source [file join [file dirname $::env(POST_CTS_TCL)] port_clocks.tcl]
-lassign [::late_port_registers 25] mean_arrival late_registers
+set skew_bound 20
+lassign [::late_port_registers $skew_bound] mean_arrival late_registers
 foreach register $late_registers {
-  ::move_up_clock $register [expr {$mean_arrival + 25}] $mean_arrival
+  ::move_up_clock $register [expr {$mean_arrival + $skew_bound}] $mean_arrival
 }
 estimate_parasitics -placement
 

@@ -13,3 +13,8 @@ r11,c05b0e7,98d3e8a,final (GDS),100180,25467,17276,239.8 x 239.5,10.6,0,8.3,0,0,
 r12,c05b0e7,c468b43,final (GDS),106042,25467,18171,239.8 x 239.5,17.9,0,6.7,2348 gcell edges over capacity (none short of tracks),0,12.50,r12_regions.rst
 r13,c05b0e7,f9cdb29,final (GDS),,25467,,239.8 x 239.5,3.3,0,-0.3,,,,r14_port_clocks.rst
 r14,c05b0e7,7ef5834,final (GDS),106055,25467,18205,239.8 x 239.5,18.4,0,12.1,2216 gcell edges over capacity (none short of tracks),0,12.53,r14_port_clocks.rst
+r16a,0b8767b,f607bdc,final (GDS),108442,25473,,239.8 x 239.5,3.4,0,12.0,2238 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16b,0b8767b,f637578,final (GDS),108230,25473,,239.8 x 239.5,8.5,0,11.8,2400 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16c,0b8767b,b12d306,final (GDS),108432,25473,18350,239.8 x 239.5,7.3,0,11.8,2263 gcell edges over capacity (none short of tracks),0,11.11,r16_branch_gates.rst
+r16d,0b8767b,8bbf080,final (GDS),108127,25473,18370,239.8 x 239.5,-6.8,-6.8,7.7,2624 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16e,0b8767b,f2ddba4,final (GDS),108169,25473,18368,239.8 x 239.5,18.8,0,11.3,1022 gcell edges over capacity (none short of tracks),0,13.41,r16_branch_gates.rst

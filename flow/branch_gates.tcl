@@ -113,8 +113,8 @@ detailed_placement
 # Enable registers
 # The legalizer keeps these cells out of the centre's placement region, at whose edge the root
 # stands, so a gate can end up a few um from its aim. Its enable register and inverter are placed
-# against the gate as it was legalized, one and two rows further from the root, and fixed there:
-# in r16c the legalizing after the tree pushed the south enable register 10 um away.
+# against the gate as it was legalized, one and two rows further from the root, and fixed there,
+# since in r16c the legalizing after the tree pushed the south enable register 10 um away.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 dict for {inst direction} $directions {
   lassign [::inst_centre $inst] gate_x gate_y

@@ -21,3 +21,8 @@ r15t5,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,18.2,0,,68 gcell edges 
 r15t6,c05b0e7,8466f1e,global route,104752,25467,18016,239.8 x 239.5,13.3,0,10.5,42 gcell edges over capacity (42 tracks),,,"r15_cuts.rst, trial t6"
 r15t7,c05b0e7,8466f1e,global route,105226,25467,18049,239.8 x 239.5,13.2,0,10.7,33 gcell edges over capacity (33 tracks),,,"r15_cuts.rst, trial t7"
 r15,c05b0e7,8466f1e,global route,103114,25467,17904,239.8 x 239.5,17.3,0,10.1,74 gcell edges over capacity (76 tracks),,,r15_cuts.rst
+r16a,0b8767b,f607bdc,final (GDS),108442,25473,,239.8 x 239.5,3.4,0,12.0,2238 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16b,0b8767b,f637578,final (GDS),108230,25473,,239.8 x 239.5,8.5,0,11.8,2400 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16c,0b8767b,b12d306,final (GDS),108432,25473,18350,239.8 x 239.5,7.3,0,11.8,2263 gcell edges over capacity (none short of tracks),0,11.11,r16_branch_gates.rst
+r16d,0b8767b,8bbf080,final (GDS),108127,25473,18370,239.8 x 239.5,-6.8,-6.8,7.7,2624 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
+r16e,0b8767b,f2ddba4,final (GDS),108169,25473,18368,239.8 x 239.5,18.8,0,11.3,1022 gcell edges over capacity (none short of tracks),0,13.41,r16_branch_gates.rst

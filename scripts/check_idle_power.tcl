@@ -1,6 +1,6 @@
-# Idle standard-cell power as a share of full load, from two OpenSTA power reports, against the
-# specification's 15%. Standard cells are the Sequential, Combinational and Clock groups; the Macro
-# and Pad groups are left out.
+# Idle standard-cell power as a share of full load, from two OpenSTA power reports made with the
+# clock propagated, against the specification's 15%. Standard cells are the Sequential, Combinational
+# and Clock groups; the Macro and Pad groups are left out.
 # Usage: tclsh scripts/check_idle_power.tcl IDLE_REPORT WORKLOAD_REPORT REPORT
 
 lassign $argv idle_file load_file report_file
@@ -14,6 +14,10 @@ proc read_groups {file} {
   }
   set in [open $file]
   foreach line [split [read $in] "\n"] {
+    if {[regexp {^clock (\S+) (propagated|ideal)$} $line -> clock mode]} {
+      dict lappend groups clocks "$clock $mode"
+      continue
+    }
     set number {[-+]?[0-9.]+(?:[eE][-+]?[0-9]+)?}
     if {[regexp "^(Sequential|Combinational|Clock|Macro|Pad|Total)\\s+($number)\\s+($number)\\s+($number)\\s+($number)" \
            $line -> group internal switching leakage total]} {
@@ -37,6 +41,17 @@ foreach {run file} [list idle $idle_file workload $load_file] {
   if {[llength $missing] > 0} {
     lappend failures "$run: no [join $missing {, }] in $file"
     continue
+  }
+
+  # The clock pins' internal power is only right with the clock propagated through the tree.
+  if {![dict exists $groups clocks]} {
+    lappend failures "$run: no clock line in $file"
+  }
+  foreach clock [expr {[dict exists $groups clocks] ? [dict get $groups clocks] : {}}] {
+    lassign $clock name mode
+    if {$mode ne "propagated"} {
+      lappend failures "$run: clock $name is $mode in $file"
+    }
   }
   set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
   set sum [expr {$cells + [dict get $groups Macro] + ([dict exists $groups Pad] ? [dict get $groups Pad] : 0.0)}]

@@ -25,10 +25,15 @@ foreach macro $macros {
 }
 
 # Layout
+# The parasitics come first and the clock is propagated, so that the internal power of the clock pins
+# follows the built tree. Read before the parasitics without the tree, the constraints leave the
+# clock ideal, which overstated idle power on r14 by 0.18 mW.
 read_verilog $::env(CHECK_NETLIST)
 link_design dte
-read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
 
 # Clock sources of the registers
 # A register counts as gated when a clock gate lies between it and core_clk, through buffers and
@@ -129,7 +134,12 @@ foreach {run activity from_ns} $::env(CHECK_ACTIVITY) {
     error "$run: $missing nets of the netlist have no activity in $activity"
   }
   report_activity_annotation > $report_dir/$run.annotation
-  report_power -digits 6 > $report_dir/$run.power
+  set power [open $report_dir/$run.power w]
+  foreach clock [all_clocks] {
+    puts $power "clock [get_full_name $clock] [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]"
+  }
+  close $power
+  report_power -digits 6 >> $report_dir/$run.power
 
   set split [open $report_dir/$run.registers w]
   puts $split [format "%-26s %8s %12s %12s %12s" "Registers" "Count" "Internal" "Switching" "Leakage"]

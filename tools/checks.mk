@@ -211,12 +211,16 @@ check-idle-power: $(IDLE_DIR)/cells/cells.v $(LATENCY_DIR)/obj/dte_tb
 	  || { tail -5 $(IDLE_DIR)/power.log; echo "CHECK idle_power FAIL no_power"; exit 1; }
 	tclsh scripts/check_idle_power.tcl $(IDLE_DIR)/idle.power $(IDLE_DIR)/workload.power $(IDLE_DIR)/idle_power.rpt
 
-# The check must fail on a pair of power reports whose idle power is 20% of full load.
+# The check must fail on a pair of power reports whose idle power is 20% of full load, and on an idle
+# report made with an ideal clock.
 check-idle-power-case:
 	mkdir -p $(IDLE_DIR)
 	! tclsh scripts/check_idle_power.tcl tests/cases/power_idle_high.rpt tests/cases/power_workload.rpt \
 	  $(IDLE_DIR)/case.rpt
 	grep -q "^CHECK idle_power FAIL 20.0" $(IDLE_DIR)/case.rpt
+	! tclsh scripts/check_idle_power.tcl tests/cases/power_idle_ideal.rpt tests/cases/power_workload.rpt \
+	  $(IDLE_DIR)/case_ideal.rpt
+	grep -q "^FAIL idle: clock core_clk is ideal" $(IDLE_DIR)/case_ideal.rpt
 
 # Scan shift through every chain of a stitched netlist or DEF
 SCAN_DIR = $(CHECKS_DIR)/scan

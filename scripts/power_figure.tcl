@@ -36,8 +36,8 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # Clock sources of the registers
-# A register counts as gated when a clock gate lies between it and core_clk, through buffers and
-# inverters of the tree.
+# A register counts as gated when a coarse clock gate lies between it and core_clk, through buffers
+# and inverters of the tree, and as branch when only a branch gate (u_branch_*) does.
 proc clock_source {net} {
   global source_of
   set name [get_full_name $net]
@@ -49,7 +49,7 @@ proc clock_source {net} {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
-      set source gated
+      set source [expr {[string match u_branch_* [get_full_name $cell]] ? "branch" : "gated"}]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
       set source [clock_source [get_nets -of_objects $input]]
@@ -59,7 +59,7 @@ proc clock_source {net} {
   return $source
 }
 
-set registers [dict create gated {} free {}]
+set registers [dict create gated {} branch {} free {}]
 foreach register [all_registers -cells] {
   set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
   if {[llength $clock_pin] != 1 || [string match fake* [get_property $register ref_name]]} {
@@ -143,7 +143,7 @@ foreach {run activity from_ns} $::env(CHECK_ACTIVITY) {
 
   set split [open $report_dir/$run.registers w]
   puts $split [format "%-26s %8s %12s %12s %12s" "Registers" "Count" "Internal" "Switching" "Leakage"]
-  foreach {source label} {gated "behind a clock gate" free "on the free-running tree"} {
+  foreach {source label} {gated "behind a coarse gate" branch "behind a branch gate only" free "on the free-running tree"} {
     set sums {0.0 0.0 0.0}
     foreach register [dict get $registers $source] {
       lassign [sta::instance_power $register $scene] internal switching leakage

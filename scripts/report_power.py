@@ -16,12 +16,23 @@ import klayout.lay as lay
 
 SUPPLY_V = 0.7
 KINDS = (
-    ("clock_above", "clock tree above the clock gates"),
-    ("clock_gates", "clock gates"),
-    ("clock_below", "clock tree below the clock gates"),
+    ("clock_above", "clock tree above the coarse gates"),
+    ("branch_gates", "branch clock gates"),
+    ("clock_gates", "coarse clock gates"),
+    ("clock_below", "clock tree below the coarse gates"),
     ("registers", "registers"),
     ("logic", "logic"),
     ("macros", "SRAM macros"),
+)
+BRANCHES = (
+    ("group0", "bank group 0, north-west"),
+    ("group1", "bank group 1, north-east"),
+    ("group2", "bank group 2, south-west"),
+    ("group3", "bank group 3, south-east"),
+    ("crossbar", "crossbars"),
+    ("south", "south spine (flush and events)"),
+    ("rest", "band ends and centre"),
+    ("shared", "shared by several branches"),
 )
 TILE_UM = 2.5
 SCALE = (0x1a237e, 0x1565c0, 0x039be5, 0x00acc1, 0x43a047, 0xc0ca33, 0xfdd835, 0xfb8c00, 0xe53935, 0x880e4f)
@@ -191,6 +202,50 @@ def main():
                   f"at idle ({share:.1f}%). The SRAM rows come from the kit's typical-only views, which charge "
                   "the same energy on every edge of a macro's clock pin, whatever the macro does, and have no "
                   "read or write energy. They are estimates.\n\n")
+
+        # Tree above the coarse gates by branch
+        tree = {name: sum(sum(power[name].get(("kind", key), (0, 0.0, 0.0, 0.0))[1:])
+                          for key in ("clock_above", "branch_gates")) for name in ("workload", "idle")}
+        gates = power["workload"].get(("kind", "branch_gates"), (0,))[0]
+        rows = []
+        sums = {key: 0.0 for key in ("workload", "idle", "workload_share", "idle_share")}
+        for key, label in BRANCHES:
+            cells = power["workload"].get(("branch", key), (0,))[0]
+            row = [label, f"{cells}"]
+            for name in ("workload", "idle"):
+                value = sum(power[name].get(("branch", key), (0, 0.0, 0.0, 0.0))[1:])
+                sums[name] += value
+                row.append(f"{value:.2f}")
+            for name in ("workload", "idle"):
+                if key == "shared":
+                    row.append("-")
+                    continue
+                value = sum(power[name].get(("share", key), (0, 0.0, 0.0, 0.0))[1:])
+                sums[f"{name}_share"] += value
+                row.append(f"{value:.2f}")
+            rows.append(row)
+        for name in ("workload", "idle"):
+            if not any(key[0] == "branch" for key in power[name]):
+                failures.append(f"FAIL no clock branches in the {name} run")
+            for total in (sums[name], sums[f"{name}_share"]):
+                if abs(total - tree[name]) > 0.005 + 0.001 * tree[name]:
+                    failures.append(f"FAIL the branches of the {name} run add up to {total:.3f} mW, "
+                                    f"the tree above the coarse gates to {tree[name]:.3f} mW")
+        rows.append(["total", f"{sum(int(row[1]) for row in rows)}", f"{sums['workload']:.2f}",
+                     f"{sums['idle']:.2f}", f"{sums['workload_share']:.2f}", f"{sums['idle_share']:.2f}"])
+        if gates:
+            out.write(f"Below, the clock tree above the coarse gates is split by branch. Each of the {gates} branch "
+                      "gates takes itself and the buffers below it, down to the coarse gates, into its branch. A "
+                      "cell above the branch gates belongs to the one branch that it leads to, or else is shared.")
+        else:
+            out.write("Below, the clock tree above the coarse gates is split by branch. The layout has no branch "
+                      "gates, so a buffer or inverter belongs to the one branch whose registers and macros it "
+                      "leads to, or else is shared.")
+        out.write(" Banks go to the corner groups by index, three to a group at 12 banks. The last two columns "
+                  "split each shared cell between its branches by the loads that it drives at the coarse gates "
+                  "(the gates themselves, free-running registers and macros), as an estimate.\n\n")
+        list_table(out, ["Branch", "Cells", "Full load", "Idle", "Full load, shared split", "Idle, shared split"],
+                   rows)
 
         rows = []
         units = sorted({key[1] for key in power["workload"] if key[0] == "unit"},

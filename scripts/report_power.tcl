@@ -1,4 +1,4 @@
-# Power at TT by kind of cell and by unit, on the idle-power check's activity, run from the project root
+# Power at TT by kind of cell, clock branch and unit, on the idle-power check's activity, run from the project root
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
@@ -30,27 +30,10 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 
-# Clock network, walked from the clock port: buffers and inverters above the clock gates, the gates,
-# and buffers and inverters below them
-set kind_of [dict create]
-set queue [list [get_nets core_clk] above]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net level]
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[dict exists $kind_of $name]} {
-      continue
-    }
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      dict set kind_of $name clock_gates
-      lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] below
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      dict set kind_of $name clock_$level
-      lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $level
-    }
-  }
+# Clock network by kind, and the tree above the coarse gates by branch
+source scripts/clock_branches.tcl
+if {[llength $branch_faults] > 0} {
+  error "clock branches: [join $branch_faults {; }]"
 }
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
@@ -106,7 +89,17 @@ proc read_window_saif {source start_ps scope} {
   return [list $duration $nets]
 }
 
-# Power of each run, summed by kind and by unit
+# Power of each run, summed by kind, branch and unit
+proc add_power {sums_name key count internal switching leakage} {
+  upvar $sums_name sums
+  if {![dict exists $sums $key]} {
+    dict set sums $key {0 0.0 0.0 0.0}
+  }
+  lassign [dict get $sums $key] total_count total_internal total_switching total_leakage
+  dict set sums $key [list [expr {$total_count + $count}] [expr {$total_internal + $internal}] \
+    [expr {$total_switching + $switching}] [expr {$total_leakage + $leakage}]]
+}
+
 set period_ps [get_property [get_clocks core_clk] period]
 set scene [sta::cmd_scene]
 set table [open $::env(REPORT_OUT) w]
@@ -141,13 +134,14 @@ foreach {run activity from_ns} $::env(REPORT_ACTIVITY) {
     lassign [sta::instance_power $cell $scene] internal switching leakage
     set kind [expr {[dict exists $kind_of $name] ? [dict get $kind_of $name] : "logic"}]
     set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "other"}]
-    foreach key [list kind/$kind unit/$unit] {
-      if {![dict exists $sums $key]} {
-        dict set sums $key {0 0.0 0.0 0.0}
+    add_power sums kind/$kind 1 $internal $switching $leakage
+    add_power sums unit/$unit 1 $internal $switching $leakage
+    if {[dict exists $branch_of $name]} {
+      add_power sums branch/[dict get $branch_of $name] 1 $internal $switching $leakage
+      foreach {branch weight} [dict get $share_of $name] {
+        add_power sums share/$branch 0 [expr {$weight * $internal}] [expr {$weight * $switching}] \
+          [expr {$weight * $leakage}]
       }
-      lassign [dict get $sums $key] count sum_internal sum_switching sum_leakage
-      dict set sums $key [list [expr {$count + 1}] [expr {$sum_internal + $internal}] \
-        [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}]]
     }
   }
   dict for {key values} $sums {

@@ -139,7 +139,8 @@ reports-notes:
 	python3 scripts/report_integration.py $(SIGNOFF_RUN) signoff/dte.toml $(LAYOUT)/dte.v $(SCAN_DIR)/scan.rpt \
 	  signoff/pending $(REPORTS_DIR)/integration.rst "$(REPORT_STAMP)" $(REPORT_DRC_RUNS)
 
-# The pin and latency reports must fail on their bad cases, and the views on a Liberty without a pin.
+# The pin and latency reports must fail on their bad cases, the clock branches on a register behind
+# another branch's gate, and the views on a Liberty without a pin.
 REPORT_CASES = $(REPORTS_WORK)/cases
 
 reports-cases:
@@ -156,6 +157,13 @@ reports-cases:
 	  $(REPORT_CASES)/latency_bad.rst case > $(REPORT_CASES)/latency_bad.log
 	grep -q "FAIL no line for port mesh2 bank 7" $(REPORT_CASES)/latency_bad.log
 	grep -q "FAIL port dma3 bank 11: 8 quiet, 10 with a sweep, over 9" $(REPORT_CASES)/latency_bad.log
+	REPORT_NETLIST=tests/cases/branch_gates.v REPORT_OUT=$(REPORT_CASES)/branches.txt \
+	  $(REPORT_OPENROAD) scripts/report_branches.tcl > $(REPORT_CASES)/branches.log 2>&1
+	grep -q '^group3 *branch_gates *1$$' $(REPORT_CASES)/branches.txt
+	grep -q '^group3 *clock_above *1$$' $(REPORT_CASES)/branches.txt
+	! REPORT_NETLIST=tests/cases/branch_gate_crossed.v REPORT_OUT=$(REPORT_CASES)/branches_crossed.txt \
+	  $(REPORT_OPENROAD) scripts/report_branches.tcl > $(REPORT_CASES)/branches_crossed.log 2>&1
+	grep -q 'FAIL u_bank.4..bank.state.0.$$_DFF_P_ is behind the gate of group0' $(REPORT_CASES)/branches_crossed.txt
 
 reports-views-case:
 	mkdir -p $(REPORT_CASES)/views

@@ -44,5 +44,6 @@ signoff:
 -include model/cycle.mk
 -include tools/checks.mk
 -include tb/tb.mk
+-include tb/wake.mk
 -include flow/flow.mk
 -include scripts/reports.mk

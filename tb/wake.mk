@@ -25,7 +25,7 @@ define wake_runs
 	  [ $$failed -eq 0 ]
 endef
 
-.PHONY: bench-wake bench-wake-build
+.PHONY: bench-wake bench-wake-build bench-wake-fault
 
 bench-wake-build: $(WAKE_DIR)/bench/obj/$(WAKE_TOP)
 
@@ -36,3 +36,26 @@ $(WAKE_DIR)/bench/obj/$(WAKE_TOP): design.json $(TB_RTL) $(WAKE_BENCH) $(TB_MACR
 
 bench-wake: $(WAKE_DIR)/bench/obj/$(WAKE_TOP)
 	$(call wake_runs,$(WAKE_DIR)/bench)
+
+# wake_ports must fail on a copy of the RTL whose crossbar branch loses its wake term for a lookup held in
+# an ingress input FIFO or send buffer (tests/cases/wake_crossbar_lookup.sed). A write accepted by an idle
+# block then reaches its crossbar slot while that branch is still stopped.
+WAKE_FAULT_DIR = $(WAKE_DIR)/crossbar_lookup
+WAKE_FAULT_RUN = wake_ports
+
+bench-wake-fault:
+	rm -rf $(WAKE_FAULT_DIR)/rtl
+	mkdir -p $(WAKE_FAULT_DIR)/rtl
+	cp $(TB_RTL) $(WAKE_FAULT_DIR)/rtl/
+	sed -i -f tests/cases/wake_crossbar_lookup.sed $(WAKE_FAULT_DIR)/rtl/dte.sv
+	grep -q 'assign crossbar_wake = starting' $(WAKE_FAULT_DIR)/rtl/dte.sv
+	! grep -q '|| |lookup_held' $(WAKE_FAULT_DIR)/rtl/dte.sv
+	$(WAKE_VERILATOR) -Mdir $(WAKE_FAULT_DIR)/obj -o $(WAKE_TOP) $(TB_MACROS) \
+	  $(addprefix $(WAKE_FAULT_DIR)/rtl/,$(notdir $(TB_RTL))) $(WAKE_BENCH) \
+	  > $(WAKE_FAULT_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(WAKE_FAULT_DIR)/build.log | head -40; exit 1; }
+	timeout 60 $(WAKE_FAULT_DIR)/obj/$(WAKE_TOP) +test=$(WAKE_FAULT_RUN) +period_ns=$(TB_PERIOD_NS) \
+	  > $(WAKE_FAULT_DIR)/$(WAKE_FAULT_RUN).log 2>&1; \
+	  grep -m3 '^ERROR' $(WAKE_FAULT_DIR)/$(WAKE_FAULT_RUN).log; \
+	  last=$$(grep -v '^- ' $(WAKE_FAULT_DIR)/$(WAKE_FAULT_RUN).log | tail -1); \
+	  echo "crossbar without the lookup term: $$last"; \
+	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac

@@ -823,6 +823,172 @@ On the final netlist of the r09 layout, built with the project's clock-gate mode
 flavour, ``idle`` and ``workload`` pass and watch all 3,666 gates (sizes x1 to x8DC), with no gated edge
 while disabled. That netlist predates the same-cycle groups, so only these two runs were taken on it.
 
+Branch clock gates
+------------------
+
+Release 1.2 stops the clock trunks near the root while their loads are idle. A branch gate stands in
+front of each bank group (banks 0 to 2, 3 to 5, 6 to 8 and 9 to 11), one in front of both crossbars and
+one in front of the flush and event units (the south branch), each driven by a registered enable
+(``group_open``, ``crossbar_open``, ``south_open``). A wake term that comes one edge late loses work
+silently, and the block hangs or repeats an output much later. The runs of ``dte_tb`` rarely meet a
+closed branch, so a second testbench, ``wake_tb`` in ``tests/wake_tb.sv``, drives work into an idle block
+on purpose.
+
+``wake_tb`` has its own top with the instance ``dut`` and the port signal names of ``dte_tb``, so that
+checkers can be bound into it by those names. It uses the same falling-edge engine, the same
+reference model and the specification's bank mapping, and checks every acknowledge, record and event
+as ``dte_tb`` does. It also reads the three enables, so it stays out of the sign-off command's bench and
+runs only through ``make bench-wake`` (``tb/wake.mk``), which builds it as ``make bench`` builds
+``dte_tb`` and runs the runs listed in ``WAKE_RUNS``.
+
+Only the pins time the stimulus. An access that must find the block asleep is sent 16 cycles after the
+pins went quiet (nothing owed and no output valid). At the edge that accepts it the bench requires all
+six enables low and fails otherwise. The RTL closes every branch within two cycles of quiet pins. A run
+with ``+branches_forced`` skips the enable checks, so a run with the enables forced to 1 drives the same
+pins. With the three enables forced in a copy of the bench, every run passed and gave the same
+transfers at the same cycles as the normal run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 28 8
+
+   * - Run
+     - What it does
+     - Checks
+     - Finding
+   * - ``wake_latency``
+     - For each port, 10,000 quiet cycles with tracking armed, then one write to each of the 12 banks,
+       the later ones 16 to 55 cycles after quiet pins.
+     - every branch closed before each write, latency at most 9, ``wake_latency_cycles``
+     - P1, P3
+   * - ``wake_reset``
+     - A reset of 4 cycles (the shortest allowed), then of 20, each asserted with every branch closed.
+       Writes on seven ports and a ``CTRL`` read on ``mesh0`` held from the first cycle after reset,
+       then ``STATUS`` read, tracking armed and the first armed write on every port at one edge.
+     - outputs low and every branch open from the third reset edge on, ports ready 256 to 400 cycles
+       after reset, held writes acknowledged within 9 cycles of acceptance, and the lines written
+       before the reset newly dirty again
+     - none (reset)
+   * - ``wake_close``
+     - 25 lines, a threshold reached by one write, a close with lines, reads of ``EPOCH``, ``STATUS`` and
+       ``THRESHOLD``, a close of an empty epoch, a close with a line in every bank, reads of ``COUNT`` and
+       ``EPOCH``, each from idle.
+     - threshold event within 100 cycles, one harvest record per line, every close event with its
+       count, and every later close accepted
+     - P4
+   * - ``wake_hold``
+     - ``log_ready`` or ``evt_ready`` held low for 200 cycles over an eviction record (once per bank
+       group), a register-read response, a downgrade, all three at once, and a close event; then each
+       port's acknowledge held the same way.
+     - each output stable while held and taken exactly once, groups and crossbar closed at the
+       release, the south branch open while it holds an output, and every branch closed under a held
+       acknowledge
+     - P5
+   * - ``wake_credits``
+     - 16 isolated writes to each bank from the ports in turn (new bits, hits, one eviction), each
+       after quiet pins, then a close.
+     - latency at most 9 on every write (a bank has 6 landing credits), each downgrade once, and a
+       close that drains
+     - P3
+   * - ``wake_pair``
+     - In every bank, four DMA and mesh pairs on clean granules of an idle bank (all 16 pairs of ports
+       over the run), each pair again on the now dirty granule, and a group of all eight ports, then
+       a close.
+     - one newly-dirty result on a clean granule and none on a dirty one, every member acknowledged,
+       at 9 and 10 cycles (9, 10 and 12 to 17 for eight)
+     - P2
+   * - ``wake_ports``
+     - From every port, writes to banks in turn 3 to 20 cycles apart, which meet the branches at every
+       point of closing, then 0 to 3 cycles after quiet pins, then once asleep. Refused descriptors, a
+       register write and a read from idle, then a close.
+     - latency at most 9, every branch closed before the last write of each port and before each
+       refused descriptor and configuration packet, and a close that drains
+     - P1
+
+On the RTL all seven runs pass (``make bench-wake``, 0.9 seconds for the seven on the build machine). Every
+write, the first after 10,000 quiet cycles included, is acknowledged 8 cycles after acceptance. Each run
+prints how many enables were low at each checked access (6 of 6 at every one) and the worst delay from
+quiet pins to every branch closed (1 or 2 cycles). In ``wake_ports``, writes 3 to 9 cycles apart find
+two to four branches closed and writes 10 or more apart find all six closed, so the sweep crosses the
+edges at which the crossbar, south and group branches close.
+
+``make bench-wake-fault`` builds the bench on a copy of the RTL edited by
+``tests/cases/wake_crossbar_lookup.sed``, whose crossbar branch loses the wake term of a lookup held in an
+ingress input FIFO or send buffer (the fault of finding P1), and runs ``wake_ports``. The target fails
+when the edit does not apply and when the run does not end with ``BENCH FAIL``. On that copy the first
+write from idle reaches the stopped crossbar and is never acknowledged, and neither is any later write of
+that port::
+
+  ERROR cycle 2489: dma0 descriptor 0000030000000000 accepted at cycle 321: no acknowledge after 2000 cycles
+  ERROR cycle 2489: dma0 descriptor 000046000006010c accepted at cycle 324: no acknowledge after 2000 cycles
+  ERROR cycle 2489: dma0 descriptor 0000830000000210 accepted at cycle 328: no acknowledge after 2000 cycles
+  crossbar without the lookup term: BENCH FAIL
+
+Other copies of the RTL, each with one wake term dropped, were run once by hand on all seven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 40
+
+   * - Copy of the RTL
+     - Finding
+     - Runs that fail
+     - First error
+   * - crossbar branch without the lookup held in an ingress
+     - P1
+     - all seven
+     - the first write from idle is never acknowledged
+   * - group branch without a slot that holds a request for its banks
+     - P2
+     - ``wake_pair``
+     - the first pair is never fully acknowledged
+   * - group branch without its banks' own idle terms
+     - P3
+     - all seven
+     - the first write from idle is lost, or a stale acknowledge or downgrade appears
+   * - group branches without the loads of ``sweep_start``
+     - P4
+     - the five with a close
+     - close event ahead of the epoch's harvest records
+   * - south branch without the loads of ``sweep_start``
+     - P4
+     - the five with a close
+     - no close event
+   * - south branch without the close not yet reported
+     - P4
+     - the five with a close
+     - no close event
+   * - flush unit idle with ``log_valid`` high
+     - P5
+     - ``wake_hold``
+     - south branch closed at the release, then the same eviction record taken at every edge
+   * - event unit idle with ``evt_valid`` high
+     - P5
+     - ``wake_hold``
+     - south branch closed at the release, then the same register-read event taken at every edge
+   * - south branch without the load of a register-read event
+     -
+     - none
+     - the register-read event and its acknowledge leave one cycle later, which the specification
+       does not bound
+   * - south branch without the load of the threshold event
+     -
+     - none
+     - no change at the pins
+   * - acknowledge crossbar idle with landing credits out
+     -
+     - none
+     - no change at the pins, since a bank with landing credits out is not idle and that term also
+       holds the crossbar branch
+
+The last three leave the pins as they were or delay an output whose timing the specification leaves
+free, so only the suppressed-edge checker and the forced-open comparison can see them.
+
+The bench does not check that a suppressed edge would have changed nothing, and does not compare a
+forced-open run with a normal one. Both are bound into it separately. It runs on the RTL alone, at 12
+banks, with ``scan_en`` low. The 10,000 quiet cycles come before the first write of each port only (8 of
+the 96 port and bank pairs), since 96 such gaps would take about 6 seconds.
+
 Checking the bench
 ------------------
 

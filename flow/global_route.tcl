@@ -4,7 +4,11 @@
 # Signals stay on M2 to M7, as M8 and M9 carry the supply. Clock trunks go on M5 and M6, where
 # the clock tree's estimate put them, and the leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M5-M6
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# Over a bank only M6 runs horizontally, and the edges beside the inner banks ran short by one or two
+# tracks (r15). M6 and M7 carry no cell pins and need less room for detours in detailed routing.
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # Repair margins of this stage
 # Setup keeps 5 ps for detailed routing and hold 5 ps for the extracted wires.

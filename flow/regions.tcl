@@ -112,3 +112,18 @@ foreach {name box stages} $regions {
   }
   utl::info FLW 931 [format "region %s at %.1f %.1f %.1f %.1f um holds %d cells of %s" $name {*}$box $count [join $stages {, }]]
 }
+
+# Soft blockages at the band corners above the south inner banks
+# The outer bank pair's wires to the flush and event queues in the south spine, and to the crossbars,
+# turn around the inner bank's top corner, under the input FIFO region and over the bank, where only M6
+# runs horizontally. The router ran out of horizontal tracks there (r15), so we keep logic out of the
+# strip between the bank row and the FIFO region and leave its tracks to those wires. A partial blockage
+# would be cleaner, but the detailed placer rejects the fixed tap cells under one.
+lassign [::plan::master_size $::plan::bank_master] bank_width bank_height
+set corners [list \
+  [list [expr {$spine_lx - $bank_width}] $band_ly $spine_lx $west_low] \
+  [list $spine_ux $band_ly [expr {$spine_ux + $bank_width}] $east_low]]
+foreach corner $corners {
+  create_blockage -region $corner -soft
+  utl::info FLW 933 [format "soft blockage at the band corner %.1f %.1f %.1f %.1f um" {*}$corner]
+}

@@ -225,6 +225,25 @@ if {$bad_units == 0} {
   pass units "[dict size $members] stages in their places: input FIFO at each end of the band, configuration, counter, group detector and settings copies in the centre ([format {%.1f to %.1f} [um $spine_lx] [um $spine_ux]] um)"
 }
 
+# Soft blockages at the band corners above the south inner banks
+# Each must stand on the band's lower edge against the spine, over its inner bank.
+set corner_blockages 0
+set tolerance 10
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set on_band [expr {abs([$box yMin] - $band_ly) <= $tolerance}]
+  set at_spine [expr {abs([$box xMax] - $spine_lx) <= $tolerance || abs([$box xMin] - $spine_ux) <= $tolerance}]
+  if {$on_band && $at_spine} {
+    incr corner_blockages
+  }
+}
+if {$corner_blockages != 2} {
+  fail keep-out "$corner_blockages soft blockages at the band corners above the south inner banks, expected 2"
+} else {
+  pass keep-out "soft blockages at both band corners above the south inner banks"
+}
+
 # Pins on their edges, on M1 to M7
 set edges {dma* WEST mesh* EAST log_* SOUTH evt_* SOUTH core_clk NORTH core_rst_n NORTH scan_* NORTH}
 set die [$block getDieArea]

@@ -147,7 +147,7 @@ if {$soft < $bank_count / 2} {
   fail keep-out "$soft soft blockages for [expr {$bank_count / 2}] bank channels"
 }
 if {$intruders == 0 && $soft >= $bank_count / 2} {
-  pass keep-out "no cell within [um $halo] um of a macro, $soft soft blockages at channel mouths"
+  pass keep-out "no cell within [um $halo] um of a macro, $soft soft blockages at channel mouths and band corners"
 }
 
 # Stages at their places

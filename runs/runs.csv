@@ -21,3 +21,8 @@ r15t5,c05b0e7,8466f1e,global route,,25467,,239.8 x 239.5,18.2,0,,68 gcell edges 
 r15t6,c05b0e7,8466f1e,global route,104752,25467,18016,239.8 x 239.5,13.3,0,10.5,42 gcell edges over capacity (42 tracks),,,"r15_cuts.rst, trial t6"
 r15t7,c05b0e7,8466f1e,global route,105226,25467,18049,239.8 x 239.5,13.2,0,10.7,33 gcell edges over capacity (33 tracks),,,"r15_cuts.rst, trial t7"
 r15,c05b0e7,8466f1e,global route,103114,25467,17904,239.8 x 239.5,17.3,0,10.1,74 gcell edges over capacity (76 tracks),,,r15_cuts.rst
+r15b,0b8767b,2bb96f7,global route,105590,25473,18067,239.8 x 239.5,15.5,0,,"210 gcell edges over capacity (212 tracks), 124 after repair",,,"r15_cuts.rst, Overflow at the inner banks, b0"
+r15t8,0b8767b,cc0e2e6,global route,106632,25473,18242,239.8 x 239.5,15.9,0,10.7,"1 gcell edge over capacity (1 track), 4 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t8"
+r15t9,0b8767b,cc0e2e6,global route,105839,25473,18091,239.8 x 239.5,15.9,0,8.4,"3 gcell edges over capacity (3 tracks), 4 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t9"
+r15t10,0b8767b,cc0e2e6,global route,106422,25473,17977,239.8 x 239.5,16.5,0,9.2,"2 gcell edges over capacity (2 tracks), 3 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t10"
+r15t11,0b8767b,5b44c9d,global route,106804,25473,18234,239.8 x 239.5,18.5,0,8.3,"1 gcell edge over capacity (1 track), 1 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t11"

@@ -26,3 +26,8 @@ r16b,0b8767b,f637578,final (GDS),108230,25473,,239.8 x 239.5,8.5,0,11.8,2400 gce
 r16c,0b8767b,b12d306,final (GDS),108432,25473,18350,239.8 x 239.5,7.3,0,11.8,2263 gcell edges over capacity (none short of tracks),0,11.11,r16_branch_gates.rst
 r16d,0b8767b,8bbf080,final (GDS),108127,25473,18370,239.8 x 239.5,-6.8,-6.8,7.7,2624 gcell edges over capacity (none short of tracks),0,,r16_branch_gates.rst
 r16e,0b8767b,f2ddba4,final (GDS),108169,25473,18368,239.8 x 239.5,18.8,0,11.3,1022 gcell edges over capacity (none short of tracks),0,13.41,r16_branch_gates.rst
+r15b,0b8767b,2bb96f7,global route,105590,25473,18067,239.8 x 239.5,15.5,0,,"210 gcell edges over capacity (212 tracks), 124 after repair",,,"r15_cuts.rst, Overflow at the inner banks, b0"
+r15t8,0b8767b,cc0e2e6,global route,106632,25473,18242,239.8 x 239.5,15.9,0,10.7,"1 gcell edge over capacity (1 track), 4 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t8"
+r15t9,0b8767b,cc0e2e6,global route,105839,25473,18091,239.8 x 239.5,15.9,0,8.4,"3 gcell edges over capacity (3 tracks), 4 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t9"
+r15t10,0b8767b,cc0e2e6,global route,106422,25473,17977,239.8 x 239.5,16.5,0,9.2,"2 gcell edges over capacity (2 tracks), 3 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t10"
+r15t11,0b8767b,5b44c9d,global route,106804,25473,18234,239.8 x 239.5,18.5,0,8.3,"1 gcell edge over capacity (1 track), 1 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t11"

@@ -46,3 +46,4 @@ signoff:
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/reports.mk
+-include tb/branch.mk

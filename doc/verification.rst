@@ -823,6 +823,212 @@ On the final netlist of the r09 layout, built with the project's clock-gate mode
 flavour, ``idle`` and ``workload`` pass and watch all 3,666 gates (sizes x1 to x8DC), with no gated edge
 while disabled. That netlist predates the same-cycle groups, so only these two runs were taken on it.
 
+Branch clock gates
+------------------
+
+A branch gate (Angrboda-DTE design plan, Branch clock gates) is correct only if no edge that it
+suppresses would have changed a register or enabled an SRAM behind it. No run that reads the pins can
+show that, because a lost edge often changes nothing until much later. ``make bench-branches`` therefore
+builds each bench inside ``tests/branch_top.sv``, which adds a second copy of ``dte``, ``shadow``, fed
+from the inputs of the bench's ``dut``. In the copy ``group_open``, ``crossbar_open`` and ``south_open``
+are forced to 1, so its branches never stop. The copy is the reference for what each edge would have done.
+The bench itself is unchanged and only drives ``dut``.
+
+``tests/branch_watch.sv`` compares the two copies at every rising edge, reading both before the edge.
+The branches are numbered group 0 to 3, crossbar and south, and a branch is closed at an edge when its
+enable flop and ``scan_en`` are both low. Three checks make up the checker:
+
+* At every edge at which a branch is closed, every register of the copy below that branch must keep its
+  value, and the copy's SRAM enables below it (``sram_enable`` of each bank, the write and read enables
+  of the log and event queues) must be low. Each failure prints the cycle, the branch and the register
+  or enable, with the old and new value.
+* At every edge, every register and every port of the units below the gates must be equal in both copies.
+* Every gated clock of ``dut`` must pass exactly the edges that its enable flop allows, so that the count
+  of suppressed edges is the gate's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Branch
+     - Compared
+   * - ``dte_bank``
+     - its group
+     - every port; the input FIFO and its credits, read stage, write-back, acknowledge, record and
+       downgrade buffers, initialization and sweep registers, the local epoch; the SRAM's pins and its
+       read data register
+   * - ``dte_req_xbar``
+     - crossbar
+     - every port; each slice's slots, masks, valid bits, pointer, group registers and FIFO credits;
+       ``bank_pending`` and the slot credits
+   * - ``dte_ack_xbar``
+     - crossbar
+     - every port; each landing FIFO's head and body entries, indices and count; each port arbiter's
+       pointer; the landing credits
+   * - ``dte_flush``
+     - south
+     - every port; grant, intake, queue indices and count, read stage, output register and skid, the
+       close sequence; the queue's read enables, write enables and read data registers
+   * - ``dte_events``
+     - south
+     - every port; the same registers as the flush unit apart from the close sequence
+
+The latches of the coarse clock gates are not compared, and neither are the macro arrays, which stay
+equal while every access to them is. The units on the free-running clock (ingress, configuration,
+counter, group detector) are compared only through the pins and through the unit ports above.
+
+The forced-open comparison runs in the same simulation. Every output pin of ``dut`` must equal the same
+pin of the copy in every cycle. A difference in ``ack_data``, ``log_record`` or ``evt_record`` while its
+valid is low is still a difference, and it is counted apart so that it shows. Judging starts at the third
+reset edge, as the bench's own does, because the enable flops have no reset and the copies may differ
+until reset has acted.
+
+Each run ends with one line per branch, one on the differences, and a verdict for each check::
+
+  BRANCH group0   13435 of 14480 edges suppressed, 0 would change a register, 0 would enable an SRAM
+  BRANCH 0 differences from the forced-open copy
+  BRANCH PASS
+  PINS 14480 cycles, 0 pin differences, 0 of them on data while its valid is low
+  PINS PASS
+
+``make bench-branches`` prints one line for each run with the three verdicts and the edges suppressed
+per branch, and fails unless the bench, the checker and the comparison all pass in every run. It also
+fails when a branch never closes in ``idle``, since every branch is expected to stop there. The results
+on the RTL, as suppressed edges out of the edges judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10
+
+   * - Run
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+     - crossbar
+     - south
+     - judged
+   * - ``workload``
+     - 35
+     - 36
+     - 31
+     - 46
+     - 27
+     - 25
+     - 5,848
+   * - ``latency``
+     - 6,391
+     - 6,295
+     - 6,301
+     - 6,357
+     - 591
+     - 836
+     - 17,538
+   * - ``idle``
+     - 13,435
+     - 13,429
+     - 13,424
+     - 13,426
+     - 12,815
+     - 13,069
+     - 14,480
+   * - ``reset``
+     - 182
+     - 162
+     - 193
+     - 211
+     - 143
+     - 147
+     - 2,321
+   * - ``collide``
+     - 5,117
+     - 4,922
+     - 4,964
+     - 4,624
+     - 1,366
+     - 835
+     - 9,203
+   * - ``granularity``
+     - 512
+     - 451
+     - 540
+     - 500
+     - 286
+     - 281
+     - 5,399
+   * - ``backpressure``
+     - 1,255
+     - 449
+     - 1,246
+     - 1,239
+     - 303
+     - 69
+     - 11,505
+   * - ``counter``
+     - 257
+     - 241
+     - 295
+     - 363
+     - 200
+     - 202
+     - 3,632
+   * - ``harvest``
+     - 11,457
+     - 11,438
+     - 11,547
+     - 11,229
+     - 600
+     - 600
+     - 29,272
+   * - ``close_stall``
+     - 141
+     - 127
+     - 113
+     - 163
+     - 107
+     - 53
+     - 5,388
+   * - ``evict_recount``
+     - 415
+     - 367
+     - 318
+     - 404
+     - 228
+     - 250
+     - 23,427
+   * - ``random``
+     - 224
+     - 526
+     - 1,602
+     - 4,496
+     - 170
+     - 150
+     - 9,127
+
+Every run passes all three checks, with no suppressed edge that would change a register or enable an
+SRAM and no pin difference. ``workload`` keeps every branch open nearly all the time, as expected under
+full load.
+
+``make bench-branch-fault`` builds the same top on a copy of the RTL edited by
+``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
+the bank groups and the south branch (review finding P4), and runs ``counter``. The target fails unless
+the checker finds suppressed edges that change a register or enable an SRAM and the pin comparison
+finds differences, each on its own. On that copy the first close finds every branch closed::
+
+  ERROR cycle 308: branch south: suppressed edge would change u_flush.close_state from 0 to 1
+  ERROR cycle 308: branch group0: suppressed edge would change u_bank[0].bank.epoch_local from 0 to 1
+  ERROR cycle 309: branch group0: suppressed edge would enable u_bank[0].bank.sram_enable
+  ERROR cycle 313: pin log_valid is 0 behind the gates and 1 forced open
+  no sweep wake: 28394 suppressed edges that change a register or enable an SRAM
+
+The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
+bench ends on its watchdog for the missing close event. The pin comparison counts 79,484 differences.
+
+The checker names the design's internal signals, so it runs on the RTL only and stays out of the bench
+that the sign-off command runs. ``scan_en`` stays low in every run, so the test enable of the branch
+gates is not exercised here.
+
 Checking the bench
 ------------------
 

@@ -7,30 +7,31 @@ BRANCH_VERILATOR = $(subst --top-module $(TB_TOP),--top-module branch_top,$(TB_V
 # runs in which every branch must close at least once
 BRANCH_IDLE_RUNS = test=idle
 
-# One line per run: the bench's verdict, the checker's, the pin comparison's, and the edges suppressed on
-# group 0 to 3, the crossbar and the south branch, of all edges judged. A run passes when all three pass.
+# One line per run: its time, the bench's verdict, the checker's, the pin comparison's, and the edges
+# suppressed on group 0 to 3, the crossbar and the south branch, of all edges judged. A run passes when all
+# three pass. $(1) is the build folder, with the run arguments in $(1)/runs, and failed runs add to $$failed.
 define branch_runs
-	@failed=0; \
-	  : > $(1)/summary.txt; \
+	: > $(1)/summary.txt; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    start=$$(date +%s.%N); \
 	    timeout 120 $(1)/obj/branch_top $$args +period_ns=$(TB_PERIOD_NS) > "$(1)/$$name.log" 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    bench=$$(grep -m1 '^BENCH \(PASS\|FAIL\)' "$(1)/$$name.log" | cut -d' ' -f2); \
 	    branch=$$(grep -m1 '^BRANCH \(PASS\|FAIL\)' "$(1)/$$name.log" | cut -d' ' -f2); \
 	    pins=$$(grep -m1 '^PINS \(PASS\|FAIL\)' "$(1)/$$name.log" | cut -d' ' -f2); \
 	    counts=$$(awk '/^BRANCH [a-z0-9]+ +[0-9]+ of [0-9]+ edges/ { printf "%s ", $$3; judged = $$5 } \
 	      END { if (judged != "") printf "of %s", judged }' "$(1)/$$name.log"); \
-	    line=$$(printf '%-24s bench %-4s  branch %-4s  pins %-4s  %s' "$$name" "$${bench:-none}" \
-	      "$${branch:-none}" "$${pins:-none}" "$${counts:-no counts}"); \
+	    line=$$(printf '%-20s %6.2f s  bench %-4s  branch %-4s  pins %-4s  %s' "$$name" "$$seconds" \
+	      "$${bench:-none}" "$${branch:-none}" "$${pins:-none}" "$${counts:-no counts}"); \
 	    echo "$$line" | tee -a $(1)/summary.txt; \
-	    [ "$$bench" = PASS ] && [ "$$branch" = PASS ] && [ "$$pins" = PASS ] || failed=$$((failed + 1)); \
+	    [ "$$bench" = PASS ] && [ "$$branch" = PASS ] && [ "$$pins" = PASS ] \
+	      || { grep -m5 '^ERROR' "$(1)/$$name.log"; failed=$$((failed + 1)); }; \
 	    if echo " $(BRANCH_IDLE_RUNS) " | grep -q " $$name "; then \
 	      echo "$$counts" | awk '{ for (i = 1; i <= 6; i++) if ($$i + 0 == 0) exit 1 }' \
 	        || { echo "$$name: a branch never closed in an idle run"; failed=$$((failed + 1)); }; \
 	    fi; \
-	  done < $(1)/runs; \
-	  echo "$(notdir $(1)): $$failed failed"; \
-	  [ $$failed -eq 0 ]
+	  done < $(1)/runs;
 endef
 
 .PHONY: bench-branches bench-branch-fault
@@ -42,10 +43,24 @@ $(BRANCH_DIR)/dte_tb/obj/branch_top: design.json $(TB_RTL) $(TB_BENCH) $(TB_MACR
 	  $(TB_BENCH) $(BRANCH_FILES) > $(BRANCH_DIR)/dte_tb/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(BRANCH_DIR)/dte_tb/build.log | head -40; exit 1; }
 
-bench-branches: $(BRANCH_DIR)/dte_tb/obj/branch_top
+# bench of the branch gates, every run of WAKE_RUNS (tb/wake.mk)
+$(BRANCH_DIR)/wake_tb/obj/branch_top: design.json $(TB_RTL) $(WAKE_BENCH) $(TB_MACROS) $(BRANCH_FILES)
+	@test -n "$(WAKE_TOP)" -a -n "$(WAKE_BENCH)" || { echo "no wake_tb: tb/wake.mk names no bench"; exit 1; }
+	mkdir -p $(BRANCH_DIR)/wake_tb
+	$(BRANCH_VERILATOR) -DBRANCH_BENCH=$(WAKE_TOP) -Mdir $(BRANCH_DIR)/wake_tb/obj -o branch_top $(TB_MACROS) $(TB_RTL) \
+	  $(WAKE_BENCH) $(BRANCH_FILES) > $(BRANCH_DIR)/wake_tb/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(BRANCH_DIR)/wake_tb/build.log | head -40; exit 1; }
+
+bench-branches: $(BRANCH_DIR)/dte_tb/obj/branch_top $(BRANCH_DIR)/wake_tb/obj/branch_top
 	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(BRANCH_DIR)/dte_tb/runs
-	$(call branch_runs,$(BRANCH_DIR)/dte_tb)
+	@test -n "$(WAKE_RUNS)" || { echo "no wake_tb: tb/wake.mk lists no runs"; exit 1; }
+	@for run in $(WAKE_RUNS); do echo "+test=$$run"; done > $(BRANCH_DIR)/wake_tb/runs
+	@failed=0; \
+	  $(call branch_runs,$(BRANCH_DIR)/dte_tb) \
+	  $(call branch_runs,$(BRANCH_DIR)/wake_tb) \
+	  echo "bench-branches: $$failed failed"; \
+	  [ $$failed -eq 0 ]
 
 # The checker and the pin comparison must each fail on a copy of the RTL whose wake logic lacks the
 # sweep_start term (tests/cases/no_sweep_wake.sed). An epoch close from idle then finds the bank groups

@@ -834,9 +834,10 @@ from the inputs of the bench's ``dut``. In the copy ``group_open``, ``crossbar_o
 are forced to 1, so its branches never stop. The copy is the reference for what each edge would have done.
 The bench itself is unchanged and only drives ``dut``.
 
-``tests/branch_watch.sv`` compares the two copies at every rising edge, reading both before the edge.
-The branches are numbered group 0 to 3, crossbar and south, and a branch is closed at an edge when its
-enable flop and ``scan_en`` are both low. Three checks make up the checker:
+``tests/branch_watch.sv`` compares the two copies after every rising edge, at the falling edge that
+follows, so that the last edge of a run is judged as well. The branches are numbered group 0 to 3,
+crossbar and south, and a branch is closed at an edge when its enable flop and ``scan_en`` are both low
+just before it. Three checks make up the checker:
 
 * At every edge at which a branch is closed, every register of the copy below that branch must keep its
   value, and the copy's SRAM enables below it (``sram_enable`` of each bank, the write and read enables

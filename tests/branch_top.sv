@@ -29,10 +29,17 @@ module branch_pin #(
 
   longint differences = 0;
   longint quiet = 0;
+  bit judging = 0;
+  longint edge_number = 0;
 
-  // read before the edge, so the values are those of the cycle just ended
   always @(posedge clock) begin
-    if (branch_watch::judging && gated != shadow) begin
+    judging = branch_watch::judging;
+    edge_number = branch_watch::cycle + 1;
+  end
+
+  // the outputs of the edge just taken
+  always @(negedge clock) begin
+    if (judging && gated != shadow) begin
       differences++;
       branch_pins::differences++;
       if (VALID != "" && !gated_valid && !shadow_valid) begin
@@ -40,7 +47,7 @@ module branch_pin #(
         branch_pins::quiet_differences++;
       end
       if (branch_pins::printed < branch_pins::PRINTED) begin
-        $display("ERROR cycle %0d: pin %s is %0h behind the gates and %0h forced open%s", branch_watch::cycle,
+        $display("ERROR cycle %0d: pin %s is %0h behind the gates and %0h forced open%s", edge_number,
                  NAME, gated, shadow, (VALID != "" && !gated_valid && !shadow_valid) ? $sformatf(", %s low", VALID) : "");
       end
       branch_pins::printed++;
@@ -145,8 +152,14 @@ module branch_top;
   `DATA_PIN(evt_record, evt_valid)
   `PIN(scan_out)
 
+  bit judging = 0;
+
   always @(posedge bench.dut.core_clk) begin
-    if (branch_watch::judging) branch_pins::cycles++;
+    judging = branch_watch::judging;
+  end
+
+  always @(negedge bench.dut.core_clk) begin
+    if (judging) branch_pins::cycles++;
   end
 
   final begin

@@ -45,25 +45,27 @@ package branch_watch;
     printed[kind]++;
   endfunction
 
-  function automatic void would_change(int branch, string name, logic [127:0] previous, logic [127:0] current);
+  function automatic void would_change(int branch, longint edge_number, string name, logic [127:0] previous,
+                                      logic [127:0] current);
     changes[branch]++;
-    print(0, cycle, $sformatf("branch %s: suppressed edge would change %s from %0h to %0h", branch_name(branch),
+    print(0, edge_number, $sformatf("branch %s: suppressed edge would change %s from %0h to %0h", branch_name(branch),
                              name, previous, current));
   endfunction
 
-  // Called before the edge, so the edge is the next one.
-  function automatic void would_enable(int branch, string name);
+  function automatic void would_enable(int branch, longint edge_number, string name);
     enables[branch]++;
-    print(1, cycle + 1, $sformatf("branch %s: suppressed edge would enable %s", branch_name(branch), name));
+    print(1, edge_number, $sformatf("branch %s: suppressed edge would enable %s", branch_name(branch), name));
   endfunction
 
-  function automatic void differs(string name, logic [127:0] gated, logic [127:0] open);
+  function automatic void differs(longint edge_number, string name, logic [127:0] gated, logic [127:0] open);
     differences++;
-    print(2, cycle, $sformatf("%s is %0h behind the gate and %0h in the forced-open copy", name, gated, open));
+    print(2, edge_number, $sformatf("%s is %0h behind the gate and %0h in the forced-open copy", name, gated, open));
   endfunction
 
 endpackage
 
+// Each probe takes the edge's enable and number before the edge (cycle counts falling edges) and judges
+// the edge's outcome at the falling edge after it, so that the last edge of a run is judged too.
 module branch_register #(
   parameter int BRANCH = 0,
   parameter string SCOPE = "",
@@ -78,19 +80,27 @@ module branch_register #(
 );
 
   string label;
+  bit judging = 0;
+  logic closed_edge = 1'b0;
+  longint edge_number = 0;
   logic [127:0] previous = '0;
-  logic closed_last = 1'b0;
 
   initial label = branch_watch::label(SCOPE, INDEX, NAME, ENTRY);
 
-  // Both values are read before the edge, so the copy against its previous value shows what the last edge did.
   always @(posedge clock) begin
-    if (branch_watch::judging) begin
-      if (closed_last && shadow != previous) branch_watch::would_change(BRANCH, label, previous, shadow);
-      if (gated != shadow) branch_watch::differs(label, gated, shadow);
+    judging = branch_watch::judging;
+    closed_edge = closed;
+    edge_number = branch_watch::cycle + 1;
+  end
+
+  always @(negedge clock) begin
+    if (judging) begin
+      if (closed_edge && shadow != previous) begin
+        branch_watch::would_change(BRANCH, edge_number, label, previous, shadow);
+      end
+      if (gated != shadow) branch_watch::differs(edge_number, label, gated, shadow);
     end
     previous = shadow;
-    closed_last = closed;
   end
 
 endmodule
@@ -107,15 +117,23 @@ module branch_port #(
 );
 
   string label;
+  bit judging = 0;
+  longint edge_number = 0;
 
   initial label = branch_watch::label(SCOPE, INDEX, NAME, ENTRY);
 
   always @(posedge clock) begin
-    if (branch_watch::judging && gated != shadow) branch_watch::differs(label, gated, shadow);
+    judging = branch_watch::judging;
+    edge_number = branch_watch::cycle + 1;
+  end
+
+  always @(negedge clock) begin
+    if (judging && gated != shadow) branch_watch::differs(edge_number, label, gated, shadow);
   end
 
 endmodule
 
+// An SRAM enable is judged before the edge that it would clock.
 module branch_sram #(
   parameter int BRANCH = 0,
   parameter string SCOPE = "",
@@ -134,7 +152,9 @@ module branch_sram #(
   initial label = branch_watch::label(SCOPE, INDEX, NAME, ENTRY);
 
   always @(posedge clock) begin
-    if (branch_watch::judging && closed && (gated || shadow)) branch_watch::would_enable(BRANCH, label);
+    if (branch_watch::judging && closed && (gated || shadow)) begin
+      branch_watch::would_enable(BRANCH, branch_watch::cycle + 1, label);
+    end
   end
 
 endmodule

@@ -792,6 +792,31 @@ copies of the RTL with the change made in every bank, and it passes with no muta
      - caught by ``harvest`` in the same way. The count runs 0, 3, 6, 7, 2, 3 and never reaches 4, so
        the sweep starves instead of reading sooner.
 
+On the RTL with the branch clock gates (``signoff run signoff/dte.toml --only mutants``) the locked bench
+again catches 29 of 30 and 20 of 20, and one control mutant (106, ``wb_valid`` stuck at 1 in one bank's
+SRAM enable) was set aside by the command's rule and redrawn. Two of the mutants sit in the new wake logic
+and one in a bank's idle output, and all three are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 7
+     - ``bank_sent`` stuck at 0 (a lookup leaving a send buffer no longer wakes its group)
+     - ``idle``
+   * - 104
+     - ``&bank_idle`` inverted in ``south_wake``
+     - ``reset``
+   * - 23
+     - ``init_done`` inverted in bank 8's ``idle``
+     - ``reset``
+
+The survivor is again the inverted test enable of an acknowledge-crossbar slice gate, now number 11,
+which only the clock-gate check sees.
+
 Clock gates
 -----------
 
@@ -832,7 +857,10 @@ show that, because a lost edge often changes nothing until much later. ``make be
 builds each bench inside ``tests/branch_top.sv``, which adds a second copy of ``dte``, ``shadow``, fed
 from the inputs of the bench's ``dut``. In the copy ``group_open``, ``crossbar_open`` and ``south_open``
 are forced to 1, so its branches never stop. The copy is the reference for what each edge would have done.
-The bench itself is unchanged and only drives ``dut``.
+The bench itself is unchanged and only drives ``dut``. The define ``BRANCH_BENCH`` names the bench, and
+the target builds the top twice: around ``dte_tb`` for the 12 runs of the design description, and around
+``wake_tb`` for the runs that ``tb/wake.mk`` lists in ``WAKE_RUNS``. It fails when either bench or its list
+of runs is missing.
 
 ``tests/branch_watch.sv`` compares the two copies after every rising edge, at the falling edge that
 follows, so that the last edge of a run is judged as well. The branches are numbered group 0 to 3,
@@ -1006,10 +1034,67 @@ on the RTL, as suppressed edges out of the edges judged:
      - 170
      - 150
      - 9,127
+   * - ``wake_latency``
+     - 83,949
+     - 83,949
+     - 83,949
+     - 83,951
+     - 83,345
+     - 83,591
+     - 84,382
+   * - ``wake_reset``
+     - 531
+     - 526
+     - 526
+     - 533
+     - 437
+     - 465
+     - 1,364
+   * - ``wake_close``
+     - 1,304
+     - 1,304
+     - 1,293
+     - 1,301
+     - 1,057
+     - 1,110
+     - 3,184
+   * - ``wake_hold``
+     - 4,475
+     - 4,474
+     - 4,475
+     - 4,474
+     - 4,351
+     - 2,775
+     - 5,292
+   * - ``wake_credits``
+     - 5,075
+     - 5,074
+     - 5,072
+     - 5,070
+     - 3,865
+     - 4,367
+     - 6,195
+   * - ``wake_pair``
+     - 3,071
+     - 3,070
+     - 3,068
+     - 3,066
+     - 2,161
+     - 2,591
+     - 4,139
+   * - ``wake_ports``
+     - 2,587
+     - 2,571
+     - 2,584
+     - 2,586
+     - 1,463
+     - 1,874
+     - 3,777
 
-Every run passes all three checks, with no suppressed edge that would change a register or enable an
-SRAM and no pin difference. ``workload`` keeps every branch open nearly all the time, as expected under
-full load.
+The last seven rows are the runs of ``wake_tb``. Every run of both benches passes all three checks, with
+no suppressed edge that would change a register or enable an SRAM and no pin difference. ``workload``
+keeps every branch open nearly all the time, as expected under full load. The 19 runs take about 16
+seconds together, and each of the two builds about 3 minutes with 3 threads.
 
 ``make bench-branch-fault`` builds the same top on a copy of the RTL edited by
 ``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
@@ -1025,6 +1110,137 @@ finds differences, each on its own. On that copy the first close finds every bra
 
 The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
 bench ends on its watchdog for the missing close event. The pin comparison counts 79,484 differences.
+
+To see how much of the wake logic the runs reach, we dropped each term of ``group_wake``,
+``crossbar_wake`` and ``south_wake`` in turn, in a scratch copy of ``rtl/dte.sv`` whose terms a plusarg
+can switch off (the copy is not kept), and ran all 19 runs on each. The counts are runs out of 19 in
+which the bench fails, the checker fails, and the pins differ. With no term dropped all 19 pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Term dropped
+     - Branch
+     - Bench fails
+     - Checker fails
+     - Pins differ
+   * - ``starting``
+     - every branch
+     - 0
+     - 1
+     - 1
+   * - bank not idle (``bank_wake``)
+     - its group
+     - 19
+     - 19
+     - 19
+   * - ``bank_req_pending`` (``bank_wake``)
+     - its group
+     - 8
+     - 19
+     - 19
+   * - ``bank_sent`` (``bank_wake``)
+     - its group
+     - 18
+     - 18
+     - 18
+   * - ``sweep_load``
+     - groups
+     - 17
+     - 17
+     - 17
+   * - ``sweep_start``
+     - groups
+     - 0
+     - 17
+     - 17
+   * - request crossbar not idle
+     - crossbar
+     - 3
+     - 15
+     - 3
+   * - acknowledge crossbar not idle
+     - crossbar
+     - 0
+     - 0
+     - 0
+   * - ``lookup_held``
+     - crossbar
+     - 19
+     - 19
+     - 19
+   * - any bank not idle
+     - crossbar
+     - 17
+     - 17
+     - 17
+   * - flush unit not idle
+     - south
+     - 4
+     - 6
+     - 4
+   * - event unit not idle
+     - south
+     - 16
+     - 16
+     - 16
+   * - any bank not idle
+     - south
+     - 15
+     - 15
+     - 15
+   * - ``sweep_load``
+     - south
+     - 17
+     - 17
+     - 17
+   * - ``sweep_start``
+     - south
+     - 0
+     - 0
+     - 0
+   * - ``closing``
+     - south
+     - 17
+     - 17
+     - 17
+   * - ``read_load``
+     - south
+     - 0
+     - 10
+     - 10
+   * - ``read_event_valid``
+     - south
+     - 10
+     - 10
+     - 10
+   * - ``threshold_load``
+     - south
+     - 0
+     - 0
+     - 0
+   * - ``threshold_valid``
+     - south
+     - 2
+     - 2
+     - 2
+
+The checker fails in every run in which the bench fails, and in more runs for five terms. Two of them
+(``sweep_start`` for the groups and ``read_load``) fail no bench run at all, because the branch opens one
+edge late and only the timing of a sweep step or an event moves, which the benches leave free. Three terms
+are caught by no run:
+
+* The acknowledge crossbar's idle term is implied by the banks' idle terms, since every landing FIFO
+  entry and every credit on its way back holds one of its bank's six landing credits, and a bank with a
+  credit out is not idle. Dropping it changes nothing.
+* ``sweep_start`` in ``south_wake`` is implied by ``closing``, which the same edge sets. Dropping it
+  changes nothing.
+* ``threshold_load`` is needed, but no run fires a threshold event from an idle block. The threshold is
+  always met by counting, while the banks that count keep the south branch open. A threshold written at
+  or below the current count while every branch is closed is the missing case. In a directed trial of
+  that case, with this term dropped, the checker fails at the event unit's grant (``u_events.source_ready``
+  would change at a suppressed edge) and the event leaves one cycle late.
 
 The checker names the design's internal signals, so it runs on the RTL only and stays out of the bench
 that the sign-off command runs. ``scan_en`` stays low in every run, so the test enable of the branch
@@ -1075,3 +1291,7 @@ What is not covered
   clock-gate cells.
 * The clock-gate check runs only through ``make bench-gates``, not in the sign-off command's bench or
   its mutant count.
+* No run fires a threshold event from an idle block, so the ``threshold_load`` wake term of the south
+  branch is reached by no run (see Branch clock gates).
+* The branch checker and the forced-open comparison run on the RTL only, through ``make
+  bench-branches``, and not on netlists or in the sign-off command's bench.

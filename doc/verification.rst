@@ -1109,7 +1109,7 @@ finds differences, each on its own. On that copy the first close finds every bra
   no sweep wake: 28394 suppressed edges that change a register or enable an SRAM
 
 The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
-bench ends on its watchdog for the missing close event. The pin comparison counts 79,484 differences.
+bench ends on its watchdog for the missing close event. The pin comparison counts 79,486 differences.
 
 To see how much of the wake logic the runs reach, we dropped each term of ``group_wake``,
 ``crossbar_wake`` and ``south_wake`` in turn, in a scratch copy of ``rtl/dte.sv`` whose terms a plusarg

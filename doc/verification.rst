@@ -1100,7 +1100,8 @@ seconds together, and each of the two builds about 3 minutes with 3 threads.
 ``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
 the bank groups and the south branch (review finding P4), and runs ``counter``. The target fails unless
 the checker finds suppressed edges that change a register or enable an SRAM and the pin comparison
-finds differences, each on its own. On that copy the first close finds every branch closed::
+finds differences, each on its own. On that copy the first close finds the bank groups and the south
+branch closed::
 
   ERROR cycle 308: branch south: suppressed edge would change u_flush.close_state from 0 to 1
   ERROR cycle 308: branch group0: suppressed edge would change u_bank[0].bank.epoch_local from 0 to 1

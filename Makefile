@@ -47,3 +47,4 @@ signoff:
 -include tb/wake.mk
 -include flow/flow.mk
 -include scripts/reports.mk
+-include tb/branch.mk

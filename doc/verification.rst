@@ -792,6 +792,31 @@ copies of the RTL with the change made in every bank, and it passes with no muta
      - caught by ``harvest`` in the same way. The count runs 0, 3, 6, 7, 2, 3 and never reaches 4, so
        the sweep starves instead of reading sooner.
 
+On the RTL with the branch clock gates (``signoff run signoff/dte.toml --only mutants``) the locked bench
+again catches 29 of 30 and 20 of 20, and one control mutant (106, ``wb_valid`` stuck at 1 in one bank's
+SRAM enable) was set aside by the command's rule and redrawn. Two of the mutants sit in the new wake logic
+and one in a bank's idle output, and all three are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 7
+     - ``bank_sent`` stuck at 0 (a lookup leaving a send buffer no longer wakes its group)
+     - ``idle``
+   * - 104
+     - ``&bank_idle`` inverted in ``south_wake``
+     - ``reset``
+   * - 23
+     - ``init_done`` inverted in bank 8's ``idle``
+     - ``reset``
+
+The survivor is again the inverted test enable of an acknowledge-crossbar slice gate, now number 11,
+which only the clock-gate check sees.
+
 Clock gates
 -----------
 
@@ -989,6 +1014,405 @@ forced-open run with a normal one. Both are bound into it separately. It runs on
 banks, with ``scan_en`` low. The 10,000 quiet cycles come before the first write of each port only (8 of
 the 96 port and bank pairs), since 96 such gaps would take about 6 seconds.
 
+Suppressed-edge checker and forced-open comparison
+--------------------------------------------------
+
+A branch gate (Angrboda-DTE design plan, Branch clock gates) is correct only if no edge that it
+suppresses would have changed a register or enabled an SRAM behind it. No run that reads the pins can
+show that, because a lost edge often changes nothing until much later. ``make bench-branches`` therefore
+builds each bench inside ``tests/branch_top.sv``, which adds a second copy of ``dte``, ``shadow``, fed
+from the inputs of the bench's ``dut``. In the copy ``group_open``, ``crossbar_open`` and ``south_open``
+are forced to 1, so its branches never stop. The copy is the reference for what each edge would have done.
+The bench itself is unchanged and only drives ``dut``. The define ``BRANCH_BENCH`` names the bench, and
+the target builds the top twice: around ``dte_tb`` for the 12 runs of the design description, and around
+``wake_tb`` for the runs that ``tb/wake.mk`` lists in ``WAKE_RUNS``. It fails when either bench or its list
+of runs is missing.
+
+``tests/branch_watch.sv`` compares the two copies after every rising edge, at the falling edge that
+follows, so that the last edge of a run is judged as well. The branches are numbered group 0 to 3,
+crossbar and south, and a branch is closed at an edge when its enable flop and ``scan_en`` are both low
+just before it. Three checks make up the checker:
+
+* At every edge at which a branch is closed, every register of the copy below that branch must keep its
+  value, and the copy's SRAM enables below it (``sram_enable`` of each bank, the write and read enables
+  of the log and event queues) must be low. Each failure prints the cycle, the branch and the register
+  or enable, with the old and new value.
+* At every edge, every register and every port of the units below the gates must be equal in both copies.
+* Every gated clock of ``dut`` must pass exactly the edges that its enable flop allows, so that the count
+  of suppressed edges is the gate's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Branch
+     - Compared
+   * - ``dte_bank``
+     - its group
+     - every port; the input FIFO and its credits, read stage, write-back, acknowledge, record and
+       downgrade buffers, initialization and sweep registers, the local epoch; the SRAM's pins and its
+       read data register
+   * - ``dte_req_xbar``
+     - crossbar
+     - every port; each slice's slots, masks, valid bits, pointer, group registers and FIFO credits;
+       ``bank_pending`` and the slot credits
+   * - ``dte_ack_xbar``
+     - crossbar
+     - every port; each landing FIFO's head and body entries, indices and count; each port arbiter's
+       pointer; the landing credits
+   * - ``dte_flush``
+     - south
+     - every port; grant, intake, queue indices and count, read stage, output register and skid, the
+       close sequence; the queue's read enables, write enables and read data registers
+   * - ``dte_events``
+     - south
+     - every port; the same registers as the flush unit apart from the close sequence
+
+The latches of the coarse clock gates are not compared, and neither are the macro arrays, which stay
+equal while every access to them is. The units on the free-running clock (ingress, configuration,
+counter, group detector) are compared only through the pins and through the unit ports above.
+
+The forced-open comparison runs in the same simulation. Every output pin of ``dut`` must equal the same
+pin of the copy in every cycle. A difference in ``ack_data``, ``log_record`` or ``evt_record`` while its
+valid is low is still a difference, and it is counted apart so that it shows. Judging starts at the third
+reset edge, as the bench's own does, because the enable flops have no reset and the copies may differ
+until reset has acted.
+
+Each run ends with one line per branch, one on the differences, and a verdict for each check::
+
+  BRANCH group0   13435 of 14480 edges suppressed, 0 would change a register, 0 would enable an SRAM
+  BRANCH 0 differences from the forced-open copy
+  BRANCH PASS
+  PINS 14480 cycles, 0 pin differences, 0 of them on data while its valid is low
+  PINS PASS
+
+``make bench-branches`` prints one line for each run with the three verdicts and the edges suppressed
+per branch, and fails unless the bench, the checker and the comparison all pass in every run. It also
+fails when a branch never closes in ``idle``, since every branch is expected to stop there. The results
+on the RTL, as suppressed edges out of the edges judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10
+
+   * - Run
+     - group 0
+     - group 1
+     - group 2
+     - group 3
+     - crossbar
+     - south
+     - judged
+   * - ``workload``
+     - 35
+     - 36
+     - 31
+     - 46
+     - 27
+     - 25
+     - 5,848
+   * - ``latency``
+     - 6,391
+     - 6,295
+     - 6,301
+     - 6,357
+     - 591
+     - 836
+     - 17,538
+   * - ``idle``
+     - 13,435
+     - 13,429
+     - 13,424
+     - 13,426
+     - 12,815
+     - 13,069
+     - 14,480
+   * - ``reset``
+     - 182
+     - 162
+     - 193
+     - 211
+     - 143
+     - 147
+     - 2,321
+   * - ``collide``
+     - 5,117
+     - 4,922
+     - 4,964
+     - 4,624
+     - 1,366
+     - 835
+     - 9,203
+   * - ``granularity``
+     - 512
+     - 451
+     - 540
+     - 500
+     - 286
+     - 281
+     - 5,399
+   * - ``backpressure``
+     - 1,255
+     - 449
+     - 1,246
+     - 1,239
+     - 303
+     - 69
+     - 11,505
+   * - ``counter``
+     - 257
+     - 241
+     - 295
+     - 363
+     - 200
+     - 202
+     - 3,632
+   * - ``harvest``
+     - 11,457
+     - 11,438
+     - 11,547
+     - 11,229
+     - 600
+     - 600
+     - 29,272
+   * - ``close_stall``
+     - 141
+     - 127
+     - 113
+     - 163
+     - 107
+     - 53
+     - 5,388
+   * - ``evict_recount``
+     - 415
+     - 367
+     - 318
+     - 404
+     - 228
+     - 250
+     - 23,427
+   * - ``random``
+     - 224
+     - 526
+     - 1,602
+     - 4,496
+     - 170
+     - 150
+     - 9,127
+   * - ``wake_latency``
+     - 83,949
+     - 83,949
+     - 83,949
+     - 83,951
+     - 83,345
+     - 83,591
+     - 84,382
+   * - ``wake_reset``
+     - 531
+     - 526
+     - 526
+     - 533
+     - 437
+     - 465
+     - 1,364
+   * - ``wake_close``
+     - 1,304
+     - 1,304
+     - 1,293
+     - 1,301
+     - 1,057
+     - 1,110
+     - 3,184
+   * - ``wake_hold``
+     - 4,475
+     - 4,474
+     - 4,475
+     - 4,474
+     - 4,351
+     - 2,775
+     - 5,292
+   * - ``wake_credits``
+     - 5,075
+     - 5,074
+     - 5,072
+     - 5,070
+     - 3,865
+     - 4,367
+     - 6,195
+   * - ``wake_pair``
+     - 3,071
+     - 3,070
+     - 3,068
+     - 3,066
+     - 2,161
+     - 2,591
+     - 4,139
+   * - ``wake_ports``
+     - 2,587
+     - 2,571
+     - 2,584
+     - 2,586
+     - 1,463
+     - 1,874
+     - 3,777
+
+The last seven rows are the runs of ``wake_tb``. Every run of both benches passes all three checks, with
+no suppressed edge that would change a register or enable an SRAM and no pin difference. ``workload``
+keeps every branch open nearly all the time, as expected under full load. The 19 runs take about 16
+seconds together, and each of the two builds about 3 minutes with 3 threads.
+
+``make bench-branch-fault`` builds the same top on a copy of the RTL edited by
+``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
+the bank groups and the south branch (review finding P4), and runs ``counter``. The target fails unless
+the checker finds suppressed edges that change a register or enable an SRAM and the pin comparison
+finds differences, each on its own. On that copy the first close finds the bank groups and the south
+branch closed::
+
+  ERROR cycle 308: branch south: suppressed edge would change u_flush.close_state from 0 to 1
+  ERROR cycle 308: branch group0: suppressed edge would change u_bank[0].bank.epoch_local from 0 to 1
+  ERROR cycle 309: branch group0: suppressed edge would enable u_bank[0].bank.sram_enable
+  ERROR cycle 313: pin log_valid is 0 behind the gates and 1 forced open
+  no sweep wake: 28394 suppressed edges that change a register or enable an SRAM
+
+The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
+bench ends on its watchdog for the missing close event. The pin comparison counts 79,486 differences.
+
+To see how much of the wake logic the runs reach, we dropped each term of ``group_wake``,
+``crossbar_wake`` and ``south_wake`` in turn, in a scratch copy of ``rtl/dte.sv`` whose terms a plusarg
+can switch off (the copy is not kept), and ran all 19 runs on each. The counts are runs out of 19 in
+which the bench fails, the checker fails, and the pins differ. With no term dropped all 19 pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Term dropped
+     - Branch
+     - Bench fails
+     - Checker fails
+     - Pins differ
+   * - ``starting``
+     - every branch
+     - 0
+     - 1
+     - 1
+   * - bank not idle (``bank_wake``)
+     - its group
+     - 19
+     - 19
+     - 19
+   * - ``bank_req_pending`` (``bank_wake``)
+     - its group
+     - 8
+     - 19
+     - 19
+   * - ``bank_sent`` (``bank_wake``)
+     - its group
+     - 18
+     - 18
+     - 18
+   * - ``sweep_load``
+     - groups
+     - 17
+     - 17
+     - 17
+   * - ``sweep_start``
+     - groups
+     - 0
+     - 17
+     - 17
+   * - request crossbar not idle
+     - crossbar
+     - 3
+     - 15
+     - 3
+   * - acknowledge crossbar not idle
+     - crossbar
+     - 0
+     - 0
+     - 0
+   * - ``lookup_held``
+     - crossbar
+     - 19
+     - 19
+     - 19
+   * - any bank not idle
+     - crossbar
+     - 17
+     - 17
+     - 17
+   * - flush unit not idle
+     - south
+     - 4
+     - 6
+     - 4
+   * - event unit not idle
+     - south
+     - 16
+     - 16
+     - 16
+   * - any bank not idle
+     - south
+     - 15
+     - 15
+     - 15
+   * - ``sweep_load``
+     - south
+     - 17
+     - 17
+     - 17
+   * - ``sweep_start``
+     - south
+     - 0
+     - 0
+     - 0
+   * - ``closing``
+     - south
+     - 17
+     - 17
+     - 17
+   * - ``read_load``
+     - south
+     - 0
+     - 10
+     - 10
+   * - ``read_event_valid``
+     - south
+     - 10
+     - 10
+     - 10
+   * - ``threshold_load``
+     - south
+     - 0
+     - 0
+     - 0
+   * - ``threshold_valid``
+     - south
+     - 2
+     - 2
+     - 2
+
+The checker fails in every run in which the bench fails, and in more runs for five terms. Two of them
+(``sweep_start`` for the groups and ``read_load``) fail no bench run at all, because the branch opens one
+edge late and only the timing of a sweep step or an event moves, which the benches leave free. Three terms
+are caught by no run:
+
+* The acknowledge crossbar's idle term is implied by the banks' idle terms, since every landing FIFO
+  entry and every credit on its way back holds one of its bank's six landing credits, and a bank with a
+  credit out is not idle. Dropping it changes nothing.
+* ``sweep_start`` in ``south_wake`` is implied by ``closing``, which the same edge sets. Dropping it
+  changes nothing.
+* ``threshold_load`` is needed, but no run fires a threshold event from an idle block. The threshold is
+  always met by counting, while the banks that count keep the south branch open. A threshold written at
+  or below the current count while every branch is closed is the missing case. In a directed trial of
+  that case, with this term dropped, the checker fails at the event unit's grant (``u_events.source_ready``
+  would change at a suppressed edge) and the event leaves one cycle late.
+
+The checker names the design's internal signals, so it runs on the RTL only and stays out of the bench
+that the sign-off command runs. ``scan_en`` stays low in every run, so the test enable of the branch
+gates is not exercised here.
+
 Checking the bench
 ------------------
 
@@ -1034,3 +1458,7 @@ What is not covered
   clock-gate cells.
 * The clock-gate check runs only through ``make bench-gates``, not in the sign-off command's bench or
   its mutant count.
+* No run fires a threshold event from an idle block, so the ``threshold_load`` wake term of the south
+  branch is reached by no run (see Branch clock gates).
+* The branch checker and the forced-open comparison run on the RTL only, through ``make
+  bench-branches``, and not on netlists or in the sign-off command's bench.

@@ -4,7 +4,7 @@ WAKE_DIR ?= $(BUILD)/wake
 WAKE_THREADS ?= 3
 WAKE_TOP = wake_tb
 WAKE_BENCH = tb/dte_ref.sv tests/wake_tb.sv
-WAKE_RUNS = wake_latency wake_reset wake_close wake_hold wake_credits wake_pair wake_ports
+WAKE_RUNS = wake_latency wake_reset wake_close wake_threshold wake_hold wake_credits wake_pair wake_ports
 
 # The options of the top-level bench, with this bench as the top
 WAKE_VERILATOR = $(subst --top-module $(TB_TOP),--top-module $(WAKE_TOP),$(subst -j $(TB_THREADS) ,-j $(WAKE_THREADS) ,$(TB_VERILATOR)))

@@ -189,6 +189,8 @@ module wake_tb;
   int records_taken = 0;
   int events_taken [4];
   int acks_taken = 0;
+  int newly_taken = 0;
+  bit [45:0] threshold_taken;
 
   // acknowledges of bundle members, by port and source tag
   int member_bundle [int];
@@ -373,6 +375,7 @@ module wake_tb;
       if (trace) $display("%0d event %012h", cycle, evt_record);
       model.take_event(evt_record, cycle);
       events_taken[evt_record[45:44]]++;
+      if (evt_record[45:44] == EVT_THRESHOLD) threshold_taken = evt_record;
     end
     evt_held = evt_valid && !evt_ready;
     evt_last = evt_record;
@@ -452,6 +455,7 @@ module wake_tb;
     info = model.take_ack(port, ack_data[port], cycle);
     acks_taken++;
     if (!info.matched || !info.write) return;
+    newly_taken += int'(ack_data[port][ST_NEWLY_DIRTY]);
     latency = int'(cycle - info.accepted);
     if (member_bundle.exists(key)) begin
       int bundle;
@@ -819,6 +823,80 @@ module wake_tb;
     if (events_taken[EVT_EPOCH_CLOSE] != 3) fail($sformatf("%0d close events for 3 closes", events_taken[EVT_EPOCH_CLOSE]));
   endtask
 
+  // fresh lines, one in each bank, each from idle
+  task automatic dirty_lines(int bit_offset);
+    for (int bank = 0; bank < BANKS; bank++)
+      write_from_closed(bank % PORTS, line_of(fresh_region(bank, bank % 2 == 1), (bank + bit_offset) % 64),
+                        bank % 4);
+    wait_settled();
+  endtask
+
+  // Exactly one threshold event, carrying the epoch and the count at which it fired
+  task automatic expect_threshold(string what, int base, int epoch, int count);
+    bit [45:0] expected;
+    expected = {EVT_THRESHOLD, 12'(epoch), 32'(count)};
+    wait_event(EVT_THRESHOLD, base + 1, 100);
+    cycles(60);
+    if (events_taken[EVT_THRESHOLD] - base != 1)
+      fail($sformatf("%s: %0d threshold events, expected 1", what, events_taken[EVT_THRESHOLD] - base));
+    else if (threshold_taken != expected)
+      fail($sformatf("%s: threshold event %012h, expected %012h", what, threshold_taken, expected));
+  endtask
+
+  task automatic expect_no_threshold(string what, int base);
+    cycles(60);
+    if (events_taken[EVT_THRESHOLD] != base)
+      fail($sformatf("%s: %0d threshold events, expected none", what, events_taken[EVT_THRESHOLD] - base));
+  endtask
+
+  // Thresholds met while every branch is closed: written at the count, then below it in the next epoch,
+  // and set one above the count and reached by a write from idle in the third
+  task automatic run_wake_threshold();
+    int base;
+    int count;
+    int epoch;
+    start();
+    epoch = 0;
+
+    // at the count, then once more in the same epoch
+    dirty_lines(0);
+    count = newly_taken;
+    if (count != BANKS || model.count != 32'(count))
+      fail($sformatf("%0d newly-dirty results for %0d fresh lines, model count %0d", count, BANKS, model.count));
+    base = events_taken[EVT_THRESHOLD];
+    write_register(REG_THRESHOLD, count, 0);
+    expect_threshold("threshold at the count", base, epoch, count);
+    write_register(REG_THRESHOLD, 1, 1);
+    expect_no_threshold("second threshold in the epoch", base + 1);
+    write_register(REG_THRESHOLD, 0);
+    close_epoch("close after the threshold at the count", 0);
+    epoch++;
+
+    // below the count
+    base = newly_taken;
+    dirty_lines(20);
+    count = newly_taken - base;
+    base = events_taken[EVT_THRESHOLD];
+    write_register(REG_THRESHOLD, count - 5, 2);
+    expect_threshold("threshold below the count", base, epoch, count);
+    write_register(REG_THRESHOLD, 0);
+    close_epoch("close after the threshold below the count", 1);
+    epoch++;
+
+    // one above the count, reached by a write
+    base = newly_taken;
+    dirty_lines(40);
+    count = newly_taken - base;
+    base = events_taken[EVT_THRESHOLD];
+    write_register(REG_THRESHOLD, count + 1, 3);
+    expect_no_threshold("threshold above the count", base);
+    write_from_closed(5, line_of(fresh_region(8, 1), 61), 2);
+    expect_threshold("threshold reached by a write", base, epoch, count + 1);
+    write_register(REG_THRESHOLD, 0);
+    close_epoch("close after the threshold reached by a write", 2);
+    $display("%0d threshold events, each exactly once with its epoch and count", events_taken[EVT_THRESHOLD]);
+  endtask
+
   // Hold an output for a fixed time and release it. By then every branch but the south one must be
   // closed, and the south one must be open, since its output register holds a transfer.
   task automatic hold(string what, bit south);
@@ -1148,6 +1226,7 @@ module wake_tb;
       "wake_latency": run_wake_latency();
       "wake_reset": run_wake_reset();
       "wake_close": run_wake_close();
+      "wake_threshold": run_wake_threshold();
       "wake_hold": run_wake_hold();
       "wake_credits": run_wake_credits();
       "wake_pair": run_wake_pair();

@@ -34,7 +34,7 @@ define branch_runs
 	  done < $(1)/runs;
 endef
 
-.PHONY: bench-branches bench-branch-fault
+.PHONY: bench-branches bench-branch-fault bench-branch-threshold-fault
 
 # locked bench, every run of the design description
 $(BRANCH_DIR)/dte_tb/obj/branch_top: design.json $(TB_RTL) $(TB_BENCH) $(TB_MACROS) $(BRANCH_FILES)
@@ -88,4 +88,31 @@ bench-branch-fault:
 	  grep '^\(BENCH\|BRANCH\|PINS\) ' $$log; \
 	  faults=$$(awk '/^BRANCH [a-z0-9]+ +[0-9]+ of [0-9]+ edges/ { sum += $$8 + $$13 } END { print sum + 0 }' $$log); \
 	  echo "no sweep wake: $$faults suppressed edges that change a register or enable an SRAM"; \
+	  test "$$faults" -gt 0 && grep -q '^BRANCH FAIL' $$log && grep -q '^PINS FAIL' $$log
+
+# The checker and the pin comparison must each fail wake_threshold on a copy of the RTL whose south branch
+# lacks the threshold_load term (tests/cases/no_threshold_wake.sed). A threshold written at or below the
+# count from idle then raises its event while the event unit is stopped.
+THRESHOLD_FAULT_DIR = $(BRANCH_DIR)/no_threshold_wake
+THRESHOLD_FAULT_RUN = +test=wake_threshold
+
+bench-branch-threshold-fault:
+	rm -rf $(THRESHOLD_FAULT_DIR)/rtl
+	mkdir -p $(THRESHOLD_FAULT_DIR)/rtl
+	cp $(TB_RTL) $(THRESHOLD_FAULT_DIR)/rtl/
+	sed -i -f tests/cases/no_threshold_wake.sed $(THRESHOLD_FAULT_DIR)/rtl/dte.sv
+	test "$$(sed -n '/assign south_wake = /,/;$$/p' $(THRESHOLD_FAULT_DIR)/rtl/dte.sv | grep -c threshold_load)" = 0
+	test "$$(diff rtl/dte.sv $(THRESHOLD_FAULT_DIR)/rtl/dte.sv | grep -c '^[<>]')" = 1
+	$(BRANCH_VERILATOR) -DBRANCH_BENCH=$(WAKE_TOP) -Mdir $(THRESHOLD_FAULT_DIR)/obj -o branch_top $(TB_MACROS) \
+	  $(addprefix $(THRESHOLD_FAULT_DIR)/rtl/,$(notdir $(TB_RTL))) $(WAKE_BENCH) $(BRANCH_FILES) \
+	  > $(THRESHOLD_FAULT_DIR)/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(THRESHOLD_FAULT_DIR)/build.log | head -40; exit 1; }
+	timeout 120 $(THRESHOLD_FAULT_DIR)/obj/branch_top $(THRESHOLD_FAULT_RUN) +period_ns=$(TB_PERIOD_NS) \
+	  > $(THRESHOLD_FAULT_DIR)/run.log 2>&1; \
+	  log=$(THRESHOLD_FAULT_DIR)/run.log; \
+	  grep -m2 'suppressed edge would change' $$log; \
+	  grep -m2 'ERROR cycle [0-9]*: pin ' $$log; \
+	  grep '^\(BENCH\|BRANCH\|PINS\) ' $$log; \
+	  faults=$$(awk '/^BRANCH [a-z0-9]+ +[0-9]+ of [0-9]+ edges/ { sum += $$8 + $$13 } END { print sum + 0 }' $$log); \
+	  echo "no threshold wake: $$faults suppressed edges that change a register or enable an SRAM"; \
 	  test "$$faults" -gt 0 && grep -q '^BRANCH FAIL' $$log && grep -q '^PINS FAIL' $$log

@@ -894,7 +894,6 @@ module wake_tb;
     expect_threshold("threshold reached by a write", base, epoch, count + 1);
     write_register(REG_THRESHOLD, 0);
     close_epoch("close after the threshold reached by a write", 2);
-    $display("%0d threshold events, each exactly once with its epoch and count", events_taken[EVT_THRESHOLD]);
   endtask
 
   // Hold an output for a fixed time and release it. By then every branch but the south one must be

@@ -901,6 +901,14 @@ transfers at the same cycles as the normal run.
      - threshold event within 100 cycles, one harvest record per line, every close event with its
        count, and every later close accepted
      - P4
+   * - ``wake_threshold``
+     - Three epochs of 12 fresh lines each, one per bank. ``THRESHOLD`` is written at the count from idle
+       and then at 1 in the same epoch, 5 below the count in the second epoch, and one above the count
+       in the third, where one more write from idle reaches it. A close follows each epoch.
+     - every branch closed at each non-zero ``THRESHOLD`` write, exactly one threshold event per
+       epoch carrying the epoch and the count of newly-dirty acknowledges, and no event for the second
+       write or for the threshold above the count
+     - none
    * - ``wake_hold``
      - ``log_ready`` or ``evt_ready`` held low for 200 cycles over an eviction record (once per bank
        group), a register-read response, a downgrade, all three at once, and a close event; then each
@@ -930,7 +938,7 @@ transfers at the same cycles as the normal run.
        refused descriptor and configuration packet, and a close that drains
      - P1
 
-On the RTL all seven runs pass (``make bench-wake``, 0.9 seconds for the seven on the build machine). Every
+On the RTL all eight runs pass (``make bench-wake``, 0.7 seconds for the eight on the build machine). Every
 write, the first after 10,000 quiet cycles included, is acknowledged 8 cycles after acceptance. Each run
 prints how many enables were low at each checked access (6 of 6 at every one) and the worst delay from
 quiet pins to every branch closed (1 or 2 cycles). In ``wake_ports``, writes 3 to 9 cycles apart find
@@ -949,7 +957,14 @@ that port::
   ERROR cycle 2489: dma0 descriptor 0000830000000210 accepted at cycle 328: no acknowledge after 2000 cycles
   crossbar without the lookup term: BENCH FAIL
 
-Other copies of the RTL, each with one wake term dropped, were run once by hand on all seven runs.
+The reference model accepts any threshold event count between ``THRESHOLD`` and the count, so
+``wake_threshold`` checks the contents exactly. On a copy of the RTL whose counter puts ``THRESHOLD`` in
+the event instead of the count, run once by hand, ``wake_close`` passes and ``wake_threshold`` fails::
+
+  ERROR cycle 1783: threshold below the count: threshold event 200100000007, expected 20010000000c
+
+Other copies of the RTL, each with one wake term dropped, were run once by hand on the seven runs
+before ``wake_threshold``.
 
 .. list-table::
    :header-rows: 1
@@ -999,7 +1014,8 @@ Other copies of the RTL, each with one wake term dropped, were run once by hand 
    * - south branch without the load of the threshold event
      -
      - none
-     - no change at the pins
+     - no change at the pins in these seven runs. In ``wake_threshold`` the threshold event written
+       from idle leaves one cycle later, which the specification does not bound
    * - acknowledge crossbar idle with landing credits out
      -
      - none
@@ -1224,6 +1240,14 @@ on the RTL, as suppressed edges out of the edges judged:
      - 1,057
      - 1,110
      - 3,184
+   * - ``wake_threshold``
+     - 1,522
+     - 1,522
+     - 1,514
+     - 1,522
+     - 1,278
+     - 1,342
+     - 3,404
    * - ``wake_hold``
      - 4,475
      - 4,474
@@ -1257,10 +1281,10 @@ on the RTL, as suppressed edges out of the edges judged:
      - 1,874
      - 3,777
 
-The last seven rows are the runs of ``wake_tb``. Every run of both benches passes all three checks, with
+The last eight rows are the runs of ``wake_tb``. Every run of both benches passes all three checks, with
 no suppressed edge that would change a register or enable an SRAM and no pin difference. ``workload``
-keeps every branch open nearly all the time, as expected under full load. The 19 runs take about 16
-seconds together, and each of the two builds about 3 minutes with 3 threads.
+keeps every branch open nearly all the time, as expected under full load. The 20 runs take about 17
+seconds together, and each of the two builds takes 3 to 6 minutes with 3 threads.
 
 ``make bench-branch-fault`` builds the same top on a copy of the RTL edited by
 ``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
@@ -1278,10 +1302,28 @@ branch closed::
 The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
 bench ends on its watchdog for the missing close event. The pin comparison counts 79,486 differences.
 
+``make bench-branch-threshold-fault`` does the same around ``wake_tb`` on a copy edited by
+``tests/cases/no_threshold_wake.sed``, which drops ``threshold_load`` from ``south_wake``, and runs
+``wake_threshold``. It has the same pass rule. When ``THRESHOLD`` is written at or below the count with
+every branch closed, the counter raises its event while the south branch is still closed, so the event
+unit misses the grant edge and sends the event one cycle late::
+
+  ERROR cycle 662: branch south: suppressed edge would change u_events.grant_pointer from c to e
+  ERROR cycle 662: branch south: suppressed edge would change u_events.source_ready from 0 to 2000
+  ERROR cycle 664: pin evt_valid is 0 behind the gates and 1 forced open
+  ERROR cycle 664: pin evt_record is c0000002c behind the gates and 20000000000c forced open
+  BENCH PASS
+  no threshold wake: 4 suppressed edges that change a register or enable an SRAM
+
+The bench itself passes on that copy, because the event still leaves once with the right contents. The
+four edges are two for each of the two thresholds written from idle, and the pins differ in 6 cycles.
+
 To see how much of the wake logic the runs reach, we dropped each term of ``group_wake``,
 ``crossbar_wake`` and ``south_wake`` in turn, in a scratch copy of ``rtl/dte.sv`` whose terms a plusarg
-can switch off (the copy is not kept), and ran all 19 runs on each. The counts are runs out of 19 in
-which the bench fails, the checker fails, and the pins differ. With no term dropped all 19 pass.
+can switch off (the copy is not kept), and ran the 19 runs before ``wake_threshold`` on each. The counts
+are runs out of 19 in which the bench fails, the checker fails, and the pins differ. With no term dropped
+all 19 pass. ``wake_threshold`` was then run on the copy without ``threshold_load`` only, where the
+checker and the pins fail and the bench passes, as shown above.
 
 .. list-table::
    :header-rows: 1
@@ -1395,19 +1437,16 @@ which the bench fails, the checker fails, and the pins differ. With no term drop
 
 The checker fails in every run in which the bench fails, and in more runs for five terms. Two of them
 (``sweep_start`` for the groups and ``read_load``) fail no bench run at all, because the branch opens one
-edge late and only the timing of a sweep step or an event moves, which the benches leave free. Three terms
-are caught by no run:
+edge late and only the timing of a sweep step or an event moves, which the benches leave free.
+``threshold_load`` behaves the same way in ``wake_threshold``, the only run that raises a threshold
+event from an idle block. Elsewhere the threshold is always met by counting, while the banks that count
+keep the south branch open. Two terms are caught by no run:
 
 * The acknowledge crossbar's idle term is implied by the banks' idle terms, since every landing FIFO
   entry and every credit on its way back holds one of its bank's six landing credits, and a bank with a
   credit out is not idle. Dropping it changes nothing.
 * ``sweep_start`` in ``south_wake`` is implied by ``closing``, which the same edge sets. Dropping it
   changes nothing.
-* ``threshold_load`` is needed, but no run fires a threshold event from an idle block. The threshold is
-  always met by counting, while the banks that count keep the south branch open. A threshold written at
-  or below the current count while every branch is closed is the missing case. In a directed trial of
-  that case, with this term dropped, the checker fails at the event unit's grant (``u_events.source_ready``
-  would change at a suppressed edge) and the event leaves one cycle late.
 
 The checker names the design's internal signals, so it runs on the RTL only and stays out of the bench
 that the sign-off command runs. ``scan_en`` stays low in every run, so the test enable of the branch
@@ -1458,7 +1497,5 @@ What is not covered
   clock-gate cells.
 * The clock-gate check runs only through ``make bench-gates``, not in the sign-off command's bench or
   its mutant count.
-* No run fires a threshold event from an idle block, so the ``threshold_load`` wake term of the south
-  branch is reached by no run (see Branch clock gates).
 * The branch checker and the forced-open comparison run on the RTL only, through ``make
   bench-branches``, and not on netlists or in the sign-off command's bench.

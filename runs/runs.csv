@@ -31,3 +31,6 @@ r15t8,0b8767b,cc0e2e6,global route,106632,25473,18242,239.8 x 239.5,15.9,0,10.7,
 r15t9,0b8767b,cc0e2e6,global route,105839,25473,18091,239.8 x 239.5,15.9,0,8.4,"3 gcell edges over capacity (3 tracks), 4 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t9"
 r15t10,0b8767b,cc0e2e6,global route,106422,25473,17977,239.8 x 239.5,16.5,0,9.2,"2 gcell edges over capacity (2 tracks), 3 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t10"
 r15t11,0b8767b,5b44c9d,global route,106804,25473,18234,239.8 x 239.5,18.5,0,8.3,"1 gcell edge over capacity (1 track), 1 after repair",,,"r15_cuts.rst, Overflow at the inner banks, t11"
+r17,0b8767b,1230e0d,final (GDS),,25473,,239.8 x 239.5,18.8,0,11.0,161 gcell edges over capacity (170 tracks),0,,r18_clock_leaves.rst
+r18t1,0b8767b,43b5bd1,final (GDS),,25473,,239.8 x 239.5,27.4,0,11.5,none,0,,"r18_clock_leaves.rst, trial at 60 ps of clock slew"
+r18,0b8767b,16cbadd,final (GDS),106254,25473,18140,239.8 x 239.5,14.8,0,12.0,4 gcell edges over capacity (4 tracks),0,,r18_clock_leaves.rst

@@ -90,8 +90,12 @@ OpenROAD then reads the typical Liberty of all three threshold flavours, the mac
 functional constraints and the extracted parasitics, annotates both SAIF files under
 ``activity_top/bench/dut`` and reports power. Standard cells are the Sequential, Combinational and Clock
 groups of the report. The Macro group is left out, and so is every figure that rests on the macros'
-typical-only models. Registers are also split into those behind a clock gate and those on the
-free-running tree (``idle.registers``, ``workload.registers``).
+typical-only models. The parasitics are read before the constraints, and the clock is propagated
+through the built tree. Each power report names its clock's mode, and a report made with an ideal clock
+fails the check, because that overstates the clock pins' internal power (release 1.1's 14.7% was such a
+figure, and the propagated clock gives 14.6%, run record p01). Registers are also split into those
+behind a coarse gate, those behind a branch gate only and those on the free-running tree
+(``idle.registers``, ``workload.registers``).
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +109,8 @@ free-running tree (``idle.registers``, ``workload.registers``).
 
 A missing netlist or SPEF, a failed build or run, a moved window, an empty SAIF, a failed power run and a
 report without its groups all fail the check. The bad case is a pair of power reports in
-``tests/cases/`` whose idle power is 20% of full load, and ``make check-idle-power-case`` requires the
-failure.
+``tests/cases/`` whose idle power is 20% of full load, and a report made with an ideal clock
+(``tests/cases/power_idle_ideal.rpt``); ``make check-idle-power-case`` requires both failures.
 
 Scan shift
 ----------

@@ -5,8 +5,9 @@ The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
 quadrant. These notes collect what the chip needs from the block and what it must give it.
 
-They describe the final layout r14, judged by the whole sign-off run s11, of the release named in the
-README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09.
+They describe the final layout r18, judged by the whole sign-off run s13, of the release named in the
+README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09,
+and release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12.
 
 The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
 the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by
@@ -241,6 +242,15 @@ Apart from that list, integration should know these limits of the block:
 - The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (``make bench-gates``) catches it.
+- Six branch clock gates stand beside the clock root and stop the trunks to the bank groups, the
+  crossbars and the south spine while those units are idle (design plan, Branch clock gates). The block's
+  clock insertion delay is therefore about 70 ps longer than in release 1.1, and the timing views carry
+  it. The port registers stay on the free-running tree.
+- Standard-cell power at idle is about 10% of full load, against the release's aim of at most 10%, and
+  the free-running tree to the band ends and the centre is most of it (run record r18).
+- The global route of r18 ends with 4 gcell edges over capacity by one track each, which the detailed
+  router finished without a violation. A change that adds wires beside the event queue's pins or at the
+  inner edge of the mesh input FIFO may not route.
 - The sign-off DRC deck checks a sample of the die's windows. The DRC table above lists the draws and
   how many windows they covered. The rest were not checked.
 

@@ -157,10 +157,9 @@ DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 Results
 -------
 
-On the final layout of run r14, with the parasitics of the sign-off run s11, at the end of ``make
-signoff`` in a fresh clone (the checks run with that run's TT and SS extraction). The same checks ran
-again on r14 rebuilt in a fresh clone of 1de3eb5, with the extraction of the release run s12, and gave
-the same results line for line:
+On the final layout of run r18, with the parasitics of the sign-off run s13, at the end of ``make
+signoff`` in a fresh clone of 16cbadd (the checks run with that run's TT and SS extraction; the clock
+tree at FF was run afterwards in the same clone with its FF extraction):
 
 .. list-table::
    :header-rows: 1
@@ -170,21 +169,22 @@ the same results line for line:
    * - ``check-xprop``
      - pass on the RTL, 733 samples, no unknown output
    * - ``check-slvt``
-     - pass, 12.53% of cells
+     - pass, 6.47% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 14.7% (idle 7.90 mW against 53.70 mW of standard-cell power at full load, TT); r11 gave
-       13.0%, and the larger clock tree of the placement regions takes most of the rise
+     - pass, 9.7% (idle 4.91 mW against 50.50 mW of standard-cell power at full load, TT); release 1.1
+       gave 14.6% on r14 with the clock propagated (run record p01)
    * - ``check-scan``
-     - pass, 72 chains, longest 354 flops, 7,293 bits compared, no mismatch
+     - pass, 72 chains, longest 354 flops, 7,287 bits compared, no mismatch
    * - ``check-clock-tree``
-     - 25,467 flops from 458 to 558 ps (100 ps), 18 SRAM clock pins from 451 to 488 ps, 3,922 clock
-       gates from 237 to 527 ps, at SS. On r11 the flops spread over 62 ps; the deeper gated branches of
-       the ingress regions are the later ones, and the port registers among them stay within 27.4 ps of
-       the mean (s11)
+     - 25,473 flops from 564 to 667 ps (103 ps), 18 SRAM clock pins from 563 to 604 ps, 3,928 clock
+       gates, at SS. The six branch gates stand 2.4 to 8.0 um from the root with their enable registers
+       0.6 to 1.4 um away, and each branch's mean lies within 5.8 ps of the mean of all flops at SS and
+       6.2 ps at FF. At FF the worst hold between branches is +3.2 ps (crossbar to group 0), with 272
+       endpoints under 20 ps and 241 hold buffers on their paths
    * - ``check-floorplan``
      - pass, every rule holds on the placed layout
    * - ``bench-gates``
-     - pass, every run of the bench with 46 clock gates watched and no gated edge while enable and
+     - pass, every run of the bench with 52 clock gates watched and no gated edge while enable and
        ``scan_en`` are low

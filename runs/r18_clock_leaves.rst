@@ -77,7 +77,7 @@ estimate. r18 aims at 48 ps and reads 46.3 ps at TT on the flow's extraction.
      - 46.8
      - 42.1 (r16e)
      - 71.6
-     - 46.3 (flow's extraction)
+     - 46.3 (46.26 in s13)
    * - global route over capacity, final (gcell edges)
      - 2,216
      - 161
@@ -87,12 +87,12 @@ estimate. r18 aims at 48 ps and reads 46.3 ps at TT on the flow's extraction.
      - 7.72 / 52.85
      - 5.275 / 52.715
      - 4.744 / 47.126
-     - see the sign-off record s13
+     - 4.913 / 50.499 (s13)
    * - idle share
      - 14.6%
      - 10.01%
      - 10.07%
-     - see s13
+     - 9.73% (s13)
 
 In r18t1 the free-running tree still drew 3.51 mW at idle, 2.68 mW of it in 161 leaves that stayed
 BUFx12, since the sinks of the ingress units now spread from the band ends to the crossbars and the
@@ -103,6 +103,17 @@ clock, and every one of their fine gates toggles at every edge. The next step wo
 front of the configuration registers, the settings copies and the group detector (about 260 fine gates,
 which load only on a configuration write or an acceptance). That is an RTL change, and it was not made
 for this release.
+
+On r18 with the extraction of the sign-off run s13, ``make check-idle-power`` reads::
+
+   idle standard cells     4.9134 mW (macros 1.9335 mW left out)
+   workload standard cells 50.4985 mW (macros 37.0842 mW left out)
+   idle clock network 4.1453 mW, registers 0.6545 mW, logic 0.1136 mW, of which leakage 0.1224 mW
+   idle share 9.73%, limit 15%
+
+so both aims of the release hold on one layout: idle at most 10% of full load, and full load under
+r14's 52.85 mW. r18 draws more than r18t1 at full load, since the tighter slew aim asks for larger
+leaves, and the share stays close to the aim.
 
 r18 was built from a fresh clone of 16cbadd on 8 threads in an empty build folder; its DEF and netlist
 are byte for byte those of the trial at the same settings. At global route it has 1.360 m of signal

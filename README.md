@@ -8,7 +8,7 @@ the block as 128-bit log records when lines are evicted or harvested at an epoch
 granule accepted in one cycle on several ports give exactly one newly-dirty result. It is laid out flat on
 ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
-![Units of the final layout r14: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
+![Units of the final layout r18: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
 ## Releases
 
@@ -20,60 +20,63 @@ commit. The repository carries no tags.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 6248456 | r11 | s08 (`runs/s08_signoff_r11.rst`) | s09 (`runs/s09_release_r11.rst`) | first release: same-cycle groups, scan enable tree repaired in the ECO round |
 | 1.1 | 1de3eb5 | r14 | s11 (`runs/s11_signoff_r14.rst`) | s12 (`runs/s12_release_r14.rst`) | the ingress units, their settings copies and the configuration registers placed where the design plan puts them, held by the floorplan check; late port registers moved up the clock tree; the same-cycle case F5 in the bench; releases named by commit |
+| 1.2 | de48ca4 | r18 | s13 (`runs/s13_signoff_r18.rst`) | s14 (`runs/s14_release_r18.rst`) | power recovery: branch clock gates at the root for the bank groups, the crossbars and the south spine, with the suppressed-edge checker, the forced-open comparison and the directed wake-up bench; the band's regions derived from a table of cuts; clock tree leaves sized by load; the idle-power check times the propagated clock |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder.
-Release 1.1 was built from fresh clones: `make signoff` of s11 ran in a fresh clone of 7ef5834, and the
-release run s12 in a fresh clone of 1de3eb5, which rebuilt the same layout. The commits between them,
-and those after 1de3eb5, change only records, documents and the generated reports.
+Releases 1.1 and 1.2 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
+of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. The
+commits between them, and those after de48ca4, change only records, documents and the generated
+reports.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run s11 (`runs/s11_signoff_r14.rst`) ended
-`SIGNOFF PASS` (28 checks passed) on the final layout r14 (`runs/r14_port_clocks.rst`), with
-`signoff/pending` empty, and the release run s12 (`runs/s12_release_r14.rst`) passed all 29 checks with
-the release bars on the same layout. The project's own checks pass on r14 with the extractions of s11 and of s12
-(`doc/checks.rst`, Results). The figures below come from s11 at commit 7ef5834 (RTL c05b0e7, flow
-7ef5834) and were repeated exactly by s12 at 1de3eb5, and the hand-off reports in `reports/` come from
-r14 with the extraction of s12.
+The block is **signed off**: the whole sign-off run s13 (`runs/s13_signoff_r18.rst`) ended
+`SIGNOFF PASS` (28 checks passed) on the final layout r18 (`runs/r18_clock_leaves.rst`), with
+`signoff/pending` empty, and the release run s14 (`runs/s14_release_r18.rst`) passed with the release
+bars on the same layout. The project's own checks pass on r18 with the extraction of s13
+(`doc/checks.rst`, Results). The figures below come from s13 at commit 16cbadd (RTL 0b8767b, flow
+16cbadd), and the hand-off reports in `reports/` come from r18 with the extraction of s13.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup slack at SS, 909 ps, both modes | >= 0 | +33.1 ps (a DMA ingress read index to a send entry) | s11 |
-| hold slack at SS, TT and FF, both modes | >= 0 | +6.0 ps (FF, a DMA descriptor input to its register) | s11 |
-| slew, capacitance and fanout | >= 0 margin | pass | s11 |
-| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s11 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without; the same on the final netlist of r14, farthest bank included | bench `latency`, s11 goals, `reports/latency.rst` |
-| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run, none split | bench `collide`, s11 |
-| standard-cell idle power, share of full load | <= 15% | 14.7% (7.90 of 53.70 mW, TT) | `make check-idle-power`, r14 with s11 extraction |
-| SLVT share of cells | <= 35% | 12.53% | `make check-slvt`, r14 |
-| static IR drop on each rail | <= 3% | VDD 2.51%, VSS 2.31% | s11 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in four draws of 125 of the 625 windows | s11 and s12, seeds 2, 3 and 4 |
-| clock slew at register pins, TT | <= 60 ps | 47.5 ps | s11 |
-| clock skew at port registers | <= 5% of the period (45.5 ps) | 27.4 ps (SS) | s11 |
-| routing, LVS, equivalence with the synthesized netlist | clean | clean | s11 |
-| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s11 |
-| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s11 |
-| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s11 goals |
-| standard cells | about 50,000 (estimate) | 76,412 after synthesis at 12 banks, planned 75,000 to 80,000 | s11 |
-| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r14 |
-| line and branch coverage | >= 90% | 100% and 99.2% | s11 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s11 |
-| power on the workload, TT | (reported) | 115.0 mW with the SRAMs (60.8 mW of it in the macros, see below) | s11, `reports/power.rst` |
+| setup slack at SS, 909 ps, both modes | >= 0 | +19.7 ps (a DMA ingress read index to a send entry) | s13 |
+| hold slack at SS, TT and FF, both modes | >= 0 | +3.2 ps (FF, a request crossbar slot to a bank FIFO entry, between two branch gates) | s13 |
+| slew, capacitance and fanout | >= 0 margin | pass | s13 |
+| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s13 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without, 8 for the first write after 10,000 quiet cycles | bench `latency`, `wake_latency`, s13 goals |
+| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s13 |
+| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 9.7% (4.91 of 50.50 mW, TT) | `make check-idle-power`, r18 with s13 extraction |
+| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 50.50 mW | `make check-idle-power`, r18 with s13 extraction |
+| SLVT share of cells | <= 35% | 6.47% | `make check-slvt`, r18 |
+| static IR drop on each rail | <= 3% | VDD 2.24%, VSS 2.26% | s13 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in the draws of 125 of the 625 windows listed in `runs/s14_release_r18.rst` | s13 and seeds 2, 3 and 4 |
+| clock slew at register pins, TT | <= 60 ps | 46.3 ps | s13 |
+| clock skew at port registers | <= 5% of the period (45.5 ps) | 25.4 ps (SS) | s13 |
+| routing, LVS, equivalence with the synthesized netlist | clean | clean | s13 |
+| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s13 |
+| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s13 |
+| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s13 goals |
+| standard cells | about 50,000 (estimate) | 76,619 after synthesis at 12 banks, planned 75,000 to 80,000 | s13 |
+| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r18 |
+| line and branch coverage | >= 90% | 100% and 99.2% | s13 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s13 |
+| branch gates: no suppressed edge that changes a register or enables an SRAM, pins equal with every enable forced to 1 | every run | 20 of 20 runs (12 of the locked bench, 8 of `wake_tb`) | `make bench-branches` |
+| power on the workload, TT | (reported) | 112.9 mW with the SRAMs (60.9 mW of it in the macros, see below) | s13, `reports/power.rst` |
 
 The bank count is 12, the setting of 12 to 16 nearest the requirement's estimate of about 50,000 cells.
 The planned size is about 75,000 to 80,000 cells after synthesis, set by the storage that the plan
 gives the crossbar slots and acknowledge buffers (design plan, Bank count). The RTL synthesizes to
-76,412 cells, and the layout r14 holds 106,055 with the clock tree, taps and repair buffers. The outline
+76,619 cells, and the layout r18 holds 106,254 with the clock tree, taps and repair buffers. The outline
 is frozen at die 243.857 um square, core 239.76 x 239.49 um.
 
-Placement regions hold the DMA ingress and its settings copy at the west end of the band, the mesh
-ingress and its copy at the east end, and the group detector, configuration registers and counter at
-the centre, as the design plan (Floorplan) places them, and `make check-floorplan` holds them there.
-Against r11, where the placer was free, that costs 24% more signal wire (1.305 m against 1.051 m),
-about 5,900 more cells, most of them repair and hold buffers, 8 mW more power on the workload at TT
-(115.0 mW in s11 against 106.9 mW in s08), and a global route that ends over capacity on 2,216 gcell
-edges between the west ingress and the centre, which the router finished with no violation
-(`runs/r12_regions.rst`).
+Release 1.2 is a power release. Six branch clock gates beside the clock root stop the trunks to the four
+bank groups, the crossbars and the south spine while nothing below them is busy (design plan, Branch
+clock gates), and the clock tree's leaves are sized by their load. Idle standard-cell power fell from
+7.72 mW (14.6%) on r14 to 4.91 mW (9.7%) on r18, and full load from 52.85 to 50.50 mW. The band's
+placement regions now hold only the input FIFO at each end and the configuration, counter, group
+detector and settings copies at the centre, as a table of the nets between the ingress stages and the
+units decides (run record r15). Signal wire at global route fell from 1.467 m on r14 to 1.360 m, and
+the overflow from 2,216 gcell edges to 4.
 
 What the figures rest on, and what stays open:
 
@@ -82,23 +85,31 @@ What the figures rest on, and what stays open:
   run's power adds the specification's 1.8 mW for each bank SRAM and 0.6 mW for each queue SRAM to
   those views, so it counts the macros twice and its IR drop was taken at that larger power. The chip
   should budget the macros at the power report's figure (`reports/power.rst`).
-- The sign-off DRC deck checks sampled windows. Four draws of 125 of the die's 625 windows passed on
-  r14 (the default draw of s11 and s12, and seeds 2, 3 and 4), so at most 500 windows were checked and
-  the rest were not.
+- The sign-off DRC deck checks sampled windows. The draws on r18 (the default draw of s13 and s14, and
+  seeds 2, 3 and 4) are listed with their results in `runs/s14_release_r18.rst`; at most 500 of the
+  625 windows were checked and the rest were not.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms, and with the bank's sweep busy such writes were seen at 10 cycles. Writes four
   or more cycles apart stay within 9 (integration notes, Open items).
-- The plan's places leave less margin on two targets than r11 had: the idle share is 14.7% against
-  15% (13.0% on r11), and the worst static IR drop is 2.51% against 3% (1.36% on r11), at a clock buffer
-  at the top edge of the west ingress region. Hold at FF has 6.0 ps in hand at sign-off.
-- The global route of r14 ends with 2,270 tracks over capacity on 2,216 gcell edges between the west
-  ingress region and the centre. The detailed router finished with no violation, but a change that adds
-  wires there may not route.
-- r13, the first layout with the late port registers moved in the ECO round alone, was not signed off
-  (`runs/r14_port_clocks.rst`).
+- Three aims of the band's regions are missed at global route on r18: 4 gcell edges stay over capacity
+  by one track each (one beside the event queue's pins and three at the inner edge of the mesh input
+  FIFO), which the detailed router finished with no violation; signal wire is 12.3% over r11's (1.360
+  against 1.211 m, the aim was 10%); and 11,036 repair buffers against r11's 8,234 (run records r15 and
+  r18).
+- The idle share of 9.7% leaves 0.3 points to the release's aim of 10%. The free-running tree to the
+  band ends and the centre is most of what is left: 507 fine clock gates and 457 registers that clock at
+  every edge, of which the configuration, the settings copies and the group detector hold about 260
+  gates that a coarse gate of their own could stop (run record r18).
+- Hold at FF has 3.2 ps in hand at sign-off, on a path between the crossbar's and a bank group's branch
+  gates; 272 endpoints between branches have less than 20 ps (`make check-clock-tree` at FF).
+- The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
+  `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
+- The continuous-integration run at 16cbadd passed all 17 steps in a fresh clone with an empty HOME in
+  50 minutes, with the whole sign-off s13 running beside it; alone it is expected near the 20-minute aim,
+  which was not measured.
 
 ## Layout of the repository
 
@@ -125,13 +136,14 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; the cycle and address-map models |
+| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; the directed wake-up bench and every bench run under the suppressed-edge checker and the forced-open comparison, with the copies of the RTL whose wake terms lack the lookup, `sweep_start` and threshold terms, which must fail; the cycle and address-map models |
 | `make synth floorplan place` | the flow through global placement |
 | `make route final` | clock tree, routing, ECO round, fill, final DEF and GDS |
 | `make handoff` | the hand-off views in `build/dte/handoff`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of both modes and the func SDC resolved at each corner |
 | `make reports RUN_NAME=...` | the hand-off reports in `reports/`: pin order, bank placement, timing, power and IR, gate-level latency, views read back, pictures |
 | `make power-sources` | the supply feed points for the sign-off configuration, from the final DEF |
 | `make bench`, `make bench-gates` | every bench run in Verilator; the same runs with the clock-gate watcher |
+| `make bench-wake`, `make bench-branches` | the directed wake-up bench `wake_tb`; every run of both benches with the suppressed-edge checker and the forced-open comparison |
 | `make checks` | the own checks (four-state run, SLVT share, latency, idle power, scan shift) |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |
 | `make signoff` | the layout to GDS, the hand-off views, the whole sign-off command and then the own checks on that layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |

@@ -78,6 +78,16 @@ estimate. r18 aims at 48 ps and reads 46.3 ps at TT on the flow's extraction.
      - 42.1 (r16e)
      - 71.6
      - 46.3 (46.26 in s13)
+   * - worst hold between branches at FF, endpoints under 20 ps
+     - +12.9 ps, 86 (r16 record)
+     - not measured
+     - not measured
+     - +3.2 ps, 272 (s13 extraction)
+   * - mean insertion delay of the flops at SS / FF (ps)
+     - 492.3 / 235.4
+     - not measured
+     - not measured
+     - 592.4 / 284.2
    * - global route over capacity, final (gcell edges)
      - 2,216
      - 161

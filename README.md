@@ -32,8 +32,8 @@ reports.
 
 The block is **signed off**: the whole sign-off run s13 (`runs/s13_signoff_r18.rst`) ended
 `SIGNOFF PASS` (28 checks passed) on the final layout r18 (`runs/r18_clock_leaves.rst`), with
-`signoff/pending` empty, and the release run s14 (`runs/s14_release_r18.rst`) passed with the release
-bars on the same layout. The project's own checks pass on r18 with the extraction of s13
+`signoff/pending` empty, and the release run s14 (`runs/s14_release_r18.rst`) passed all 29 checks with
+the release bars on the same layout. The project's own checks pass on r18 with the extraction of s13
 (`doc/checks.rst`, Results). The figures below come from s13 at commit 16cbadd (RTL 0b8767b, flow
 16cbadd), and the hand-off reports in `reports/` come from r18 with the extraction of s13.
 

@@ -21,20 +21,34 @@ read_sdc $results/5_1_grt.sdc
 source $kit/setRC.tcl
 estimate_parasitics -global_routing
 
-# Overflow at the end of the global route
+# Overflow of the first route and at the end of the stage
+# The first route's figure is the total of the final congestion report. Each later incremental route
+# that ends over the adjusted capacity prints GRT-9010, and one that ends within it prints nothing, so
+# the stage's figure is that of the last route, and zero only once the stage's report was written.
 set log [open $::env(GRT_LOG)]
-set overflow ""
+set first ""
+set last ""
+set finished 0
 set wirelength ""
 foreach line [split [read $log] "\n"] {
-  regexp {GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges} $line -> tracks edges
-  if {[info exists edges]} {
-    set overflow [list $tracks $edges]
+  if {[regexp {^global_route (-congestion_report_file|-end_incremental)} $line]} {
+    set last {0 0}
+    set finished 0
+  }
+  if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $line -> edges tracks]} {
+    set last [list $tracks $edges]
+  }
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> total]} {
+    set first [list $total [lindex $last 1]]
+  }
+  if {[regexp {5_global_route\.rpt} $line]} {
+    set finished 1
   }
   regexp {GRT-0018\] Total wirelength: (\d+) um} $line -> wirelength
 }
 close $log
-if {$overflow eq "" || $wirelength eq ""} {
-  puts "FAIL report_grt: no overflow or wirelength line in $::env(GRT_LOG)"
+if {$first eq "" || $last eq "" || !$finished || $wirelength eq ""} {
+  puts "FAIL report_grt: no final congestion report, stage report or wirelength line in $::env(GRT_LOG)"
   exit 1
 }
 
@@ -72,7 +86,8 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts [format "GRT wire all %.3f m, clock %.3f m, signal %.3f m" [expr {$wirelength / 1e6}] \
   [expr {$clock_length / 1e6}] [expr {($wirelength - $clock_length) / 1e6}]]
-puts "GRT overflow [lindex $overflow 0] tracks on [lindex $overflow 1] gcell edges"
+puts "GRT overflow of the first route [lindex $first 0] tracks on [lindex $first 1] gcell edges"
+puts "GRT overflow after repair [lindex $last 0] tracks on [lindex $last 1] gcell edges"
 
 # Cells that the flow added, by the prefix of their names
 set added [dict create]

@@ -419,7 +419,10 @@ sets the figure (``runs/``), and the outline is fixed at RTL freeze.
   west end, the mesh ingress at its east end, and the crossbars, counter, configuration and flush arbiter
   at the centre.
 - A south spine between the two south groups holds the log and event queues and their output registers,
-  with the log and event pins on the south edge in front of them.
+  with the log and event pins on the south edge in front of them. The two log-queue halves face each
+  other across a channel at the middle of the spine, and the event queue stands in the same row east of
+  them with its pins facing east. The spine above the queues is left free, because the records of the
+  east banks cross it to the flush unit, and over a queue only M6 runs horizontally (run record r19).
 - A north spine between the two north groups takes the clock, reset and scan ports.
 - Soft blockages keep the placer out of the mouths of the bank channels beyond what the bank logic needs.
 

@@ -10,7 +10,8 @@ set banks [::plan::instances_of $::plan::bank_master]
 set per_group [::plan::banks_per_group]
 set group_width [::plan::group_width]
 lassign [::plan::master_size $::plan::logq_master] logq_width logq_height
-set spine_needed [expr {2 * $logq_width + $::plan::queue_channel + 2 * $::plan::macro_halo}]
+lassign [::plan::master_size $::plan::evtq_master] evtq_width evtq_height
+set spine_needed [expr {2 * $logq_width + $evtq_width + $::plan::queue_channel + 4 * $::plan::macro_halo}]
 if {$per_group % 2 == 1} {
   set spine_needed [expr {$spine_needed + 2 * $channel}]
 }
@@ -46,7 +47,9 @@ foreach bank $banks {
 
 # Queue SRAMs
 # The two log-queue halves stand as a mirrored pair around a channel at the middle of the
-# south spine, and the event queue stands above the right half with its pins on the same channel.
+# south spine. The event queue stands in the same row east of them, mirrored so that its pins face
+# east towards the event port. Above the right half it blocked M2 to M4 across the spine's middle,
+# where the east banks' records cross to the flush unit, and left them M6 alone (r18).
 lassign [::plan::spine] spine_lx spine_ux
 set log_queues [::plan::instances_of $::plan::logq_master]
 set event_queues [::plan::instances_of $::plan::evtq_master]
@@ -60,7 +63,7 @@ set right_x [expr {$middle + $::plan::queue_channel / 2}]
 place_macro -macro_name [[lindex $log_queues 0] getName] -location [list $left_x $queue_y] -orientation MY
 place_macro -macro_name [[lindex $log_queues 1] getName] -location [list $right_x $queue_y] -orientation R0
 place_macro -macro_name [[lindex $event_queues 0] getName] \
-  -location [list $right_x [expr {$queue_y + $logq_height + 2 * $::plan::macro_halo}]] -orientation R0
+  -location [list [expr {$right_x + $logq_width + 2 * $::plan::macro_halo}] $queue_y] -orientation MY
 
 foreach inst [concat $banks $log_queues $event_queues] {
   $inst setPlacementStatus FIRM

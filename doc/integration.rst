@@ -5,9 +5,10 @@ The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
 quadrant. These notes collect what the chip needs from the block and what it must give it.
 
-They describe the final layout r18, judged by the whole sign-off run s13, of the release named in the
+They describe the final layout r19, judged by the whole sign-off run s15, of the release named in the
 README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09,
-and release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12.
+release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12, and release 1.2 (commit de48ca4)
+the layout r18 with the runs s13 and s14. r19 differs from r18 only in the place of the event queue.
 
 The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
 the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by
@@ -248,9 +249,9 @@ Apart from that list, integration should know these limits of the block:
   it. The port registers stay on the free-running tree.
 - Standard-cell power at idle is about 10% of full load, against the release's aim of at most 10%, and
   the free-running tree to the band ends and the centre is most of it (run record r18).
-- The global route of r18 ends with 4 gcell edges over capacity by one track each, which the detailed
-  router finished without a violation. A change that adds wires beside the event queue's pins or at the
-  inner edge of the mesh input FIFO may not route.
+- The global route of r19 ends with no gcell edge over capacity, but its first route cleared the last
+  edge only at its 17th extra iteration, in the mesh input FIFO's region. A change that adds wires
+  across that region may bring the overflow back (run record r19).
 - The sign-off DRC deck checks a sample of the die's windows. The DRC table above lists the draws and
   how many windows they covered. The rest were not checked.
 

@@ -34,3 +34,4 @@ r15t11,0b8767b,5b44c9d,global route,106804,25473,18234,239.8 x 239.5,18.5,0,8.3,
 r17,0b8767b,1230e0d,final (GDS),,25473,,239.8 x 239.5,18.8,0,11.0,161 gcell edges over capacity (170 tracks),0,,r18_clock_leaves.rst
 r18t1,0b8767b,43b5bd1,final (GDS),,25473,,239.8 x 239.5,27.4,0,11.5,none,0,,"r18_clock_leaves.rst, trial at 60 ps of clock slew"
 r18,0b8767b,16cbadd,final (GDS),106254,25473,18140,239.8 x 239.5,14.8,0,12.0,4 gcell edges over capacity (4 tracks),0,,r18_clock_leaves.rst
+r19,0b8767b,606a18c,final (GDS),106532,25473,18102,239.8 x 239.5,21.3,0,10.4,none,0,10.83,r19_event_queue.rst

@@ -10,15 +10,15 @@ dte,bench_idle_to_ns,9403.9
 dte,bench_lookups_per_cycle,7
 dte,bench_workload_from_ns,796.2
 dte,bench_workload_to_ns,4436.2
-dte,cell_area_um2,17936.3
+dte,cell_area_um2,17903.6
 dte,core_area_um2,57420.1
 dte,die_area_um2,59466.2
 dte,excepted_endpoints,0
 dte,exceptions,2
-dte,hold_slack_ns,0.003153
+dte,hold_slack_ns,0.007772
 dte,period_ns,0.909
-dte,power_mw,112.867
-dte,setup_slack_ns,0.01966
+dte,power_mw,112.756
+dte,setup_slack_ns,0.031965
 dte,synth_cells,76619
 dte,timed_endpoints,113334
-dte,wire_length_um,1.2279e+06
+dte,wire_length_um,1.22241e+06

@@ -157,8 +157,8 @@ DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 Results
 -------
 
-On the final layout of run r18, with the parasitics of the sign-off run s13, at the end of ``make
-signoff`` in a fresh clone of 16cbadd (the checks run with that run's TT and SS extraction; the clock
+On the final layout of run r19, with the parasitics of the sign-off run s15, at the end of ``make
+signoff`` in a fresh clone of 606a18c (the checks run with that run's TT and SS extraction; the clock
 tree at FF was run afterwards in the same clone with its FF extraction):
 
 .. list-table::
@@ -169,20 +169,20 @@ tree at FF was run afterwards in the same clone with its FF extraction):
    * - ``check-xprop``
      - pass on the RTL, 733 samples, no unknown output
    * - ``check-slvt``
-     - pass, 6.47% of cells
+     - pass, 10.83% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 9.7% (idle 4.91 mW against 50.50 mW of standard-cell power at full load, TT); release 1.1
+     - pass, 8.8% (idle 4.45 mW against 50.39 mW of standard-cell power at full load, TT); release 1.1
        gave 14.6% on r14 with the clock propagated (run record p01)
    * - ``check-scan``
      - pass, 72 chains, longest 354 flops, 7,287 bits compared, no mismatch
    * - ``check-clock-tree``
-     - 25,473 flops from 564 to 667 ps (103 ps), 18 SRAM clock pins from 563 to 604 ps, 3,928 clock
-       gates, at SS. The six branch gates stand 2.4 to 8.0 um from the root with their enable registers
-       0.6 to 1.4 um away, and each branch's mean lies within 5.8 ps of the mean of all flops at SS and
-       6.2 ps at FF. At FF the worst hold between branches is +3.2 ps (crossbar to group 0), with 272
-       endpoints under 20 ps and 241 hold buffers on their paths
+     - 25,473 flops from 527 to 657 ps (129 ps), 18 SRAM clock pins from 514 to 563 ps, 3,928 clock
+       gates, at SS. The six branch gates stand 2.2 to 7.9 um from the root with their enable registers
+       0.5 to 0.6 um away, and each branch's mean lies within 9.6 ps of the mean of all flops at SS and
+       9.8 ps at FF. At FF the worst hold between branches is +7.8 ps (free-running tree to group 0),
+       with 238 endpoints under 20 ps and 147 hold buffers on their paths
    * - ``check-floorplan``
      - pass, every rule holds on the placed layout
    * - ``bench-gates``

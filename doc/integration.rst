@@ -247,8 +247,8 @@ Apart from that list, integration should know these limits of the block:
   crossbars and the south spine while those units are idle (design plan, Branch clock gates). The block's
   clock insertion delay is therefore about 70 ps longer than in release 1.1, and the timing views carry
   it. The port registers stay on the free-running tree.
-- Standard-cell power at idle is about 10% of full load, against the release's aim of at most 10%, and
-  the free-running tree to the band ends and the centre is most of it (run record r18).
+- Standard-cell power at idle is about 9% of full load, against release 1.2's aim of at most 10%, and
+  the free-running tree to the band ends and the centre is most of it (run records r18 and r19).
 - The global route of r19 ends with no gcell edge over capacity, but its first route cleared the last
   edge only at its 17th extra iteration, in the mesh input FIFO's region. A change that adds wires
   across that region may bring the overflow back (run record r19).

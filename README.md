@@ -8,7 +8,7 @@ the block as 128-bit log records when lines are evicted or harvested at an epoch
 granule accepted in one cycle on several ports give exactly one newly-dirty result. It is laid out flat on
 ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
-![Units of the final layout r18: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
+![Units of the final layout r19: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
 ## Releases
 
@@ -21,52 +21,54 @@ commit. The repository carries no tags.
 | 1.0 | 6248456 | r11 | s08 (`runs/s08_signoff_r11.rst`) | s09 (`runs/s09_release_r11.rst`) | first release: same-cycle groups, scan enable tree repaired in the ECO round |
 | 1.1 | 1de3eb5 | r14 | s11 (`runs/s11_signoff_r14.rst`) | s12 (`runs/s12_release_r14.rst`) | the ingress units, their settings copies and the configuration registers placed where the design plan puts them, held by the floorplan check; late port registers moved up the clock tree; the same-cycle case F5 in the bench; releases named by commit |
 | 1.2 | de48ca4 | r18 | s13 (`runs/s13_signoff_r18.rst`) | s14 (`runs/s14_release_r18.rst`) | power recovery: branch clock gates at the root for the bank groups, the crossbars and the south spine, with the suppressed-edge checker, the forced-open comparison and the directed wake-up bench; the band's regions derived from a table of cuts; clock tree leaves sized by load; the idle-power check times the propagated clock |
+| 1.3 | ea66dd0 | r19 | s15 (`runs/s15_signoff_r19.rst`) | s16 (`runs/s16_release_r19.rst`) | the event queue stands in the queue row east of the log queue, out of the south spine's crossing, and the global route ends with no gcell edge over capacity; `make grt-figures` reads the overflow of the stage's last route |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder.
-Releases 1.1 and 1.2 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
-of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. The
-commits between them, and those after de48ca4, change only records, documents and the generated
-reports.
+Releases 1.1 to 1.3 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
+of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For
+1.3, `make signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of
+ea66dd0, which rebuilt the same layout. The commits between 16cbadd and de48ca4, between 606a18c and
+ea66dd0, and those after ea66dd0 change only records, documents and the generated reports.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run s13 (`runs/s13_signoff_r18.rst`) ended
-`SIGNOFF PASS` (28 checks passed) on the final layout r18 (`runs/r18_clock_leaves.rst`), with
-`signoff/pending` empty, and the release run s14 (`runs/s14_release_r18.rst`) passed all 29 checks with
-the release bars on the same layout. The project's own checks pass on r18 with the extraction of s13
-(`doc/checks.rst`, Results). The figures below come from s13 at commit 16cbadd (RTL 0b8767b, flow
-16cbadd), and the hand-off reports in `reports/` come from r18 with the extraction of s13.
+The block is **signed off**: the whole sign-off run s15 (`runs/s15_signoff_r19.rst`) ended
+`SIGNOFF PASS` (28 checks passed) on the final layout r19 (`runs/r19_event_queue.rst`), with
+`signoff/pending` empty, and the release run s16 (`runs/s16_release_r19.rst`) passed all 29 checks with
+the release bars on the same layout. The project's own checks pass on r19 with the extraction of s15
+(`doc/checks.rst`, Results). The figures below come from s15 at commit 606a18c (RTL 0b8767b, flow
+606a18c), and the hand-off reports in `reports/` come from r19 with the extraction of s15.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup slack at SS, 909 ps, both modes | >= 0 | +19.7 ps (a DMA ingress read index to a send entry) | s13 |
-| hold slack at SS, TT and FF, both modes | >= 0 | +3.2 ps (FF, a request crossbar slot to a bank FIFO entry, between two branch gates) | s13 |
-| slew, capacitance and fanout | >= 0 margin | pass | s13 |
-| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s13 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without, 8 for the first write after 10,000 quiet cycles | bench `latency`, `wake_latency`, s13 goals |
-| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s13 |
-| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 9.7% (4.91 of 50.50 mW, TT) | `make check-idle-power`, r18 with s13 extraction |
-| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 50.50 mW | `make check-idle-power`, r18 with s13 extraction |
-| SLVT share of cells | <= 35% | 6.47% | `make check-slvt`, r18 |
-| static IR drop on each rail | <= 3% | VDD 2.24%, VSS 2.26% | s13 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in the draws of 125 of the 625 windows listed in `runs/s14_release_r18.rst` | s13 and seeds 2, 3 and 4 |
-| clock slew at register pins, TT | <= 60 ps | 46.3 ps | s13 |
-| clock skew at port registers | <= 5% of the period (45.5 ps) | 25.4 ps (SS) | s13 |
-| routing, LVS, equivalence with the synthesized netlist | clean | clean | s13 |
-| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s13 |
-| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s13 |
-| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s13 goals |
-| standard cells | about 50,000 (estimate) | 76,619 after synthesis at 12 banks, planned 75,000 to 80,000 | s13 |
-| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r18 |
-| line and branch coverage | >= 90% | 100% and 99.2% | s13 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s13 |
+| setup slack at SS, 909 ps, both modes | >= 0 | +32.0 ps (`log_ready` to the flush unit's skid register) | s15 |
+| hold slack at SS, TT and FF, both modes | >= 0 | +7.8 ps (FF, a DMA ingress register to the scan input of a bank FIFO entry, between the free-running tree and a bank group's branch gate) | s15 |
+| slew, capacitance and fanout | >= 0 margin | pass | s15 |
+| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s15 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without, 8 for the first write after 10,000 quiet cycles | bench `latency`, `wake_latency`, s15 goals |
+| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s15 |
+| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 8.8% (4.45 of 50.39 mW, TT) | `make check-idle-power`, r19 with s15 extraction |
+| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 50.39 mW | `make check-idle-power`, r19 with s15 extraction |
+| SLVT share of cells | <= 35% | 10.83% | `make check-slvt`, r19 |
+| static IR drop on each rail | <= 3% | VDD 2.13%, VSS 2.15% | s15 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in the draws of 125 of the 625 windows listed in `runs/s15_signoff_r19.rst` | s15 and seeds 2, 3 and 4 |
+| clock slew at register pins, TT | <= 60 ps | 31.4 ps | s15 |
+| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.6 ps (TT) | s15 |
+| routing, LVS, equivalence with the synthesized netlist | clean | clean | s15 |
+| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s15 |
+| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s15 |
+| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s15 goals |
+| standard cells | about 50,000 (estimate) | 76,619 after synthesis at 12 banks, planned 75,000 to 80,000 | s15 |
+| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r19 |
+| line and branch coverage | >= 90% | 100% and 99.2% | s15 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s15 |
 | branch gates: no suppressed edge that changes a register or enables an SRAM, pins equal with every enable forced to 1 | every run | 20 of 20 runs (12 of the locked bench, 8 of `wake_tb`) | `make bench-branches` |
-| power on the workload, TT | (reported) | 112.9 mW with the SRAMs (60.9 mW of it in the macros, see below) | s13, `reports/power.rst` |
+| power on the workload, TT | (reported) | 112.8 mW with the SRAMs (60.9 mW of it in the macros, see below) | s15, `reports/power.rst` |
 
 The bank count is 12, the setting of 12 to 16 nearest the requirement's estimate of about 50,000 cells.
 The planned size is about 75,000 to 80,000 cells after synthesis, set by the storage that the plan
 gives the crossbar slots and acknowledge buffers (design plan, Bank count). The RTL synthesizes to
-76,619 cells, and the layout r18 holds 106,254 with the clock tree, taps and repair buffers. The outline
+76,619 cells, and the layout r19 holds 106,532 with the clock tree, taps and repair buffers. The outline
 is frozen at die 243.857 um square, core 239.76 x 239.49 um.
 
 Release 1.2 is a power release. Six branch clock gates beside the clock root stop the trunks to the four
@@ -78,6 +80,13 @@ detector and settings copies at the centre, as a table of the nets between the i
 units decides (run record r15). Signal wire at global route fell from 1.467 m on r14 to 1.360 m, and
 the overflow from 2,216 gcell edges to 4.
 
+Release 1.3 moves the event queue from above the right log-queue half into the queue row east of it,
+with its pins facing east (run record r19). Over the queue only M6 runs horizontally, and it stood in the
+middle of the south spine, where the east banks' records cross to the flush unit. The global route of
+r19 ends with no gcell edge over capacity, after the first route and after the repairs, and the
+sign-off margins grew (setup +32.0 against +19.7 ps, hold +7.8 against +3.2 ps). The RTL is that of
+release 1.2.
+
 What the figures rest on, and what stays open:
 
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
@@ -85,8 +94,8 @@ What the figures rest on, and what stays open:
   run's power adds the specification's 1.8 mW for each bank SRAM and 0.6 mW for each queue SRAM to
   those views, so it counts the macros twice and its IR drop was taken at that larger power. The chip
   should budget the macros at the power report's figure (`reports/power.rst`).
-- The sign-off DRC deck checks sampled windows. The draws on r18 (the default draw of s13 and s14, and
-  seeds 2, 3 and 4) are listed with their results in `runs/s14_release_r18.rst`; at most 500 of the
+- The sign-off DRC deck checks sampled windows. The draws on r19 (the default draw of s15 and s16, and
+  seeds 2, 3 and 4) are listed with their results in `runs/s15_signoff_r19.rst`; at most 500 of the
   625 windows were checked and the rest were not.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
@@ -94,22 +103,22 @@ What the figures rest on, and what stays open:
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms, and with the bank's sweep busy such writes were seen at 10 cycles. Writes four
   or more cycles apart stay within 9 (integration notes, Open items).
-- Three aims of the band's regions are missed at global route on r18: 4 gcell edges stay over capacity
-  by one track each (one beside the event queue's pins and three at the inner edge of the mesh input
-  FIFO), which the detailed router finished with no violation; signal wire is 12.3% over r11's (1.360
-  against 1.211 m, the aim was 10%); and 11,036 repair buffers against r11's 8,234 (run records r15 and
-  r18).
-- The idle share of 9.7% leaves 0.3 points to the release's aim of 10%. The free-running tree to the
+- Two aims of the band's regions are missed at global route on r19: signal wire is 11.9% over r11's
+  (1.355 against 1.211 m, the aim was 10%), and it has 11,241 repair buffers against r11's 8,234 (run
+  records r15 and r19). The global route has no gcell edge over capacity, but its first route cleared
+  its last edge, in the mesh input FIFO's region, only at the 17th of 30 extra iterations, so the
+  margin there is thin.
+- The idle share of 8.8% leaves 1.2 points to the release's aim of 10%. The free-running tree to the
   band ends and the centre is most of what is left: 507 fine clock gates and 457 registers that clock at
   every edge, of which the configuration, the settings copies and the group detector hold about 260
   gates that a coarse gate of their own could stop (run record r18).
-- Hold at FF has 3.2 ps in hand at sign-off, on a path between the crossbar's and a bank group's branch
-  gates; 272 endpoints between branches have less than 20 ps (`make check-clock-tree` at FF).
+- Hold at FF has 7.8 ps in hand at sign-off, on a path from the free-running tree to a bank group's
+  branch; 238 endpoints between branches have less than 20 ps (`make check-clock-tree` at FF).
 - The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
-- The continuous-integration run at 16cbadd passed all 17 steps in a fresh clone with an empty HOME in
-  50 minutes, with the whole sign-off s13 running beside it; alone it is expected near the 20-minute aim,
-  which was not measured.
+- The continuous-integration run at 606a18c passed all 17 steps in a fresh clone with an empty HOME in
+  62 minutes, with the whole sign-off s15 and a DRC draw running beside it. Its time alone, against the
+  aim of 20 minutes, was not measured.
 
 ## Layout of the repository
 

@@ -52,7 +52,24 @@ def main():
         for corner in ("SS", "TT", "FF"):
             rows.append([corner, figure(f"clock_arrival_core_clk_func_{corner}_ns", 1000.0)])
         list_table(out, ["Corner", "Mean clock arrival at the registers (ps after core_clk)"], rows)
-        out.write(f"Port registers lie within {figure('port_skew_ns', 1000.0)} ps of the mean at SS, and the "
+        # The run's port skew figure is the worst over the corners, so the corner comes from its items.
+        skews = {}
+        for item in checks.get("clocks", {}).get("items", []):
+            parts = item["name"].split("/")
+            if parts[0] != "port_skew" or parts[1] != "func":
+                continue
+            match = re.match(r"([0-9.]+) ns", item["text"])
+            if match is None:
+                failures.append(f"FAIL the port skew line of {item['name']} cannot be read: {item['text']}")
+                continue
+            skews[parts[2]] = float(match.group(1)) * 1000.0
+        if skews:
+            corner = max(skews, key=skews.get)
+            skew_text = f"{skews[corner]:.1f} ps of the mean at {corner}"
+        else:
+            failures.append(f"FAIL no port skew item in the clocks check of {run}/report.json")
+            skew_text = "- ps of the mean"
+        out.write(f"Port registers lie within {skew_text}, and the "
                   f"slowest clock slew at a register pin is {figure('clock_slew_ps')} ps at TT.\n\n")
 
         section("ir")

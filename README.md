@@ -116,9 +116,9 @@ What the figures rest on, and what stays open:
   branch; 238 endpoints between branches have less than 20 ps (`make check-clock-tree` at FF).
 - The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
-- The continuous-integration run at 606a18c passed all 17 steps in a fresh clone with an empty HOME in
-  62 minutes, with the whole sign-off s15 and a DRC draw running beside it. Its time alone, against the
-  aim of 20 minutes, was not measured.
+- The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all
+  17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it (at 606a18c, in 62
+  minutes beside the whole sign-off s15).
 
 ## Layout of the repository
 

@@ -424,11 +424,13 @@ cycles. Reset returns every register to its reset value, disarms tracking, sets 
 discards everything in flight: accepted descriptors without an acknowledge, acknowledges not yet taken,
 records and events not yet sent. The log and event queues are emptied.
 
-Counting the edges at which ``core_rst_n`` is sampled low as R1, R2 and so on, ``req_ready``,
-``ack_valid``, ``log_valid`` and ``evt_valid`` are low after R3 and stay low while reset lasts. A
-descriptor whose transfer completes at R1, R2 or R3 (``req_ready`` was still high) is lost and never
-acknowledged. An acknowledge, log record or event whose transfer completes at R1, R2 or R3 counts as
-delivered, and the consumer may see the same output still valid up to R3.
+Counting the edges at which ``core_rst_n`` is sampled low as R1, R2 and so on, every ``req_ready`` is
+low after R2, and ``ack_valid``, ``log_valid`` and ``evt_valid`` are low after R3. All stay low while
+reset lasts, so no descriptor is accepted at R3 or later while the ingress is in reset. A descriptor
+whose transfer completes at R1 or R2 (``req_ready`` was still high) enters logic that is not yet in
+reset, is discarded with everything in flight at R3, and is never acknowledged. An acknowledge, log
+record or event whose transfer completes at R1, R2 or R3 counts as delivered, and the consumer may see
+the same output still valid up to R3.
 
 After reset every bank clears its 256 lines, one per cycle, and every ``req_ready`` stays low until all
 banks are done (about 260 cycles after ``core_rst_n`` rises). A descriptor held valid from the first
@@ -478,8 +480,9 @@ Where requests meet
      - refused with the error bit
    * - reset in mid-traffic
      - all in flight is lost, see Reset
-   * - transfer on the first three reset edges
-     - a descriptor is lost, an output counts as delivered
+   * - transfer on the first reset edges
+     - a descriptor at R1 or R2 is lost and none is accepted later while reset lasts; an output at R1,
+       R2 or R3 counts as delivered
    * - first access after reset
      - held off until initialization ends, then acknowledged within 9 cycles
    * - first access after initialization

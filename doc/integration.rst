@@ -139,7 +139,8 @@ edges after the pin. Counting the edges at which the pin is sampled low as R1, R
    * - after R3, while reset lasts
      - none takes place, since every ``req_ready``, ``ack_valid``, ``log_valid`` and ``evt_valid`` is low
    * - after the pin rises
-     - ``req_ready`` stays low while the banks clear their lines, about 260 cycles
+     - ``req_ready`` stays low while the banks clear their lines (interface specification, Reset and
+       initialization)
 
 A descriptor held valid from the first cycle after reset is accepted once initialization ends. The
 interface specification (Reset and initialization) gives the whole behaviour.

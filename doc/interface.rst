@@ -150,13 +150,19 @@ acknowledged with status 0.
 
 Acknowledges of one port may return in any order. Each port keeps 16 acknowledge entries, and a
 descriptor is accepted only while one of them is free, so a slow acknowledge consumer stalls only its own
-port. Uncontended, the acknowledge of a write is sampled by the consumer at most 9 cycles after the
-acceptance edge, from every port to every bank, also while a harvest sweep runs. The design gives 8.
-A write is uncontended when it never waits for another lookup: no lookup of its bank is ahead of it in
-the crossbar or the bank's input FIFO, and no other lookup's write-back takes the SRAM in a cycle in
-which it could read. A newly-dirty write keeps the SRAM for a second cycle, so writes of one bank that
-reach it three cycles apart are contended. Such a stream, all newly dirty, while the bank's sweep is busy,
-was seen at 10 cycles (one cycle for the earlier write's write-back, one for a sweep step).
+port. A port whose acknowledge consumer stalls therefore accepts 16 descriptors and then stops. Each bank
+takes the ports that wait for it in round-robin order.
+
+Uncontended, the acknowledge of a write is sampled by the consumer at most 9 cycles after the acceptance
+edge, from every port to every bank, also while a harvest sweep runs. The design gives 8. A write is
+uncontended when it never waits for another lookup or acknowledge: no lookup of its bank is ahead of it
+in the crossbar or the bank's input FIFO, no other lookup's write-back takes the SRAM in a cycle in which
+it could read, and no other acknowledge of its port is ahead of it at the port's acknowledge output. A
+refused descriptor and a write while disarmed are answered at their port and are sampled within the same
+9 cycles when no other acknowledge of the port is ahead of them. A newly-dirty write keeps the SRAM for a
+second cycle, so writes of one bank that reach it three cycles apart are contended. Such a stream, all
+newly dirty, while the bank's sweep is busy, was seen at 10 cycles (one cycle for the earlier write's
+write-back, one for a sweep step).
 The members of a same-cycle group (see Tracking) are contended, and their latency is given there.
 
 Address mapping
@@ -185,7 +191,7 @@ address L:
    * - tag
      - region >> (S + 8)
 
-A bitmap line covers 64 granules, so it always holds whole 4 KB pages (16 of them at 256 B, 1 at 4 KB).
+A bitmap line covers 64 granules, so it always holds whole 4 KB pages (4 of them at 256 B, 64 at 4 KB).
 
 Tracking
 --------
@@ -245,12 +251,13 @@ Epochs
 The epoch number (12 bits, 0 after reset, wrapping) counts epoch closes. Every line belongs to the epoch
 in which it was installed. A configuration write to ``EPOCH_CLOSE`` closes the current epoch:
 
-1. A few cycles after the close packet is accepted on ``mesh0``, every ``req_ready`` goes low at the same
-   edge, and stays low until every write accepted before that edge has its acknowledge in its port's
-   acknowledge buffer (about ten cycles). This is the drain, which writes of ``CTRL`` and ``GRANULARITY``
-   also go through (see Registers). Every write accepted before that edge belongs to the old epoch, also
-   one accepted after the close packet, and every write accepted after acceptance resumes belongs to the
-   new one.
+1. Every ``req_ready`` goes low at one edge, the third after the edge that accepted the close packet on
+   ``mesh0`` when the packet finds the port's input FIFO empty (an earlier descriptor of ``mesh0`` that
+   waits for a crossbar slot delays it). It stays low until every write accepted before that edge has its
+   acknowledge in its port's acknowledge buffer, at most 12 cycles when those writes are uncontended.
+   This is the drain, which writes of ``CTRL`` and ``GRANULARITY`` also go through (see Registers). Every
+   write accepted before that edge belongs to the old epoch, also one accepted after the close packet,
+   and every write accepted after acceptance resumes belongs to the new one.
 2. The epoch number increments, the newly-dirty count of the old epoch is kept for its event and the
    count restarts at 0, and acceptance resumes.
 3. Every bank sweeps its lines. A line of the old epoch leaves as a harvest record and is cleared. A write
@@ -321,7 +328,8 @@ Configuration packets are carried out one at a time, in order.
      - ``STATUS``
      - read
      - 0
-     - [0] initialization done, [1] sweep running, [2] close event pending, [3] armed
+     - [0] initialization done, [1] sweep running, [2] close event pending, from the epoch step until the
+       close event enters the event queue, [3] armed
    * - 0x07
      - ``WINDOW_ENABLE``
      - read, write
@@ -360,8 +368,8 @@ under the old arming and granularity, and a write accepted after acceptance resu
 drain happens whether or not the value changes. Writes to the other registers take effect without it.
 
 The newly-dirty count saturates at 0xFFFFFFFF. The threshold event fires once in an epoch, at the first
-cycle in which ``THRESHOLD`` is not 0 and the count is at or above it, and carries the count of that
-cycle.
+cycle in which ``THRESHOLD`` is not 0, the count is at or above it, and no earlier threshold event still
+waits to enter the event queue, and carries the count of that cycle.
 
 Log record
 ----------
@@ -400,7 +408,7 @@ Event record
      - Payload [43:0]
    * - 0
      - downgrade
-     - [39:0] 4 KB page number
+     - [39:0] 4 KB page number, [43:40] zero
    * - 1
      - register read
      - [43:32] source tag, [31:0] data
@@ -411,9 +419,10 @@ Event record
      - epoch close
      - [43:32] epoch, [31:0] final count
 
-Events wait in a 32-entry event queue. Events of one kind keep their order, and the order between kinds
-is free, except that an epoch's close event follows its threshold event. A stalled event port stops the
-banks that have a downgrade to send and, in turn, every request port.
+Events wait in a 32-entry event queue. Downgrade events of one bank keep their order, and those of
+different banks may leave in any order. Register-read, threshold and close events each keep their order.
+The order between kinds is free, except that an epoch's close event follows its threshold event. A
+stalled event port stops the banks that have a downgrade to send and, in turn, every request port.
 
 Reset and initialization
 ------------------------
@@ -433,9 +442,9 @@ record or event whose transfer completes at R1, R2 or R3 counts as delivered, an
 the same output still valid up to R3.
 
 After reset every bank clears its 256 lines, one per cycle, and every ``req_ready`` stays low until all
-banks are done (about 260 cycles after ``core_rst_n`` rises). A descriptor held valid from the first
-cycle after reset is accepted once initialization ends, and acknowledged within the same 9 cycles as any
-other.
+banks are done. It rises 261 edges after the first edge that samples ``core_rst_n`` high, at 12 and at 16
+banks. A descriptor held valid from the first cycle after reset is accepted once initialization ends, and
+acknowledged within the same 9 cycles as any other.
 
 Where requests meet
 -------------------
@@ -468,6 +477,10 @@ Where requests meet
    * - write of another register against writes on other ports
      - a write accepted after the configuration write's acknowledge was taken sees the new value; for
        writes accepted before that the order is free
+   * - ``COUNT`` read against writes
+     - the value counts every newly-dirty write whose acknowledge was taken before the read was accepted,
+       and no write accepted after the read's acknowledge was taken; for the writes in between the order is
+       free
    * - granularity change
      - only while disarmed; lines of the old code are evicted by the first write of the new code that maps
        to their set, with their own code

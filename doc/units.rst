@@ -230,8 +230,9 @@ Event unit (``dte_events``)
 
 The event unit is built like the flush unit, with a 32-entry queue in one 32x46 regfile. Its sources are
 the banks' downgrade buffers, the register-read and close events of the configuration unit, and the
-threshold event of the counter. Each source keeps its own order, so events of one kind stay in order, and
-the close event is offered only after its threshold event has been taken.
+threshold event of the counter. A registered round-robin grant takes one source a cycle. Each source keeps
+its own order, so the downgrades of one bank stay in order while those of different banks leave in grant
+order, and the close event is offered only after its threshold event has been taken.
 
 Drain and epoch close
 ---------------------
@@ -352,10 +353,6 @@ Choices not stated in the interface specification
   drain that waits for it.
 - A register read is acknowledged once the event unit has taken its event, a close once the epoch has
   stepped.
-- When the previous threshold event still waits for the event port at the time a new epoch reaches its
-  threshold, the new event fires once the old one has been taken and carries the count of that cycle.
-- ``core_rst_n`` goes straight to every register as a synchronous reset, so ``req_ready``, ``ack_valid``,
-  ``log_valid`` and ``evt_valid`` are low from the first cycle of reset.
 - The reserved acknowledge status bit 3 is not stored and leaves the block as 0.
 - Within a group the arbiter grants the members in its round-robin order, from the member it picked
   first. Which member is newly dirty therefore depends on the arbiter's pointer.

@@ -42,6 +42,9 @@ Ports
    * - ``rec_valid``, ``rec``, ``rec_ready``
      - out, out, in
      - log record, taken at an edge where both valid and ready are high
+   * - ``rec_urgent``
+     - out
+     - level, a lookup record waits; the flush unit grants such banks first
    * - ``dg_valid``, ``dg_page``, ``dg_ready``
      - out, out, in
      - downgrade with its 4 KB page number, taken like a record
@@ -246,8 +249,20 @@ Records
 Evictions and copies on touch go into a 2-entry lookup record buffer. Two entries are needed because a
 lookup may issue while the previous one is still being tested, and either may make a record. The sweep
 fills its own record register, so a sweep never takes a place that a lookup counts on. Both feed
-``rec`` through one multiplexer. The record on offer stays selected until it is taken, and after each
-transfer the other source is preferred, so neither can starve the other.
+``rec`` through one multiplexer.
+
+Every lookup read needs a place in the lookup record buffer, also one that will hit, so a record that
+waits there holds up the bank's writes. The buffer therefore goes first:
+
+- A waiting lookup record is offered ahead of the sweep record, and ``rec_urgent`` is high while one
+  waits, so that the flush unit grants the bank ahead of banks that offer only sweep records.
+- Once a lookup record has been taken while the sweep record waited, the sweep record has the next
+  turn. While both wait they alternate, so writes slow the sweep but never stop it.
+
+The flush unit takes whatever record is on offer in the cycle of its registered grant, and ``rec_valid``
+never falls before a record is taken, so the offer may change from one cycle to the next without a
+hold. With every bank sweeping and the log queue full, a lookup record therefore leaves within a few
+edges, before a write that reaches the bank four or more cycles after the previous one needs its place.
 
 A record holds the line's parity instead of its epoch number. Its epoch is formed at the output, as the
 current epoch when the parity matches and the previous one otherwise. That stays right while a record of
@@ -306,6 +321,8 @@ Choices not stated in the specification
 - Only a lookup in a protected window needs a downgrade place, so a full downgrade buffer holds back only
   protected lookups.
 - A record's epoch is formed from its parity at the output (see Records).
+- A waiting lookup record is offered first and asks for an early grant, and the sweep record takes
+  every second turn while both wait (see Records).
 - The sweep hold-off counts slots held off by lookups, not strictly consecutive ones, and clears when the
   sweep reads.
 - ``sweep_busy`` rises at S+1 and falls one edge after the bank holds no old-epoch record.

@@ -212,10 +212,17 @@ at or above it, once an epoch, and waits in a register until the event unit take
 Flush unit (``dte_flush``)
 --------------------------
 
-The flush unit grants one bank at a time with a registered round-robin ``rec_ready``, so no ready signal
-crosses the die and comes back in one cycle. A granted bank is skipped in the next grant, because its
-``rec_valid`` in the granted cycle still shows the record being taken. A grant is given only while the log
-queue has room for it, counting the record in the intake register and the one the current grant may bring.
+The flush unit grants one bank at a time with a registered ``rec_ready``, so no ready signal crosses the
+die and comes back in one cycle. A bank raises ``rec_urgent`` while a lookup record waits in it, since a
+full lookup record buffer stops that bank's writes (Angrboda-DTE bitmap bank, Records). Those banks are
+granted first, in a round-robin order of their own, and the banks that offer only sweep records take
+their turn in a second round-robin order. When both kinds request, the grants alternate between them, so
+during a harvest with the log queue full a write's record is taken within a few edges and the sweeps
+still get at least every second grant. The extra logic in front of the grant register is an AND with
+``rec_urgent``, a second priority pick in parallel with the first, and a two-way select. A granted bank is
+skipped in the next grant, because its ``rec_valid`` in the granted cycle still shows the record being
+taken. A grant is given only while the log queue has room for it, counting the record in the intake
+register and the one the current grant may bring.
 A record goes from the intake register into the 64-entry log queue, whose low and high halves are the two
 64x64 regfiles.
 

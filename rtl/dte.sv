@@ -200,6 +200,7 @@ module dte #(
   logic [NUM_BANKS-1:0] bank_ack_credit;
   logic [NUM_BANKS-1:0] newly_dirty;
   logic [NUM_BANKS-1:0] rec_valid;
+  logic [NUM_BANKS-1:0] rec_urgent;
   log_record_t [NUM_BANKS-1:0] rec;
   logic [NUM_BANKS-1:0] rec_ready;
   logic [NUM_BANKS-1:0] dg_valid;
@@ -775,6 +776,7 @@ module dte #(
       .ack_credit  (bank_ack_credit[index]),
       .newly_dirty (newly_dirty[index]),
       .rec_valid   (rec_valid[index]),
+      .rec_urgent  (rec_urgent[index]),
       .rec         (rec[index]),
       .rec_ready   (rec_ready[index]),
       .dg_valid    (dg_valid[index]),
@@ -796,6 +798,7 @@ module dte #(
     .rst_n            (unit_rst_n.flush),
     .scan_en          (scan_en),
     .rec_valid        (rec_valid),
+    .rec_urgent       (rec_urgent),
     .rec              (rec),
     .rec_ready        (rec_ready),
     .sweep_start      (sweep_start),

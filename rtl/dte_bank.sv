@@ -20,6 +20,7 @@ module dte_bank #(
   input  logic                 ack_credit,
   output logic                 newly_dirty,
   output logic                 rec_valid,
+  output logic                 rec_urgent,
   output dte_pkg::log_record_t rec,
   input  logic                 rec_ready,
   output logic                 dg_valid,
@@ -158,13 +159,12 @@ module dte_bank #(
   logic lookup_record_read_pointer;
   logic lookup_record_free;
   logic lookup_record_pop;
+  logic lookup_record_waiting;
   logic old_lookup_record;
   record_fields_t sweep_record_fields;
   logic sweep_record_valid;
   logic sweep_record_pop;
-  logic record_hold;
-  logic record_held_sweep;
-  logic record_prefer_sweep;
+  logic sweep_turn;
   logic select_sweep;
   logic record_taken;
   record_fields_t record_out;
@@ -419,29 +419,28 @@ module dte_bank #(
   end
 
   // record output
-  // The offered record stays selected until it is taken, and after each transfer the other source is
-  // preferred, so neither lookups nor the sweep can starve the other.
-  assign rec_valid = lookup_record_valid[lookup_record_read_pointer] || sweep_record_valid;
-  assign select_sweep = record_hold ? record_held_sweep
-                                    : (sweep_record_valid
-                                       && (!lookup_record_valid[lookup_record_read_pointer]
-                                           || record_prefer_sweep));
+  // A waiting lookup record goes first, and rec_urgent asks the flush unit for an early grant, because a
+  // full lookup record buffer stops the bank's lookups. Once a lookup record has been taken while the
+  // sweep record waited, the sweep record has the next turn, so writes slow the sweep but never stop it.
+  // The flush unit takes whatever is on offer in the cycle of its grant, and rec_valid stays high until a
+  // record is taken, so the choice may change from cycle to cycle.
+  assign lookup_record_waiting = lookup_record_valid[lookup_record_read_pointer];
+  assign rec_valid = lookup_record_waiting || sweep_record_valid;
+  assign rec_urgent = lookup_record_waiting;
+  assign select_sweep = sweep_record_valid && (!lookup_record_waiting || sweep_turn);
   assign record_taken = rec_valid && rec_ready;
   assign lookup_record_pop = record_taken && !select_sweep;
   assign sweep_record_pop = record_taken && select_sweep;
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
-      record_hold <= 1'b0;
-      record_held_sweep <= 1'b0;
-      record_prefer_sweep <= 1'b0;
+      sweep_turn <= 1'b0;
     end
-    else begin
-      record_hold <= rec_valid && !rec_ready;
-      record_held_sweep <= select_sweep;
-      if (record_taken) begin
-        record_prefer_sweep <= !select_sweep;
-      end
+    else if (sweep_record_pop) begin
+      sweep_turn <= 1'b0;
+    end
+    else if (lookup_record_pop && sweep_record_valid) begin
+      sweep_turn <= 1'b1;
     end
   end
 

@@ -12,6 +12,7 @@ module dte_flush #(
 
   // banks
   input  logic [NUM_BANKS-1:0] rec_valid,
+  input  logic [NUM_BANKS-1:0] rec_urgent,
   input  dte_pkg::log_record_t [NUM_BANKS-1:0] rec,
   output logic [NUM_BANKS-1:0] rec_ready,
 
@@ -75,24 +76,45 @@ module dte_flush #(
   logic [127:0] queue_data;
 
   // grant, one bank a cycle
+  // Banks with a lookup record waiting (rec_urgent) are granted first, in their own round-robin turn. When
+  // both kinds of bank request, the grants alternate between them, so no sweep waits for ever.
   logic [NUM_BANKS-1:0] grant_request;
-  logic [3:0] grant_pointer;
+  logic [NUM_BANKS-1:0] urgent_request;
+  logic [NUM_BANKS-1:0] other_request;
+  logic [3:0] urgent_pointer;
+  logic [3:0] other_pointer;
+  logic [3:0] urgent_next;
+  logic [3:0] other_next;
   logic [3:0] grant_next;
+  logic take_urgent;
+  logic urgent_last;
   logic grant_room;
   logic transfer;
   logic [127:0] granted_record;
 
   assign grant_request = rec_valid & ~rec_ready;
-  assign grant_next = round_robin(grant_request, grant_pointer);
+  assign urgent_request = grant_request & rec_urgent;
+  assign other_request = grant_request & ~rec_urgent;
+  assign urgent_next = round_robin(urgent_request, urgent_pointer);
+  assign other_next = round_robin(other_request, other_pointer);
+  assign take_urgent = urgent_request != '0 && (other_request == '0 || !urgent_last);
+  assign grant_next = take_urgent ? urgent_next : other_next;
   assign grant_room = 8'(queue_count) + 8'(intake_valid) + 8'(|rec_ready) < 8'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_ready <= '0;
-      grant_pointer <= '0;
+      urgent_pointer <= '0;
+      other_pointer <= '0;
+      urgent_last <= 1'b0;
     end else if (grant_room && grant_request != '0) begin
       rec_ready <= NUM_BANKS'(1) << grant_next;
-      grant_pointer <= grant_next == 4'(NUM_BANKS - 1) ? 4'd0 : grant_next + 4'd1;
+      urgent_last <= take_urgent;
+      if (take_urgent) begin
+        urgent_pointer <= urgent_next == 4'(NUM_BANKS - 1) ? 4'd0 : urgent_next + 4'd1;
+      end else begin
+        other_pointer <= other_next == 4'(NUM_BANKS - 1) ? 4'd0 : other_next + 4'd1;
+      end
     end else begin
       rec_ready <= '0;
     end

@@ -248,9 +248,7 @@ module branch_watch_units #(
     `BANK_REGISTER(lookup_record_read_pointer)
     `BANK_REGISTER(sweep_record_fields)
     `BANK_REGISTER(sweep_record_valid)
-    `BANK_REGISTER(record_hold)
-    `BANK_REGISTER(record_held_sweep)
-    `BANK_REGISTER(record_prefer_sweep)
+    `BANK_REGISTER(sweep_turn)
 
     `BANK_ENTRY(dg_entry, 0)
     `BANK_ENTRY(dg_entry, 1)
@@ -285,6 +283,7 @@ module branch_watch_units #(
     `BANK_PORT(ack)
     `BANK_PORT(ack_credit)
     `BANK_PORT(rec_valid)
+    `BANK_PORT(rec_urgent)
     `BANK_PORT(rec)
     `BANK_PORT(rec_ready)
     `BANK_PORT(dg_valid)
@@ -358,7 +357,9 @@ module branch_watch_units #(
 
   // flush unit
   `UNIT_REGISTER(SOUTH, u_flush, rec_ready)
-  `UNIT_REGISTER(SOUTH, u_flush, grant_pointer)
+  `UNIT_REGISTER(SOUTH, u_flush, urgent_pointer)
+  `UNIT_REGISTER(SOUTH, u_flush, other_pointer)
+  `UNIT_REGISTER(SOUTH, u_flush, urgent_last)
   `UNIT_REGISTER(SOUTH, u_flush, intake_valid)
   `UNIT_REGISTER(SOUTH, u_flush, intake)
   `UNIT_REGISTER(SOUTH, u_flush, queue_count)
@@ -389,6 +390,7 @@ module branch_watch_units #(
   `UNIT_SRAM(SOUTH, u_flush, read_issue)
   `UNIT_PORT(u_flush, rst_n)
   `UNIT_PORT(u_flush, rec_valid)
+  `UNIT_PORT(u_flush, rec_urgent)
   `UNIT_PORT(u_flush, sweep_start)
   `UNIT_PORT(u_flush, sweep_busy)
   `UNIT_PORT(u_flush, log_ready)

@@ -22,7 +22,11 @@ without a transfer at that edge, and the pin's transfer picks one of the two. It
 - the input FIFO will have a free entry,
 - fewer than 16 acknowledge places will be held (input FIFO entries plus decoded descriptors whose
   acknowledge has not been taken),
-- on mesh port 0, no configuration packet is in the port or being carried out.
+- on mesh port 0, no configuration packet is in the port or being carried out,
+- the first reset stage is high.
+
+The ingress itself is reset by the second reset stage, at reset edge R3. Its ``req_ready`` is also cleared
+by the first stage and is low after R2, so no descriptor is taken at the edge that clears the input FIFO.
 
 The decoder takes the FIFO head at A1. It checks the type and the zero bits, maps the line address with the
 current granularity code to the bit, region, bank, set and tag, and compares the 4 KB page with the four

@@ -335,6 +335,7 @@ module dte #(
   ) u_ingress_dma0 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_dma0),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (dma0_req_valid),
     .req_ready      (dma0_req_ready),
@@ -376,6 +377,7 @@ module dte #(
   ) u_ingress_dma1 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_dma1),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (dma1_req_valid),
     .req_ready      (dma1_req_ready),
@@ -417,6 +419,7 @@ module dte #(
   ) u_ingress_dma2 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_dma2),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (dma2_req_valid),
     .req_ready      (dma2_req_ready),
@@ -458,6 +461,7 @@ module dte #(
   ) u_ingress_dma3 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_dma3),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (dma3_req_valid),
     .req_ready      (dma3_req_ready),
@@ -499,6 +503,7 @@ module dte #(
   ) u_ingress_mesh0 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_mesh0),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (mesh0_req_valid),
     .req_ready      (mesh0_req_ready),
@@ -540,6 +545,7 @@ module dte #(
   ) u_ingress_mesh1 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_mesh1),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (mesh1_req_valid),
     .req_ready      (mesh1_req_ready),
@@ -581,6 +587,7 @@ module dte #(
   ) u_ingress_mesh2 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_mesh2),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (mesh2_req_valid),
     .req_ready      (mesh2_req_ready),
@@ -622,6 +629,7 @@ module dte #(
   ) u_ingress_mesh3 (
     .clk            (core_clk),
     .rst_n          (unit_rst_n.ingress_mesh3),
+    .reset_pin_n    (reset_pin_n),
     .scan_en        (scan_en),
     .req_valid      (mesh3_req_valid),
     .req_ready      (mesh3_req_ready),

@@ -11,6 +11,7 @@ module dte_ingress #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_pin_n,
   input  logic scan_en,
 
   // observation port
@@ -401,11 +402,13 @@ module dte_ingress #(
   assign ready_if_idle = ready_common && fifo_left <= 2'd1 && 6'(fifo_left) + 6'(outstanding_next) <= 6'd15;
   assign ready_if_accept = ready_common && fifo_left == 2'd0 && 6'(outstanding_next) <= 6'd14;
 
+  // The first reset stage also clears req_ready, one edge before rst_n reaches the port, so that no
+  // descriptor is taken at the edge at which the input FIFO is reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= accept ? ready_if_accept : ready_if_idle;
+      req_ready <= reset_pin_n && (accept ? ready_if_accept : ready_if_idle);
     end
   end
 

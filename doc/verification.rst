@@ -12,7 +12,10 @@ The bench runs in the simulator once per run below, each a plusarg ``+test=NAME`
 takes ``+seed=N``), and ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds and
 runs it on the RTL and on the netlists. ``make bench`` builds it in Verilator as the sign-off command
 does, with the kit's own model of the clock-gate cell, and runs every run of the design description,
-printing each run's time and last line. ``+trace`` prints every transfer with its cycle.
+printing each run's time and last line. ``+trace`` prints every transfer with its cycle. The sign-off
+command takes twelve runs at most, so ``sweep_latency`` and ``reset_edges`` are not in the design
+description. Their phases run at the end of ``latency`` and ``reset``, and each can be run alone with
+its name.
 
 How the bench checks
 --------------------
@@ -115,10 +118,11 @@ the page numbers above 2^32 and the upper window registers all take part. The ``
 that origin at random between phases, and the ``granularity`` run also writes lines anywhere in the
 46-bit address space.
 
-Reset follows the specification's count of reset edges R1, R2 and R3. Outputs are judged low from R3
-on, a descriptor taken at R1, R2 or R3 is counted as lost, and outputs taken at R1 are counted as
-delivered. Outputs at R2 and R3 are taken and not judged, because they may repeat what was already
-taken. Nothing is judged before the first reset has acted, so netlists can start from any state.
+Reset follows the specification's count of reset edges R1, R2 and R3. Every ``req_ready`` must be low
+after R2 while reset lasts, so a descriptor taken at R3 or later fails the run. A descriptor taken at R1
+or R2 is counted as lost and must never be acknowledged. ``ack_valid``, ``log_valid`` and ``evt_valid``
+must be low after R3, and outputs taken at R1 are counted as delivered. Outputs at R2 and R3 are taken and not judged, because they
+may repeat what was already taken. Nothing is judged before the first reset has acted, so netlists can start from any state.
 After reset every ``req_ready`` must stay low for at least 250 cycles and rise within 400.
 
 Runs
@@ -152,7 +156,20 @@ Runs
        ``LATENCY port P bank B quiet Q sweep S`` for every port and bank, with the worst of the first
        pass and of the passes during a sweep. Each group's acknowledges, in order, at most 9, 10 and one
        more each after that, plus one from the third on when the granule was clean (interface
-       specification, Same-cycle groups). The run fails if a sweep ends before its writes do.
+       specification, Same-cycle groups). The run fails if a sweep ends before its writes do. It ends
+       with the phases of ``sweep_latency``.
+   * - ``sweep_latency``
+     - At granularity code 0 with every consumer ready, one line in every set of every bank, then a
+       close, so that every bank sweeps and the harvest records keep the log queue full. Writes to old
+       lines from set 255 down, each the line's first write in the close (copy on touch), from the
+       ports in turn: ten to each of four banks, one at a time, each accepted 12 cycles after the
+       previous one and after its acknowledge was taken, with a hit that makes no record after the
+       third and the seventh write of each bank. The same at 16 cycles on four other banks. Then the
+       lines again, a second close, and 16 such writes to the last bank and 16 to bank 0, accepted 4
+       cycles apart without waiting for acknowledges.
+     - every acknowledge at most 9 cycles after its acceptance edge; a line for each case with its
+       latencies, the number over 9 and the worst write. ``sweep_ack_latency_cycles``, the worst of
+       all. The run fails if a sweep ends before its writes do.
    * - ``idle``
      - 10,000 quiet cycles with tracking armed and a window enabled, then one write from every port to
        every bank, each after a gap of 12 to 200 cycles.
@@ -163,9 +180,18 @@ Runs
        asserted at an edge where descriptors are being taken, with acknowledge, log and event
        consumers stalling; again a write held on every port through initialization; a reset while a
        sweep runs; register reads after each reset.
-     - outputs low from R3; descriptors taken at R1 to R3 are lost and never acknowledged (the run
-       fails if none was taken); nothing from before the reset appears after it; held writes
-       acknowledged within 9 cycles; epoch and registers back at their reset values.
+     - every ``req_ready`` low after R2 and the other outputs after R3; descriptors taken at R1 and
+       R2 are lost and never acknowledged (the run fails if none was taken); nothing from before the
+       reset appears after it; held writes acknowledged within 9 cycles; epoch and registers back at
+       their reset values. The run ends with the trials of ``reset_edges``.
+   * - ``reset_edges``
+     - Every port holds ``req_valid`` high with three writes queued to a line of its own bank while
+       ``core_rst_n`` is low for 4, 5, 6, 7 and 8 cycles, each length once with the block idle and
+       once in mid-traffic, with the acknowledge, log and event consumers stalling before the reset.
+       From R4 on each port holds one write through initialization.
+     - no descriptor taken at R3 or later; those taken at R1 and R2 never acknowledged (the run fails
+       if none was taken); the held writes accepted after initialization and acknowledged within 9
+       cycles. ``reset_transfers_after_r2`` counts the descriptors taken at R3 or later.
    * - ``collide``
      - The bypass pair: one clean granule of a protected page from a DMA port and a mesh port in one
        edge, for every such pair. All eight ports on one granule and on eight granules of one page;
@@ -601,11 +627,13 @@ Design review coverage
      - ``idle``
      - single writes to every bank from every port after 10,000 quiet cycles and after gaps
    * - DR6
-     - ``latency``
-     - the latency figure includes writes to every bank during a harvest sweep
+     - ``latency``, ``sweep_latency``
+     - the latency figure includes writes to every bank during a harvest sweep; copy-on-touch writes
+       and hits 12, 16 and 4 cycles apart while every bank sweeps with the log queue full
    * - DR7
-     - ``reset``
-     - descriptors taken at the first reset edges are never acknowledged
+     - ``reset``, ``reset_edges``
+     - descriptors taken at R1 and R2 are never acknowledged and none is taken at R3 or later, for
+       resets of 4 to 8 cycles, idle and in mid-traffic
    * - DR8
      - (address-map model); ``evict_recount``
      - the page test uses all 256 sets of every bank at 12 banks
@@ -654,10 +682,21 @@ Design review coverage
 Results
 -------
 
-On the RTL at 12 banks, with the same-cycle groups, every run passes. The times are wall-clock seconds
-of one ``make bench`` on the build machine at a load of about 2, 3.1 seconds for all twelve. Two more
-runs of the same build gave 3.2 seconds each. The sign-off command's bench check (``--only bench``)
-passed all 15 items, with 3.3 seconds of simulation for the same runs.
+On the RTL at 12 banks, with the same-cycle groups, every run passes except ``latency`` and ``reset``,
+which fail in the phases of ``sweep_latency`` and ``reset_edges`` that they end with. The times are
+wall-clock seconds of one ``make bench`` on the build machine at a load of about 2, 3.1 seconds for all
+twelve, before those phases were added. Two more runs of the same build gave 3.2 seconds each. The
+sign-off command's bench check (``--only bench``) passed all 15 items, with 3.3 seconds of simulation
+for the same runs. The rows of the four runs that the new phases touch are from a ``make bench`` at a
+load of about 10.
+
+At 12 banks, with every consumer ready and the log port taking a harvest record in 769 of 773 cycles,
+copy-on-touch writes accepted 12 cycles apart take up to 23 cycles (26 of 48 over 9), and 16 apart up to
+19 (12 of 48), the worst being a hit that makes no record. In a stream 4 cycles apart the first two
+writes take 8 cycles, and each later one about 20 more than the one before, up to 279. At 16 banks the
+isolated writes reach 31 cycles (31 and 28 of 48 over 9) and the stream 391. Every ``req_ready`` is
+still high at reset edge R3, and 76 descriptors are taken there over the ten resets of ``reset_edges``
+(75 at 16 banks).
 
 .. list-table::
    :header-rows: 1
@@ -672,20 +711,28 @@ passed all 15 items, with 3.3 seconds of simulation for the same runs.
      - 0.34
      - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
-     - pass
-     - 0.29
+     - fail
+     - 0.96
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
        bank 8 quiet and 9 during a sweep; 171 of the 384 stream writes at 9, the rest at 8; groups of
        two to eight at 9, 10 and one more each, with the extra cycle from the third member on a clean
-       granule, as the specification gives
+       granule, as the specification gives; fails in the phases of ``sweep_latency``
+   * - ``sweep_latency``
+     - fail
+     - 0.23
+     - ``sweep_ack_latency_cycles`` 279 (see above)
    * - ``idle``
      - pass
      - 0.12
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
-     - pass
-     - 0.04
-     -
+     - fail
+     - 0.22
+     - ``req_ready`` high at R3 in every reset
+   * - ``reset_edges``
+     - fail
+     - 0.08
+     - ``reset_transfers_after_r2`` 76
    * - ``collide``
      - pass
      - 0.14

@@ -201,6 +201,8 @@ module dte_tb;
   longint ready_cycle = -1;
   int stop_in_flight = 0;
   int lost_transfers = 0;
+  int early_reset_transfers = 0;
+  int late_reset_transfers = 0;
   bit reset_at_transfer = 0;
 
   // outputs held for their consumer
@@ -224,6 +226,11 @@ module dte_tb;
   bit measure_group = 0;
   int group_latency [$];
 
+  // latency of each write by port and source tag, for runs that judge writes one by one
+  bit record_latency = 0;
+  int latency_of [PORTS][int];
+
+  longint records_taken = 0;
   longint window_start = -1;
   longint window_end = -1;
   longint window_writes = 0;
@@ -387,11 +394,12 @@ module dte_tb;
     else reset_edges = 0;
     first_reset_edge = reset_request && reset_edges == 0;
 
-    // Reset reaches the logic at the third reset edge. Outputs are judged low from then on, and
-    // until then they may still show what the consumers already took.
-    if (reset_edges >= 3 && (req_ready != 0 || ack_valid != 0 || log_valid || evt_valid))
-      fail($sformatf("outputs after the third reset edge: ready %b ack %b log %b event %b",
-                     req_ready, ack_valid, log_valid, evt_valid));
+    // Reset reaches the logic at the third reset edge. Acknowledge, log and event outputs are judged
+    // low from then on, and until then they may still show what the consumers already took. The
+    // ready outputs are judged in drive_during_reset.
+    if (reset_edges >= 3 && (ack_valid != 0 || log_valid || evt_valid))
+      fail($sformatf("outputs after the third reset edge: ack %b log %b event %b",
+                     ack_valid, log_valid, evt_valid));
     if (reset_edges > 0) begin
       ack_held = '0;
       log_held = 0;
@@ -429,6 +437,8 @@ module dte_tb;
         if (trace) $display("%0d ack port %0d %04h", cycle, port, ack_data[port]);
         info = model.take_ack(port, ack_data[port], cycle);
         if (info.matched && info.bank >= 0) last_bank_ack[info.bank] = cycle;
+        if (info.matched && info.write && record_latency)
+          latency_of[port][int'(ack_data[port][15:4])] = int'(cycle - info.accepted);
         if (info.matched && info.write && measure_group) group_latency.push_back(int'(cycle - info.accepted));
         else if (info.matched && info.write && measure_latency) begin
           int latency;
@@ -451,6 +461,7 @@ module dte_tb;
       fail("log record dropped or changed before it was taken");
     log_ready = log_stall == 0 ? 1'b1 : !chance(log_stall);
     if (log_valid && log_ready) begin
+      records_taken++;
       if (trace) $display("%0d record %032h", cycle, log_record);
       model.take_record(log_record, cycle);
     end
@@ -527,6 +538,7 @@ module dte_tb;
         void'(pop(port));
         if (first_reset_edge) begin
           lose(port, desc);
+          early_reset_transfers++;
         end else if (port == MESH0 && desc[59:58] != DESC_WRITE) begin
           mesh0_taken = 1;
           mesh0_desc = desc;
@@ -561,17 +573,28 @@ module dte_tb;
   endfunction
 
   // During reset the drivers keep presenting and the consumers stay ready. A descriptor taken at
-  // one of the first three reset edges is lost.
+  // reset edge R1 or R2 is lost. From R3 on the ingress is in reset, and every req_ready must be low.
   function automatic void drive_during_reset();
+    int taken;
+    taken = 0;
     for (int port = 0; port < PORTS; port++) begin
       refill(port);
       req_valid[port] = send_queue[port].size() != 0;
       req_desc[port] = send_queue[port].size() != 0 ? send_queue[port][0] : '0;
-      if (req_valid[port] && req_ready[port]) lose(port, pop(port));
+      if (req_valid[port] && req_ready[port]) begin
+        lose(port, pop(port));
+        if (reset_edges >= 2) taken++;
+        else early_reset_transfers++;
+      end
       ack_ready[port] = 1;
     end
     log_ready = 1;
     evt_ready = 1;
+    if (reset_edges >= 2 && req_ready != 0) begin
+      late_reset_transfers += taken;
+      fail($sformatf("req_ready %b at reset edge R%0d, %0d descriptors taken while the ingress is in reset",
+                     req_ready, reset_edges + 1, taken));
+    end
   endfunction
 
   // everything in flight is lost at the first reset edge
@@ -888,6 +911,7 @@ module dte_tb;
           fail($sformatf("port %0d bank %0d: no latency measured", port, bank));
       end
     $display("FIGURE ack_latency_cycles %0d", latency_worst);
+    sweep_phases();
     wrap_up();
   endtask
 
@@ -987,7 +1011,226 @@ module dte_tb;
     read_register(REG_STATUS);
     write_register(REG_CTRL, 1);
     single_write(2, line_at(4, 0, 0, 0, 0));
+    reset_trials();
     wrap_up();
+  endtask
+
+  // Reset while every port holds a write, for 4 to 8 cycles, with the block idle and in mid-traffic.
+  // Each port queues three writes to a line of its own bank, so that it still holds one after the
+  // transfers at R1 and R2. From R4 on only that one is held, and it is measured after reset.
+  task automatic reset_trial(int length, bit traffic);
+    int lost_before;
+    int early_before;
+    bit [63:0] held [PORTS];
+    bit [11:0] held_tag [PORTS];
+    int owed;
+    string label;
+    write_register(REG_CTRL, 1);
+    if (traffic) begin
+      random_sets = 16;
+      random_tags = 3;
+      for (int port = 0; port < PORTS; port++) ack_stall[port] = 40;
+      log_stall = 50;
+      evt_stall = 50;
+      generator = GEN_RANDOM;
+      cycles(80 + 13 * length);
+      generator = GEN_NONE;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      send_queue[port].delete();
+      send_bundle[port].delete();
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int n = 0; n < 3; n++)
+        send(port, write_desc(port, line_at((port + length) % BANKS, 200 + length, 2, 8 * port + n, 0)));
+    lost_before = lost_transfers;
+    early_before = early_reset_transfers;
+    owed = model.pending.num();
+    reset_request = 1;
+    cycles(3);
+    for (int port = 0; port < PORTS; port++) begin
+      ack_stall[port] = 0;
+      while (send_queue[port].size() > 1) begin
+        void'(send_queue[port].pop_back());
+        void'(send_bundle[port].pop_back());
+      end
+      if (send_queue[port].size() == 0) send(port, write_desc(port, line_at((port + length) % BANKS,
+                                                                  200 + length, 2, 8 * port + 3, 0)));
+      held[port] = send_queue[port][0];
+      held_tag[port] = held[port][57:46];
+    end
+    log_stall = 0;
+    evt_stall = 0;
+    cycles(length - 3);
+    reset_request = 0;
+    record_latency = 1;
+    for (int port = 0; port < PORTS; port++) latency_of[port].delete();
+    wait_acks();
+    record_latency = 0;
+    label = $sformatf("reset of %0d cycles", length);
+    if (traffic) label = {label, " in mid-traffic"};
+    $display("%s: %0d acknowledges owed, %0d descriptors taken at R1 and R2, %0d lost in all, ready %0d cycles after reset",
+             label, owed, early_reset_transfers - early_before, lost_transfers - lost_before,
+             ready_cycle - release_cycle);
+    if (early_reset_transfers == early_before) fail($sformatf("%s: no descriptor taken at R1 or R2", label));
+    for (int port = 0; port < PORTS; port++) begin
+      if (!latency_of[port].exists(int'(held_tag[port])))
+        fail($sformatf("%s: write held on %s not acknowledged", label, port_name(port)));
+      else if (latency_of[port][int'(held_tag[port])] > LATENCY_LIMIT)
+        fail($sformatf("%s: write held on %s acknowledged %0d cycles after acceptance", label,
+                       port_name(port), latency_of[port][int'(held_tag[port])]));
+    end
+    random_tags = 2;
+    cycles(20);
+  endtask
+
+  // Reset edges R1 to R3 with every port holding a write. The reset run ends with the same trials.
+  task automatic run_reset_edges();
+    start();
+    reset_trials();
+    wrap_up();
+  endtask
+
+  task automatic reset_trials();
+    for (int length = 4; length <= 8; length++) begin
+      reset_trial(length, 0);
+      reset_trial(length, 1);
+    end
+    $display("FIGURE reset_transfers_after_r2 %0d", late_reset_transfers);
+  endtask
+
+  // worst acknowledge latency of the sweep_latency run
+  int sweep_worst = 0;
+
+  task automatic sweep_report(string label, string writes [$], int latencies [$], longint from_cycle,
+                              longint from_records);
+    int over;
+    int worst;
+    string seen;
+    over = 0;
+    worst = 0;
+    seen = "";
+    foreach (latencies[n]) begin
+      seen = {seen, $sformatf(" %0d", latencies[n])};
+      if (latencies[n] > LATENCY_LIMIT) over++;
+      if (latencies[n] > latencies[worst]) worst = n;
+    end
+    $display("sweep %s: %0d writes, %0d over %0d, worst %0d (%s)", label, latencies.size(), over,
+             LATENCY_LIMIT, latencies[worst], writes[worst]);
+    $display("sweep %s latencies:%s", label, seen);
+    $display("sweep %s: log port took %0d records in %0d cycles", label, records_taken - from_records,
+             cycle - from_cycle);
+    if (latencies[worst] > sweep_worst) sweep_worst = latencies[worst];
+    if (over != 0)
+      fail($sformatf("sweep %s: write %0d (%s) acknowledged %0d cycles after acceptance, over %0d; %0d of %0d writes over",
+                     label, worst, writes[worst], latencies[worst], LATENCY_LIMIT, over, latencies.size()));
+  endtask
+
+  // Copy-on-touch writes during a harvest that keeps the log queue full, one at a time, each accepted
+  // a given number of cycles after the previous one and after its acknowledge. Ten writes go to each
+  // of four banks, from set 255 down, and the third and the seventh write of a bank are followed by a
+  // hit, without a record, on the line that they installed.
+  task automatic sweep_isolated(int spacing, int first_bank);
+    string label;
+    longint from_cycle;
+    longint from_records;
+    string writes [$];
+    int latencies [$];
+    longint previous;
+    int port;
+    int bank;
+    int set;
+    int n;
+    longint intended;
+    bit [63:0] desc;
+    label = $sformatf("isolated %0d apart", spacing);
+    from_cycle = cycle;
+    from_records = records_taken;
+    previous = cycle - spacing;
+    n = 0;
+    for (int k = 0; k < 4; k++) begin
+      bank = (first_bank + k * BANKS / 4) % BANKS;
+      for (int w = 0; w < 12; w++) begin
+        bit hit;
+        hit = w == 3 || w == 8;
+        if (!hit) set = 255 - w + (w > 3) + (w > 8);
+        port = n % PORTS;
+        desc = write_desc(port, line_at(bank, set, 0, hit ? 63 : random_below(63), 0));
+        intended = cycle + 1 > previous + spacing ? cycle + 1 : previous + spacing;
+        while (cycle < intended - 1) tick();
+        send(port, desc);
+        wait_sent();
+        if (cycle != intended)
+          $display("sweep %s: write %0d accepted %0d cycles late", label, n, cycle - intended);
+        previous = cycle;
+        wait_acks();
+        if (hit) writes.push_back($sformatf("%s bank %0d set %0d, hit", port_name(port), bank, set));
+        else writes.push_back($sformatf("%s bank %0d set %0d", port_name(port), bank, set));
+        latencies.push_back(latency_of[port][int'(desc[57:46])]);
+        n++;
+      end
+    end
+    if (!model.close_pending()) fail($sformatf("sweep %s: the sweep ended before the writes", label));
+    sweep_report(label, writes, latencies, from_cycle, from_records);
+  endtask
+
+  // copy-on-touch writes of one bank accepted 4 cycles apart, without waiting for acknowledges
+  task automatic sweep_stream(int bank, int count);
+    string label;
+    longint from_cycle;
+    longint from_records;
+    string writes [$];
+    int latencies [$];
+    bit [63:0] descs [$];
+    longint previous;
+    int port;
+    label = $sformatf("stream 4 apart bank %0d", bank);
+    from_cycle = cycle;
+    from_records = records_taken;
+    previous = cycle;
+    for (int n = 0; n < count; n++) begin
+      port = n % PORTS;
+      descs.push_back(write_desc(port, line_at(bank, 255 - n, 0, random_below(64), 0)));
+      while (cycle < previous + 3) tick();
+      send(port, descs[n]);
+      wait_sent();
+      if (cycle != previous + 4 && n != 0)
+        $display("sweep %s: write %0d accepted %0d cycles after the previous one", label, n, cycle - previous);
+      previous = cycle;
+      writes.push_back($sformatf("%s bank %0d set %0d", port_name(port), bank, 255 - n));
+    end
+    wait_acks();
+    foreach (descs[n]) latencies.push_back(latency_of[n % PORTS][int'(descs[n][57:46])]);
+    if (!model.close_pending()) fail($sformatf("sweep %s: the sweep ended before the writes", label));
+    sweep_report(label, writes, latencies, from_cycle, from_records);
+  endtask
+
+  // Uncontended writes while every bank sweeps and the harvest records keep the log queue full. The
+  // latency run ends with the same phases.
+  task automatic run_sweep_latency();
+    start();
+    write_register(REG_CTRL, 1);
+    sweep_phases();
+    wrap_up();
+  endtask
+
+  task automatic sweep_phases();
+    wait_closed();
+    fill_lines(0, 256);
+    close_epoch();
+    record_latency = 1;
+    sweep_isolated(12, 0);
+    sweep_isolated(16, BANKS / 8);
+    record_latency = 0;
+    wait_closed();
+
+    fill_lines(0, 256);
+    close_epoch();
+    record_latency = 1;
+    sweep_stream(BANKS - 1, 16);
+    sweep_stream(0, 16);
+    record_latency = 0;
+    $display("FIGURE sweep_ack_latency_cycles %0d", sweep_worst);
   endtask
 
   // Stops one bank. With log_ready low, writes from the feeding ports that each evict a line of the
@@ -2042,8 +2285,10 @@ module dte_tb;
     case (test)
       "workload": run_workload();
       "latency": run_latency();
+      "sweep_latency": run_sweep_latency();
       "idle": run_idle();
       "reset": run_reset();
+      "reset_edges": run_reset_edges();
       "collide": run_collide();
       "granularity": run_granularity();
       "backpressure": run_backpressure();

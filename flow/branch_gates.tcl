@@ -139,3 +139,14 @@ dict for {inst direction} $directions {
     [expr {hypot($gate_x - $root_x, $gate_y - $root_y) / $dbu}] [$register getName] \
     [expr {hypot($register_x - $gate_x, $register_y - $gate_y) / $dbu}]]
 }
+
+# The enable chains' nets were kept from repair since scan stitching, and repair may now buffer them.
+dict for {inst direction} $directions {
+  foreach cell [::enable_chain $inst] {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}

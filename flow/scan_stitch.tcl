@@ -97,3 +97,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set longest [expr {max($longest, [llength $ordered])}]
 }
 utl::info FLW 921 "$flop_count scan flops stitched into $chain_count chains of at most $longest"
+
+# Branch gate enables
+# The clock tree stage moves each branch gate's enable register and its inverters against the gate, and
+# needs every net between them to serve that chain alone. Repair during placement may buffer the
+# register's output, which also feeds the next scan input, so the chain's nets are kept untouched until
+# the clock tree stage has placed the chain and releases them.
+set enable_nets 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_branch*u_icg [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm ENA] getNet]
+  while {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr enable_nets
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+utl::info FLW 922 "$enable_nets nets of the branch gates' enable chains kept from repair until the clock tree stage"

@@ -51,15 +51,24 @@ performance).
        while a credit it lent is outstanding.
      - bench run ``idle`` on the RTL and the netlists
    * - DR6
-     - During a harvest an idle block could hold a lookup for up to 16 cycles.
+     - During a harvest an idle block could hold a lookup for up to 16 cycles. With the sweep's own
+       record register, sweep records still took the log port ahead of lookup records: while every
+       bank swept and the log queue was full, a copy-on-touch record waited about 2 x NUM_BANKS grants,
+       the bank's two lookup record entries filled, and writes 12 cycles apart took up to 23 cycles.
      - serious
-     - The sweep has its own record register and reads only when no lookup for the bank waits.
-     - bench run ``latency`` with a sweep running
+     - The sweep has its own record register and reads only when no lookup for the bank waits. A
+       lookup record goes ahead of the sweep record at the bank's output, and the flush unit grants
+       banks with a lookup record waiting first. Both alternate with the sweep while both wait, so a
+       sweep is slowed but never stopped.
+     - bench runs ``latency`` and ``sweep_latency``
    * - DR7
-     - A transfer on the first reset edge is lost.
+     - A transfer on the first reset edges is lost. ``req_ready`` was cleared by the second reset
+       stage, so it was still high before R3 and a descriptor was taken into an ingress already in
+       reset.
      - minor
-     - The interface specification lists it among what reset loses.
-     - bench run ``reset``
+     - ``req_ready`` also takes the first reset stage and is low after R2. The interface specification
+       lists transfers at R1 and R2 among what reset loses.
+     - bench runs ``reset`` and ``reset_edges``
    * - DR8
      - At 12 banks, set bits [7:0] used only a quarter of the sets.
      - minor

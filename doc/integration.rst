@@ -132,12 +132,14 @@ edges after the pin. Counting the edges at which the pin is sampled low as R1, R
 
    * - Transfer completing at
      - Outcome
-   * - R1, R2 or R3, descriptor accepted by the block
+   * - R1 or R2, descriptor accepted by the block
      - lost and never acknowledged
+   * - R3 or later, while reset lasts, descriptor
+     - none is accepted, since every ``req_ready`` is low after R2
    * - R1, R2 or R3, acknowledge, log record or event taken by the chip
      - delivered; the same output may stay valid up to R3
    * - after R3, while reset lasts
-     - none takes place, since every ``req_ready``, ``ack_valid``, ``log_valid`` and ``evt_valid`` is low
+     - none takes place, since every ``ack_valid``, ``log_valid`` and ``evt_valid`` is low
    * - after the pin rises
      - ``req_ready`` stays low while the banks clear their lines (interface specification, Reset and
        initialization)
@@ -236,9 +238,10 @@ Apart from that list, integration should know these limits of the block:
 
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms (each write waits for the earlier one's write-back). With the bank's sweep busy,
-  such writes were seen at 10 cycles, one over the bound for uncontended writes. Writes four or more
-  cycles apart stay within 9. Whether the root complex's ordering queue covers the 10-cycle case is for
-  the chip's architects to confirm.
+  such writes were seen at 10 cycles, one over the bound for uncontended writes, before lookup records
+  went ahead of sweep records, and the case was not measured again. Writes four or more cycles apart
+  stay within 9, also while every bank sweeps and the log queue is full. Whether the root complex's
+  ordering queue covers the 10-cycle case is for the chip's architects to confirm.
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate (derated by 10% in timing).
 - The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge

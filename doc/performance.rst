@@ -56,7 +56,10 @@ The model rests on these assumptions, which the RTL must keep or the figures bel
 * Decode may refill a send buffer entry that a send empties at the same edge, since both are in the
   ingress.
 * The lookup record entry and the downgrade buffer are always free, because every lookup hits and no
-  protected window is set. The flush unit takes a sweep record one edge after it is made.
+  protected window is set. The flush unit takes a sweep record one edge after it is made. The design
+  keeps the entry free for writes four or more cycles apart also when lookups make records during a
+  harvest, because a lookup record goes ahead of sweep records at the bank and at the flush grant
+  (see Latency).
 * Acknowledge consumers are always ready.
 
 The workload keeps ``req_valid`` high on all 8 ports. Each descriptor carries a random 46-bit line
@@ -165,6 +168,13 @@ from 12 to 16. With a sweep running in every bank, and every swept line of the o
 sweep read is followed by a write-back, the worst case is 9 cycles (``make model-cycle``). It happens
 when the sweep reads at the edge at which the lookup enters its crossbar slot, because the sweep cannot
 see the lookup yet. The sweep's write-back then takes the edge A4, and the lookup reads one edge late.
+
+The model leaves out the log queue. The bench run ``sweep_latency`` covers a harvest in which every bank
+sweeps and the harvest records keep the log queue full, with copy-on-touch writes that each make a record,
+one at a time 12 and 16 cycles apart and in streams 4 cycles apart, and hits after them. Its worst
+acknowledge is 9 cycles, at 12 and at 16 banks. A lookup record leaves within 2 to 4 cycles there,
+because the bank offers it ahead of its sweep record and the flush unit grants banks with a lookup record
+waiting first.
 
 Address map
 -----------

@@ -154,6 +154,11 @@ Scan shift runs at 100 MHz through ``core_clk`` with ``scan_en`` high. Each chai
 ``scan_in`` to the same bit of ``scan_out``, and no chain holds more than 400 flops. ``scan_en`` must be
 low in functional operation, where the block's constraints hold it at 0.
 
+Capture runs at the shift clock too. The shift mode leaves ``scan_en`` free and gives it the budget of
+``scan_in`` at the north edge (4 ns of the 10 ns period, and 0 for hold, from the mean clock arrival),
+so its change between the last shift edge and the capture edge is timed at every scan flop and clock
+gate. The chip's test wiring must deliver ``scan_en`` within that budget.
+
 .. include:: ../reports/integration.rst
    :start-after: .. section scan
    :end-before: .. end of scan

@@ -251,11 +251,13 @@ are wrong (writes are OR-ed, ports differ), so the project keeps its own in ``ma
 Clocks and reset
 ----------------
 
-``core_clk`` is the only clock: 909 ps in the ``func`` mode and 10 ns in the ``shift`` mode, where
-``scan_en`` is 1. The uncertainty is 30 ps for setup and 8 ps for hold, and every cell and net is derated
-by 5% early and late. The reset is synchronous and timed like any other input. It is registered at the north edge and
+``core_clk`` is the only clock: 909 ps in the ``func`` mode, where ``scan_en`` is 0, and 10 ns in the
+``shift`` mode, which leaves ``scan_en`` free and so times shift, capture and the change between them.
+The uncertainty is 30 ps for setup and 8 ps for hold, and every cell and net is derated by 5% early and
+late. The reset is synchronous and timed like any other input. It is registered at the north edge and
 again next to each unit, so that no path runs from the pin to every register in one cycle. The ports'
-``req_ready`` registers also take the north-edge stage, so they are low one edge before the ingress is in reset.
+``req_ready`` registers also take the north-edge stage, so they are low one edge before the ingress is
+in reset.
 
 Clock gating has three levels. Six branch gates next to the clock root stop the trunks to the four bank
 groups, to the crossbars and to the south spine (see Branch clock gates). Below them, a coarse gate for

@@ -44,6 +44,38 @@ if {[llength $late_registers] > 0} {
 
 unset_case_analysis [get_ports scan_en]
 set_max_transition 304 [current_design]
+
+# Hold of scan_en, which the shift mode times with the north edge's budget of 0 from the mean clock
+# arrival. The scan enable tree is shallow near the north edge, and before this check four SE pins
+# there were clocked by late gated branches after scan_en had reached them, 10.5 ps short at FF.
+# Hold does not depend on the period, so the func clock serves here with scan_en free.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+proc ::scan_enable_hold {corner} {
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner] 0]
+  return [get_property $path slack]
+}
+foreach corner {slow fast} {
+  set slack [::scan_enable_hold $corner]
+  utl::info FLW 948 [format "before the ECO, %s: scan_en hold %.1f ps" $corner $slack]
+  if {$slack < $hold_margin} {
+    set failing 1
+  }
+}
+
+# Buffer at the scan_en pin
+# The flow buffers no input under case analysis, and the func mode holds scan_en, so its pin can still
+# drive clock gates directly. It switches in the shift mode, where a switching port must meet a buffer
+# first, so the round puts one at the pin.
+set scan_enable_loads [[[$block findBTerm scan_en] getNet] getITerms]
+set scan_enable_buffered [expr {[llength $scan_enable_loads] == 1 &&
+  [string match BUF* [[[[lindex $scan_enable_loads 0] getInst] getMaster] getName]]}]
+utl::info FLW 956 "before the ECO, the scan_en pin drives [llength $scan_enable_loads] pins"
+if {!$scan_enable_buffered} {
+  set failing 1
+}
+
 with_output_to_variable slew_report {
   report_check_types -max_slew -corner slow -violators
 }
@@ -77,21 +109,32 @@ foreach register $late_registers {
   }
 }
 
+if {!$scan_enable_buffered} {
+  set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_pin -net_name scan_en_pin \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+}
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 # Only the ends that fail get cells: the rest of the routed layout stays as it is.
 repair_timing -setup -setup_margin $setup_margin -verbose
+# Hold with scan_en free also covers its SE pins.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 detailed_placement
 foreach corner {slow fast} {
-  utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  utl::info FLW 949 [format "after the repair, %s: scan_en hold %.1f ps" $corner [::scan_enable_hold $corner]]
 }
-unset_case_analysis [get_ports scan_en]
 with_output_to_variable slew_report {
   report_check_types -max_slew -corner slow -violators
 }
 set_case_analysis 0 [get_ports scan_en]
+foreach corner {slow fast} {
+  utl::info FLW 943 [format "after the repair, %s: setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 utl::info FLW 945 "after the repair, slow: [regexp -all {VIOLATED} $slew_report] pins over 304 ps of slew"
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.

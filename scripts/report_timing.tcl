@@ -124,7 +124,7 @@ foreach {edge ports} {
   east {mesh*}
   south_log {log_*}
   south_evt {evt_*}
-  north {core_rst_n scan_in* scan_out*}
+  north {core_rst_n scan_en scan_in* scan_out*}
 } {
   lappend classes ${edge}_in [list -from [list get_ports -quiet $ports -filter "direction == input"]]
   lappend classes ${edge}_out [list -to [list get_ports -quiet $ports -filter "direction == output"]]

@@ -43,13 +43,16 @@ Views
      - the block's own constraints, which the timing views were written from; their port budgets are
        worked out by a script of the sign-off command against the mean clock arrival
    * - constraints, resolved
-     - ``dte_func_slow.sdc``, ``dte_func_typical.sdc``, ``dte_func_fast.sdc``
-     - the func constraints as the timer holds them at each corner, with the port budgets as plain
-       numbers against a register's clock pin, for a chip flow without that script
+     - ``dte_func_slow.sdc``, ``dte_func_typical.sdc``, ``dte_func_fast.sdc``, ``dte_shift_slow.sdc``,
+       ``dte_shift_typical.sdc``, ``dte_shift_fast.sdc``
+     - the constraints of each mode as the timer holds them at each corner, with the port budgets as
+       plain numbers against a register's clock pin, for a chip flow without that script
 
 Each view is read back by the tool that consumes it. The abstract and the Liberty model of each corner
 are read into OpenROAD with the block as a macro in a wrapper, and every port must have a pin shape and
-its timing arcs. The netlist is timed with its own SPEF at SS and FF beside the sign-off run.
+its timing arcs. The netlist is timed with its own SPEF and each resolved SDC at SS, FF and TT beside
+the sign-off run. Those SDCs are read in a session without the sign-off command's script, and one that
+sources a file or calls its clock-arrival helper fails the check.
 
 .. include:: ../reports/views.rst
 

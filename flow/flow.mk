@@ -102,25 +102,34 @@ $(FINAL_DIR)/dte.def: $(LAYOUT_DIR)/eco.def flow/final_rc.tcl flow/final_corners
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/dte.v
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of both modes
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and the SDC of both modes, as
+# the project keeps it and resolved at each corner. The constraints that the views are written from
+# stay in HANDOFF_WORK.
 HANDOFF_DIR = $(BUILD)/$(DESIGN)/handoff
+HANDOFF_WORK = $(LAYOUT_WORK)/handoff
 
 handoff: $(HANDOFF_DIR)/dte_typical.lib
 
 $(HANDOFF_DIR)/dte_typical.lib: $(FINAL_DIR)/dte.def flow/handoff.tcl constraints/dte_func.sdc constraints/dte_shift.sdc \
     constraints/dte_environment.sdc
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	rm -f $(HANDOFF_DIR)/*.sdc
 	cp $(FINAL_DIR)/dte.gds $(FINAL_DIR)/dte.v $(FINAL_DIR)/dte.def $(HANDOFF_DIR)/
 	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/dte.spef
 	cp constraints/dte_func.sdc constraints/dte_shift.sdc constraints/dte_environment.sdc $(HANDOFF_DIR)/
-	sed '/^set_driving_cell/d' constraints/dte_environment.sdc > $(HANDOFF_DIR)/views_environment.sdc
-	sed 's|constraints/dte_environment.sdc|$(abspath $(HANDOFF_DIR))/views_environment.sdc|' constraints/dte_func.sdc \
-	  > $(HANDOFF_DIR)/views.sdc
-	sed 's|constraints/dte_environment.sdc|$(abspath constraints/dte_environment.sdc)|' constraints/dte_func.sdc \
-	  > $(HANDOFF_DIR)/resolved_func.sdc
+	sed '/^set_driving_cell/d' constraints/dte_environment.sdc > $(HANDOFF_WORK)/views_environment.sdc
+	sed 's|constraints/dte_environment.sdc|$(HANDOFF_WORK)/views_environment.sdc|' constraints/dte_func.sdc \
+	  > $(HANDOFF_WORK)/views.sdc
+	for mode in shift func; do \
+	  sed 's|constraints/dte_environment.sdc|$(abspath constraints/dte_environment.sdc)|' constraints/dte_$$mode.sdc \
+	    > $(HANDOFF_WORK)/resolved_$$mode.sdc; \
+	done
 	for corner in slow fast typical; do \
-	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) || exit 1; \
+	  for mode in shift func; do \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$${mode}_$$corner \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	      HANDOFF_WORK=$(HANDOFF_WORK) || exit 1; \
+	  done; \
 	done
 
 # Timing, limits and clocks of the final layout by the sign-off command, into SIGNOFF_OUT

@@ -7,7 +7,8 @@ import re
 import sys
 
 ABSTRACT = ("slow", "typical", "fast")
-NETLIST = ("SS", "FF")
+MODES = ("func", "shift")
+NETLIST = ("SS", "FF", "TT")
 
 
 def read_session(path):
@@ -39,7 +40,8 @@ def main():
     work, views, run, rst_path, stamp = sys.argv[1:6]
     failures = []
     sessions = {}
-    for name in [f"abstract_{corner}" for corner in ABSTRACT] + [f"netlist_{corner}" for corner in NETLIST]:
+    netlist_sessions = [f"{mode}_{corner}" for mode in MODES for corner in NETLIST]
+    for name in [f"abstract_{corner}" for corner in ABSTRACT] + netlist_sessions:
         try:
             sessions[name] = read_session(f"{work}/views_{name}.txt")
         except OSError:
@@ -78,17 +80,20 @@ def main():
             out.write("Outputs driven by a tie cell have no arc: " + ", ".join(f"``{name}``" for name in constants)
                       + ".\n\n")
 
-        out.write("The hand-off netlist timed with its own SPEF and the functional SDC, beside the sign-off run "
-                  "on its own extraction (worst slack in ps):\n\n")
+        out.write("The hand-off netlist timed with its own SPEF and the resolved SDC of each mode and corner, "
+                  "read in a session without the sign-off command's script, beside the sign-off run on its own "
+                  "extraction (worst slack in ps):\n\n")
         rows = []
-        for corner in NETLIST:
-            figures_ = sessions.get(f"netlist_{corner}", ({}, [], []))[0]
-            for check in ("setup", "hold"):
-                signoff = figures.get(f"{check}_slack_func_{corner}_ns")
-                rows.append([f"{check} at {corner}", figures_.get(f"{check}_slack_ps", "-"),
-                             "-" if signoff is None else f"{signoff * 1000:.1f}"])
-        list_table(out, ["Check", "Hand-off views", "Sign-off run"], rows)
-        count = sessions.get("netlist_SS", ({}, [], []))[0].get("unannotated_drivers", "0")
+        for mode in MODES:
+            for corner in NETLIST:
+                figures_ = sessions.get(f"{mode}_{corner}", ({}, [], []))[0]
+                sdc = f"``dte_{mode}_{dict(SS='slow', FF='fast', TT='typical')[corner]}.sdc``"
+                for check in ("setup", "hold"):
+                    signoff = figures.get(f"{check}_slack_{mode}_{corner}_ns")
+                    rows.append([sdc, f"{check} at {corner}", figures_.get(f"{check}_slack_ps", "-"),
+                                 "-" if signoff is None else f"{signoff * 1000:.1f}"])
+        list_table(out, ["Constraints", "Check", "Hand-off views", "Sign-off run"], rows)
+        count = sessions.get("func_SS", ({}, [], []))[0].get("unannotated_drivers", "0")
         if count != "0":
             out.write(f"``dte.spef`` has no parasitics for {count} drivers, each of which drives nothing.\n\n")
         for note in notes:

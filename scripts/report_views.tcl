@@ -199,7 +199,10 @@ if {$kind eq "abstract"} {
     puts $out "FIGURE lib_outputs [dict get $counts outputs]"
   }
 } else {
-  # The netlist, its parasitics and the functional constraints at one corner
+  # The netlist, its parasitics and one mode's resolved constraints at one corner. They must read without
+  # the sign-off command's script, so any 'source' or clock-arrival helper in them is a fault, and
+  # 'source' fails while they are read.
+  set sdc dte_${kind}_[dict get {SS slow FF fast TT typical} $corner].sdc
   foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
     read_lef $kit/lef/$macro.lef
   }
@@ -215,12 +218,39 @@ if {$kind eq "abstract"} {
   }
   read_verilog $views/dte.v
   link_design dte
-  # The hand-off SDC sources the environment by its path in the project, so it is read from the root.
-  # Its port budgets count from the mean clock arrival, which its helper measures only on a built tree
-  # with parasitics, so the parasitics come first and the flag is set.
+
+  set readable 0
+  if {![file exists $views/$sdc]} {
+    puts $out "FAIL $sdc is missing"
+  } else {
+    set in [open $views/$sdc]
+    set text [read $in]
+    close $in
+    set readable 1
+    foreach {line file} [regexp -all -line -inline {^\s*source\s+(\S+)} $text] {
+      puts $out "FAIL $sdc sources $file"
+      set readable 0
+    }
+    foreach helper [lsort -unique [regexp -all -inline {\m(?:at_mean_arrival|mean_clock_arrival)\M} $text]] {
+      puts $out "FAIL $sdc calls $helper"
+      set readable 0
+    }
+  }
+
+  # The parasitics are read after the constraints, since a load set after them is timed wrongly.
+  if {$readable} {
+    rename ::source ::source_outside
+    proc ::source {args} {
+      error "source [lindex $args end] while reading the hand-off constraints"
+    }
+    if {[catch {read_sdc $views/$sdc} message]} {
+      puts $out "FAIL $sdc does not read: $message"
+      set readable 0
+    }
+    rename ::source {}
+    rename ::source_outside ::source
+  }
   read_spef $views/dte.spef
-  set ::clock_tree_built 1
-  read_sdc $views/dte_func.sdc
   set_propagated_clock [all_clocks]
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -232,8 +262,10 @@ if {$kind eq "abstract"} {
   if {$loaded > 0} {
     puts $out "FAIL $loaded drivers with loads have no parasitics in dte.spef"
   }
-  puts $out "FIGURE setup_slack_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
-  puts $out "FIGURE hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  if {$readable} {
+    puts $out "FIGURE setup_slack_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
+    puts $out "FIGURE hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  }
 }
 close $out
 puts "report_views: $kind $corner done"

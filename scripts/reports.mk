@@ -23,7 +23,7 @@ REPORT_DRC_RUNS ?=
 REPORT_PARTS = reports-pins reports-floorplan reports-timing reports-power reports-latency reports-views \
   reports-pictures reports-notes
 REPORT_TIMING_SESSIONS = func_SS func_FF shift_SS shift_FF
-REPORT_VIEW_SESSIONS = abstract_slow abstract_typical abstract_fast netlist_SS netlist_FF
+REPORT_VIEW_SESSIONS = abstract_slow abstract_typical abstract_fast func_SS func_FF func_TT shift_SS shift_FF shift_TT
 
 .PHONY: reports reports-run reports-cases reports-views-case $(REPORT_PARTS) reports-units \
   $(addprefix reports-timing-,$(REPORT_TIMING_SESSIONS)) $(addprefix reports-views-,$(REPORT_VIEW_SESSIONS))
@@ -112,7 +112,8 @@ endif
 	python3 scripts/report_latency.py $(or $(REPORT_LATENCY_LOG),$(REPORTS_WORK)/latency_netlist.log) \
 	  $(REPORTS_WORK)/bank_distances.csv $(REPORTS_DIR)/latency.rst "$(REPORT_STAMP)"
 
-# Hand-off views read back, one corner in each session
+# Hand-off views read back: the abstract with each corner's Liberty, and the netlist with each mode's
+# resolved constraints at each corner, one session each
 define report_view_session
 reports-views-$(1):
 	mkdir -p $(REPORTS_WORK)
@@ -140,7 +141,8 @@ reports-notes:
 	  signoff/pending $(REPORTS_DIR)/integration.rst "$(REPORT_STAMP)" $(REPORT_DRC_RUNS)
 
 # The pin and latency reports must fail on their bad cases, the clock branches on a register behind
-# another branch's gate, and the views on a Liberty without a pin.
+# another branch's gate, and the views on a Liberty without a pin and on shift constraints that source
+# the project's environment.
 REPORT_CASES = $(REPORTS_WORK)/cases
 
 reports-cases:
@@ -173,3 +175,10 @@ reports-views-case:
 	  REPORT_OUT=$(REPORT_CASES)/views_abstract_slow.txt \
 	  $(REPORT_OPENROAD) scripts/report_views.tcl > $(REPORT_CASES)/views.log 2>&1
 	grep -q "^FAIL pin evt_ready is not in dte_slow.lib" $(REPORT_CASES)/views_abstract_slow.txt
+	ln -sf $(abspath $(HANDOFF_DIR))/dte.spef $(REPORT_CASES)/views/
+	cp constraints/dte_shift.sdc $(REPORT_CASES)/views/dte_shift_slow.sdc
+	REPORT_VIEW_KIND=shift REPORT_CORNER=SS REPORT_VIEWS=$(REPORT_CASES)/views REPORT_WORK=$(REPORT_CASES) \
+	  REPORT_OUT=$(REPORT_CASES)/views_shift_SS.txt \
+	  $(REPORT_OPENROAD) scripts/report_views.tcl > $(REPORT_CASES)/views_shift.log 2>&1
+	grep -q "^FAIL dte_shift_slow.sdc sources constraints/dte_environment.sdc" $(REPORT_CASES)/views_shift_SS.txt
+	! grep -q "^FIGURE setup_slack_ps" $(REPORT_CASES)/views_shift_SS.txt

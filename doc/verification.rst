@@ -337,7 +337,9 @@ bound is 1,652 + n. The bench leaves 30 cycles (2%) of margin on each side. A cl
 1,470 cycles fails the run, and when none has come by 1,682 + n cycles the bench stops the writes and
 fails the run. On the RTL every close takes 1,595 cycles with 41 writes owed, against bounds of 1,470
 and 1,723. On copies of the RTL with a hold-off limit of three slots instead of four, every close took
-1,340 cycles, and with a limit of five no close event came by 1,723, so the phase fails on both.
+1,340 cycles, and with a limit of five no close event came by 1,723, so the phase fails on both. Those
+two copies were made from the RTL before lookup records went ahead of sweep records, and have not been
+built again.
 
 Streams during a sweep
 ----------------------
@@ -353,10 +355,42 @@ the stream are in flight at once, but each of them reaches an empty bank FIFO af
 has read and written back.
 
 On the RTL, 171 of the 384 stream writes meet a sweep step and take 9 cycles, and none takes more.
-During bank 0's stream the sweep is at sets 80 to 105, among the old lines. The stream was first tried
-with gaps of 3 to 6, the first eight writes 3 cycles apart, and then one ``mesh0`` write in every bank
-took 10 cycles. With every write 2 or 3 cycles apart more than 30 did. None of the gaps from 4 to 7,
-alone or mixed, gave a write over 9. The table follows the first of the writes at 10 cycles.
+During bank 0's stream the sweep is at sets 80 to 105, among the old lines, and the hold-off count never
+reaches four, since at most two slots in a row are held off.
+
+Writes 3 cycles apart are contended and the bench holds them to no bound. We measured them in a scratch
+copy of the bench, not kept, that repeats the last phase of ``latency`` with every write accepted exactly
+3 cycles after the one before. Each bank in turn holds 128 lines when the epoch closes, and while its
+sweep runs it gets three streams of 32 newly-dirty writes that install new lines, then 24 copy-on-touch
+writes to its old lines, from the ports in turn. Every stream ends before the sweep does. The same phase
+at 16 banks ran on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Acknowledge latency, writes 3 cycles apart
+     - 12 banks
+     - 16 banks
+   * - 8 cycles
+     - 467
+     - 621
+   * - 9 cycles
+     - 721
+     - 963
+   * - 10 cycles
+     - 252
+     - 336
+   * - writes
+     - 1,440
+     - 1,920
+
+No write takes more than 10 cycles, copy-on-touch writes included (72 of their 288 at 10 cycles at 12
+banks). Once a stream has settled, the latencies repeat every six writes as 8, 8, 9, 9, 9, 10, and the
+sweep reads twice in those 18 cycles. With the epoch left open, so that no sweep runs, every write of the
+same streams takes 8 cycles. The table follows a write at 10 cycles in bank 0, in a build that printed
+the bank's issue signals. A is the edge that accepts the write. Uncontended, the write would read at A+3
+and its acknowledge would be taken at A+8.
 
 .. list-table::
    :header-rows: 1
@@ -365,23 +399,21 @@ alone or mixed, gave a write over 9. The table follows the first of the writes a
    * - Edge
      - Bank 0, ``mesh0`` write of a stream 3 cycles apart
      - Why
-   * - A3
+   * - A+2
      - sweep read while the write waits in its crossbar slot
      - four slots held off by the earlier writes of the stream
-   * - A4
+   * - A+3
      - write-back of the previous write (``dma3``)
-     - that write lost its own spare cycle
-   * - A5
+     - that write read one edge late, after the write-back of the write before it
+   * - A+4
      - write-back of the sweep's harvest step
-     - the line read at A3 was an old one
-   * - A6
-     - the write reads, and its acknowledge is taken at A10
+     - the line read at A+2 was an old one
+   * - A+5
+     - the write reads, and its acknowledge is taken at A+10
      -
 
-In a build of the bench that printed the bank's issue signals, the hold-off count never reached four
-while a stream 4 to 7 cycles apart ran. The held-off sweep read is reached only by queues of lookups,
-as in the last phase of ``harvest``, and by contended streams such as the one above, which the bench
-does not hold to a bound.
+The held-off sweep read is reached only by queues of lookups, as in the last phase of ``harvest``, and by
+contended streams such as these.
 
 Same-cycle groups
 -----------------
@@ -540,7 +572,7 @@ first pair), and the configuration case failed. There the ``CTRL`` write took ef
 waiting member and four writes of the stalling ports, still in their input FIFOs, were decoded disarmed
 and acknowledged with status 0 instead of their predicted protected and newly-dirty bits. The other
 cases passed on that RTL, since it had no mask table to wrap and no group register to mix. On the RTL
-with the gang grant every case passes, and none of the run's 227 same-cycle groups gives a second
+with the gang grant every case passes, and none of the run's 232 same-cycle groups gives a second
 result.
 
 Directed tests from the model checks
@@ -586,7 +618,7 @@ Each counterexample of the Angrboda-DTE models (section Directed tests) stands i
    * - credits
      - ``backpressure``
      - ``log_ready`` and ``evt_ready`` low while all ports write until every ``req_ready`` has been
-       low for 100 cycles (146 writes were taken), then released. Every request is acknowledged once
+       low for 100 cycles (144 writes were taken), then released. Every request is acknowledged once
        and no record or event is lost.
    * - F5
      - ``collide``
@@ -682,21 +714,22 @@ Design review coverage
 Results
 -------
 
-On the RTL at 12 banks, with the same-cycle groups, every run passes except ``latency`` and ``reset``,
-which fail in the phases of ``sweep_latency`` and ``reset_edges`` that they end with. The times are
-wall-clock seconds of one ``make bench`` on the build machine at a load of about 2, 3.1 seconds for all
-twelve, before those phases were added. Two more runs of the same build gave 3.2 seconds each. The
-sign-off command's bench check (``--only bench``) passed all 15 items, with 3.3 seconds of simulation
-for the same runs. The rows of the four runs that the new phases touch are from a ``make bench`` at a
-load of about 10.
+On the RTL at 12 banks every run passes, and so do ``sweep_latency`` and ``reset_edges`` run alone by
+name. The times are wall-clock seconds of one ``make bench`` built with 4 threads on the build machine
+at a load of about 5, 4.6 seconds for all twelve, and of the two runs alone. Another ``make bench`` of
+the same build at a load of about 6 took 5.4 seconds. The sign-off command's bench check (``--only
+bench``) passed all 15 items, with 5.2 seconds of simulation for the same runs at a load of about 10.
+The RTL freeze record shows both new phases failing on the RTL before lookup records were put ahead of
+sweep records and ``req_ready`` was cleared with the first reset stage.
 
-At 12 banks, with every consumer ready and the log port taking a harvest record in 769 of 773 cycles,
-copy-on-touch writes accepted 12 cycles apart take up to 23 cycles (26 of 48 over 9), and 16 apart up to
-19 (12 of 48), the worst being a hit that makes no record. In a stream 4 cycles apart the first two
-writes take 8 cycles, and each later one about 20 more than the one before, up to 279. At 16 banks the
-isolated writes reach 31 cycles (31 and 28 of 48 over 9) and the stream 391. Every ``req_ready`` is
-still high at reset edge R3, and 76 descriptors are taken there over the ten resets of ``reset_edges``
-(75 at 16 banks).
+In ``sweep_latency`` at 12 banks, with every consumer ready and the log port taking 569 records in 573
+cycles, 5 of the 48 copy-on-touch writes accepted 12 cycles apart take 9 cycles and the rest 8. At 16
+cycles apart 4 of 48 take 9. Every write of the two streams 4 cycles apart takes 8. At 16 banks (the same
+bench on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16) the run also passes, with 3 and 3 of 48 at
+9 cycles and every stream write at 8. In ``reset_edges`` every ``req_ready`` is low after R2 and no
+descriptor is taken at R3 or later, at 12 and at 16 banks. At 12 banks 150 descriptors are taken at R1
+and R2 over the ten resets, none of them is acknowledged, and the ports are ready again 261 cycles after
+each reset.
 
 .. list-table::
    :header-rows: 1
@@ -708,35 +741,36 @@ still high at reset edge R3, and 76 descriptors are taken there over the ten res
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.34
+     - 0.57
      - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
-     - fail
-     - 0.96
+     - pass
+     - 0.71
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
        bank 8 quiet and 9 during a sweep; 171 of the 384 stream writes at 9, the rest at 8; groups of
        two to eight at 9, 10 and one more each, with the extra cycle from the third member on a clean
-       granule, as the specification gives; fails in the phases of ``sweep_latency``
+       granule, as the specification gives; the phases of ``sweep_latency`` at 9 at most
    * - ``sweep_latency``
-     - fail
-     - 0.23
-     - ``sweep_ack_latency_cycles`` 279 (see above)
+     - pass
+     - 0.25
+     - ``sweep_ack_latency_cycles`` 9 (see above)
    * - ``idle``
      - pass
      - 0.12
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
-     - fail
-     - 0.22
-     - ``req_ready`` high at R3 in every reset
+     - pass
+     - 0.12
+     - every ``req_ready`` low after R2; ``reset_transfers_after_r2`` 0, and 152 descriptors taken at R1
+       and R2 over the ten resets of its trials, none acknowledged
    * - ``reset_edges``
-     - fail
-     - 0.08
-     - ``reset_transfers_after_r2`` 76
+     - pass
+     - 0.15
+     - ``reset_transfers_after_r2`` 0 (see above)
    * - ``collide``
      - pass
-     - 0.14
-     - 191 contended granules and 227 same-cycle groups, none with a second newly-dirty result, the 12
+     - 0.13
+     - 191 contended granules and 232 same-cycle groups, none with a second newly-dirty result, the 12
        split groups included
    * - ``granularity``
      - pass
@@ -744,11 +778,11 @@ still high at reset edge R3, and 76 descriptors are taken there over the ten res
      -
    * - ``backpressure``
      - pass
-     - 0.30
+     - 0.34
      - every port stopped after 144 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
-     - 0.05
+     - 0.08
      -
    * - ``harvest``
      - pass
@@ -757,15 +791,15 @@ still high at reset edge R3, and 76 descriptors are taken there over the ten res
        1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.06
+     - 0.08
      -
    * - ``evict_recount``
      - pass
-     - 0.74
+     - 1.32
      - 22,282 writes
    * - ``random``
      - pass
-     - 0.32
+     - 0.40
      - also passes with seeds 2 to 40
 
 In the ``latency`` run a write meets a harvest step only in a narrow window: the sweep must have
@@ -774,13 +808,10 @@ line's write-back takes the write's SRAM cycle. Rounds of writes to every bank w
 met it for 6 of the 96 port and bank pairs. The pass with one bank sweeping alone, and writes to it with
 0 to 3 idle cycles between them, meets it on every pair, nearly always after 2 idle cycles.
 
-``collide`` and ``random`` failed against the earlier text of the interface specification, which
-promised that a write always sees every write to the same line accepted in an earlier cycle, and put
-writes accepted after the close packet into the new epoch. The design lets a write held behind a busy
-bank lose its newly-dirty result to a later write of another port, and counts writes accepted until
-``req_ready`` falls in the old epoch. The specification (sections Tracking, Epochs and Where requests
-meet) now states both outcomes, and the bench checks them as described above. No disagreement with
-the RTL is left.
+The design lets a write held behind a busy bank lose its newly-dirty result to a later write of another
+port, and counts writes accepted until ``req_ready`` falls in the old epoch. The interface specification
+(sections Tracking, Epochs and Where requests meet) states both outcomes, and the bench checks them as
+described above. No disagreement with the RTL is left.
 
 Together the runs reach 100% of the RTL's lines (833) and 99.2% of its branches (385 of 388), in the
 sign-off command's coverage check on the RTL with the same-cycle groups. The three branches left are the
@@ -789,7 +820,8 @@ unit's default arm for a register number below the window registers, which no wr
 out reaches.
 
 These coverage figures and the mutant counts below were taken before the late member after a credit
-gap was added to ``collide``, and have not been measured again with it.
+gap was added to ``collide``, and before the RTL put lookup records ahead of sweep records and cleared
+``req_ready`` with the first reset stage. They have not been measured again since.
 
 Mutants
 -------
@@ -878,18 +910,18 @@ binds nothing, and a netlist without these cells has no watcher.
 The watcher reads only the cell's ``CLK``, ``ENA`` and ``GCLK`` pins and the bench's ``scan_en``. It keeps
 its own copy of the cell's latch with ``scan_en`` in place of the ``SE`` pin, and counts every gated clock
 edge at which that copy is closed. Gates are judged from the third reset edge on, as outputs are. Each
-run ends with a line such as ``GATES 46 clock gates, 168700 gated edges, 0 with enable and scan_en low``,
+run ends with a line such as ``GATES 52 clock gates, 233062 gated edges, 0 with enable and scan_en low``,
 and the target fails on any run that does not pass or whose count is not 0.
 
 The watcher cannot sit in the bench that the sign-off command runs, because that command counts a
 ``bind`` as reaching inside the design (``bench/inside``, 40 places). Mutant 10 therefore stays a
-survivor there. With the same watcher bound in the bench, the command's own bench run passed all 15
-items with 46 gates watched.
+survivor there. Before the branch clock gates, the command's own bench run with the same watcher bound
+passed all 15 items with 46 gates watched. That run has not been repeated.
 
 On the RTL every run shows no such edge. On a copy whose acknowledge crossbar has the inverted test
 enable of mutant 10, the bench itself still passes every run, and the check fails every run from the
-first cycle after reset on. ``idle`` then counts 173,456 of its 186,262 gated edges with enable and
-``scan_en`` low, and ``workload`` 23,227 of 221,395.
+first cycle after reset on. ``idle`` then counts 19,676 of its 39,770 gated edges with enable and
+``scan_en`` low, and ``workload`` 22,903 of 255,965.
 
 On the final netlist of the r09 layout, built with the project's clock-gate model under every size and
 flavour, ``idle`` and ``workload`` pass and watch all 3,666 gates (sizes x1 to x8DC), with no gated edge
@@ -985,12 +1017,12 @@ transfers at the same cycles as the normal run.
        refused descriptor and configuration packet, and a close that drains
      - P1
 
-On the RTL all eight runs pass (``make bench-wake``, 0.7 seconds for the eight on the build machine). Every
-write, the first after 10,000 quiet cycles included, is acknowledged 8 cycles after acceptance. Each run
-prints how many enables were low at each checked access (6 of 6 at every one) and the worst delay from
-quiet pins to every branch closed (1 or 2 cycles). In ``wake_ports``, writes 3 to 9 cycles apart find
-two to four branches closed and writes 10 or more apart find all six closed, so the sweep crosses the
-edges at which the crossbar, south and group branches close.
+On the RTL all eight runs pass (``make bench-wake``, 1.1 seconds for the eight on the build machine at a
+load of about 5). Every write, the first after 10,000 quiet cycles included, is acknowledged 8 cycles
+after acceptance. Each run prints how many enables were low at each checked access (6 of 6 at every one)
+and the worst delay from quiet pins to every branch closed (1 or 2 cycles). In ``wake_ports``, writes 3
+to 9 cycles apart find two to four branches closed and writes 10 or more apart find all six closed, so
+the sweep crosses the edges at which the crossbar, south and group branches close.
 
 ``make bench-wake-fault`` builds the bench on a copy of the RTL edited by
 ``tests/cases/wake_crossbar_lookup.sed``, whose crossbar branch loses the wake term of a lookup held in an
@@ -1176,13 +1208,13 @@ on the RTL, as suppressed edges out of the edges judged:
      - 25
      - 5,848
    * - ``latency``
-     - 6,391
-     - 6,295
-     - 6,301
-     - 6,357
-     - 591
-     - 836
-     - 17,538
+     - 6,303
+     - 6,236
+     - 6,242
+     - 6,409
+     - 623
+     - 854
+     - 24,811
    * - ``idle``
      - 13,435
      - 13,429
@@ -1192,33 +1224,33 @@ on the RTL, as suppressed edges out of the edges judged:
      - 13,069
      - 14,480
    * - ``reset``
-     - 182
-     - 162
-     - 193
-     - 211
-     - 143
-     - 147
-     - 2,321
+     - 535
+     - 520
+     - 546
+     - 565
+     - 473
+     - 512
+     - 6,097
    * - ``collide``
-     - 5,117
-     - 4,922
-     - 4,964
-     - 4,624
+     - 5,125
+     - 4,921
+     - 4,969
+     - 4,622
      - 1,366
      - 835
-     - 9,203
+     - 9,205
    * - ``granularity``
-     - 512
-     - 451
-     - 540
-     - 500
+     - 501
+     - 438
+     - 511
+     - 493
      - 286
      - 281
-     - 5,399
+     - 5,387
    * - ``backpressure``
-     - 1,255
+     - 1,256
      - 449
-     - 1,246
+     - 1,247
      - 1,239
      - 303
      - 69
@@ -1232,13 +1264,13 @@ on the RTL, as suppressed edges out of the edges judged:
      - 202
      - 3,632
    * - ``harvest``
-     - 11,457
-     - 11,438
-     - 11,547
-     - 11,229
-     - 600
-     - 600
-     - 29,272
+     - 11,474
+     - 11,584
+     - 11,452
+     - 11,375
+     - 645
+     - 635
+     - 29,273
    * - ``close_stall``
      - 141
      - 127
@@ -1248,21 +1280,21 @@ on the RTL, as suppressed edges out of the edges judged:
      - 53
      - 5,388
    * - ``evict_recount``
-     - 415
-     - 367
-     - 318
-     - 404
+     - 407
+     - 361
+     - 322
+     - 408
      - 228
      - 250
      - 23,427
    * - ``random``
-     - 224
-     - 526
-     - 1,602
-     - 4,496
-     - 170
-     - 150
-     - 9,127
+     - 389
+     - 1,130
+     - 2,347
+     - 3,840
+     - 273
+     - 198
+     - 10,227
    * - ``wake_latency``
      - 83,949
      - 83,949
@@ -1330,8 +1362,9 @@ on the RTL, as suppressed edges out of the edges judged:
 
 The last eight rows are the runs of ``wake_tb``. Every run of both benches passes all three checks, with
 no suppressed edge that would change a register or enable an SRAM and no pin difference. ``workload``
-keeps every branch open nearly all the time, as expected under full load. The 20 runs take about 17
-seconds together, and each of the two builds takes 3 to 6 minutes with 3 threads.
+keeps every branch open nearly all the time, as expected under full load. The 20 runs take about 23
+seconds together at a load of about 6, and the two builds took 3 and 6.5 minutes with 4 threads while
+other builds ran.
 
 ``make bench-branch-fault`` builds the same top on a copy of the RTL edited by
 ``tests/cases/no_sweep_wake.sed``, which drops ``sweep_load`` and ``sweep_start`` from the wake terms of
@@ -1344,7 +1377,7 @@ branch closed::
   ERROR cycle 308: branch group0: suppressed edge would change u_bank[0].bank.epoch_local from 0 to 1
   ERROR cycle 309: branch group0: suppressed edge would enable u_bank[0].bank.sram_enable
   ERROR cycle 313: pin log_valid is 0 behind the gates and 1 forced open
-  no sweep wake: 28394 suppressed edges that change a register or enable an SRAM
+  no sweep wake: 28202 suppressed edges that change a register or enable an SRAM
 
 The copy's banks sweep and send harvest records, while the gated design never starts the sweep, and the
 bench ends on its watchdog for the missing close event. The pin comparison counts 79,486 differences.
@@ -1370,7 +1403,9 @@ To see how much of the wake logic the runs reach, we dropped each term of ``grou
 can switch off (the copy is not kept), and ran the 19 runs before ``wake_threshold`` on each. The counts
 are runs out of 19 in which the bench fails, the checker fails, and the pins differ. With no term dropped
 all 19 pass. ``wake_threshold`` was then run on the copy without ``threshold_load`` only, where the
-checker and the pins fail and the bench passes, as shown above.
+checker and the pins fail and the bench passes, as shown above. The table was taken on the RTL before
+lookup records went ahead of sweep records and ``req_ready`` fell with the first reset stage, and has not
+been measured again.
 
 .. list-table::
    :header-rows: 1

@@ -246,10 +246,11 @@ Apart from that list, integration should know these limits of the block:
 
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms (each write waits for the earlier one's write-back). With the bank's sweep busy,
-  such writes were seen at 10 cycles, one over the bound for uncontended writes, before lookup records
-  went ahead of sweep records, and the case was not measured again. Writes four or more cycles apart
-  stay within 9, also while every bank sweeps and the log queue is full. Whether the root complex's
-  ordering queue covers the 10-cycle case is for the chip's architects to confirm.
+  such writes take up to 10 cycles, one over the bound for uncontended writes, at 12 and at 16 banks
+  (252 of 1,440 such writes at 12 banks, measured by a phase added to a copy of the latency run that the
+  bench does not keep, since the interface specification sets no bound for the case). Writes four or
+  more cycles apart stay within 9, also while every bank sweeps and the log queue is full. Whether the
+  root complex's ordering queue covers the 10-cycle case is for the chip's architects to confirm.
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate (derated by 10% in timing).
 - The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge

@@ -42,6 +42,27 @@ if {[llength $late_registers] > 0} {
   set failing 1
 }
 
+# Registers over the clock slew limit
+# Sign-off holds the clock slew at register pins to 60 ps at TT, which reads 1.28 times higher here at
+# the slow corner (r20: 79.4 ps at TT in sign-off, 101.4 ps at SS), so 77 ps. A register over it moves
+# to the output of a clock buffer on its own clock net, which carries the same gated clock over a
+# shorter wire.
+set clock_slew_bound 77
+set slow_clock_registers {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_slew_bound} {
+    lappend slow_clock_registers [get_cells -of_objects $pin]
+  }
+}
+utl::info FLW 957 "before the ECO, slow: [llength $slow_clock_registers] register clock pins over $clock_slew_bound ps of slew"
+if {[llength $slow_clock_registers] > 0} {
+  set failing 1
+}
+
 unset_case_analysis [get_ports scan_en]
 set_max_transition 304 [current_design]
 
@@ -116,6 +137,37 @@ if {!$scan_enable_buffered} {
     -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
 }
 
+# Registers with slow clock edges onto the nearest clock buffer of their net
+foreach register $slow_clock_registers {
+  set sink [[sta::sta_to_db_inst $register] findITerm CLK]
+  set net [$sink getNet]
+  lassign [[$sink getInst] getLocation] x y
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::warn FLW 959 "[get_full_name $register]: no clock buffer on [$net getName] to take its clock from"
+    continue
+  }
+  set lower [[$nearest findITerm Y] getNet]
+  $sink disconnect
+  $sink connect $lower
+  dict set moved_nets [$net getName] $net
+  dict set moved_nets [$lower getName] $lower
+  utl::info FLW 958 [format "%s clocked from %s, %.1f um away" [get_full_name $register] [$nearest getName] \
+    [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 # Only the ends that fail get cells: the rest of the routed layout stays as it is.
@@ -136,6 +188,15 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 utl::info FLW 945 "after the repair, slow: [regexp -all {VIOLATED} $slew_report] pins over 304 ps of slew"
+set slow_clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] &&
+      [string is double -strict $slew] && $slew > $clock_slew_bound} {
+    incr slow_clock_pins
+  }
+}
+utl::info FLW 960 "after the repair, slow: $slow_clock_pins register clock pins over $clock_slew_bound ps of slew"
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
 set touched [dict create]

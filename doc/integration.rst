@@ -5,10 +5,12 @@ The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
 quadrant. These notes collect what the chip needs from the block and what it must give it.
 
-They describe the final layout r19, judged by the whole sign-off run s15, of the release named in the
+They describe the final layout r20, judged by the whole sign-off run s17, of the release named in the
 README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09,
-release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12, and release 1.2 (commit de48ca4)
-the layout r18 with the runs s13 and s14. r19 differs from r18 only in the place of the event queue.
+release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12, release 1.2 (commit de48ca4) the
+layout r18 with the runs s13 and s14, and release 1.3 (commit ea66dd0) the layout r19 with the runs s15
+and s16. r20 has the RTL in which lookup records go ahead of sweep records and ``req_ready`` falls with
+the first reset stage, and the ECO round that meets the hold of ``scan_en`` in the shift mode.
 
 The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
 the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by
@@ -262,9 +264,9 @@ Apart from that list, integration should know these limits of the block:
   it. The port registers stay on the free-running tree.
 - Standard-cell power at idle is about 9% of full load, against release 1.2's aim of at most 10%, and
   the free-running tree to the band ends and the centre is most of it (run records r18 and r19).
-- The global route of r19 ends with no gcell edge over capacity, but its first route cleared the last
-  edge only at its 17th extra iteration, in the mesh input FIFO's region. A change that adds wires
-  across that region may bring the overflow back (run record r19).
+- The first global route of r20 ends with one gcell edge one track over capacity, at the inner edge of
+  the mesh input FIFO's region (175.0, 100.3 um), where r19's margin was already thin. The stage's route
+  after its repairs ends with none, and detailed routing ends with no violation (run record r20).
 - The sign-off DRC deck checks a sample of the die's windows. The DRC table above lists the draws and
   how many windows they covered. The rest were not checked.
 

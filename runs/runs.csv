@@ -35,3 +35,7 @@ r17,0b8767b,1230e0d,final (GDS),,25473,,239.8 x 239.5,18.8,0,11.0,161 gcell edge
 r18t1,0b8767b,43b5bd1,final (GDS),,25473,,239.8 x 239.5,27.4,0,11.5,none,0,,"r18_clock_leaves.rst, trial at 60 ps of clock slew"
 r18,0b8767b,16cbadd,final (GDS),106254,25473,18140,239.8 x 239.5,14.8,0,12.0,4 gcell edges over capacity (4 tracks),0,,r18_clock_leaves.rst
 r19,0b8767b,606a18c,final (GDS),106532,25473,18102,239.8 x 239.5,21.3,0,10.4,none,0,10.83,r19_event_queue.rst
+r20,d01111b,24df4a0,final (GDS),108085,25454,17838,239.8 x 239.5,18.2,0,11.1,"1 gcell edge one track over in the first route, none after repair",0,12.01,"r20_record_priority.rst, s17: clocks failed (one register pin at 79.4 ps of clock slew at TT)"
+t21,d01111b,24df4a0 and a trial change,final (GDS),,25454,,239.8 x 239.5,9.7,0,10.8,,,,"s17_signoff_r20.rst, SRAM clock taps on trunk nets only: 224 ps of clock slew at bank 7's registers, dropped"
+t22,d01111b,24df4a0 and a trial change,final (GDS),,25454,,239.8 x 239.5,-82.3,-3480.7,-3.2,,,,"s17_signoff_r20.rst, SRAM clock buffers at their tap's driver: SRAM clocks up to 124 ps off their aim, dropped"
+r21,d01111b,74febd3,final (GDS),108085,25454,17838,239.8 x 239.5,18.2,0,11.1,"1 gcell edge one track over in the first route, none after repair",0,,"r21_clock_slew_eco.rst, s18: SIGNOFF PASS"

@@ -8,17 +8,19 @@ dte,bench_busy_close_min_cycles,1595
 dte,bench_idle_from_ns,303.9
 dte,bench_idle_to_ns,9403.9
 dte,bench_lookups_per_cycle,7
+dte,bench_reset_transfers_after_r2,0
+dte,bench_sweep_ack_latency_cycles,9
 dte,bench_workload_from_ns,796.2
 dte,bench_workload_to_ns,4436.2
-dte,cell_area_um2,17903.6
+dte,cell_area_um2,17838.5
 dte,core_area_um2,57420.1
 dte,die_area_um2,59466.2
 dte,excepted_endpoints,0
-dte,exceptions,2
-dte,hold_slack_ns,0.007772
+dte,exceptions,1
+dte,hold_slack_ns,0.006291
 dte,period_ns,0.909
-dte,power_mw,112.756
-dte,setup_slack_ns,0.031965
-dte,synth_cells,76619
-dte,timed_endpoints,113334
-dte,wire_length_um,1.22241e+06
+dte,power_mw,111.303
+dte,setup_slack_ns,0.021374
+dte,synth_cells,76297
+dte,timed_endpoints,142643
+dte,wire_length_um,1.26994e+06

@@ -101,8 +101,16 @@ What the figures rest on, and what stays open:
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
-  specification's terms, and with the bank's sweep busy such writes were seen at 10 cycles. Writes four
-  or more cycles apart stay within 9 (integration notes, Open items).
+  specification's terms, and with the bank's sweep busy such writes take up to 10 cycles at 12 and at 16
+  banks, measured by a phase added to a copy of the latency run that the bench does not keep. Writes
+  four or more cycles apart stay within 9, also while every bank sweeps and the log queue is full
+  (bench phases `sweep_latency`; integration notes, Open items).
+- A bank's lookup records go ahead of its sweep records, and the flush unit alternates between banks
+  with a lookup record waiting and the others, so writes slow a sweep but never stop it. That bound is
+  argued from the RTL (bank and units documents), and no bench run holds every bank's lookup
+  records waiting for a whole sweep.
+- The shift mode times `scan_en` and capture at the 100 MHz shift clock. Capture at speed is not
+  constrained.
 - Two aims of the band's regions are missed at global route on r19: signal wire is 11.9% over r11's
   (1.355 against 1.211 m, the aim was 10%), and it has 11,241 repair buffers against r11's 8,234 (run
   records r15 and r19). The global route has no gcell edge over capacity, but its first route cleared
@@ -148,7 +156,7 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 | `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; the directed wake-up bench and every bench run under the suppressed-edge checker and the forced-open comparison, with the copies of the RTL whose wake terms lack the lookup, `sweep_start` and threshold terms, which must fail; the cycle and address-map models |
 | `make synth floorplan place` | the flow through global placement |
 | `make route final` | clock tree, routing, ECO round, fill, final DEF and GDS |
-| `make handoff` | the hand-off views in `build/dte/handoff`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of both modes and the func SDC resolved at each corner |
+| `make handoff` | the hand-off views in `build/dte/handoff`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of both modes, and both modes' SDC resolved at each corner into plain numbers |
 | `make reports RUN_NAME=...` | the hand-off reports in `reports/`: pin order, bank placement, timing, power and IR, gate-level latency, views read back, pictures |
 | `make power-sources` | the supply feed points for the sign-off configuration, from the final DEF |
 | `make bench`, `make bench-gates` | every bench run in Verilator; the same runs with the clock-gate watcher |

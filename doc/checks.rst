@@ -157,8 +157,8 @@ DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 Results
 -------
 
-On the final layout of run r19, with the parasitics of the sign-off run s15, at the end of ``make
-signoff`` in a fresh clone of 606a18c (the checks run with that run's TT and SS extraction; the clock
+On the final layout of run r21, with the parasitics of the sign-off run s18, at the end of ``make
+signoff`` in a fresh clone of 74febd3 (the checks run with that run's TT and SS extraction; the clock
 tree at FF was run afterwards in the same clone with its FF extraction):
 
 .. list-table::
@@ -167,22 +167,22 @@ tree at FF was run afterwards in the same clone with its FF extraction):
    * - Check
      - Result
    * - ``check-xprop``
-     - pass on the RTL, 733 samples, no unknown output
+     - pass on the RTL, no unknown output
    * - ``check-slvt``
-     - pass, 10.83% of cells
+     - pass, 12.01% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 8.8% (idle 4.45 mW against 50.39 mW of standard-cell power at full load, TT); release 1.1
+     - pass, 9.0% (idle 4.40 mW against 48.77 mW of standard-cell power at full load, TT); release 1.1
        gave 14.6% on r14 with the clock propagated (run record p01)
    * - ``check-scan``
-     - pass, 72 chains, longest 354 flops, 7,287 bits compared, no mismatch
+     - pass, 72 chains, longest 354 flops, no mismatch
    * - ``check-clock-tree``
-     - 25,473 flops from 527 to 657 ps (129 ps), 18 SRAM clock pins from 514 to 563 ps, 3,928 clock
-       gates, at SS. The six branch gates stand 2.2 to 7.9 um from the root with their enable registers
-       0.5 to 0.6 um away, and each branch's mean lies within 9.6 ps of the mean of all flops at SS and
-       9.8 ps at FF. At FF the worst hold between branches is +7.8 ps (free-running tree to group 0),
-       with 238 endpoints under 20 ps and 147 hold buffers on their paths
+     - 25,454 flops from 538 to 625 ps (86 ps), 18 SRAM clock pins from 509 to 649 ps, 3,929 clock
+       gates, at SS. The six branch gates stand 0.8 to 8.5 um from the root with their enable registers
+       0.5 to 1.1 um away, and each branch's mean lies within 7.0 ps of the mean of all flops at SS and
+       11.0 ps at FF. At FF the worst hold between branches is +7.8 ps (crossbar to group 1), with 388
+       endpoints under 20 ps and 285 hold buffers on their paths
    * - ``check-floorplan``
      - pass, every rule holds on the placed layout
    * - ``bench-gates``

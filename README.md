@@ -8,7 +8,7 @@ the block as 128-bit log records when lines are evicted or harvested at an epoch
 granule accepted in one cycle on several ports give exactly one newly-dirty result. It is laid out flat on
 ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
-![Units of the final layout r19: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
+![Units of the final layout r21: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
 ## Releases
 
@@ -24,51 +24,54 @@ commit. The repository carries no tags.
 | 1.3 | ea66dd0 | r19 | s15 (`runs/s15_signoff_r19.rst`) | s16 (`runs/s16_release_r19.rst`) | the event queue stands in the queue row east of the log queue, out of the south spine's crossing, and the global route ends with no gcell edge over capacity; `make grt-figures` reads the overflow of the stage's last route |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder.
-Releases 1.1 to 1.3 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
+Releases 1.1 to 1.4 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
 of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For
 1.3, `make signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of
-ea66dd0, which rebuilt the same layout. The commits between 16cbadd and de48ca4, between 606a18c and
-ea66dd0, and those after ea66dd0 change only records, documents and the generated reports.
+ea66dd0, which rebuilt the same layout. For 1.4, `make signoff` of s18 ran in a fresh clone of 74febd3,
+and the release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. The commits between
+16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and c6afda6, and those after c6afda6
+change only records, documents and the generated reports.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run s15 (`runs/s15_signoff_r19.rst`) ended
-`SIGNOFF PASS` (28 checks passed) on the final layout r19 (`runs/r19_event_queue.rst`), with
-`signoff/pending` empty, and the release run s16 (`runs/s16_release_r19.rst`) passed all 29 checks with
-the release bars on the same layout. The project's own checks pass on r19 with the extraction of s15
-(`doc/checks.rst`, Results). The figures below come from s15 at commit 606a18c (RTL 0b8767b, flow
-606a18c), and the hand-off reports in `reports/` come from r19 with the extraction of s15.
+The block is **signed off**: the whole sign-off run s18 (`runs/s18_signoff_r21.rst`) ended
+`SIGNOFF PASS` (28 checks passed) on the final layout r21 (`runs/r21_clock_slew_eco.rst`), with
+`signoff/pending` empty, and the release run s19 (`runs/s19_release_r21.rst`) ran on the same layout
+rebuilt from c6afda6. The project's own checks pass on r21 with the extraction of s18 (`doc/checks.rst`,
+Results). The figures below come from s18 at commit 74febd3 (RTL d01111b, flow 74febd3), and the
+hand-off reports in `reports/` come from r21 with the extraction of s18.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup slack at SS, 909 ps, both modes | >= 0 | +32.0 ps (`log_ready` to the flush unit's skid register) | s15 |
-| hold slack at SS, TT and FF, both modes | >= 0 | +7.8 ps (FF, a DMA ingress register to the scan input of a bank FIFO entry, between the free-running tree and a bank group's branch gate) | s15 |
-| slew, capacitance and fanout | >= 0 margin | pass | s15 |
-| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.59 at 16 in the cycle model) | bench `workload`, s15 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, 8 without, 8 for the first write after 10,000 quiet cycles | bench `latency`, `wake_latency`, s15 goals |
-| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s15 |
-| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 8.8% (4.45 of 50.39 mW, TT) | `make check-idle-power`, r19 with s15 extraction |
-| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 50.39 mW | `make check-idle-power`, r19 with s15 extraction |
-| SLVT share of cells | <= 35% | 10.83% | `make check-slvt`, r19 |
-| static IR drop on each rail | <= 3% | VDD 2.13%, VSS 2.15% | s15 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in the draws of 125 of the 625 windows listed in `runs/s15_signoff_r19.rst` | s15 and seeds 2, 3 and 4 |
-| clock slew at register pins, TT | <= 60 ps | 31.4 ps | s15 |
-| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.6 ps (TT) | s15 |
-| routing, LVS, equivalence with the synthesized netlist | clean | clean | s15 |
-| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s15 |
-| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s15 |
-| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s15 goals |
-| standard cells | about 50,000 (estimate) | 76,619 after synthesis at 12 banks, planned 75,000 to 80,000 | s15 |
-| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r19 |
-| line and branch coverage | >= 90% | 100% and 99.2% | s15 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s15 |
+| setup slack at SS, 909 ps, both modes | >= 0 | +21.4 ps (`dma0_req_desc[61]` to a DMA ingress register) | s18 |
+| `scan_en` in the shift mode, setup and hold | >= 0 | setup +4.43 ns at SS; hold inside both modes' worst +6.3 ps | s18 |
+| hold slack at SS, TT and FF, both modes | >= 0 | +6.3 ps (FF, bank 4's write-back register to its SRAM's write data) | s18 |
+| slew, capacitance and fanout | >= 0 margin | pass | s18 |
+| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.594 at 16 in the bench, 7.59 in the cycle model) | bench `workload`, s18 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also for writes that make records while every bank sweeps and the log queue is full (9 at 12 and 16 banks), 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s18 goals |
+| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s18 |
+| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 9.0% (4.40 of 48.77 mW, TT) | `make check-idle-power`, r21 with s18 extraction |
+| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 48.77 mW | `make check-idle-power`, r21 with s18 extraction |
+| SLVT share of cells | <= 35% | 12.01% | `make check-slvt`, r21 |
+| static IR drop on each rail | <= 3% | VDD 2.23%, VSS 1.89% | s18 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in the default draw, 125 of the 625 windows | s18 |
+| clock slew at register pins, TT | <= 60 ps | 59.5 ps (bank 4's `wb_tag[28]`) | s18 |
+| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.0 ps (SS) | s18 |
+| routing, LVS, equivalence with the synthesized netlist | clean | clean | s18 |
+| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s18 |
+| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s18 |
+| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s18 goals |
+| standard cells | about 50,000 (estimate) | 76,297 after synthesis at 12 banks, planned 75,000 to 80,000 | s18 |
+| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r21 |
+| line and branch coverage | >= 90% | 100% and 99.2% | s18 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s18 |
 | branch gates: no suppressed edge that changes a register or enables an SRAM, pins equal with every enable forced to 1 | every run | 20 of 20 runs (12 of the locked bench, 8 of `wake_tb`) | `make bench-branches` |
-| power on the workload, TT | (reported) | 112.8 mW with the SRAMs (60.9 mW of it in the macros, see below) | s15, `reports/power.rst` |
+| power on the workload, TT | (reported) | 111.3 mW with the SRAMs (see below) | s18, `reports/power.rst` |
 
 The bank count is 12, the setting of 12 to 16 nearest the requirement's estimate of about 50,000 cells.
 The planned size is about 75,000 to 80,000 cells after synthesis, set by the storage that the plan
 gives the crossbar slots and acknowledge buffers (design plan, Bank count). The RTL synthesizes to
-76,619 cells, and the layout r19 holds 106,532 with the clock tree, taps and repair buffers. The outline
+76,297 cells, and the layout r21 holds 108,085 with the clock tree, taps and repair buffers. The outline
 is frozen at die 243.857 um square, core 239.76 x 239.49 um.
 
 Release 1.2 is a power release. Six branch clock gates beside the clock root stop the trunks to the four
@@ -87,6 +90,17 @@ r19 ends with no gcell edge over capacity, after the first route and after the r
 sign-off margins grew (setup +32.0 against +19.7 ps, hold +7.8 against +3.2 ps). The RTL is that of
 release 1.2.
 
+Release 1.4 changes the RTL in two places and the constraints and flow in three (run records r20, r21,
+s17 and s18). A bank now offers an eviction or copy-on-touch record ahead of its sweep's harvest record
+and flags it to the flush unit, which grants such banks first and alternates with the others. While
+every bank swept and the log queue was full, a write that made a record used to wait for up to 23 cycles
+(31 at 16 banks), and now gets its acknowledge within 9. Every `req_ready` is loaded from the first
+reset stage as well, so it is low after reset edge R2 and no descriptor is taken at R3, when the ingress
+is already in reset. The shift mode now leaves `scan_en` free and times it with the north edge's budget,
+and the ECO round meets its hold and buffers its pin. The hand-off writes both modes' constraints
+resolved into plain numbers at each corner. The ECO round also moves a register whose clock slew is over
+the limit onto a nearby clock buffer of its own net, which one register of r20 needed.
+
 What the figures rest on, and what stays open:
 
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
@@ -94,9 +108,8 @@ What the figures rest on, and what stays open:
   run's power adds the specification's 1.8 mW for each bank SRAM and 0.6 mW for each queue SRAM to
   those views, so it counts the macros twice and its IR drop was taken at that larger power. The chip
   should budget the macros at the power report's figure (`reports/power.rst`).
-- The sign-off DRC deck checks sampled windows. The draws on r19 (the default draw of s15 and s16, and
-  seeds 2, 3 and 4) are listed with their results in `runs/s15_signoff_r19.rst`; at most 500 of the
-  625 windows were checked and the rest were not.
+- The sign-off DRC deck checks sampled windows. On r21 only the default draw ran (125 of the 625
+  windows, in s18 and s19), and the rest were not checked. On r19 seeds 2, 3 and 4 also passed.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
@@ -111,17 +124,21 @@ What the figures rest on, and what stays open:
   records waiting for a whole sweep.
 - The shift mode times `scan_en` and capture at the 100 MHz shift clock. Capture at speed is not
   constrained.
-- Two aims of the band's regions are missed at global route on r19: signal wire is 11.9% over r11's
-  (1.355 against 1.211 m, the aim was 10%), and it has 11,241 repair buffers against r11's 8,234 (run
-  records r15 and r19). The global route has no gcell edge over capacity, but its first route cleared
-  its last edge, in the mesh input FIFO's region, only at the 17th of 30 extra iterations, so the
-  margin there is thin.
-- The idle share of 8.8% leaves 1.2 points to the release's aim of 10%. The free-running tree to the
+- Two aims of the band's regions are missed at global route on r21: signal wire is 15.6% over r11's
+  (1.400 against 1.211 m, the aim was 10%), and it has 12,104 repair buffers against r11's 8,234 (run
+  records r15 and r20). The first global route ends with one gcell edge one track over capacity, at the
+  inner edge of the mesh input FIFO's region (175.0, 100.3 um), where r19's margin was already thin.
+  The stage's route after its repairs ends with none, and detailed routing with no violation.
+- The clock slew at register pins is 59.5 ps at TT against the limit of 60 ps, at bank 4's
+  `wb_tag[28]`, and 58.3 ps at bank 5's `wb_tag[29]` (r20 in s17). The ECO round moves a register only
+  over 77 ps at its slow corner, so these two stay where the tree put them.
+- The idle share of 9.0% leaves 1.0 point to release 1.2's aim of 10%. The free-running tree to the
   band ends and the centre is most of what is left: 507 fine clock gates and 457 registers that clock at
   every edge, of which the configuration, the settings copies and the group detector hold about 260
   gates that a coarse gate of their own could stop (run record r18).
-- Hold at FF has 7.8 ps in hand at sign-off, on a path from the free-running tree to a bank group's
-  branch; 238 endpoints between branches have less than 20 ps (`make check-clock-tree` at FF).
+- Hold at FF has 6.3 ps in hand at sign-off, from bank 4's write-back register to its SRAM's write
+  data. Between branches the worst hold at FF is 7.8 ps (crossbar to bank group 1), and 388 endpoints
+  between branches have less than 20 ps (`make check-clock-tree` at FF on r21).
 - The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
 - The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all

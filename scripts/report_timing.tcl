@@ -91,18 +91,21 @@ foreach cell [all_registers -cells] {
 }
 
 # Selecting register paths by all clock and data pins of the flops takes the timer many minutes, so
-# the worst path that starts and ends at a flop is found among the 1,000 worst endpoints.
+# the worst path that starts and ends at a flop is found among the 1,000 worst endpoints. In the shift
+# mode the paths from scan_en to its 29,000 SE pins come first, so the search widens once to 60,000.
 proc worst_register_path {} {
   global check flop_names
-  foreach path [find_timing_paths -path_delay $check -group_path_count 1000] {
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    if {[get_property $start is_port] || [get_property $end is_port]} {
-      continue
-    }
-    if {[dict exists $flop_names [get_full_name [get_cells -of_objects $start]]] &&
-        [dict exists $flop_names [get_full_name [get_cells -of_objects $end]]]} {
-      return $end
+  foreach count {1000 60000} {
+    foreach path [find_timing_paths -path_delay $check -group_path_count $count] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[get_property $start is_port] || [get_property $end is_port]} {
+        continue
+      }
+      if {[dict exists $flop_names [get_full_name [get_cells -of_objects $start]]] &&
+          [dict exists $flop_names [get_full_name [get_cells -of_objects $end]]]} {
+        return $end
+      }
     }
   }
   return {}

@@ -29,8 +29,9 @@ of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt t
 1.3, `make signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of
 ea66dd0, which rebuilt the same layout. For 1.4, `make signoff` of s18 ran in a fresh clone of 74febd3,
 and the release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. The commits between
-16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and c6afda6, and those after c6afda6
-change only records, documents and the generated reports.
+16cbadd and de48ca4, between 606a18c and ea66dd0, and between 74febd3 and c6afda6 change only records,
+documents and the generated reports. After c6afda6 the timing report's generator also changed, to find
+register paths in the shift mode, and the reports were made again with it.
 
 ## Status
 

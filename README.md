@@ -22,6 +22,7 @@ commit. The repository carries no tags.
 | 1.1 | 1de3eb5 | r14 | s11 (`runs/s11_signoff_r14.rst`) | s12 (`runs/s12_release_r14.rst`) | the ingress units, their settings copies and the configuration registers placed where the design plan puts them, held by the floorplan check; late port registers moved up the clock tree; the same-cycle case F5 in the bench; releases named by commit |
 | 1.2 | de48ca4 | r18 | s13 (`runs/s13_signoff_r18.rst`) | s14 (`runs/s14_release_r18.rst`) | power recovery: branch clock gates at the root for the bank groups, the crossbars and the south spine, with the suppressed-edge checker, the forced-open comparison and the directed wake-up bench; the band's regions derived from a table of cuts; clock tree leaves sized by load; the idle-power check times the propagated clock |
 | 1.3 | ea66dd0 | r19 | s15 (`runs/s15_signoff_r19.rst`) | s16 (`runs/s16_release_r19.rst`) | the event queue stands in the queue row east of the log queue, out of the south spine's crossing, and the global route ends with no gcell edge over capacity; `make grt-figures` reads the overflow of the stage's last route |
+| 1.4 | c6afda6 | r21 | s18 (`runs/s18_signoff_r21.rst`) | s19 (`runs/s19_release_r21.rst`) | lookup records ahead of sweep records at the bank and the flush grant, so uncontended writes keep 9 cycles while every bank sweeps; `req_ready` low after reset edge R2; `scan_en` timed in the shift mode with its hold met in the ECO round; resolved shift constraints in the hand-off; the ECO round moves a register over the clock slew limit onto a nearby clock buffer |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder.
 Releases 1.1 to 1.4 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
@@ -37,8 +38,8 @@ register paths in the shift mode, and the reports were made again with it.
 
 The block is **signed off**: the whole sign-off run s18 (`runs/s18_signoff_r21.rst`) ended
 `SIGNOFF PASS` (28 checks passed) on the final layout r21 (`runs/r21_clock_slew_eco.rst`), with
-`signoff/pending` empty, and the release run s19 (`runs/s19_release_r21.rst`) ran on the same layout
-rebuilt from c6afda6. The project's own checks pass on r21 with the extraction of s18 (`doc/checks.rst`,
+`signoff/pending` empty, and the release run s19 (`runs/s19_release_r21.rst`) passed all 29 checks with
+the release bars on the same layout rebuilt from c6afda6. The project's own checks pass on r21 with the extraction of s18 (`doc/checks.rst`,
 Results). The figures below come from s18 at commit 74febd3 (RTL d01111b, flow 74febd3), and the
 hand-off reports in `reports/` come from r21 with the extraction of s18.
 

@@ -144,8 +144,8 @@ What the figures rest on, and what stays open:
 - The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
 - The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all
-  17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it (at 606a18c, in 62
-  minutes beside the whole sign-off s15).
+  17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it. At c6afda6 it passed
+  all 17 steps in 3,299 s beside the release run s19 and the report generation.
 
 ## Layout of the repository
 

@@ -1205,6 +1205,116 @@ module dte_tb;
     sweep_report(label, writes, latencies, from_cycle, from_records);
   endtask
 
+  // Copy-on-touch writes during a harvest that keeps the log queue full, one from each of several ports at
+  // one edge, each port on a bank of its own, from set 255 down. A round is accepted a given number of
+  // cycles after the previous one, once all of its acknowledges are in, so every write is uncontended.
+  task automatic sweep_rounds(int ports [$], int spacing, int rounds);
+    string label;
+    longint from_cycle;
+    longint from_records;
+    string writes [$];
+    int latencies [$];
+    int banks [$];
+    bit [63:0] descs [$];
+    longint previous;
+    longint intended;
+    label = $sformatf("%0d ports %0d apart", ports.size(), spacing);
+    from_cycle = cycle;
+    from_records = records_taken;
+    foreach (ports[k]) banks.push_back((1 + k * BANKS / ports.size()) % BANKS);
+    previous = cycle - spacing;
+    for (int round = 0; round < rounds; round++) begin
+      descs.delete();
+      foreach (ports[k])
+        descs.push_back(write_desc(ports[k], line_at(banks[k], 255 - round, 0, random_below(64), 0)));
+      intended = cycle + 1 > previous + spacing ? cycle + 1 : previous + spacing;
+      while (cycle < intended - 1) tick();
+      send_together(ports, descs);
+      wait_sent();
+      if (cycle != intended)
+        $display("sweep %s: round %0d accepted %0d cycles late", label, round, cycle - intended);
+      previous = cycle;
+      wait_acks();
+      foreach (ports[k]) begin
+        writes.push_back($sformatf("round %0d %s bank %0d set %0d", round, port_name(ports[k]), banks[k],
+                                   255 - round));
+        latencies.push_back(latency_of[ports[k]][int'(descs[k][57:46])]);
+      end
+    end
+    if (!model.close_pending()) fail($sformatf("sweep %s: the sweep ended before the writes", label));
+    sweep_report(label, writes, latencies, from_cycle, from_records);
+  endtask
+
+  // Copy-on-touch streams during a harvest, one port and bank for each, every port's writes accepted a
+  // given number of cycles apart without waiting for acknowledges, the streams at the same edges.
+  task automatic sweep_streams(int streams, int spacing, int count);
+    string label;
+    longint from_cycle;
+    longint from_records;
+    string writes [$];
+    int latencies [$];
+    int ports [$];
+    int banks [$];
+    bit [63:0] descs [$];
+    bit [63:0] round_descs [$];
+    longint previous;
+    label = $sformatf("%0d streams %0d apart", streams, spacing);
+    from_cycle = cycle;
+    from_records = records_taken;
+    for (int k = 0; k < streams; k++) begin
+      ports.push_back(k);
+      banks.push_back((2 + k * BANKS / streams) % BANKS);
+    end
+    previous = cycle + 1 - spacing;
+    for (int n = 0; n < count; n++) begin
+      round_descs.delete();
+      foreach (ports[k]) begin
+        round_descs.push_back(write_desc(ports[k], line_at(banks[k], 255 - n, 0, random_below(64), 0)));
+        descs.push_back(round_descs[k]);
+        writes.push_back($sformatf("write %0d %s bank %0d set %0d", n, port_name(ports[k]), banks[k], 255 - n));
+      end
+      while (cycle < previous + spacing - 1) tick();
+      send_together(ports, round_descs);
+      wait_sent();
+      if (cycle != previous + spacing)
+        $display("sweep %s: write %0d accepted %0d cycles after the previous one", label, n, cycle - previous);
+      previous = cycle;
+    end
+    wait_acks();
+    foreach (descs[n]) latencies.push_back(latency_of[ports[n % streams]][int'(descs[n][57:46])]);
+    if (!model.close_pending()) fail($sformatf("sweep %s: the sweep ended before the writes", label));
+    sweep_report(label, writes, latencies, from_cycle, from_records);
+  endtask
+
+  // one harvest of every bank's 256 lines for each case of writes on several banks
+  task automatic sweep_several_banks();
+    record_latency = 0;
+    wait_closed();
+    fill_lines(0, 256);
+    close_epoch();
+    record_latency = 1;
+    sweep_rounds({0, 1, 2, 3}, 12, 40);
+    record_latency = 0;
+    wait_closed();
+    for (int spacing = 12; spacing <= 16; spacing += 4) begin
+      fill_lines(0, 256);
+      close_epoch();
+      record_latency = 1;
+      sweep_rounds({0, 1, 2, 3, 4, 5, 6, 7}, spacing, 40);
+      record_latency = 0;
+      wait_closed();
+    end
+    for (int streams = 2; streams <= 3; streams++)
+      for (int spacing = 4; spacing <= 8; spacing += 2) begin
+        fill_lines(0, 256);
+        close_epoch();
+        record_latency = 1;
+        sweep_streams(streams, spacing, 24);
+        record_latency = 0;
+        wait_closed();
+      end
+  endtask
+
   // Uncontended writes while every bank sweeps and the harvest records keep the log queue full. The
   // latency run ends with the same phases.
   task automatic run_sweep_latency();
@@ -1230,6 +1340,7 @@ module dte_tb;
     sweep_stream(BANKS - 1, 16);
     sweep_stream(0, 16);
     record_latency = 0;
+    sweep_several_banks();
     $display("FIGURE sweep_ack_latency_cycles %0d", sweep_worst);
   endtask
 

@@ -55,6 +55,7 @@ module dte_bank #(
   localparam logic [REGION_W-1:0] REGION_LOW = REGION_W'(BANK_INDEX % (1 << SHIFT));
   localparam logic [2:0] LANDING_CREDITS = 3'd6;
   localparam logic [2:0] SWEEP_PATIENCE = 3'd4;
+  localparam logic [2:0] LOOKUP_RECORDS_AHEAD = 3'd7;
 
   // line without its spare bits, as held in registers
   typedef struct packed {
@@ -164,6 +165,7 @@ module dte_bank #(
   record_fields_t sweep_record_fields;
   logic sweep_record_valid;
   logic sweep_record_pop;
+  logic [2:0] lookup_records_ahead;
   logic sweep_turn;
   logic select_sweep;
   logic record_taken;
@@ -420,13 +422,14 @@ module dte_bank #(
 
   // record output
   // A waiting lookup record goes first, and rec_urgent asks the flush unit for an early grant, because a
-  // full lookup record buffer stops the bank's lookups. Once a lookup record has been taken while the
-  // sweep record waited, the sweep record has the next turn, so writes slow the sweep but never stop it.
-  // The flush unit takes whatever is on offer in the cycle of its grant, and rec_valid stays high until a
-  // record is taken, so the choice may change from cycle to cycle.
+  // full lookup record buffer stops the bank's lookups. After seven lookup records have left ahead of a
+  // waiting sweep record, the sweep record takes the next grant, so writes slow the sweep but never stop
+  // it. The flush unit takes whatever is on offer in the cycle of its grant, and rec_valid stays high
+  // until a record is taken, so the choice may change from cycle to cycle.
   assign lookup_record_waiting = lookup_record_valid[lookup_record_read_pointer];
   assign rec_valid = lookup_record_waiting || sweep_record_valid;
   assign rec_urgent = lookup_record_waiting;
+  assign sweep_turn = (lookup_records_ahead == LOOKUP_RECORDS_AHEAD);
   assign select_sweep = sweep_record_valid && (!lookup_record_waiting || sweep_turn);
   assign record_taken = rec_valid && rec_ready;
   assign lookup_record_pop = record_taken && !select_sweep;
@@ -434,13 +437,13 @@ module dte_bank #(
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
-      sweep_turn <= 1'b0;
+      lookup_records_ahead <= '0;
     end
     else if (sweep_record_pop) begin
-      sweep_turn <= 1'b0;
+      lookup_records_ahead <= '0;
     end
     else if (lookup_record_pop && sweep_record_valid) begin
-      sweep_turn <= 1'b1;
+      lookup_records_ahead <= lookup_records_ahead + 3'd1;
     end
   end
 

@@ -32,6 +32,7 @@ module dte_flush #(
   import dte_pkg::*;
 
   localparam int DEPTH = 64;
+  localparam logic [2:0] URGENT_RUN = 3'd7;
 
   // first requesting bank at or after the pointer
   function automatic logic [3:0] round_robin(input logic [NUM_BANKS-1:0] request, input logic [3:0] pointer);
@@ -76,8 +77,9 @@ module dte_flush #(
   logic [127:0] queue_data;
 
   // grant, one bank a cycle
-  // Banks with a lookup record waiting (rec_urgent) are granted first, in their own round-robin turn. When
-  // both kinds of bank request, the grants alternate between them, so no sweep waits for ever.
+  // Banks with a lookup record waiting (rec_urgent) are granted first, in their own round-robin turn. After
+  // seven urgent grants in a row while another bank waited, that bank gets the next grant, so no sweep waits
+  // for ever.
   logic [NUM_BANKS-1:0] grant_request;
   logic [NUM_BANKS-1:0] urgent_request;
   logic [NUM_BANKS-1:0] other_request;
@@ -87,7 +89,7 @@ module dte_flush #(
   logic [3:0] other_next;
   logic [3:0] grant_next;
   logic take_urgent;
-  logic urgent_last;
+  logic [2:0] urgent_run;
   logic grant_room;
   logic transfer;
   logic [127:0] granted_record;
@@ -97,7 +99,7 @@ module dte_flush #(
   assign other_request = grant_request & ~rec_urgent;
   assign urgent_next = round_robin(urgent_request, urgent_pointer);
   assign other_next = round_robin(other_request, other_pointer);
-  assign take_urgent = urgent_request != '0 && (other_request == '0 || !urgent_last);
+  assign take_urgent = urgent_request != '0 && (other_request == '0 || urgent_run != URGENT_RUN);
   assign grant_next = take_urgent ? urgent_next : other_next;
   assign grant_room = 8'(queue_count) + 8'(intake_valid) + 8'(|rec_ready) < 8'(DEPTH);
 
@@ -106,10 +108,14 @@ module dte_flush #(
       rec_ready <= '0;
       urgent_pointer <= '0;
       other_pointer <= '0;
-      urgent_last <= 1'b0;
+      urgent_run <= '0;
     end else if (grant_room && grant_request != '0) begin
       rec_ready <= NUM_BANKS'(1) << grant_next;
-      urgent_last <= take_urgent;
+      if (take_urgent && other_request != '0) begin
+        urgent_run <= urgent_run + 3'd1;
+      end else begin
+        urgent_run <= '0;
+      end
       if (take_urgent) begin
         urgent_pointer <= urgent_next == 4'(NUM_BANKS - 1) ? 4'd0 : urgent_next + 4'd1;
       end else begin

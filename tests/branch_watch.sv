@@ -248,7 +248,7 @@ module branch_watch_units #(
     `BANK_REGISTER(lookup_record_read_pointer)
     `BANK_REGISTER(sweep_record_fields)
     `BANK_REGISTER(sweep_record_valid)
-    `BANK_REGISTER(sweep_turn)
+    `BANK_REGISTER(lookup_records_ahead)
 
     `BANK_ENTRY(dg_entry, 0)
     `BANK_ENTRY(dg_entry, 1)
@@ -359,7 +359,7 @@ module branch_watch_units #(
   `UNIT_REGISTER(SOUTH, u_flush, rec_ready)
   `UNIT_REGISTER(SOUTH, u_flush, urgent_pointer)
   `UNIT_REGISTER(SOUTH, u_flush, other_pointer)
-  `UNIT_REGISTER(SOUTH, u_flush, urgent_last)
+  `UNIT_REGISTER(SOUTH, u_flush, urgent_run)
   `UNIT_REGISTER(SOUTH, u_flush, intake_valid)
   `UNIT_REGISTER(SOUTH, u_flush, intake)
   `UNIT_REGISTER(SOUTH, u_flush, queue_count)

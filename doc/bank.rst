@@ -256,13 +256,19 @@ waits there holds up the bank's writes. The buffer therefore goes first:
 
 - A waiting lookup record is offered ahead of the sweep record, and ``rec_urgent`` is high while one
   waits, so that the flush unit grants the bank ahead of banks that offer only sweep records.
-- Once a lookup record has been taken while the sweep record waited, the sweep record has the next
-  turn. While both wait they alternate, so writes slow the sweep but never stop it.
+- A counter (``lookup_records_ahead``) counts the lookup records taken while the sweep record waited.
+  Once it reaches seven, the sweep record is offered at the next grant, and taking it clears the count.
+  Writes therefore slow the sweep but never stop it.
+
+The sweep record gets one pop in eight, not every second one, because writes on several banks can ask
+for up to three quarters of the log port while every bank sweeps (for example three banks taking a
+copy-on-touch write every 4 cycles). A sweep record that took every second pop of its bank doubled the
+grants that each such write needs, and a limit of three (one pop in four) was still too little in the
+bench's cases with eight banks 12 cycles apart and three streams 4 cycles apart.
 
 The flush unit takes whatever record is on offer in the cycle of its registered grant, and ``rec_valid``
 never falls before a record is taken, so the offer may change from one cycle to the next without a
-hold. With every bank sweeping and the log queue full, a lookup record therefore leaves within a few
-edges, before a write that reaches the bank four or more cycles after the previous one needs its place.
+hold.
 
 A record holds the line's parity instead of its epoch number. Its epoch is formed at the output, as the
 current epoch when the parity matches and the previous one otherwise. That stays right while a record of
@@ -321,8 +327,8 @@ Choices not stated in the specification
 - Only a lookup in a protected window needs a downgrade place, so a full downgrade buffer holds back only
   protected lookups.
 - A record's epoch is formed from its parity at the output (see Records).
-- A waiting lookup record is offered first and asks for an early grant, and the sweep record takes
-  every second turn while both wait (see Records).
+- A waiting lookup record is offered first and asks for an early grant, and the sweep record takes the
+  grant after seven lookup records have left ahead of it (see Records).
 - The sweep hold-off counts slots held off by lookups, not strictly consecutive ones, and clears when the
   sweep reads.
 - ``sweep_busy`` rises at S+1 and falls one edge after the bank holds no old-epoch record.

@@ -55,11 +55,15 @@ performance).
        record register, sweep records still took the log port ahead of lookup records: while every
        bank swept and the log queue was full, a copy-on-touch record waited about 2 x NUM_BANKS grants,
        the bank's two lookup record entries filled, and writes 12 cycles apart took up to 23 cycles.
+       When the sweep then took every second pop of a bank and every second grant, writes on four
+       banks 12 cycles apart took up to 15 cycles, on eight banks 31, and three streams 4 cycles apart
+       up to 71.
      - serious
      - The sweep has its own record register and reads only when no lookup for the bank waits. A
        lookup record goes ahead of the sweep record at the bank's output, and the flush unit grants
-       banks with a lookup record waiting first. Both alternate with the sweep while both wait, so a
-       sweep is slowed but never stopped.
+       banks with a lookup record waiting first. A sweep record takes the pop after seven lookup
+       records of its bank, and banks with only a sweep record take the grant after seven urgent
+       grants in a row, so a sweep is slowed but never stopped.
      - bench runs ``latency`` and ``sweep_latency``
    * - DR7
      - A transfer on the first reset edges is lost. ``req_ready`` was cleared by the second reset

@@ -57,9 +57,9 @@ The model rests on these assumptions, which the RTL must keep or the figures bel
   ingress.
 * The lookup record entry and the downgrade buffer are always free, because every lookup hits and no
   protected window is set. The flush unit takes a sweep record one edge after it is made. The design
-  keeps the entry free for writes four or more cycles apart also when lookups make records during a
-  harvest, because a lookup record goes ahead of sweep records at the bank and at the flush grant
-  (see Latency).
+  keeps the entry free for uncontended writes also when lookups on several banks make records during
+  a harvest, because a lookup record goes ahead of sweep records at the bank and at the flush grant
+  until a sweep record has waited behind seven of them (see Latency).
 * Acknowledge consumers are always ready.
 
 The workload keeps ``req_valid`` high on all 8 ports. Each descriptor carries a random 46-bit line
@@ -170,11 +170,18 @@ when the sweep reads at the edge at which the lookup enters its crossbar slot, b
 see the lookup yet. The sweep's write-back then takes the edge A4, and the lookup reads one edge late.
 
 The model leaves out the log queue. The bench run ``sweep_latency`` covers a harvest in which every bank
-sweeps and the harvest records keep the log queue full, with copy-on-touch writes that each make a record,
-one at a time 12 and 16 cycles apart and in streams 4 cycles apart, and hits after them. Its worst
-acknowledge is 9 cycles, at 12 and at 16 banks. A lookup record leaves within 2 to 4 cycles there,
-because the bank offers it ahead of its sweep record and the flush unit grants banks with a lookup record
-waiting first.
+sweeps and the harvest records keep the log queue full, with copy-on-touch writes that each make a
+record. They come one at a time 12 and 16 cycles apart, in a stream 4 cycles apart, from four ports on
+four banks and from eight ports on eight banks in rounds 12 and 16 cycles apart, and from two and three
+ports each streaming to a bank of its own 4, 6 and 8 cycles apart. The writes' records then take up to
+three quarters of the log port. The worst acknowledge is 9 cycles, at 12 and at 16 banks.
+
+A build of the same run that printed each lookup record's wait, from the cycle after its entry was written
+to the edge that took it, found at most 9 cycles at 12 banks and 11 at 16, with about three quarters of
+the records taken within 4. The bank offers a lookup record ahead of its sweep record, and the flush unit
+grants banks with a lookup record waiting first, until a sweep record has waited behind seven lookup
+records of its bank or seven urgent grants in a row. In the same run a sweep record waited at most 57
+cycles at 12 banks and 98 at 16.
 
 Address map
 -----------

@@ -220,10 +220,11 @@ The flush unit grants one bank at a time with a registered ``rec_ready``, so no 
 die and comes back in one cycle. A bank raises ``rec_urgent`` while a lookup record waits in it, since a
 full lookup record buffer stops that bank's writes (Angrboda-DTE bitmap bank, Records). Those banks are
 granted first, in a round-robin order of their own, and the banks that offer only sweep records take
-their turn in a second round-robin order. When both kinds request, the grants alternate between them, so
-during a harvest with the log queue full a write's record is taken within a few edges and the sweeps
-still get at least every second grant. The extra logic in front of the grant register is an AND with
-``rec_urgent``, a second priority pick in parallel with the first, and a two-way select. A granted bank is
+their turn in a second round-robin order. A 3-bit count (``urgent_run``) of urgent grants made in a row
+while a bank with only a sweep record waited lets such a bank have the eighth grant, so the sweeps still
+get at least one grant in eight while writes make records on many banks. The extra logic in front of the
+grant register is an AND with ``rec_urgent``, a second priority pick in parallel with the first, the
+count compare and a two-way select. A granted bank is
 skipped in the next grant, because its ``rec_valid`` in the granted cycle still shows the record being
 taken. A grant is given only while the log queue has room for it, counting the record in the intake
 register and the one the current grant may bring.

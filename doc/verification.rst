@@ -166,7 +166,12 @@ Runs
        previous one and after its acknowledge was taken, with a hit that makes no record after the
        third and the seventh write of each bank. The same at 16 cycles on four other banks. Then the
        lines again, a second close, and 16 such writes to the last bank and 16 to bank 0, accepted 4
-       cycles apart without waiting for acknowledges.
+       cycles apart without waiting for acknowledges. Then, in a close of their own each, such writes on several banks
+       at once: ``dma0`` to ``dma3`` each on a bank of their own in 40 rounds 12 cycles apart, all eight
+       ports on eight banks in 40 rounds 12 and then 16 cycles apart (a round starts after the previous
+       one's acknowledges), and two and three ports each streaming 24 writes to a bank of their own 4,
+       6 and 8 cycles apart. The writes' records then take from a third to three quarters of the log
+       port.
      - every acknowledge at most 9 cycles after its acceptance edge; a line for each case with its
        latencies, the number over 9 and the worst write. ``sweep_ack_latency_cycles``, the worst of
        all. The run fails if a sweep ends before its writes do.
@@ -386,7 +391,11 @@ at 16 banks ran on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16.
      - 1,920
 
 No write takes more than 10 cycles, copy-on-touch writes included (72 of their 288 at 10 cycles at 12
-banks). Once a stream has settled, the latencies repeat every six writes as 8, 8, 9, 9, 9, 10, and the
+banks). The phase was written again for the RTL in which a sweep record waits behind up to seven
+lookup records, again in a scratch copy, and run on that RTL at 12 and 16 banks and on the RTL before
+it at 12 banks. At 12 banks both gave the same latencies (480, 708 and 252 writes at 8, 9 and 10 cycles,
+72 of them copy-on-touch writes at 10), and at 16 banks the current RTL gave 640, 944 and 336 (96
+copy-on-touch writes at 10). Once a stream has settled, the latencies repeat every six writes as 8, 8, 9, 9, 9, 10, and the
 sweep reads twice in those 18 cycles. With the epoch left open, so that no sweep runs, every write of the
 same streams takes 8 cycles. The table follows a write at 10 cycles in bank 0, in a build that printed
 the bank's issue signals. A is the edge that accepts the write. Uncontended, the write would read at A+3
@@ -572,7 +581,7 @@ first pair), and the configuration case failed. There the ``CTRL`` write took ef
 waiting member and four writes of the stalling ports, still in their input FIFOs, were decoded disarmed
 and acknowledged with status 0 instead of their predicted protected and newly-dirty bits. The other
 cases passed on that RTL, since it had no mask table to wrap and no group register to mix. On the RTL
-with the gang grant every case passes, and none of the run's 232 same-cycle groups gives a second
+with the gang grant every case passes, and none of the run's 237 same-cycle groups gives a second
 result.
 
 Directed tests from the model checks
@@ -661,7 +670,8 @@ Design review coverage
    * - DR6
      - ``latency``, ``sweep_latency``
      - the latency figure includes writes to every bank during a harvest sweep; copy-on-touch writes
-       and hits 12, 16 and 4 cycles apart while every bank sweeps with the log queue full
+       and hits 12, 16 and 4 cycles apart while every bank sweeps with the log queue full, alone and on
+       four and eight banks at once, and streams on two and three banks
    * - DR7
      - ``reset``, ``reset_edges``
      - descriptors taken at R1 and R2 are never acknowledged and none is taken at R3 or later, for
@@ -715,18 +725,23 @@ Results
 -------
 
 On the RTL at 12 banks every run passes, and so do ``sweep_latency`` and ``reset_edges`` run alone by
-name. The times are wall-clock seconds of one ``make bench`` built with 4 threads on the build machine
-at a load of about 5, 4.6 seconds for all twelve, and of the two runs alone. Another ``make bench`` of
-the same build at a load of about 6 took 5.4 seconds. The sign-off command's bench check (``--only
+name. The times are wall-clock seconds of one ``make bench`` built with 5 threads on the build machine
+at a load of about 8, 9.1 seconds for all twelve, and of the two runs alone. The phases with writes on
+several banks, which ``latency`` and ``sweep_latency`` end with, take about 3 of those seconds. The sign-off command's bench check (``--only
 bench``) passed all 15 items, with 5.2 seconds of simulation for the same runs at a load of about 10.
 The RTL freeze record shows both new phases failing on the RTL before lookup records were put ahead of
-sweep records and ``req_ready`` was cleared with the first reset stage.
+sweep records and ``req_ready`` was cleared with the first reset stage. The phases with writes on several banks fail on
+the RTL in which a bank's sweep record took every second pop and the flush unit alternated its grants
+(worst 15 cycles with four banks, 31 with eight, 71 with three streams 4 apart, at 12 and at 16 banks).
 
 In ``sweep_latency`` at 12 banks, with every consumer ready and the log port taking 569 records in 573
-cycles, 5 of the 48 copy-on-touch writes accepted 12 cycles apart take 9 cycles and the rest 8. At 16
-cycles apart 4 of 48 take 9. Every write of the two streams 4 cycles apart takes 8. At 16 banks (the same
-bench on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16) the run also passes, with 3 and 3 of 48 at
-9 cycles and every stream write at 8. In ``reset_edges`` every ``req_ready`` is low after R2 and no
+cycles, 3 of the 48 copy-on-touch writes accepted 12 cycles apart take 9 cycles and the rest 8. At 16
+cycles apart 1 of 48 takes 9, and 1 of the 32 writes of the two streams 4 cycles apart. With writes on
+several banks the log port stays full (473 records in 477 cycles with eight banks 12 cycles apart), and
+every write takes 8 cycles with four and eight banks in rounds; 1 of the 48 writes of two streams 6
+apart takes 9, and 3 of 72 of three streams 4 and 6 apart, the rest 8. At 16 banks (the same bench on a
+copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16) the run also passes, with at most 9 cycles in every
+phase (38 of the 320 writes of eight banks 16 cycles apart at 9, the most in one phase). In ``reset_edges`` every ``req_ready`` is low after R2 and no
 descriptor is taken at R3 or later, at 12 and at 16 banks. At 12 banks 150 descriptors are taken at R1
 and R2 over the ten resets, none of them is acknowledged, and the ports are ready again 261 cycles after
 each reset.
@@ -741,44 +756,44 @@ each reset.
      - Figures and notes
    * - ``workload``
      - pass
-     - 0.57
+     - 0.51
      - ``lookups_per_cycle`` 7.0 (7.000)
    * - ``latency``
      - pass
-     - 0.71
+     - 3.96
      - ``ack_latency_cycles`` 9, and 8 without a sweep (``ack_latency_quiet_cycles``); every port and
        bank 8 quiet and 9 during a sweep; 171 of the 384 stream writes at 9, the rest at 8; groups of
        two to eight at 9, 10 and one more each, with the extra cycle from the third member on a clean
        granule, as the specification gives; the phases of ``sweep_latency`` at 9 at most
    * - ``sweep_latency``
      - pass
-     - 0.25
+     - 2.30
      - ``sweep_ack_latency_cycles`` 9 (see above)
    * - ``idle``
      - pass
-     - 0.12
+     - 0.21
      - ``ack_latency_after_idle_cycles`` 8
    * - ``reset``
      - pass
-     - 0.12
+     - 0.23
      - every ``req_ready`` low after R2; ``reset_transfers_after_r2`` 0, and 152 descriptors taken at R1
        and R2 over the ten resets of its trials, none acknowledged
    * - ``reset_edges``
      - pass
-     - 0.15
+     - 0.13
      - ``reset_transfers_after_r2`` 0 (see above)
    * - ``collide``
      - pass
-     - 0.13
-     - 191 contended granules and 232 same-cycle groups, none with a second newly-dirty result, the 12
+     - 0.26
+     - 192 contended granules and 237 same-cycle groups, none with a second newly-dirty result, the 12
        split groups included
    * - ``granularity``
      - pass
-     - 0.14
+     - 0.24
      -
    * - ``backpressure``
      - pass
-     - 0.34
+     - 0.52
      - every port stopped after 144 writes with both ports stalled; ``bank_hit_lookups_per_cycle`` 0.92
    * - ``counter``
      - pass
@@ -786,20 +801,20 @@ each reset.
      -
    * - ``harvest``
      - pass
-     - 0.58
+     - 1.01
      - every busy-bank close event 1,595 cycles after the close packet, with 41 writes owed (bounds
        1,470 and 1,723)
    * - ``close_stall``
      - pass
-     - 0.08
+     - 0.11
      -
    * - ``evict_recount``
      - pass
-     - 1.32
+     - 1.41
      - 22,282 writes
    * - ``random``
      - pass
-     - 0.40
+     - 0.53
      - also passes with seeds 2 to 40
 
 In the ``latency`` run a write meets a harvest step only in a narrow window: the sweep must have

@@ -156,3 +156,81 @@ be taken at R3 and was cleared from the input FIFO at the same edge. The bench's
 The RTL was changed at d01111b. Every ingress also takes the first reset stage and loads ``req_ready``
 with it, so every ``req_ready`` is low after R2. The same check passes in the reset and random runs, and
 nothing else changes at the pins.
+
+Change after the freeze: a sweep record behind up to seven lookup records
+------------------------------------------------------------------------
+
+The change at 8092b4b kept one bank's writes within 9 cycles while every bank swept, but not writes on
+two or more banks. A bank whose lookup record and sweep record both waited gave its sweep record every
+second pop, also on a grant that its lookup record had won, and the flush unit alternated between the
+banks with a lookup record waiting and the others whenever both requested. While every bank swept,
+lookup records got at most one grant in four. With four banks each taking a copy-on-touch write every
+12 cycles, each bank let a lookup record out about every 16 cycles, both of its entries filled, and
+its lookups stopped.
+
+The bench's sweep phases now end with such writes on several banks (1594f69): four ports on four banks
+in rounds 12 cycles apart, eight ports on eight banks 12 and 16 apart, and two and three ports each
+streaming to a bank of its own 4, 6 and 8 cycles apart. The writes' records ask for a third to three
+quarters of the log port. On the RTL of release 1.4 (as of 1594f69) the latency run failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writes while every bank sweeps, worst cycles
+     - 12 banks before
+     - 12 banks after
+     - 16 banks before
+     - 16 banks after
+   * - 4 ports, 12 apart (160 writes)
+     - 15 (100 over 9)
+     - 8
+     - 15 (69 over 9)
+     - 8
+   * - 8 ports, 12 apart (320 writes)
+     - 31 (185 over 9)
+     - 8
+     - 31 (294 over 9)
+     - 8
+   * - 8 ports, 16 apart (320 writes)
+     - 31 (144 over 9)
+     - 8
+     - 31 (216 over 9)
+     - 9
+   * - 2 streams, 4 / 6 / 8 apart (48 writes each)
+     - 47 / 13 / 9
+     - 8 / 9 / 8
+     - 47 / 13 / 9
+     - 8 / 8 / 9
+   * - 3 streams, 4 / 6 / 8 apart (72 writes each)
+     - 71 / 71 / 33
+     - 9 / 9 / 8
+     - 71 / 71 / 33
+     - 9 / 9 / 8
+
+The RTL was changed at dde3adf. A bank offers its lookup record first until seven lookup records have
+left while its sweep record waited, and then the sweep record. The flush unit grants banks with a lookup
+record waiting first until it has made seven such grants in a row while a bank with only a sweep record
+waited, and then grants that bank. Seven fills a 3-bit count. With a limit of three (one sweep pop or
+grant in four) a copy still failed eight ports 12 apart (15 cycles, 49 of 320 over 9) and three streams
+4 apart (27 cycles, 51 of 72 over 9). Those cases give the writes' records two thirds and three
+quarters of the port, and a sweep record for every three lookup records on the busy banks then asks for
+more than the port has. Limits of four to six were not tried.
+
+The other runs pass as before, at 12 and 16 banks: 7.000 lookups a cycle, latency 8 quiet and 9 during
+sweeps, and 1,595 cycles for every busy-bank close of the harvest run. The collide run's timing moved
+(192 contended granules and 237 same-cycle groups against 191 and 232), with no group split.
+
+Three scratch measurements, in copies of the bench that are not kept, check what the change could cost:
+
+- A build that printed each lookup record's wait in the sweep_latency run found at most 9 cycles at 12
+  banks and 11 at 16, from the cycle after the entry was written to the edge that took it, and a sweep
+  record waited at most 57 and 98 cycles.
+- The busy-bank closes of the harvest run, with each port alternating between two lines of one set so
+  that every write evicts a line of the new epoch and makes a record (about 650 records in a close),
+  took 1,866 to 1,868 cycles before the change and 1,867 to 1,868 after. With all 256 sets of the busy bank holding
+  old lines as well, they took 2,259 to 2,297 cycles before and 2,310 to 2,387 after. The interface
+  specification's bound for such a close (1,580 + n + d + 4r, section Epochs) was at least 2,288 and
+  3,202 cycles there, so every close stayed at least 420 cycles inside it.
+- Newly-dirty streams 3 cycles apart into a sweeping bank, which the interface specification counts as
+  contended, gave the same latencies before and after at 12 banks (at most 10 cycles, see the
+  verification plan, Streams during a sweep).

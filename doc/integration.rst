@@ -5,12 +5,14 @@ The DTE is delivered as one hard block, 243.857 um square, laid out flat on ASAP
 M8 and M9 mesh and its signals on M1 to M7. The I/O die places four of them, one for each root-complex
 quadrant. These notes collect what the chip needs from the block and what it must give it.
 
-They describe the final layout r20, judged by the whole sign-off run s17, of the release named in the
+They describe the final layout r22, judged by the whole sign-off run s20, of the release named in the
 README's table of releases. Release 1.0 (commit 6248456) was the layout r11 with the runs s08 and s09,
 release 1.1 (commit 1de3eb5) the layout r14 with the runs s11 and s12, release 1.2 (commit de48ca4) the
-layout r18 with the runs s13 and s14, and release 1.3 (commit ea66dd0) the layout r19 with the runs s15
-and s16. r20 has the RTL in which lookup records go ahead of sweep records and ``req_ready`` falls with
-the first reset stage, and the ECO round that meets the hold of ``scan_en`` in the shift mode.
+layout r18 with the runs s13 and s14, release 1.3 (commit ea66dd0) the layout r19 with the runs s15
+and s16, and release 1.4 (commit c6afda6) the layout r21 with the runs s18 and s19. r22 has the RTL in
+which a bank's sweep record waits behind up to seven of its lookup records and the flush unit grants
+banks with a lookup record waiting first, giving a bank with only a sweep record the eighth grant in a
+row.
 
 The tables and pictures included from ``reports/`` are written by ``make reports RUN_NAME=...`` from
 the final layout (``LAYOUT``, by default ``build/dte/final``) and its sign-off run (``SIGNOFF_RUN``, by
@@ -251,8 +253,9 @@ Apart from that list, integration should know these limits of the block:
   such writes take up to 10 cycles, one over the bound for uncontended writes, at 12 and at 16 banks
   (252 of 1,440 such writes at 12 banks, measured by a phase added to a copy of the latency run that the
   bench does not keep, since the interface specification sets no bound for the case). Writes four or
-  more cycles apart stay within 9, also while every bank sweeps and the log queue is full. Whether the
-  root complex's ordering queue covers the 10-cycle case is for the chip's architects to confirm.
+  more cycles apart stay within 9, also while every bank sweeps and the log queue is full, with writes on
+  up to eight banks at once whose records take up to three quarters of the log port. Whether the root
+  complex's ordering queue covers the 10-cycle case is for the chip's architects to confirm.
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate (derated by 10% in timing).
 - The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge
@@ -264,9 +267,11 @@ Apart from that list, integration should know these limits of the block:
   it. The port registers stay on the free-running tree.
 - Standard-cell power at idle is about 9% of full load, against release 1.2's aim of at most 10%, and
   the free-running tree to the band ends and the centre is most of it (run records r18 and r19).
-- The first global route of r20 ends with one gcell edge one track over capacity, at the inner edge of
-  the mesh input FIFO's region (175.0, 100.3 um), where r19's margin was already thin. The stage's route
-  after its repairs ends with none, and detailed routing ends with no violation (run record r20).
+- While writes make records faster than the log port takes them, a bank's sweep record waits behind up to
+  seven of the bank's lookup records, and banks with only a sweep record get at least one grant in
+  eight. A sweep then slows down but never stops. The close-event bounds of the interface specification
+  hold in the bench's busy-bank closes. Closes in which every write evicts a line were measured only in
+  a scratch copy of the bench (run record RTL freeze).
 - The sign-off DRC deck checks a sample of the die's windows. The DRC table above lists the draws and
   how many windows they covered. The rest were not checked.
 

@@ -39,3 +39,4 @@ r20,d01111b,24df4a0,final (GDS),108085,25454,17838,239.8 x 239.5,18.2,0,11.1,"1 
 t21,d01111b,24df4a0 and a trial change,final (GDS),,25454,,239.8 x 239.5,9.7,0,10.8,,,,"s17_signoff_r20.rst, SRAM clock taps on trunk nets only: 224 ps of clock slew at bank 7's registers, dropped"
 t22,d01111b,24df4a0 and a trial change,final (GDS),,25454,,239.8 x 239.5,-82.3,-3480.7,-3.2,,,,"s17_signoff_r20.rst, SRAM clock buffers at their tap's driver: SRAM clocks up to 124 ps off their aim, dropped"
 r21,d01111b,74febd3,final (GDS),108085,25454,17838,239.8 x 239.5,18.2,0,11.1,"1 gcell edge one track over in the first route, none after repair",0,,"r21_clock_slew_eco.rst, s18: SIGNOFF PASS"
+r22,dde3adf,dde3adf,final (GDS),109433,25480,18229,239.8 x 239.5,21.6,0,12.1,none,0,12.28,"r22_record_share.rst, s20: SIGNOFF PASS"

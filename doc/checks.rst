@@ -157,8 +157,8 @@ DEF of r11, with 10 of its 12 units out of place (``runs/r12_regions.rst``).
 Results
 -------
 
-On the final layout of run r21, with the parasitics of the sign-off run s18, at the end of ``make
-signoff`` in a fresh clone of 74febd3 (the checks run with that run's TT and SS extraction; the clock
+On the final layout of run r22, with the parasitics of the sign-off run s20, at the end of ``make
+signoff`` in a fresh clone of dde3adf (the checks run with that run's TT and SS extraction; the clock
 tree at FF was run afterwards in the same clone with its FF extraction):
 
 .. list-table::
@@ -169,20 +169,23 @@ tree at FF was run afterwards in the same clone with its FF extraction):
    * - ``check-xprop``
      - pass on the RTL, no unknown output
    * - ``check-slvt``
-     - pass, 12.01% of cells
+     - pass, 12.28% of cells
    * - ``check-latency``
      - pass, 9 cycles, on the RTL
    * - ``check-idle-power``
-     - pass, 9.0% (idle 4.40 mW against 48.77 mW of standard-cell power at full load, TT); release 1.1
-       gave 14.6% on r14 with the clock propagated (run record p01)
+     - pass, 8.1% (idle 4.43 mW against 54.46 mW of standard-cell power at full load, TT); release 1.1
+       gave 14.6% on r14 with the clock propagated (run record p01). Full load is over release 1.1's
+       52.85 mW, which release 1.2 aimed not to exceed, because the clock tree of r22 is larger (run
+       record s20)
    * - ``check-scan``
      - pass, 72 chains, longest 354 flops, no mismatch
    * - ``check-clock-tree``
-     - 25,454 flops from 538 to 625 ps (86 ps), 18 SRAM clock pins from 509 to 649 ps, 3,929 clock
-       gates, at SS. The six branch gates stand 0.8 to 8.5 um from the root with their enable registers
-       0.5 to 1.1 um away, and each branch's mean lies within 7.0 ps of the mean of all flops at SS and
-       11.0 ps at FF. At FF the worst hold between branches is +7.8 ps (crossbar to group 1), with 388
-       endpoints under 20 ps and 285 hold buffers on their paths
+     - 25,480 flops from 565 to 644 ps (80 ps), 18 SRAM clock pins from 558 to 694 ps, 3,942 clock
+       gates, at SS. The six branch gates stand 3.5 to 8.1 um from the root with their enable registers
+       0.5 to 0.9 um away, and each branch's mean lies within 17.1 ps of the mean of all flops at SS and
+       13.5 ps at FF (bank group 3 is the earliest). At FF the worst hold between branches is +11.5 ps
+       (bank group 0 to the crossbars), with 275 endpoints under 20 ps and 271 hold buffers on their
+       paths
    * - ``check-floorplan``
      - pass, every rule holds on the placed layout
    * - ``bench-gates``

@@ -265,8 +265,10 @@ Apart from that list, integration should know these limits of the block:
   crossbars and the south spine while those units are idle (design plan, Branch clock gates). The block's
   clock insertion delay is therefore about 70 ps longer than in release 1.1, and the timing views carry
   it. The port registers stay on the free-running tree.
-- Standard-cell power at idle is about 9% of full load, against release 1.2's aim of at most 10%, and
-  the free-running tree to the band ends and the centre is most of it (run records r18 and r19).
+- Standard-cell power at idle is about 8% of full load, against release 1.2's aim of at most 10%, and
+  the free-running tree to the band ends and the centre is most of it (run records r18 and r19). At full
+  load it is about 54 mW at TT, over that release's aim of no more than 52.85 mW, because the clock
+  tree of r22 came out larger than r21's (run record s20).
 - While writes make records faster than the log port takes them, a bank's sweep record waits behind up to
   seven of the bank's lookup records, and banks with only a sweep record get at least one grant in
   eight. A sweep then slows down but never stops. The close-event bounds of the interface specification

@@ -8,7 +8,7 @@ the block as 128-bit log records when lines are evicted or harvested at an epoch
 granule accepted in one cycle on several ports give exactly one newly-dirty result. It is laid out flat on
 ASAP7 at 1.1 GHz, with 12 bank SRAMs and three queue register files.
 
-![Units of the final layout r21: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
+![Units of the final layout r22: cells coloured by unit, SRAM macros and pins](reports/dte_units.png)
 
 ## Releases
 
@@ -36,44 +36,44 @@ register paths in the shift mode, and the reports were made again with it.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run s18 (`runs/s18_signoff_r21.rst`) ended
-`SIGNOFF PASS` (28 checks passed) on the final layout r21 (`runs/r21_clock_slew_eco.rst`), with
-`signoff/pending` empty, and the release run s19 (`runs/s19_release_r21.rst`) passed all 29 checks with
-the release bars on the same layout rebuilt from c6afda6. The project's own checks pass on r21 with the extraction of s18 (`doc/checks.rst`,
-Results). The figures below come from s18 at commit 74febd3 (RTL d01111b, flow 74febd3), and the
-hand-off reports in `reports/` come from r21 with the extraction of s18.
+The block is **signed off**: the whole sign-off run s20 (`runs/s20_signoff_r22.rst`) ended
+`SIGNOFF PASS` (28 checks passed) on the final layout r22 (`runs/r22_record_share.rst`), with
+`signoff/pending` empty. The project's own checks pass on r22 with the extraction of s20
+(`doc/checks.rst`, Results). The figures below come from s20 at commit dde3adf (RTL dde3adf, flow
+74febd3 unchanged), and the hand-off reports in `reports/` come from r22 with the extraction of s20.
+Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| setup slack at SS, 909 ps, both modes | >= 0 | +21.4 ps (`dma0_req_desc[61]` to a DMA ingress register) | s18 |
-| `scan_en` in the shift mode, setup and hold | >= 0 | setup +4.43 ns at SS; hold inside both modes' worst +6.3 ps | s18 |
-| hold slack at SS, TT and FF, both modes | >= 0 | +6.3 ps (FF, bank 4's write-back register to its SRAM's write data) | s18 |
-| slew, capacitance and fanout | >= 0 margin | pass | s18 |
-| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.594 at 16 in the bench, 7.59 in the cycle model) | bench `workload`, s18 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also for writes that make records while every bank sweeps and the log queue is full (9 at 12 and 16 banks), 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s18 goals |
-| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s18 |
-| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 9.0% (4.40 of 48.77 mW, TT) | `make check-idle-power`, r21 with s18 extraction |
-| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | 48.77 mW | `make check-idle-power`, r21 with s18 extraction |
-| SLVT share of cells | <= 35% | 12.01% | `make check-slvt`, r21 |
-| static IR drop on each rail | <= 3% | VDD 2.23%, VSS 1.89% | s18 |
-| DRC (ASAP7: no rule beyond a stock block's) | none | none in the default draw, 125 of the 625 windows | s18 |
-| clock slew at register pins, TT | <= 60 ps | 59.5 ps (bank 4's `wb_tag[28]`) | s18 |
-| clock skew at port registers | <= 5% of the period (45.5 ps) | 31.0 ps (SS) | s18 |
-| routing, LVS, equivalence with the synthesized netlist | clean | clean | s18 |
-| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s18 |
-| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s18 |
-| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s18 goals |
-| standard cells | about 50,000 (estimate) | 76,297 after synthesis at 12 banks, planned 75,000 to 80,000 | s18 |
-| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r21 |
-| line and branch coverage | >= 90% | 100% and 99.2% | s18 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s18 |
+| setup slack at SS, 909 ps, both modes | >= 0 | +25.8 ps (`dma2_req_valid` to a DMA ingress register) | s20 |
+| `scan_en` in the shift mode, setup and hold | >= 0 | setup +4.45 ns at SS; hold inside both modes' worst +3.7 ps | s20 |
+| hold slack at SS, TT and FF, both modes | >= 0 | +3.7 ps (FF, bank 5's write-back register to its SRAM's write data) | s20 |
+| slew, capacitance and fanout | >= 0 margin | pass | s20 |
+| lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.594 at 16 in the bench, 7.59 in the cycle model) | bench `workload`, s20 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also for writes that make records on up to eight banks at once while every bank sweeps and the log queue is full (9 at 12 and 16 banks), 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s20 goals |
+| same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s20 |
+| standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 8.1% (4.43 of 54.46 mW, TT) | `make check-idle-power`, r22 with s20 extraction |
+| standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | **54.46 mW, over** (48.77 on r21; see the open items) | `make check-idle-power`, r22 with s20 extraction |
+| SLVT share of cells | <= 35% | 12.28% | `make check-slvt`, r22 |
+| static IR drop on each rail | <= 3% | VDD 2.27%, VSS 2.23% | s20 |
+| DRC (ASAP7: no rule beyond a stock block's) | none | none in the default draw, 125 of the 625 windows | s20 |
+| clock slew at register pins, TT | <= 60 ps | 48.4 ps (bank 0's `wb_old_bitmap[60]`) | s20 |
+| clock skew at port registers | <= 5% of the period (45.5 ps) | 25.2 ps (SS) | s20 |
+| routing, LVS, equivalence with the synthesized netlist | clean | clean | s20 |
+| final netlist against the RTL (`rtl` check) | proved | proved (6 of 6 items) | s20 |
+| gate-level bench, synthesized and final netlists | every run | 24 of 24 | s20 |
+| die area | <= 59,500 um2 | 59,466 um2 (frozen outline) | s20 goals |
+| standard cells | about 50,000 (estimate) | 76,657 after synthesis at 12 banks, planned 75,000 to 80,000 | s20 |
+| scan chains | <= 400 flops | 72 chains of at most 354, every chain shifts | `make check-scan`, r22 |
+| line and branch coverage | >= 90% | 100% and 99.5% | s20 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is caught by `make bench-gates`) | s20 |
 | branch gates: no suppressed edge that changes a register or enables an SRAM, pins equal with every enable forced to 1 | every run | 20 of 20 runs (12 of the locked bench, 8 of `wake_tb`) | `make bench-branches` |
-| power on the workload, TT | (reported) | 111.3 mW with the SRAMs (see below) | s18, `reports/power.rst` |
+| power on the workload, TT | (reported) | 117.1 mW with the SRAMs (see below) | s20, `reports/power.rst` |
 
 The bank count is 12, the setting of 12 to 16 nearest the requirement's estimate of about 50,000 cells.
 The planned size is about 75,000 to 80,000 cells after synthesis, set by the storage that the plan
 gives the crossbar slots and acknowledge buffers (design plan, Bank count). The RTL synthesizes to
-76,297 cells, and the layout r21 holds 108,085 with the clock tree, taps and repair buffers. The outline
+76,657 cells, and the layout r22 holds 109,433 with the clock tree, taps and repair buffers. The outline
 is frozen at die 243.857 um square, core 239.76 x 239.49 um.
 
 Release 1.2 is a power release. Six branch clock gates beside the clock root stop the trunks to the four
@@ -92,16 +92,24 @@ r19 ends with no gcell edge over capacity, after the first route and after the r
 sign-off margins grew (setup +32.0 against +19.7 ps, hold +7.8 against +3.2 ps). The RTL is that of
 release 1.2.
 
-Release 1.4 changes the RTL in two places and the constraints and flow in three (run records r20, r21,
-s17 and s18). A bank now offers an eviction or copy-on-touch record ahead of its sweep's harvest record
-and flags it to the flush unit, which grants such banks first and alternates with the others. While
-every bank swept and the log queue was full, a write that made a record used to wait for up to 23 cycles
-(31 at 16 banks), and now gets its acknowledge within 9. Every `req_ready` is loaded from the first
-reset stage as well, so it is low after reset edge R2 and no descriptor is taken at R3, when the ingress
-is already in reset. The shift mode now leaves `scan_en` free and times it with the north edge's budget,
-and the ECO round meets its hold and buffers its pin. The hand-off writes both modes' constraints
-resolved into plain numbers at each corner. The ECO round also moves a register whose clock slew is over
-the limit onto a nearby clock buffer of its own net, which one register of r20 needed.
+Release 1.4 changed the RTL in two places and the constraints and flow in three (run records r20, r21,
+s17 and s18). A bank's eviction and copy-on-touch records went ahead of its sweep's harvest records, at
+the bank and at the flush unit's grant. Before, while every bank swept and the log queue was full, a
+write that made a record waited for up to 23 cycles (31 at 16 banks). Every `req_ready` is loaded from
+the first reset stage as well, so it is low after reset edge R2 and no descriptor is taken at R3, when
+the ingress is already in reset. The shift mode now leaves `scan_en` free and times it with the north
+edge's budget, and the ECO round meets its hold and buffers its pin. The hand-off writes both modes'
+constraints resolved into plain numbers at each corner. The ECO round also moves a register whose clock
+slew is over the limit onto a nearby clock buffer of its own net, which one register of r20 needed.
+
+Release 1.5 changes the RTL in two places and adds bench phases, with the constraints and flow of
+release 1.4 (run records RTL freeze, r22 and s20). A bank's sweep record now waits behind up to seven of
+its lookup records, and the flush unit gives a bank that offers only a sweep record the grant after
+seven urgent grants in a row. In release 1.4 both alternated, and while every bank swept, writes on two
+or more banks took up to 15 cycles (four banks, 12 cycles apart), 31 (eight banks) and 71 (three streams
+4 cycles apart). The latency run now ends with those cases, and every write stays within 9 cycles at 12
+and at 16 banks. The new layout's clock tree came out larger than r21's, which costs 5.7 mW at full load
+(see below).
 
 What the figures rest on, and what stays open:
 
@@ -110,37 +118,42 @@ What the figures rest on, and what stays open:
   run's power adds the specification's 1.8 mW for each bank SRAM and 0.6 mW for each queue SRAM to
   those views, so it counts the macros twice and its IR drop was taken at that larger power. The chip
   should budget the macros at the power report's figure (`reports/power.rst`).
-- The sign-off DRC deck checks sampled windows. On r21 only the default draw ran (125 of the 625
-  windows, in s18 and s19), and the rest were not checked. On r19 seeds 2, 3 and 4 also passed.
+- The sign-off DRC deck checks sampled windows. On r22 only the default draw ran (125 of the 625
+  windows, in s20), and the rest were not checked. On r19 seeds 2, 3 and 4 also passed.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
 - A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
   specification's terms, and with the bank's sweep busy such writes take up to 10 cycles at 12 and at 16
   banks, measured by a phase added to a copy of the latency run that the bench does not keep. Writes
-  four or more cycles apart stay within 9, also while every bank sweeps and the log queue is full
-  (bench phases `sweep_latency`; integration notes, Open items).
-- A bank's lookup records go ahead of its sweep records, and the flush unit alternates between banks
-  with a lookup record waiting and the others, so writes slow a sweep but never stop it. That bound is
-  argued from the RTL (bank and units documents), and no bench run holds every bank's lookup
-  records waiting for a whole sweep.
+  four or more cycles apart stay within 9, also while every bank sweeps and the log queue is full, with
+  writes on up to eight banks at once (bench phases `sweep_latency`; integration notes, Open items).
+- While writes make records, a bank's sweep record waits behind up to seven of its lookup records, and
+  banks that offer only a sweep record get at least one grant in eight, so writes slow a sweep but never
+  stop it. That bound is argued from the RTL (bank and units documents), and no bench run holds every
+  bank's lookup records waiting for a whole sweep. The bench's busy-bank closes, whose writes hit, keep
+  the interface specification's close-event bounds. Closes in which every write evicts a line were
+  measured only in a scratch copy of the bench (at most 2,387 cycles against a bound of at least 3,202,
+  run record RTL freeze).
 - The shift mode times `scan_en` and capture at the 100 MHz shift clock. Capture at speed is not
   constrained.
-- Two aims of the band's regions are missed at global route on r21: signal wire is 15.6% over r11's
-  (1.400 against 1.211 m, the aim was 10%), and it has 12,104 repair buffers against r11's 8,234 (run
-  records r15 and r20). The first global route ends with one gcell edge one track over capacity, at the
-  inner edge of the mesh input FIFO's region (175.0, 100.3 um), where r19's margin was already thin.
-  The stage's route after its repairs ends with none, and detailed routing with no violation.
-- The clock slew at register pins is 59.5 ps at TT against the limit of 60 ps, at bank 4's
-  `wb_tag[28]`, and 58.3 ps at bank 5's `wb_tag[29]` (r20 in s17). The ECO round moves a register only
-  over 77 ps at its slow corner, so these two stay where the tree put them.
-- The idle share of 9.0% leaves 1.0 point to release 1.2's aim of 10%. The free-running tree to the
+- Two aims of the band's regions are missed at global route on r22: signal wire is 16.3% over r11's
+  (1.408 against 1.211 m, the aim was 10%), and it has 12,003 repair buffers against r11's 8,234 (run
+  records r15 and r22). The global route ends with no gcell edge over capacity.
+- The clock tree of r22 has 2,518 buffers against r21's 1,711, with the same settings, and its mean
+  insertion delay is 32 ps longer at SS (run record s20). The crossbar's registers lie wider apart on
+  r22, its branch got two more buffer levels, and the tree builder padded the other branches to it.
+  Clock power on the workload rose by 5.5 mW, and standard-cell power at full load is 54.46 mW, over
+  release 1.2's aim of no more than release 1.1's 52.85 mW (48.77 mW on r21). The idle share, 8.1%,
+  still meets its limit and that release's aim of 10%. The placement change behind it was not traced,
+  and no change to the tree was tried.
+- The idle share of 8.1% leaves 1.9 points to release 1.2's aim of 10%. The free-running tree to the
   band ends and the centre is most of what is left: 507 fine clock gates and 457 registers that clock at
   every edge, of which the configuration, the settings copies and the group detector hold about 260
   gates that a coarse gate of their own could stop (run record r18).
-- Hold at FF has 6.3 ps in hand at sign-off, from bank 4's write-back register to its SRAM's write
-  data. Between branches the worst hold at FF is 7.8 ps (crossbar to bank group 1), and 388 endpoints
-  between branches have less than 20 ps (`make check-clock-tree` at FF on r21).
+- Hold at FF has 3.7 ps in hand at sign-off, from bank 5's write-back register to its SRAM's write
+  data. Between branches the worst hold at FF is 11.5 ps (bank group 0 to the crossbars), and 275
+  endpoints between branches have less than 20 ps (`make check-clock-tree` at FF on r22).
 - The suppressed-edge checker and the forced-open comparison run on the RTL only, at 12 banks, with
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
 - The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all

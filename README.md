@@ -23,22 +23,26 @@ commit. The repository carries no tags.
 | 1.2 | de48ca4 | r18 | s13 (`runs/s13_signoff_r18.rst`) | s14 (`runs/s14_release_r18.rst`) | power recovery: branch clock gates at the root for the bank groups, the crossbars and the south spine, with the suppressed-edge checker, the forced-open comparison and the directed wake-up bench; the band's regions derived from a table of cuts; clock tree leaves sized by load; the idle-power check times the propagated clock |
 | 1.3 | ea66dd0 | r19 | s15 (`runs/s15_signoff_r19.rst`) | s16 (`runs/s16_release_r19.rst`) | the event queue stands in the queue row east of the log queue, out of the south spine's crossing, and the global route ends with no gcell edge over capacity; `make grt-figures` reads the overflow of the stage's last route |
 | 1.4 | c6afda6 | r21 | s18 (`runs/s18_signoff_r21.rst`) | s19 (`runs/s19_release_r21.rst`) | lookup records ahead of sweep records at the bank and the flush grant, so uncontended writes keep 9 cycles while every bank sweeps; `req_ready` low after reset edge R2; `scan_en` timed in the shift mode with its hold met in the ECO round; resolved shift constraints in the hand-off; the ECO round moves a register over the clock slew limit onto a nearby clock buffer |
+| 1.5 | ca9b3d9 | r22 | s20 (`runs/s20_signoff_r22.rst`) | s21 (`runs/s21_release_r22.rst`) | a bank's sweep record waits behind up to seven of its lookup records, and a bank with only a sweep record takes the grant after seven urgent grants in a row, so writes on several banks keep 9 cycles during a harvest; the latency run ends with such writes on four and eight banks and in streams |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder.
-Releases 1.1 to 1.4 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone
-of 16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For
-1.3, `make signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of
+Releases 1.1 to 1.5 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of
+16cbadd, and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For 1.3,
+`make signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of
 ea66dd0, which rebuilt the same layout. For 1.4, `make signoff` of s18 ran in a fresh clone of 74febd3,
-and the release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. The commits between
-16cbadd and de48ca4, between 606a18c and ea66dd0, and between 74febd3 and c6afda6 change only records,
-documents and the generated reports. After c6afda6 the timing report's generator also changed, to find
-register paths in the shift mode, and the reports were made again with it.
+and the release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. For 1.5, `make
+signoff` of s20 ran in a fresh clone of dde3adf, and the release run s21 in a fresh clone of ca9b3d9,
+which rebuilt the same layout. The commits between 16cbadd and de48ca4, between 606a18c and ea66dd0,
+between 74febd3 and c6afda6, and between dde3adf and ca9b3d9 change only records, documents and the
+generated reports. After c6afda6 the timing report's generator also changed, to find register paths in
+the shift mode, and the reports were made again with it.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run s20 (`runs/s20_signoff_r22.rst`) ended
-`SIGNOFF PASS` (28 checks passed) on the final layout r22 (`runs/r22_record_share.rst`), with
-`signoff/pending` empty. The project's own checks pass on r22 with the extraction of s20
+The block is **signed off**: the whole sign-off run s20 (`runs/s20_signoff_r22.rst`) ended `SIGNOFF
+PASS` (28 checks passed) on the final layout r22 (`runs/r22_record_share.rst`), with `signoff/pending`
+empty, and the release run s21 (`runs/s21_release_r22.rst`) passed all 29 checks with the release bars
+on the same layout rebuilt from ca9b3d9. The project's own checks pass on r22 with the extraction of s20
 (`doc/checks.rst`, Results). The figures below come from s20 at commit dde3adf (RTL dde3adf, flow
 74febd3 unchanged), and the hand-off reports in `reports/` come from r22 with the extraction of s20.
 Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19.
@@ -119,7 +123,7 @@ What the figures rest on, and what stays open:
   those views, so it counts the macros twice and its IR drop was taken at that larger power. The chip
   should budget the macros at the power report's figure (`reports/power.rst`).
 - The sign-off DRC deck checks sampled windows. On r22 only the default draw ran (125 of the 625
-  windows, in s20), and the rest were not checked. On r19 seeds 2, 3 and 4 also passed.
+  windows, in s20 and s21), and the rest were not checked. On r19 seeds 2, 3 and 4 also passed.
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
@@ -158,7 +162,8 @@ What the figures rest on, and what stays open:
   `scan_en` low. The branch gates add about 70 ps of clock insertion delay (run record r16).
 - The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all
   17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it. At c6afda6 it passed
-  all 17 steps in 3,299 s beside the release run s19 and the report generation.
+  all 17 steps in 3,299 s beside the release run s19 and the report generation, and at ca9b3d9 in
+  3,241 s beside the release run s21.
 
 ## Layout of the repository
 

@@ -34,7 +34,7 @@ define tb_runs
 	  [ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-build bench-fault bench-gates bench-gate-fault bench-early-ready-fault
+.PHONY: bench bench-build bench-fault bench-gates bench-gate-fault bench-early-ready-fault bench-log-share
 
 bench-build: $(TB_DIR)/bench/obj/$(TB_TOP)
 
@@ -129,3 +129,33 @@ bench-early-ready-fault:
 	  last=$$(grep -v '^- ' $(TB_EARLY_READY_DIR)/collide.log | tail -1); \
 	  echo "faulty arbiter: $$last"; \
 	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac
+
+# Copy-on-touch writes during a harvest at the log-port shares of LOG_SHARE_CASES, in a copy of the bench
+# with tests/log_share_phases.sv added and NUM_BANKS set to LOG_SHARE_BANKS. Each case runs once for every
+# seed. Cases of the class within must keep every acknowledge within 9 cycles, the others are measured.
+LOG_SHARE_BANKS ?= 12
+LOG_SHARE_SEEDS ?= 200
+LOG_SHARE_JOBS ?= 8
+LOG_SHARE_CASES ?= tests/cases/log_share_runs.txt
+LOG_SHARE_DIR = $(TB_DIR)/log_share_$(LOG_SHARE_BANKS)
+
+bench-log-share:
+	rm -rf $(LOG_SHARE_DIR)
+	mkdir -p $(LOG_SHARE_DIR)/rtl $(LOG_SHARE_DIR)/src $(LOG_SHARE_DIR)/logs
+	cp $(TB_RTL) $(LOG_SHARE_DIR)/rtl/
+	sed -i 's/DEFAULT_NUM_BANKS = [0-9]*;/DEFAULT_NUM_BANKS = $(LOG_SHARE_BANKS);/' $(LOG_SHARE_DIR)/rtl/dte_pkg.sv
+	grep -q 'DEFAULT_NUM_BANKS = $(LOG_SHARE_BANKS);' $(LOG_SHARE_DIR)/rtl/dte_pkg.sv
+	for file in $(TB_BENCH); do cp $$file $(LOG_SHARE_DIR)/src/; done
+	awk '/^endmodule/ { while ((getline line < "tests/log_share_phases.sv") > 0) print line } { print }' \
+	  tb/dte_tb.sv > $(LOG_SHARE_DIR)/src/dte_tb.sv
+	sed -i 's/^      "random": run_random();$$/&\n      "share": run_share();\n      "share_random": run_share_random();/' \
+	  $(LOG_SHARE_DIR)/src/dte_tb.sv
+	grep -q '"share_random": run_share_random();' $(LOG_SHARE_DIR)/src/dte_tb.sv
+	$(TB_VERILATOR) -Mdir $(LOG_SHARE_DIR)/obj -o $(TB_TOP) $(TB_MACROS) \
+	  $(addprefix $(LOG_SHARE_DIR)/rtl/,$(notdir $(TB_RTL))) $(addprefix $(LOG_SHARE_DIR)/src/,$(notdir $(TB_BENCH))) \
+	  > $(LOG_SHARE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(LOG_SHARE_DIR)/build.log | head -40; exit 1; }
+	grep -v '^#' $(LOG_SHARE_CASES) | awk 'NF { case++; for (seed = 1; seed <= $(LOG_SHARE_SEEDS); seed++) { \
+	  $$1 = ""; print case, seed, $$0 } }' > $(LOG_SHARE_DIR)/jobs
+	xargs -P $(LOG_SHARE_JOBS) -L 1 sh -c 'seed=$$1; shift; timeout 60 $(LOG_SHARE_DIR)/obj/$(TB_TOP) +seed=$$seed "$$@" \
+	  +period_ns=$(TB_PERIOD_NS) > $(LOG_SHARE_DIR)/logs/$$0_$$seed.log 2>&1; true' < $(LOG_SHARE_DIR)/jobs
+	python3 scripts/log_share_table.py $(LOG_SHARE_DIR)/logs $(LOG_SHARE_CASES) $(LOG_SHARE_SEEDS) $(LOG_SHARE_BANKS)

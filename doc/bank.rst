@@ -260,11 +260,12 @@ waits there holds up the bank's writes. The buffer therefore goes first:
   Once it reaches seven, the sweep record is offered at the next grant, and taking it clears the count.
   Writes therefore slow the sweep but never stop it.
 
-The sweep record gets one pop in eight, not every second one, because writes on several banks can ask
-for up to three quarters of the log port while every bank sweeps (for example three banks taking a
-copy-on-touch write every 4 cycles). A sweep record that took every second pop of its bank doubled the
-grants that each such write needs, and a limit of three (one pop in four) was still too little in the
-bench's cases with eight banks 12 cycles apart and three streams 4 cycles apart.
+The sweep record gets one pop in eight so that the lookup records keep up when writes on several banks
+make records at the interface specification's share (at most eight such writes in any 12 cycles, two
+thirds of the log port) while every bank sweeps. The writing banks' own sweep records then take about a
+tenth of the port, and the banks that only sweep share the rest. Above that share little slack is
+left, and a write can find both entries full after its bank's grant went to the sweep record
+(performance document, Latency).
 
 The flush unit takes whatever record is on offer in the cycle of its registered grant, and ``rec_valid``
 never falls before a record is taken, so the offer may change from one cycle to the next without a

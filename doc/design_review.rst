@@ -64,7 +64,8 @@ performance).
        banks with a lookup record waiting first. A sweep record takes the pop after seven lookup
        records of its bank, and banks with only a sweep record take the grant after seven urgent
        grants in a row, so a sweep is slowed but never stopped.
-     - bench runs ``latency`` and ``sweep_latency``
+     - bench runs ``latency`` and ``sweep_latency``; ``make bench-log-share`` at the interface
+       specification's share of the log port
    * - DR7
      - A transfer on the first reset edges is lost. ``req_ready`` was cleared by the second reset
        stage, so it was still high before R3 and a descriptor was taken into an ingress already in

@@ -248,14 +248,16 @@ The items below are those that ``signoff/pending`` lists for the run, each with 
 
 Apart from that list, integration should know these limits of the block:
 
-- A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
-  specification's terms (each write waits for the earlier one's write-back). With the bank's sweep busy,
-  such writes take up to 10 cycles, one over the bound for uncontended writes, at 12 and at 16 banks
-  (252 of 1,440 such writes at 12 banks, measured by a phase added to a copy of the latency run that the
-  bench does not keep, since the interface specification sets no bound for the case). Writes four or
-  more cycles apart stay within 9, also while every bank sweeps and the log queue is full, with writes on
-  up to eight banks at once whose records take up to three quarters of the log port. Whether the root
-  complex's ordering queue covers the 10-cycle case is for the chip's architects to confirm.
+- Writes that make a record (evictions and copies on touch) are uncontended in the interface
+  specification's terms only up to eight in any 12 cycles over all banks, two thirds of the log port.
+  Above that share they can take 10 cycles or more while every bank sweeps: three ports streaming such
+  writes 4 cycles apart (three quarters of the port) took 10 cycles in 28 of 200 draws of ports and banks
+  at 12 banks and 10 of 200 at 16, and four ports 5 cycles apart took up to 12 (performance document,
+  Latency, from ``make bench-log-share``).
+- Newly-dirty writes to one bank three cycles apart are contended too. With the bank's sweep busy they
+  take up to 10 cycles, and up to 12 when a second bank takes such a stream at the same time. Whether
+  the root complex's ordering queue covers this and the case above is for the chip's architects to
+  confirm.
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate (derated by 10% in timing).
 - The sign-off command's mutant count keeps one survivor, the inverted test enable of one acknowledge

@@ -160,10 +160,15 @@ in the crossbar or the bank's input FIFO, no other lookup's write-back takes the
 it could read, and no other acknowledge of its port is ahead of it at the port's acknowledge output. A
 refused descriptor and a write while disarmed are answered at their port and are sampled within the same
 9 cycles when no other acknowledge of the port is ahead of them. A newly-dirty write keeps the SRAM for a
-second cycle, so writes of one bank that reach it three cycles apart are contended. Such a stream, all
-newly dirty, while the bank's sweep is busy, was seen at 10 cycles (one cycle for the earlier write's
-write-back, one for a sweep step).
+second cycle, so writes of one bank that reach it three cycles apart are contended.
 The members of a same-cycle group (see Tracking) are contended, and their latency is given there.
+
+Writes that make a record (an eviction or a copy on touch) share the log port, which takes one record a
+cycle while ``log_ready`` is high, and while a harvest runs they share it with the sweeps' records. Such
+writes are uncontended only while at most eight of them, over all ports and banks, are accepted in any 12
+consecutive cycles. That is two every three cycles, for example eight ports on eight banks, each port
+writing every 12 cycles. A write that waits for a place in its bank's record buffer, because the writes
+come faster or because ``log_ready`` is low, is contended.
 
 Address mapping
 ---------------

@@ -57,9 +57,10 @@ The model rests on these assumptions, which the RTL must keep or the figures bel
   ingress.
 * The lookup record entry and the downgrade buffer are always free, because every lookup hits and no
   protected window is set. The flush unit takes a sweep record one edge after it is made. The design
-  keeps the entry free for uncontended writes also when lookups on several banks make records during
-  a harvest, because a lookup record goes ahead of sweep records at the bank and at the flush grant
-  until a sweep record has waited behind seven of them (see Latency).
+  keeps the entry free for uncontended writes also when writes on several banks make records during
+  a harvest, up to the interface specification's share of eight in any 12 cycles, because a lookup
+  record goes ahead of sweep records at the bank and at the flush grant until a sweep record has waited
+  behind seven of them (see Latency).
 * Acknowledge consumers are always ready.
 
 The workload keeps ``req_valid`` high on all 8 ports. Each descriptor carries a random 46-bit line
@@ -173,15 +174,58 @@ The model leaves out the log queue. The bench run ``sweep_latency`` covers a har
 sweeps and the harvest records keep the log queue full, with copy-on-touch writes that each make a
 record. They come one at a time 12 and 16 cycles apart, in a stream 4 cycles apart, from four ports on
 four banks and from eight ports on eight banks in rounds 12 and 16 cycles apart, and from two and three
-ports each streaming to a bank of its own 4, 6 and 8 cycles apart. The writes' records then take up to
-three quarters of the log port. The worst acknowledge is 9 cycles, at 12 and at 16 banks.
+ports each streaming to a bank of its own 4, 6 and 8 cycles apart. The worst acknowledge is 9 cycles, at
+12 and at 16 banks.
 
-A build of the same run that printed each lookup record's wait, from the cycle after its entry was written
-to the edge that took it, found at most 9 cycles at 12 banks and 11 at 16, with about three quarters of
-the records taken within 4. The bank offers a lookup record ahead of its sweep record, and the flush unit
-grants banks with a lookup record waiting first, until a sweep record has waited behind seven lookup
-records of its bank or seven urgent grants in a row. In the same run a sweep record waited at most 57
-cycles at 12 banks and 98 at 16.
+Those writes' records take up to three quarters of the log port, but the interface specification
+(Acknowledge) counts such writes as uncontended only up to eight in any 12 cycles, which is two thirds.
+``make bench-log-share`` runs that share with seeded draws of ports, banks and edges, and the shares
+around it (verification plan, Writes that share the log port; run record p02). At 12 and at 16 banks no write within the
+share took more than 9 cycles, among about 565,000 at each bank count. Above it writes can take 10
+cycles or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy-on-touch writes while every bank sweeps, 200 draws each
+     - Worst at 12 banks
+     - Worst at 16 banks
+   * - up to 8 in any 12 cycles (2/3)
+     - 9
+     - 9
+   * - 3 streams 4 cycles apart (3/4)
+     - 10, in 28 draws
+     - 10, in 10 draws
+   * - 4 streams 5 cycles apart (4/5)
+     - 12, in 187 draws
+     - 12, in 198 draws
+   * - up to 16 in any 24 cycles (2/3 in bursts)
+     - 15, in 43 draws
+     - 16, in 18 draws
+
+We followed one draw of three streams 4 cycles apart at 12 banks (seed 100, ``mesh0`` writing to bank 5)
+in a build that printed the bank's record signals (run record p02). Bank 5 got a flush grant about every 4 cycles, the
+rate at which its writes made records. Its count of lookup records taken ahead of the sweep record
+reached seven while one lookup record waited, so its next grant took the sweep record, the following
+write's record filled the second entry, and the write to set 239 could not read until the next grant.
+It took 10 cycles, and the write to set 238, behind a sweep read that had been held off four times,
+took 10 as well.
+At three quarters of the port the writing banks' own sweep records and the eighth grant of the banks
+that only sweep leave almost no slack, so whether a write is late depends on where the round-robin
+pointers stand. The bench's own phase of three streams fixes its ports and banks and stays within 9
+cycles.
+
+A build of the ``sweep_latency`` run that printed each lookup record's wait, from the cycle after its
+entry was written to the edge that took it, found at most 9 cycles at 12 banks and 11 at 16, with about
+three quarters of the records taken within 4. The bank offers a lookup record ahead of its sweep record,
+and the flush unit grants banks with a lookup record waiting first, until a sweep record has waited
+behind seven lookup records of its bank or seven urgent grants in a row. In the same run a sweep record
+waited at most 57 cycles at 12 banks and 98 at 16.
+
+Newly-dirty writes to one bank 3 cycles apart are contended, because each finds the earlier write's
+write-back in its read slot. While the bank's sweep is busy they take up to 10 cycles (verification plan,
+Streams during a sweep), and up to 12 when a second bank takes such a stream at the same edges (``make
+bench-log-share``).
 
 Address map
 -----------

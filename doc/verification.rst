@@ -171,7 +171,8 @@ Runs
        ports on eight banks in 40 rounds 12 and then 16 cycles apart (a round starts after the previous
        one's acknowledges), and two and three ports each streaming 24 writes to a bank of their own 4,
        6 and 8 cycles apart. The writes' records then take from a third to three quarters of the log
-       port.
+       port. Three streams 4 cycles apart are beyond the interface specification's share, and that case
+       passes for the ports and banks of this phase only (see Writes that share the log port).
      - every acknowledge at most 9 cycles after its acceptance edge; a line for each case with its
        latencies, the number over 9 and the worst write. ``sweep_ack_latency_cycles``, the worst of
        all. The run fails if a sweep ends before its writes do.
@@ -378,11 +379,11 @@ at 16 banks ran on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16.
      - 12 banks
      - 16 banks
    * - 8 cycles
-     - 467
-     - 621
+     - 480
+     - 640
    * - 9 cycles
-     - 721
-     - 963
+     - 708
+     - 944
    * - 10 cycles
      - 252
      - 336
@@ -391,11 +392,7 @@ at 16 banks ran on a copy of the RTL with ``DEFAULT_NUM_BANKS`` at 16.
      - 1,920
 
 No write takes more than 10 cycles, copy-on-touch writes included (72 of their 288 at 10 cycles at 12
-banks). The phase was written again for the RTL in which a sweep record waits behind up to seven
-lookup records, again in a scratch copy, and run on that RTL at 12 and 16 banks and on the RTL before
-it at 12 banks. At 12 banks both gave the same latencies (480, 708 and 252 writes at 8, 9 and 10 cycles,
-72 of them copy-on-touch writes at 10), and at 16 banks the current RTL gave 640, 944 and 336 (96
-copy-on-touch writes at 10). Once a stream has settled, the latencies repeat every six writes as 8, 8, 9, 9, 9, 10, and the
+banks, 96 of 384 at 16). Once a stream has settled, the latencies repeat every six writes as 8, 8, 9, 9, 9, 10, and the
 sweep reads twice in those 18 cycles. With the epoch left open, so that no sweep runs, every write of the
 same streams takes 8 cycles. The table follows a write at 10 cycles in bank 0, in a build that printed
 the bank's issue signals. A is the edge that accepts the write. Uncontended, the write would read at A+3
@@ -423,6 +420,120 @@ and its acknowledge would be taken at A+8.
 
 The held-off sweep read is reached only by queues of lookups, as in the last phase of ``harvest``, and by
 contended streams such as these.
+
+Writes that share the log port
+------------------------------
+
+The interface specification (Acknowledge) counts writes that make a record as uncontended only while at
+most eight of them are accepted in any 12 consecutive cycles. ``make bench-log-share`` measures that
+share and the shares around it. It builds a copy of the bench with the tasks of
+``tests/log_share_phases.sv`` added (the locked bench file stays as it is) and runs each case of
+``tests/cases/log_share_runs.txt`` for seeds 1 to 200, at 12 banks or, with ``LOG_SHARE_BANKS=16``, on a
+copy of the RTL at 16. Every case writes one line in every set of every bank, closes the epoch and then
+sends copy-on-touch writes to old lines from set 255 down, while every bank sweeps and the log queue stays
+full, with every consumer ready. The run fails when a write of a case of the class ``within`` is
+acknowledged after more than 9 cycles, or when a run is missing, ends without its result line, accepts a
+write late or ends its sweep before its writes.
+
+- ``share`` draws distinct ports and banks from the seed, one bank for each port, and sends 24 writes
+  from each port at the same edges, a given number of cycles apart, without waiting for acknowledges.
+- ``share_random`` runs for 1,000 or 400 cycles. At each edge every port, in a seeded order, sends a
+  write with a given chance to a bank drawn from those free, while no bank takes a write within 4
+  cycles of its last one, no port sends one within ``port_spacing`` cycles of its last one (4 unless
+  the case sets it), no two writes of one edge go to one bank, and at most ``limit`` writes are accepted
+  in any ``window`` consecutive cycles.
+
+Results of ``make bench-log-share`` on the RTL of release 1.5, 200 seeds each (run record p02):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Class
+     - Case (share of the log port)
+     - Writes, 12 banks
+     - Worst, 12 banks
+     - Writes, 16 banks
+     - Worst, 16 banks
+   * - within
+     - random, 8 in 12 cycles, 1,000 cycles, chance 100% and 70%, and 30% with ports writing every 2
+       cycles
+     - 400,277
+     - 9
+     - 400,288
+     - 9
+   * - within
+     - random, 4 in 6 cycles and 2 in 3 cycles
+     - 107,198
+     - 9
+     - 107,197
+     - 9
+   * - within
+     - 8 streams 12 apart, 4 streams 6 apart (2/3)
+     - 57,600
+     - 9
+     - 57,600
+     - 9
+   * - beyond
+     - 6 streams 9 apart (2/3), 5 streams 7 apart (0.71), 8 streams 11 apart (0.73), 6 streams 8 apart
+       (3/4)
+     - 120,000
+     - 9
+     - 120,000
+     - 9
+   * - beyond
+     - 3 streams 4 apart (3/4)
+     - 14,400
+     - 10 (60 writes in 28 runs)
+     - 14,400
+     - 10 (20 writes in 10 runs)
+   * - beyond
+     - 4 streams 5 apart (4/5)
+     - 19,200
+     - 12 (992 writes in 187 runs)
+     - 19,200
+     - 12 (1,385 writes in 198 runs)
+   * - beyond
+     - random, 16 in 24 cycles (2/3 in bursts of up to 16)
+     - 54,400
+     - 15 (52 writes in 43 runs)
+     - 54,400
+     - 16 (22 writes in 18 runs)
+   * - beyond
+     - random, 3 in 4 cycles
+     - 60,000
+     - 10 (22 writes in 16 runs)
+     - 60,000
+     - 10 (17 writes in 11 runs)
+   * - contended
+     - 1 stream 3 apart
+     - 4,800
+     - 10 (200 writes)
+     - 4,800
+     - 10 (210 writes)
+   * - contended
+     - 2 streams 3 apart, each on its own bank
+     - 9,600
+     - 12 (735 writes)
+     - 9,600
+     - 12 (531 writes)
+   * - contended
+     - random, 8 in 12 cycles, chance 30%, ports writing in consecutive cycles
+     - 132,307
+     - 11 (225 writes in 130 runs)
+     - 132,254
+     - 10 (179 writes in 122 runs)
+
+A share of two thirds is not enough by itself. With up to 16 writes in any 24 cycles the draws make
+bursts of up to 16 writes, and some writes then took 15 and 16 cycles (not traced further). The window of
+12 cycles holds a burst to eight writes. A port that writes in consecutive cycles is contended in the
+interface specification's terms whenever a sweep step delays one of its writes, because that write's
+acknowledge then reaches the port with the next one's and one of them waits. At 12 banks every one of
+the 225 writes over 9 cycles in that case had a write of its port one cycle before or after it (run
+record p02). Three streams 4 cycles
+apart pass in the bench's own phase, whose ports and banks are fixed, and take 10 cycles for some other
+draws (see the performance document, Latency). With ``tests/cases/log_share_too_many.txt``, which puts
+that case in the class ``within``, the run fails (seed 12 of 20, two writes at 10 cycles).
 
 Same-cycle groups
 -----------------
@@ -668,10 +779,11 @@ Design review coverage
      - ``idle``
      - single writes to every bank from every port after 10,000 quiet cycles and after gaps
    * - DR6
-     - ``latency``, ``sweep_latency``
+     - ``latency``, ``sweep_latency``; ``make bench-log-share``
      - the latency figure includes writes to every bank during a harvest sweep; copy-on-touch writes
        and hits 12, 16 and 4 cycles apart while every bank sweeps with the log queue full, alone and on
-       four and eight banks at once, and streams on two and three banks
+       four and eight banks at once, and streams on two and three banks; seeded draws at and around the
+       interface specification's share of the log port (outside CI)
    * - DR7
      - ``reset``, ``reset_edges``
      - descriptors taken at R1 and R2 are never acknowledged and none is taken at R3 or later, for

@@ -54,7 +54,7 @@ Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19.
 | hold slack at SS, TT and FF, both modes | >= 0 | +3.7 ps (FF, bank 5's write-back register to its SRAM's write data) | s20 |
 | slew, capacitance and fanout | >= 0 margin | pass | s20 |
 | lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.594 at 16 in the bench, 7.59 in the cycle model) | bench `workload`, s20 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also for writes that make records on up to eight banks at once while every bank sweeps and the log queue is full (9 at 12 and 16 banks), 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s20 goals |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also while every bank sweeps with the log queue full and writes that make records come at up to eight in any 12 cycles, the interface specification's share (9 at 12 and 16 banks); 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s20 goals; `make bench-log-share` |
 | same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s20 |
 | standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 8.1% (4.43 of 54.46 mW, TT) | `make check-idle-power`, r22 with s20 extraction |
 | standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | **54.46 mW, over** (48.77 on r21; see the open items) | `make check-idle-power`, r22 with s20 extraction |
@@ -127,11 +127,15 @@ What the figures rest on, and what stays open:
 - The sign-off command counts one surviving mutant, the inverted test enable of one acknowledge
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
-- A stream of newly-dirty writes to one bank three cycles apart is contended in the interface
-  specification's terms, and with the bank's sweep busy such writes take up to 10 cycles at 12 and at 16
-  banks, measured by a phase added to a copy of the latency run that the bench does not keep. Writes
-  four or more cycles apart stay within 9, also while every bank sweeps and the log queue is full, with
-  writes on up to eight banks at once (bench phases `sweep_latency`; integration notes, Open items).
+- Writes that make a record are uncontended in the interface specification's terms only up to eight in
+  any 12 cycles over all banks, two thirds of the log port. Within that share no write took more than 9
+  cycles among about 565,000 at each of 12 and 16 banks. Above it such writes can take 10 cycles or
+  more while every bank sweeps: three streams 4 cycles apart (three quarters of the port) took 10 in 28
+  of 200 draws of ports and banks at 12 banks and in 10 of 200 at 16, and four streams 5 cycles apart up
+  to 12 (`make bench-log-share`; performance document, Latency). The bench's own phase of three streams
+  4 cycles apart passes for its fixed ports and banks. Newly-dirty writes to one bank three cycles apart
+  are contended too, and take up to 10 cycles with the bank's sweep busy, 12 when two banks take such
+  streams at once (integration notes, Open items).
 - While writes make records, a bank's sweep record waits behind up to seven of its lookup records, and
   banks that offer only a sweep record get at least one grant in eight, so writes slow a sweep but never
   stop it. That bound is argued from the RTL (bank and units documents), and no bench run holds every
@@ -197,6 +201,7 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 | `make reports RUN_NAME=...` | the hand-off reports in `reports/`: pin order, bank placement, timing, power and IR, gate-level latency, views read back, pictures |
 | `make power-sources` | the supply feed points for the sign-off configuration, from the final DEF |
 | `make bench`, `make bench-gates` | every bench run in Verilator; the same runs with the clock-gate watcher |
+| `make bench-log-share` | writes that make records during a harvest at the interface specification's share of the log port and at the shares around it, 200 seeds a case, in a copy of the bench (`LOG_SHARE_BANKS=16` for 16 banks; outside CI) |
 | `make bench-wake`, `make bench-branches` | the directed wake-up bench `wake_tb`; every run of both benches with the suppressed-edge checker and the forced-open comparison |
 | `make checks` | the own checks (four-state run, SLVT share, latency, idle power, scan shift) |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |

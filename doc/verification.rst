@@ -528,12 +528,12 @@ A share of two thirds is not enough by itself. With up to 16 writes in any 24 cy
 bursts of up to 16 writes, and some writes then took 15 and 16 cycles (not traced further). The window of
 12 cycles holds a burst to eight writes. A port that writes in consecutive cycles is contended in the
 interface specification's terms whenever a sweep step delays one of its writes, because that write's
-acknowledge then reaches the port with the next one's and one of them waits. At 12 banks every one of
-the 225 writes over 9 cycles in that case had a write of its port one cycle before or after it (run
-record p02). Three streams 4 cycles
-apart pass in the bench's own phase, whose ports and banks are fixed, and take 10 cycles for some other
-draws (see the performance document, Latency). With ``tests/cases/log_share_too_many.txt``, which puts
-that case in the class ``within``, the run fails (seed 12 of 20, two writes at 10 cycles).
+acknowledge then reaches the port with the next one's and one of them waits. At 12 banks every one of the
+225 writes over 9 cycles in that case had a write of its port one cycle before or after it (run record
+p02). Three streams 4 cycles apart pass in the bench's own phase, whose ports and banks are fixed, and
+take 10 cycles for some other draws (see the performance document, Latency). With
+``tests/cases/log_share_too_many.txt``, which puts that case in the class ``within``, the run fails (seed
+12 of 20, two writes at 10 cycles).
 
 Same-cycle groups
 -----------------

@@ -45,7 +45,9 @@ empty, and the release run s21 (`runs/s21_release_r22.rst`) passed all 29 checks
 on the same layout rebuilt from ca9b3d9. The project's own checks pass on r22 with the extraction of s20
 (`doc/checks.rst`, Results). The figures below come from s20 at commit dde3adf (RTL dde3adf, flow
 74febd3 unchanged), and the hand-off reports in `reports/` come from r22 with the extraction of s20.
-Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19.
+Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19. For release 1.6, whose design is that of
+1.5, `make signoff` ran again as s22 (`runs/s22_signoff_r22.rst`) and rebuilt the same layout with the
+same figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -114,6 +116,11 @@ or more banks took up to 15 cycles (four banks, 12 cycles apart), 31 (eight bank
 4 cycles apart). The latency run now ends with those cases, and every write stays within 9 cycles at 12
 and at 16 banks. The new layout's clock tree came out larger than r21's, which costs 5.7 mW at full load
 (see below).
+
+Release 1.6 changes no RTL, constraint or layout script. The interface specification now counts writes
+that make a record as uncontended only up to eight in any 12 cycles over all banks, two thirds of the
+log port, which the design meets in every draw measured. Release 1.5's documents claimed 9 cycles up to
+three quarters, and there some draws take 10 (run record p02). `make bench-log-share` runs the draws.
 
 What the figures rest on, and what stays open:
 

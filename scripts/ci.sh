@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-steps=(ci-function ci-flow equivalence signoff-early check-floorplan check-floorplan-case ci-checks-case check-cases reports-cases bench-early-ready-fault bench-wake bench-wake-fault bench-branches bench-branch-fault bench-branch-threshold-fault model-cycle model-address-map)
+steps=(ci-function ci-flow equivalence signoff-early check-floorplan check-floorplan-case ci-checks-case check-cases reports-cases bench-early-ready-fault bench-resume bench-resume-fault bench-wake bench-wake-fault bench-branches bench-branch-fault bench-branch-threshold-fault model-cycle model-address-map)
 passed=0
 failed=0
 mkdir -p build/ci

@@ -159,3 +159,42 @@ bench-log-share:
 	xargs -P $(LOG_SHARE_JOBS) -L 1 sh -c 'seed=$$1; shift; timeout 60 $(LOG_SHARE_DIR)/obj/$(TB_TOP) +seed=$$seed "$$@" \
 	  +period_ns=$(TB_PERIOD_NS) > $(LOG_SHARE_DIR)/logs/$$0_$$seed.log 2>&1; true' < $(LOG_SHARE_DIR)/jobs
 	python3 scripts/log_share_table.py $(LOG_SHARE_DIR)/logs $(LOG_SHARE_CASES) $(LOG_SHARE_SEEDS) $(LOG_SHARE_BANKS)
+
+# Two groups on one set at the first accepting edge after an arming drain, in a copy of the bench with
+# tests/resume_phases.sv added. $(1) is the build folder, $(2) the RTL files.
+define resume_bench
+	mkdir -p $(1)/src
+	for file in $(TB_BENCH); do cp $$file $(1)/src/; done
+	awk '/^endmodule/ { while ((getline line < "tests/resume_phases.sv") > 0) print line } { print }' \
+	  tb/dte_tb.sv > $(1)/src/dte_tb.sv
+	sed -i 's/^      "random": run_random();$$/&\n      "resume": run_resume();/' $(1)/src/dte_tb.sv
+	grep -q '"resume": run_resume();' $(1)/src/dte_tb.sv
+	$(TB_VERILATOR) -Mdir $(1)/obj -o $(TB_TOP) $(TB_MACROS) $(2) $(addprefix $(1)/src/,$(notdir $(TB_BENCH))) \
+	  > $(1)/build.log 2>&1 || { grep -A4 '%Error' $(1)/build.log | head -40; exit 1; }
+	timeout 60 $(1)/obj/$(TB_TOP) +test=resume +period_ns=$(TB_PERIOD_NS) > $(1)/resume.log 2>&1; true
+	grep '^resume pair\|^ERROR' $(1)/resume.log | head -8
+endef
+
+RESUME_DIR = $(TB_DIR)/resume
+
+.PHONY: bench-resume bench-resume-fault
+
+bench-resume:
+	rm -rf $(RESUME_DIR)/pass
+	$(call resume_bench,$(RESUME_DIR)/pass,$(TB_RTL))
+	test "$$(grep -v '^- ' $(RESUME_DIR)/pass/resume.log | tail -1)" = "BENCH PASS"
+
+# The run must fail on a copy of the RTL whose settings copies at the port edges load in every cycle but
+# the one after a register write (tests/cases/settings_write_inverted.sed). The copies then hold the
+# old arming at the first accepting edge after an arming drain, the writes of that edge join no group,
+# and the two lines evict each other.
+bench-resume-fault:
+	rm -rf $(RESUME_DIR)/fault
+	mkdir -p $(RESUME_DIR)/fault/rtl
+	cp $(TB_RTL) $(RESUME_DIR)/fault/rtl/
+	sed -i -f tests/cases/settings_write_inverted.sed $(RESUME_DIR)/fault/rtl/dte.sv
+	grep -q 'end else if (!(settings_write)) begin' $(RESUME_DIR)/fault/rtl/dte.sv
+	$(call resume_bench,$(RESUME_DIR)/fault,$(addprefix $(RESUME_DIR)/fault/rtl/,$(notdir $(TB_RTL))))
+	last=$$(grep -v '^- ' $(RESUME_DIR)/fault/resume.log | tail -1); \
+	  echo "settings copies loaded out of turn: $$last"; \
+	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac

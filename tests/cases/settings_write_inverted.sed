@@ -1,0 +1,1 @@
+s/end else if (settings_write) begin/end else if (!(settings_write)) begin/

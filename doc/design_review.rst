@@ -157,7 +157,8 @@ performance).
      - serious
      - A write of ``CTRL`` or ``GRANULARITY`` is carried out after the drain of an epoch close.
      - ``collide``: a disarm and a granularity write while a member waits; group model with both writes
-       between acceptance and decode
+       between acceptance and decode; ``make bench-resume``: two interleaved groups at the first edge
+       after an arming drain, which join their groups under the new arming
    * - G3
      - The cost estimate counted only the compares and left out the slot masks (96 x 8 bits), the mask
        tables, the free lists and the arbiters' registers.

@@ -682,6 +682,35 @@ The group is therefore the first write accepted after acceptance resumes, decode
 and granularity (interface specification, Registers). A group decoded under the old state would give no result when disarmed, or
 two results on two granules at granularity 0.
 
+That group is alone in its set, so its writes give one result even when they join no group, because the
+bank takes them one after another on one line. ``make bench-resume`` runs the case that tells the two
+apart. It builds a copy of the bench with ``tests/resume_phases.sv`` added and runs ``resume``, in which,
+four times, a ``CTRL`` write arms the block and two groups on two lines of one free set follow it, taken
+at the first accepting edge. The members of the two groups alternate in port order (``dma0``, ``dma2``,
+``mesh1`` and ``mesh3`` on one line against ``dma1``, ``dma3`` and ``mesh2`` on the other in bank 0, the
+reverse in bank 11, and pairs in banks 5 and 10). The bank's round-robin arbiter would interleave them as
+single writes, and each would then evict the other line. On the RTL each line gets one newly-dirty
+result and the run sends eight records, one eviction and one harvest record for each set.
+
+A port takes a write into a group at acceptance, under the arming of its settings copy, so this case
+shows the copies loading at S+1 (Angrboda-DTE units, Configuration unit). On a copy of the RTL whose
+settings copies load in every cycle except the one after a register write
+(``tests/cases/settings_write_inverted.sed``), the first writes after the drain are decoded armed, since
+decode comes a cycle later, but they join no group. Every one of them is newly dirty and evicts the
+other line, and ``make bench-resume-fault`` requires the run to fail::
+
+  ERROR cycle 305: port 2 tag 000: second newly-dirty result of 4 writes to one granule accepted at cycle 293 (line 00fbdf7398d8)
+  ERROR cycle 313: resume pair bank 0 set 230: 4 and 3 newly-dirty results for two groups
+  settings copies loaded out of turn: BENCH FAIL (12 errors)
+
+That copy also loads the windows, their enables and the granularity one cycle late after a write. No
+output can show this. Those fields are read at decode, at least one cycle after acceptance, and the
+interface specification leaves the order free for writes accepted before the configuration write's
+acknowledge is taken. The acknowledge leaves ``mesh0`` at the earliest one cycle after the copy loads,
+so a write accepted after it is decoded at least a cycle after even the late copy has loaded. After a disarming write the late copy puts the first writes into groups, but they are
+acknowledged at decode as disarmed and never reach a bank, and the group detector writes a port's mask
+entry at every acceptance, so no stale mask remains.
+
 A bank is stalled by holding ``log_ready`` low while four other ports send 96 writes that each evict a
 line of the bank (sets 0 to 95). The log queue and then the bank's record entries fill, and the bank takes
 no further lookup. The bench waits until writes to the bank are owed and none has been acknowledged for
@@ -750,7 +779,9 @@ Each counterexample of the Angrboda-DTE models (section Directed tests) stands i
    * - drain
      - ``collide``
      - The groups at the end of a drain of Same-cycle groups below, after an arming write and after a
-       granularity change.
+       granularity change; two interleaved groups on one set after an arming write (``make
+       bench-resume``), which fail on a copy of the RTL whose settings copies load late (``make
+       bench-resume-fault``).
 
 Design review coverage
 ----------------------
@@ -1686,6 +1717,9 @@ does not end with ``BENCH FAIL``. On that copy the run fails in the late member 
   ERROR cycle 5365: credit gap: second group's member on mesh1 not acknowledged
   ERROR cycle 5366: watchdog: credit-gap case not acknowledged
   faulty arbiter: BENCH FAIL (2 errors)
+
+``make bench-resume-fault`` requires the ``resume`` run to fail on a copy of the RTL whose settings
+copies load late (Same-cycle groups above).
 
 What is not covered
 -------------------

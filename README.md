@@ -205,7 +205,7 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; the directed wake-up bench and every bench run under the suppressed-edge checker and the forced-open comparison, with the copies of the RTL whose wake terms lack the lookup, `sweep_start` and threshold terms, which must fail; the cycle and address-map models |
+| `make ci` | the checks of every landing (what `.ci/run` calls): the specification checks, bench, coverage and mutants; synthesis, floorplan and global placement with their constraint checks; the equivalence proof of the placed netlist; the early sign-off; the floorplan check; the own checks' and reports' failing cases; the bench's `collide` run on a copy of the RTL with a faulty bank arbiter, which must fail; two interleaved groups at the first edge after an arming drain, also on a copy of the RTL whose settings copies load late, which must fail; the directed wake-up bench and every bench run under the suppressed-edge checker and the forced-open comparison, with the copies of the RTL whose wake terms lack the lookup, `sweep_start` and threshold terms, which must fail; the cycle and address-map models |
 | `make synth floorplan place` | the flow through global placement |
 | `make route final` | clock tree, routing, ECO round, fill, final DEF and GDS |
 | `make handoff` | the hand-off views in `build/dte/handoff`: GDS, DEF, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the SDC of both modes, and both modes' SDC resolved at each corner into plain numbers |
@@ -213,6 +213,7 @@ to a scratch folder, and `BUILD=...` builds into another folder.
 | `make power-sources` | the supply feed points for the sign-off configuration, from the final DEF |
 | `make bench`, `make bench-gates` | every bench run in Verilator; the same runs with the clock-gate watcher |
 | `make bench-log-share` | writes that make records during a harvest at the interface specification's share of the log port and at the shares around it, 200 seeds a case, in a copy of the bench (`LOG_SHARE_BANKS=16` for 16 banks; outside CI) |
+| `make bench-resume`, `make bench-resume-fault` | two interleaved groups at the first edge after an arming drain, in a copy of the bench; the same on a copy of the RTL whose settings copies load in every cycle but the one after a register write, which must fail |
 | `make bench-wake`, `make bench-branches` | the directed wake-up bench `wake_tb`; every run of both benches with the suppressed-edge checker and the forced-open comparison |
 | `make checks` | the own checks (four-state run, SLVT share, latency, idle power, scan shift) |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |

@@ -51,7 +51,7 @@ on the same layout rebuilt from ca9b3d9. The project's own checks pass on r22 wi
 74febd3 unchanged), and the hand-off reports in `reports/` come from r22 with the extraction of s20.
 Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19. For release 1.6, whose design is that of
 1.5, `make signoff` ran again as s22 (`runs/s22_signoff_r22.rst`) and rebuilt the same layout with the
-same figures.
+same figures, and for release 1.7 as s25 (`runs/s25_signoff_r22.rst`), again with the same figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -125,6 +125,13 @@ Release 1.6 changes no RTL, constraint or layout script. The interface specifica
 that make a record as uncontended only up to eight in any 12 cycles over all banks, two thirds of the
 log port, which the design meets in every draw measured. Release 1.5's documents claimed 9 cycles up to
 three quarters, and there some draws take 10 (run record p02). `make bench-log-share` runs the draws.
+
+Release 1.7 changes no RTL, constraint or layout script. Continuous integration now runs `make
+bench-resume`, in which two groups on two lines of one set, their members alternating in port order,
+are taken at the first edge after an arming drain, and `make bench-resume-fault`, which requires that
+case to fail on a copy of the RTL whose settings copies at the port edges load late (verification plan,
+Same-cycle groups). The bench's own drain case could not see that fault, because its group is alone in
+its set.
 
 What the figures rest on, and what stays open:
 
@@ -202,6 +209,10 @@ The build needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), OpenR
 Python 3, the tools named in `tools/README.rst` (synthesis, layout, simulation and equivalence), and
 the sign-off command `signoff`, which is the project's sign-off and is required. `build/` may be a link
 to a scratch folder, and `BUILD=...` builds into another folder.
+
+The whole sign-off with eight jobs needs more memory than the 47 GB of the build machine, because its RTL
+read (about 16 GB) can meet the equivalence proof's read and the command itself. The machine therefore
+carries a swap file of 32 GB. Without it the kernel stopped the RTL read in s24 (run record s25).
 
 | command | what it does |
 | --- | --- |

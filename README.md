@@ -25,21 +25,24 @@ commit. The repository carries no tags.
 | 1.4 | c6afda6 | r21 | s18 (`runs/s18_signoff_r21.rst`) | s19 (`runs/s19_release_r21.rst`) | lookup records ahead of sweep records at the bank and the flush grant, so uncontended writes keep 9 cycles while every bank sweeps; `req_ready` low after reset edge R2; `scan_en` timed in the shift mode with its hold met in the ECO round; resolved shift constraints in the hand-off; the ECO round moves a register over the clock slew limit onto a nearby clock buffer |
 | 1.5 | ca9b3d9 | r22 | s20 (`runs/s20_signoff_r22.rst`) | s21 (`runs/s21_release_r22.rst`) | a bank's sweep record waits behind up to seven of its lookup records, and a bank with only a sweep record takes the grant after seven urgent grants in a row, so writes on several banks keep 9 cycles during a harvest; the latency run ends with such writes on four and eight banks and in streams |
 | 1.6 | 7d76502 | r22 | s22 (`runs/s22_signoff_r22.rst`) | s23 (`runs/s23_release_r22.rst`) | the interface specification counts writes that make a record as uncontended only up to eight in any 12 cycles (two thirds of the log port), and the documents give that share instead of three quarters; `make bench-log-share` measures the share and the shares around it (run record p02); RTL, constraints and layout of 1.5 |
+| 1.7 | 51a9f84 | r22 | s25 (`runs/s25_signoff_r22.rst`) | s26 (`runs/s26_release_r22.rst`) | continuous integration runs two interleaved groups at the first edge after an arming drain (`make bench-resume`) and requires them to fail on a copy of the RTL whose settings copies load late (`make bench-resume-fault`); RTL, constraints and layout of 1.5 |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder. Releases
-1.1 to 1.6 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of 16cbadd,
+1.1 to 1.7 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of 16cbadd,
 and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For 1.3, `make
 signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of ea66dd0,
 which rebuilt the same layout. For 1.4, `make signoff` of s18 ran in a fresh clone of 74febd3, and the
 release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. For 1.5, `make signoff` of
 s20 ran in a fresh clone of dde3adf, and the release run s21 in a fresh clone of ca9b3d9, which rebuilt
 the same layout. For 1.6, `make signoff` of s22 ran in a fresh clone of 74ed5d2, and the release run s23
-in a fresh clone of 7d76502, which rebuilt the same layout. The commits between 16cbadd and de48ca4,
-between 606a18c and ea66dd0, between 74febd3 and c6afda6, and between dde3adf and ca9b3d9 change only
-records, documents and the generated reports. Those between 74ed5d2 and 7d76502 change records, documents
-and the bench probe `make bench-log-share`, which the sign-off does not run. After c6afda6 the timing
-report's generator also changed, to find register paths in the shift mode, and the reports were made
-again with it.
+in a fresh clone of 7d76502, which rebuilt the same layout. For 1.7, `make signoff` of s25 ran in a fresh
+clone of 7014943, and the release run s26 in a fresh clone of 51a9f84, which rebuilt the same layout. The
+commits between 16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and c6afda6, and
+between dde3adf and ca9b3d9 change only records, documents and the generated reports. Those between
+74ed5d2 and 7d76502 change records, documents and the bench probe `make bench-log-share`, which the
+sign-off does not run. Those between 7014943 and 51a9f84 change only the README and a run record. After
+c6afda6 the timing report's generator also changed, to find register paths in the shift mode, and the
+reports were made again with it.
 
 ## Status
 
@@ -185,7 +188,8 @@ What the figures rest on, and what stays open:
 - The continuous-integration run takes 43 minutes alone against the aim of 20: at d0746ac it passed all
   17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it. At c6afda6 it passed
   all 17 steps in 3,299 s beside the release run s19 and the report generation, at ca9b3d9 in
-  3,241 s beside the release run s21, and at 7d76502 in 3,443 s beside the release run s23.
+  3,241 s beside the release run s21, and at 7d76502 in 3,443 s beside the release run s23. At 51a9f84
+  it passed all 19 steps, the two new bench steps among them, in 3,818 s beside the release run s26.
 
 ## Layout of the repository
 

@@ -130,9 +130,10 @@ bench-early-ready-fault:
 	  echo "faulty arbiter: $$last"; \
 	  case "$$last" in "BENCH FAIL"*) ;; *) exit 1 ;; esac
 
-# Copy-on-touch writes during a harvest at the log-port shares of LOG_SHARE_CASES, in a copy of the bench
-# with tests/log_share_phases.sv added and NUM_BANKS set to LOG_SHARE_BANKS. Each case runs once for every
-# seed. Cases of the class within must keep every acknowledge within 9 cycles, the others are measured.
+# Copy-on-touch writes during a harvest at the log-port shares of LOG_SHARE_CASES, some with hits mixed
+# in, in a copy of the bench with tests/log_share_phases.sv added and NUM_BANKS set to LOG_SHARE_BANKS.
+# Each case runs once for every seed. Cases of the class within must keep every acknowledge within 9
+# cycles, the others are measured.
 LOG_SHARE_BANKS ?= 12
 LOG_SHARE_SEEDS ?= 200
 LOG_SHARE_JOBS ?= 8

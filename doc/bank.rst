@@ -263,9 +263,11 @@ waits there holds up the bank's writes. The buffer therefore goes first:
 The sweep record gets one pop in eight so that the lookup records keep up when writes on several banks
 make records at the interface specification's share (at most eight such writes in any 12 cycles, two
 thirds of the log port) while every bank sweeps. The writing banks' own sweep records then take about a
-tenth of the port, and the banks that only sweep share the rest. Above that share little slack is
-left, and a write can find both entries full after its bank's grant went to the sweep record
-(performance document, Latency).
+tenth of the port, and the banks that only sweep share the rest. A write can still find both entries
+full within that share. When the bank's grant goes to its sweep record while one lookup record waits,
+the next write's record fills the second entry, and the following write of the bank, a hit too, cannot
+read until a later grant frees an entry. Above the share this happens more often (performance document,
+Latency).
 
 The flush unit takes whatever record is on offer in the cycle of its registered grant, and ``rec_valid``
 never falls before a record is taken, so the offer may change from one cycle to the next without a

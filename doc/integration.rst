@@ -253,10 +253,15 @@ Apart from that list, integration should know these limits of the block:
   Above that share they can take 10 cycles or more while every bank sweeps: three ports streaming such
   writes 4 cycles apart (three quarters of the port) took 10 cycles in 28 of 200 draws of ports and banks
   at 12 banks and 10 of 200 at 16, and four ports 5 cycles apart took up to 12 (performance document,
-  Latency, from ``make bench-log-share``).
+  Latency, from ``make bench-log-share``). In the draws that send only such writes, none within the
+  share took more than 9 cycles.
+- Within that share a write can still find its bank's record buffer full, a hit too, when the bank's
+  sweep record took a grant between two records of the bank. Such a write is contended. In draws at the
+  share with hits mixed in, writes took up to 12 cycles at 12 banks and 10 at 16 (performance document,
+  Latency). The draws find this rarely, so the figure is no bound.
 - Newly-dirty writes to one bank three cycles apart are contended too. With the bank's sweep busy they
   take up to 10 cycles, and up to 12 when a second bank takes such a stream at the same time. Whether
-  the root complex's ordering queue covers this and the case above is for the chip's architects to
+  the root complex's ordering queue covers this and the cases above is for the chip's architects to
   confirm.
 - The SRAM views are typical only, so every timing and power figure that involves the macros is an
   estimate (derated by 10% in timing).

@@ -167,8 +167,10 @@ Writes that make a record (an eviction or a copy on touch) share the log port, w
 cycle while ``log_ready`` is high, and while a harvest runs they share it with the sweeps' records. Such
 writes are uncontended only while at most eight of them, over all ports and banks, are accepted in any 12
 consecutive cycles. That is two every three cycles, for example eight ports on eight banks, each port
-writing every 12 cycles. A write that waits for a place in its bank's record buffer, because the writes
-come faster or because ``log_ready`` is low, is contended.
+writing every 12 cycles. Every write, a hit too, waits for a place in its bank's record buffer before
+its read, because the bank learns whether a write makes a record only from the read. A write that waits
+there is contended, whatever holds the place: writes above that share, ``log_ready`` low, or, while a
+harvest runs, the records of earlier writes of its bank after the bank's grant went to its sweep record.
 
 Address mapping
 ---------------
@@ -398,9 +400,10 @@ Log record
      - zero
 
 The byte address of bit i is ((region << 6) + i) << (8 + G). A record takes its granularity from its
-line, not from the current setting. Records wait in a 64-entry log queue. When the queue and the banks'
-record buffers are full, a bank that could make a record stops issuing lookups, and the ports stop
-accepting once the crossbar is full, since no record may be lost.
+line, not from the current setting. Records wait in a 64-entry log queue. When the queue and a bank's
+record buffer are full, the bank stops issuing lookups, hits too, because each lookup needs a place for
+the record that it may make. The ports stop accepting once the crossbar is full, since no record may be
+lost.
 
 Event record
 ------------

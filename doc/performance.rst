@@ -56,11 +56,11 @@ The model rests on these assumptions, which the RTL must keep or the figures bel
 * Decode may refill a send buffer entry that a send empties at the same edge, since both are in the
   ingress.
 * The lookup record entry and the downgrade buffer are always free, because every lookup hits and no
-  protected window is set. The flush unit takes a sweep record one edge after it is made. The design
-  keeps the entry free for uncontended writes also when writes on several banks make records during
-  a harvest, up to the interface specification's share of eight in any 12 cycles, because a lookup
-  record goes ahead of sweep records at the bank and at the flush grant until a sweep record has waited
-  behind seven of them (see Latency).
+  protected window is set. The flush unit takes a sweep record one edge after it is made. When writes
+  on several banks make records during a harvest, up to the interface specification's share of eight
+  in any 12 cycles, a lookup record goes ahead of sweep records at the bank and at the flush grant
+  until a sweep record has waited behind seven of them. A write can still find both entries full when
+  that sweep record's turn comes between two records of its bank (see Latency).
 * Acknowledge consumers are always ready.
 
 The workload keeps ``req_valid`` high on all 8 ports. Each descriptor carries a random 46-bit line
@@ -180,9 +180,9 @@ ports each streaming to a bank of its own 4, 6 and 8 cycles apart. The worst ack
 Those writes' records take up to three quarters of the log port, but the interface specification
 (Acknowledge) counts such writes as uncontended only up to eight in any 12 cycles, which is two thirds.
 ``make bench-log-share`` runs that share with seeded draws of ports, banks and edges, and the shares
-around it (verification plan, Writes that share the log port; run record p02). At 12 and at 16 banks no write within the
-share took more than 9 cycles, among about 565,000 at each bank count. Above it writes can take 10
-cycles or more:
+around it (verification plan, Writes that share the log port; run records p02 and p03). In the draws
+that send only copy-on-touch writes, no write within the share took more than 9 cycles at 12 and at 16
+banks, among about 565,000 at each bank count. Above it such writes can take 10 cycles or more:
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +214,25 @@ At three quarters of the port the writing banks' own sweep records and the eight
 that only sweep leave almost no slack, so whether a write is late depends on where the round-robin
 pointers stand. The bench's own phase of three streams fixes its ports and banks and stays within 9
 cycles.
+
+Within the share a write can still wait for a lookup record entry, a hit too, because every lookup
+needs a free entry before its read and the bank learns only from the read whether it will make a
+record. The copy-on-touch draws rarely put a write behind two records of its bank, so we also drew
+the share with 6% to 50% of the writes being hits, which make no record and are not counted in the
+share (run record p03). With ports writing at most every 2 or 4 cycles, 12 of about 1.32 million writes
+took more than 9 cycles at 12 banks, in 11 of 1,000 draws, up to 12 cycles for a hit and 11 for a
+copy-on-touch write. At 16 banks 4 writes took 10. Seven of those at 12 banks and two at 16 took more
+than 9 cycles plus one for each acknowledge of their port that left while they waited. With ports
+writing in consecutive cycles writes took up to 12 cycles at both bank counts, every one within that
+allowance.
+
+We followed one of those draws at 12 banks (seed 5, 10% hits) in a build that printed bank 6's record
+signals (run record p03). The bank's count of lookup records taken ahead of its sweep record had
+reached seven when its next grant came with one lookup record waiting, so that grant took the sweep
+record. The next write's record filled the second entry, and a hit from ``mesh0`` waited in the FIFO
+with both entries full for four cycles, until the bank's next grant seven cycles after the one that
+took the sweep record. It was acknowledged after 12 cycles. The interface specification counts such a
+write as contended. The draws find it in a few runs of 200, so their worst is no bound.
 
 A build of the ``sweep_latency`` run that printed each lookup record's wait, from the cycle after its
 entry was written to the edge that took it, found at most 9 cycles at 12 banks and 11 at 16, with about

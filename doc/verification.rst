@@ -433,7 +433,7 @@ copy of the RTL at 16. Every case writes one line in every set of every bank, cl
 sends copy-on-touch writes to old lines from set 255 down, while every bank sweeps and the log queue stays
 full, with every consumer ready. The run fails when a write of a case of the class ``within`` is
 acknowledged after more than 9 cycles, or when a run is missing, ends without its result line, accepts a
-write late or ends its sweep before its writes.
+write late or ends its sweep before its writes. The other classes are measured.
 
 - ``share`` draws distinct ports and banks from the seed, one bank for each port, and sends 24 writes
   from each port at the same edges, a given number of cycles apart, without waiting for acknowledges.
@@ -441,7 +441,10 @@ write late or ends its sweep before its writes.
   write with a given chance to a bank drawn from those free, while no bank takes a write within 4
   cycles of its last one, no port sends one within ``port_spacing`` cycles of its last one (4 unless
   the case sets it), no two writes of one edge go to one bank, and at most ``limit`` writes are accepted
-  in any ``window`` consecutive cycles.
+  in any ``window`` consecutive cycles. In the class ``hits`` a share of the writes (``hit_percent``)
+  are hits on the bank's last copied line, which make no record and do not count towards ``limit``.
+  Those runs also count, for copies and hits apart, the writes over 9 cycles and the writes over 9
+  cycles plus one for each acknowledge of their port sampled while they waited.
 
 Results of ``make bench-log-share`` on the RTL of release 1.5, 200 seeds each (run record p02):
 
@@ -534,6 +537,44 @@ p02). Three streams 4 cycles apart pass in the bench's own phase, whose ports an
 take 10 cycles for some other draws (see the performance document, Latency). With
 ``tests/cases/log_share_too_many.txt``, which puts that case in the class ``within``, the run fails (seed
 12 of 20, two writes at 10 cycles).
+
+The cases above send only copy-on-touch writes, and they rarely put a write behind two records of its
+bank. Every lookup needs a free lookup record entry before its read, a hit too, so a hit that follows two
+records of its bank after the bank's grant went to its sweep record waits, and the interface
+specification counts it as contended. The ``hits`` cases measure this at the share (run record p03):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Case, 8 in 12 cycles, 1,000 cycles, 200 seeds
+     - Over 9, 12 banks
+     - Worst, 12 banks
+     - Over 9, 16 banks
+     - Worst, 16 banks
+   * - hits 6%, 10% and 15%, ports every 4 cycles
+     - 11 writes in 10 runs (7 beyond the port allowance)
+     - 12 (hit), 11 (copy)
+     - 3 writes in 3 runs (2 beyond)
+     - 10
+   * - hits 50%, ports every 4 cycles
+     - none
+     - 9
+     - none
+     - 9
+   * - hits 15%, chance 70%, ports every 2 cycles
+     - 1 write (none beyond)
+     - 10
+     - 1 write (none beyond)
+     - 10
+   * - hits 33%, ports writing in consecutive cycles
+     - 1,021 writes in 199 runs (none beyond)
+     - 12
+     - 1,737 writes in 200 runs (none beyond)
+     - 12
+
+The port allowance is one cycle for each acknowledge of the write's own port sampled while it waited.
+These waits show in a few runs of 200, so the worst figures are no bound.
 
 Same-cycle groups
 -----------------

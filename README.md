@@ -63,7 +63,7 @@ same figures, and for release 1.7 as s25 (`runs/s25_signoff_r22.rst`), again wit
 | hold slack at SS, TT and FF, both modes | >= 0 | +3.7 ps (FF, bank 5's write-back register to its SRAM's write data) | s20 |
 | slew, capacitance and fanout | >= 0 margin | pass | s20 |
 | lookups a cycle, all ports saturated, 20% newly dirty | >= 6.0 | 7.000 at 12 banks (7.594 at 16 in the bench, 7.59 in the cycle model) | bench `workload`, s20 goals |
-| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also while every bank sweeps with the log queue full and writes that make records come at up to eight in any 12 cycles, the interface specification's share (9 at 12 and 16 banks); 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s20 goals; `make bench-log-share` |
+| acknowledge latency, uncontended, every port to every bank | <= 9 cycles | 9 with a sweep running, also while every bank sweeps with the log queue full and writes that make records come at up to eight in any 12 cycles, the interface specification's share, in draws that send only such writes (9 at 12 and 16 banks); with hits mixed in, a write that finds its bank's record buffer full is contended and took up to 12 (12 banks) and 10 (16 banks); 8 without a sweep, 8 for the first write after 10,000 quiet cycles | bench `latency` with the phases `sweep_latency`, `wake_latency`, s20 goals; `make bench-log-share` |
 | same-cycle writes to one granule | exactly one newly-dirty result | every group of 2 to 8 ports in the strict `collide` run and every pair to an idle bank in `wake_pair`, none split | bench `collide`, `wake_pair`, s20 |
 | standard-cell idle power, share of full load | <= 15% (release 1.2 aims at 10%) | 8.1% (4.43 of 54.46 mW, TT) | `make check-idle-power`, r22 with s20 extraction |
 | standard-cell power at full load, TT | no higher than release 1.1's 52.85 mW | **54.46 mW, over** (48.77 on r21; see the open items) | `make check-idle-power`, r22 with s20 extraction |
@@ -149,14 +149,18 @@ What the figures rest on, and what stays open:
   crossbar clock gate, which no run at the pins can see. The project's clock-gate check
   (`make bench-gates`) catches it.
 - Writes that make a record are uncontended in the interface specification's terms only up to eight in
-  any 12 cycles over all banks, two thirds of the log port. Within that share no write took more than 9
-  cycles among about 565,000 at each of 12 and 16 banks. Above it such writes can take 10 cycles or
-  more while every bank sweeps: three streams 4 cycles apart (three quarters of the port) took 10 in 28
-  of 200 draws of ports and banks at 12 banks and in 10 of 200 at 16, and four streams 5 cycles apart up
-  to 12 (`make bench-log-share`; performance document, Latency). The bench's own phase of three streams
-  4 cycles apart passes for its fixed ports and banks. Newly-dirty writes to one bank three cycles apart
-  are contended too, and take up to 10 cycles with the bank's sweep busy, 12 when two banks take such
-  streams at once (integration notes, Open items).
+  any 12 cycles over all banks, two thirds of the log port. In draws that send only such writes, no
+  write within that share took more than 9 cycles among about 565,000 at each of 12 and 16 banks.
+  Within the share a write can still find its bank's record buffer full, a hit too, when the bank's
+  sweep record took a grant between two records of the bank, and such a write is contended. In draws at
+  the share with hits mixed in, writes took up to 12 cycles at 12 banks and 10 at 16, in a few draws
+  of 200, so the figure is no bound (run record p03). Above the share writes that make a record can
+  take 10 cycles or more while every bank sweeps: three streams 4 cycles apart (three quarters of the
+  port) took 10 in 28 of 200 draws of ports and banks at 12 banks and in 10 of 200 at 16, and four
+  streams 5 cycles apart up to 12 (`make bench-log-share`; performance document, Latency). The bench's
+  own phase of three streams 4 cycles apart passes for its fixed ports and banks. Newly-dirty writes to
+  one bank three cycles apart are contended too, and take up to 10 cycles with the bank's sweep busy, 12
+  when two banks take such streams at once (integration notes, Open items).
 - While writes make records, a bank's sweep record waits behind up to seven of its lookup records, and
   banks that offer only a sweep record get at least one grant in eight, so writes slow a sweep but never
   stop it. That bound is argued from the RTL (bank and units documents), and no bench run holds every
@@ -227,7 +231,7 @@ carries a swap file of 32 GB. Without it the kernel stopped the RTL read in s24 
 | `make reports RUN_NAME=...` | the hand-off reports in `reports/`: pin order, bank placement, timing, power and IR, gate-level latency, views read back, pictures |
 | `make power-sources` | the supply feed points for the sign-off configuration, from the final DEF |
 | `make bench`, `make bench-gates` | every bench run in Verilator; the same runs with the clock-gate watcher |
-| `make bench-log-share` | writes that make records during a harvest at the interface specification's share of the log port and at the shares around it, 200 seeds a case, in a copy of the bench (`LOG_SHARE_BANKS=16` for 16 banks; outside CI) |
+| `make bench-log-share` | writes that make records during a harvest at the interface specification's share of the log port and at the shares around it, some with hits mixed in, 200 seeds a case, in a copy of the bench (`LOG_SHARE_BANKS=16` for 16 banks; outside CI) |
 | `make bench-resume`, `make bench-resume-fault` | two interleaved groups at the first edge after an arming drain, in a copy of the bench; the same on a copy of the RTL whose settings copies load in every cycle but the one after a register write, which must fail |
 | `make bench-wake`, `make bench-branches` | the directed wake-up bench `wake_tb`; every run of both benches with the suppressed-edge checker and the forced-open comparison |
 | `make checks` | the own checks (four-state run, SLVT share, latency, idle power, scan shift) |

@@ -126,8 +126,9 @@ and at 16 banks. The new layout's clock tree came out larger than r21's, which c
 
 Release 1.6 changes no RTL, constraint or layout script. The interface specification now counts writes
 that make a record as uncontended only up to eight in any 12 cycles over all banks, two thirds of the
-log port, which the design meets in every draw measured. Release 1.5's documents claimed 9 cycles up to
-three quarters, and there some draws take 10 (run record p02). `make bench-log-share` runs the draws.
+log port, which the design meets in every draw that sends only such writes. Release 1.5's documents
+claimed 9 cycles up to three quarters, and there some draws take 10 (run record p02). `make
+bench-log-share` runs the draws.
 
 Release 1.7 changes no RTL, constraint or layout script. Continuous integration now runs `make
 bench-resume`, in which two groups on two lines of one set, their members alternating in port order,

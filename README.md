@@ -28,7 +28,7 @@ commit. The repository carries no tags.
 | 1.7 | 51a9f84 | r22 | s25 (`runs/s25_signoff_r22.rst`) | s26 (`runs/s26_release_r22.rst`) | continuous integration runs two interleaved groups at the first edge after an arming drain (`make bench-resume`) and requires them to fail on a copy of the RTL whose settings copies load late (`make bench-resume-fault`); RTL, constraints and layout of 1.5 |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder. Releases
-1.1 to 1.7 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of 16cbadd,
+1.1 to 1.8 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of 16cbadd,
 and the release run s14 in a fresh clone of de48ca4, which rebuilt the same layout. For 1.3, `make
 signoff` of s15 ran in a fresh clone of 606a18c, and the release run s16 in a fresh clone of ea66dd0,
 which rebuilt the same layout. For 1.4, `make signoff` of s18 ran in a fresh clone of 74febd3, and the
@@ -36,13 +36,14 @@ release run s19 in a fresh clone of c6afda6, which rebuilt the same layout. For 
 s20 ran in a fresh clone of dde3adf, and the release run s21 in a fresh clone of ca9b3d9, which rebuilt
 the same layout. For 1.6, `make signoff` of s22 ran in a fresh clone of 74ed5d2, and the release run s23
 in a fresh clone of 7d76502, which rebuilt the same layout. For 1.7, `make signoff` of s25 ran in a fresh
-clone of 7014943, and the release run s26 in a fresh clone of 51a9f84, which rebuilt the same layout. The
-commits between 16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and c6afda6, and
-between dde3adf and ca9b3d9 change only records, documents and the generated reports. Those between
-74ed5d2 and 7d76502 change records, documents and the bench probe `make bench-log-share`, which the
-sign-off does not run. Those between 7014943 and 51a9f84 change only the README and a run record. After
-c6afda6 the timing report's generator also changed, to find register paths in the shift mode, and the
-reports were made again with it.
+clone of 7014943, and the release run s26 in a fresh clone of 51a9f84, which rebuilt the same layout. For
+1.8, `make signoff` of s27 ran in a fresh clone of 039956f, and the release run in a fresh clone of the
+release commit. The commits between 16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and
+c6afda6, and between dde3adf and ca9b3d9 change only records, documents and the generated reports. Those
+between 74ed5d2 and 7d76502 change records, documents and the bench probe `make bench-log-share`, which
+the sign-off does not run. Those between 7014943 and 51a9f84, and those after 039956f up to release 1.8,
+change only the README and a run record. After c6afda6 the timing report's generator also changed, to
+find register paths in the shift mode, and the reports were made again with it.
 
 ## Status
 
@@ -54,7 +55,8 @@ on the same layout rebuilt from ca9b3d9. The project's own checks pass on r22 wi
 74febd3 unchanged), and the hand-off reports in `reports/` come from r22 with the extraction of s20.
 Release 1.4 (c6afda6, layout r21) was signed off by s18 and s19. For release 1.6, whose design is that of
 1.5, `make signoff` ran again as s22 (`runs/s22_signoff_r22.rst`) and rebuilt the same layout with the
-same figures, and for release 1.7 as s25 (`runs/s25_signoff_r22.rst`), again with the same figures.
+same figures, for release 1.7 as s25 (`runs/s25_signoff_r22.rst`) and for release 1.8 as s27
+(`runs/s27_signoff_r22.rst`), each time again with the same figures.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -136,6 +138,13 @@ are taken at the first edge after an arming drain, and `make bench-resume-fault`
 case to fail on a copy of the RTL whose settings copies at the port edges load late (verification plan,
 Same-cycle groups). The bench's own drain case could not see that fault, because its group is alone in
 its set.
+
+Release 1.8 changes no RTL, constraint or layout script. Every write, a hit too, needs a free entry in its
+bank's lookup record buffer before its read, and the interface specification now counts a write that
+waits there as contended whatever holds the entry, also the records of earlier writes of its bank after
+the bank's grant went to its sweep record. Within the log-port share such a write took up to 12 cycles
+at 12 banks and 10 at 16 in draws with hits mixed in, which `make bench-log-share` now runs (run record
+p03). The 9-cycle figure at the share comes from draws that send only writes that make a record.
 
 What the figures rest on, and what stays open:
 

@@ -26,6 +26,7 @@ commit. The repository carries no tags.
 | 1.5 | ca9b3d9 | r22 | s20 (`runs/s20_signoff_r22.rst`) | s21 (`runs/s21_release_r22.rst`) | a bank's sweep record waits behind up to seven of its lookup records, and a bank with only a sweep record takes the grant after seven urgent grants in a row, so writes on several banks keep 9 cycles during a harvest; the latency run ends with such writes on four and eight banks and in streams |
 | 1.6 | 7d76502 | r22 | s22 (`runs/s22_signoff_r22.rst`) | s23 (`runs/s23_release_r22.rst`) | the interface specification counts writes that make a record as uncontended only up to eight in any 12 cycles (two thirds of the log port), and the documents give that share instead of three quarters; `make bench-log-share` measures the share and the shares around it (run record p02); RTL, constraints and layout of 1.5 |
 | 1.7 | 51a9f84 | r22 | s25 (`runs/s25_signoff_r22.rst`) | s26 (`runs/s26_release_r22.rst`) | continuous integration runs two interleaved groups at the first edge after an arming drain (`make bench-resume`) and requires them to fail on a copy of the RTL whose settings copies load late (`make bench-resume-fault`); RTL, constraints and layout of 1.5 |
+| 1.8 | 329f63d | r22 | s27 (`runs/s27_signoff_r22.rst`) | s28 (`runs/s28_release_r22.rst`) | a write that waits for a free entry in its bank's lookup record buffer, a hit too, is contended whatever holds the entry, also within the log-port share; `make bench-log-share` draws the share with hits mixed in (run record p03); RTL, constraints and layout of 1.5 |
 
 Release 1.0 was built in the working checkout with nothing uncommitted, in a clean build folder. Releases
 1.1 to 1.8 were built from fresh clones. For 1.2, `make signoff` of s13 ran in a fresh clone of 16cbadd,
@@ -37,13 +38,14 @@ s20 ran in a fresh clone of dde3adf, and the release run s21 in a fresh clone of
 the same layout. For 1.6, `make signoff` of s22 ran in a fresh clone of 74ed5d2, and the release run s23
 in a fresh clone of 7d76502, which rebuilt the same layout. For 1.7, `make signoff` of s25 ran in a fresh
 clone of 7014943, and the release run s26 in a fresh clone of 51a9f84, which rebuilt the same layout. For
-1.8, `make signoff` of s27 ran in a fresh clone of 039956f, and the release run in a fresh clone of the
-release commit. The commits between 16cbadd and de48ca4, between 606a18c and ea66dd0, between 74febd3 and
-c6afda6, and between dde3adf and ca9b3d9 change only records, documents and the generated reports. Those
-between 74ed5d2 and 7d76502 change records, documents and the bench probe `make bench-log-share`, which
-the sign-off does not run. Those between 7014943 and 51a9f84, and those after 039956f up to release 1.8,
-change only the README and a run record. After c6afda6 the timing report's generator also changed, to
-find register paths in the shift mode, and the reports were made again with it.
+1.8, `make signoff` of s27 ran in a fresh clone of 039956f, and the release run s28 in a fresh clone of
+329f63d, which rebuilt the same layout. The commits between 16cbadd and de48ca4, between 606a18c and
+ea66dd0, between 74febd3 and c6afda6, and between dde3adf and ca9b3d9 change only records, documents and
+the generated reports. Those between 74ed5d2 and 7d76502 change records, documents and the bench probe
+`make bench-log-share`, which the sign-off does not run. Those between 7014943 and 51a9f84, and those
+between 039956f and 329f63d, change only the README and a run record. After c6afda6 the timing report's
+generator also changed, to find register paths in the shift mode, and the reports were made again with
+it.
 
 ## Status
 
@@ -203,7 +205,8 @@ What the figures rest on, and what stays open:
   17 steps in a fresh clone with an empty HOME in 2,604 s with nothing beside it. At c6afda6 it passed
   all 17 steps in 3,299 s beside the release run s19 and the report generation, at ca9b3d9 in
   3,241 s beside the release run s21, and at 7d76502 in 3,443 s beside the release run s23. At 51a9f84
-  it passed all 19 steps, the two new bench steps among them, in 3,818 s beside the release run s26.
+  it passed all 19 steps, the two new bench steps among them, in 3,818 s beside the release run s26, and
+  at 329f63d in 5,505 s beside the release run s28, with memory full and the swap file in use.
 
 ## Layout of the repository
 
